@@ -1,0 +1,751 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Specification of the sld line decoder block
+.. ----------------------------------------------------------------------------
+
+=====================================
+sld coded-stripe line decoder
+=====================================
+
+1. Description
+==============
+
+sld decodes the coded-stripe pattern of one camera row at a time. A row of
+2,048 pixels arrives at two pixels per clock cycle and cannot be stalled. The
+block finds up to 256 intensity edges in the row, pairs them into stripes,
+classifies each stripe width as one of three symbols, and gives each stripe a
+De Bruijn window made of its own symbol and those of its next three neighbours.
+A dynamic-programming matcher aligns the observed windows with the projected
+windows of 40 columns, one per projected stripe. Each observed stripe then
+leaves the block as one 40-bit label that names its projected stripe and its
+image position.
+
+The block is hardened flat in IHP SG13G2 at 137.5 MHz (7.27 ns) with about
+31,000 standard cells and six single-port SRAM macros. The depth ASIC carries
+two instances, one per camera, whose control rings are chained.
+
+Two clocks are used. ``clk`` runs the datapath, the memories and the label
+output. ``ring_clk`` runs the control ring, a daisy-chained register ring that
+holds the thresholds, the penalties and the projected windows. The two clocks
+are asynchronous.
+
+2. Ports
+========
+
+The port list below is fixed. Directions are seen from the block. Pins on the
+north edge follow the order of the table from the west end, bit 0 of each bus
+first. Pins on the west edge carry clocks, resets, the ring and the test port.
+
+=================== ===== ===== ===== ====================================================
+Port                Dir   Width Edge  Function
+=================== ===== ===== ===== ====================================================
+``pix_data``        in    20    north two pixels, lane 0 (the earlier pixel) in bits 9:0
+``pix_line_start``  in    1     north first beat of a row
+``pix_frame_start`` in    1     north first beat of a frame, together with line start
+``pix_valid``       in    1     north beat valid
+``label_data``      out   40    north label, fields in section 9
+``label_valid``     out   1     north one label is transferred in this cycle
+``label_ready``     in    1     north consumer can take labels
+``clk``             in    1     west  core clock, 137.5 MHz
+``rst_n``           in    1     west  core reset, active low, asynchronous assertion
+``ring_clk``        in    1     west  ring clock, 20 MHz
+``ring_rst_n``      in    1     west  ring reset, active low, asynchronous assertion
+``ring_si``         in    1     west  ring serial input
+``ring_shift``      in    1     west  shift the ring one position
+``ring_capture``    in    1     west  load the shift stages
+``ring_update``     in    1     west  copy the shift stages into the update stages
+``ring_so``         out   1     west  ring serial output
+``test_mode``       in    1     west  holds both synchronized resets released
+``scan_en``         in    1     west  scan shift enable
+``scan_in``         in    10    west  scan chain inputs
+``scan_out``        out   10    west  scan chain outputs
+``bist_en``         in    1     west  hands the macros to the test port
+``bist_men``        in    6     west  macro select of a test access
+``bist_wen``        in    1     west  test write
+``bist_ren``        in    1     west  test read
+``bist_addr``       in    8     west  test address
+``bist_din``        in    48    west  test write data
+``bist_sel``        in    3     west  macro whose read data returns
+``bist_dout``       out   48    west  test read data
+=================== ===== ===== ===== ====================================================
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks and their periods in each sign-off mode are listed below.
+
+=============== =================== ================ ===================================
+Clock           ``func`` period     ``shift`` period Domain
+=============== =================== ================ ===================================
+``clk``         7.27 ns             40 ns            datapath, memories, labels, settings
+``ring_clk``    50 ns               40 ns            ring shift and update stages
+=============== =================== ================ ===================================
+
+Setup uncertainty is 0.22 ns and hold uncertainty 50 ps. Timing is signed off
+at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners
+for hold, with 5% on-chip variation.
+
+3.2 Modes
+---------
+
+In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+every flip-flop is on one of ten scan chains and both clocks run at 25 MHz.
+Chains 0 to 7 hold ``clk`` registers and chains 8 and 9 hold ``ring_clk``
+registers, so no chain crosses a domain. Each chain holds at most 600
+flip-flops. ``scan_en`` is also the test enable of every clock gate.
+
+3.3 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own domain. ``test_mode`` holds both synchronized resets
+released. The effect of each reset alone is given below.
+
+=============== ==================================================================
+Reset           Clears
+=============== ==================================================================
+``rst_n``       every ``clk`` register: pixel input, edge and code units, bank
+                states, back end, label output, settings copies (to the reset
+                values of section 8.3), sticky flags, acknowledge, test port
+``ring_rst_n``  every ``ring_clk`` register: shift and update stages (to the reset
+                values), request, lost-update flag
+=============== ==================================================================
+
+A reset of one domain leaves the other domain running. The release of either
+reset ends in a pending settings request (section 8.5), so the core reloads
+every setting at the first frame start after any reset. Between a core reset
+and that reload the core uses the reset values. While the ring is in reset the
+core takes no copy, keeps its current settings, and reloads the ring's reset
+values at the first frame start after the ring reset ends.
+
+Each reset must be held low for at least four periods of its own clock with
+both clocks running: 29.1 ns for ``rst_n`` and 200 ns for ``ring_rst_n``. The
+inputs of a domain are ignored while its synchronized reset is asserted, which
+includes the first two rising edges of its clock after the reset pin rises. No
+port accepts a transfer while the logic behind it is in reset, and
+``label_valid`` is 0 throughout a core reset.
+
+4. Row schedule
+===============
+
+Rows pass through two stages. The front end (edge unit and code unit) runs on
+every valid beat and never waits. The back end (matcher, argmin, traceback and
+label output) is stopped by the label handshake. Each row uses one bank made of
+one edge list macro and one code window macro. Row r uses bank r mod 2, where r
+counts line starts since reset.
+
+================== ============================================= ==================================
+Phase              Front end, row r                              Back end, row r-1
+================== ============================================= ==================================
+edge unit          writes edge records to edge bank r mod 2
+code unit          reads the edges back as they arrive, writes
+                   windows to code bank r mod 2 and stripe
+                   records over the edge list
+matcher                                                          forward pass over code bank
+                                                                 (r-1) mod 2, pointers to the
+                                                                 pointer memory
+traceback                                                        reads pointers, stripe records and
+                                                                 windows in descending order
+================== ============================================= ==================================
+
+The back end starts a row when the code unit has finished it and the back end
+has finished the previous row. It needs at most 2n + 48 cycles with the
+registered ready high for a row of n stripes, where 48 covers the pipeline
+latency and the argmin. A row must leave the back end before the line start
+that follows the next one, when the edge unit takes its bank again. A row that
+has not finished by then is truncated (section 10.3).
+
+The code unit follows the edge unit a few cycles behind, so with all 256 edges
+at the end of a row it finishes shortly after the row's last beat. The 128
+stripes of such a row need 304 enabled cycles of the 1,024 before the deadline.
+The back-pressure that loses no row is stated in section 10.3.
+
+5. Pixel input
+==============
+
+A beat is a rising edge of ``clk`` at which ``pix_valid`` is 1. Beat b of a row
+carries pixel x = 2b in bits 9:0 and pixel x = 2b + 1 in bits 19:10, as 10-bit
+unsigned values. ``pix_line_start`` marks the first beat of a row and
+``pix_frame_start`` marks the first beat of a frame. A frame start without a
+line start on the same beat is ignored. A row ends after its 1,024th beat. Beats
+after that and before the next line start are ignored, and so are beats before
+the first line start after reset. A line start that arrives before the 1,024th
+beat ends the current row short, and that row is decoded from the pixels that
+arrived. Line starts must be at least 1,024 cycles apart for every row to be
+decoded in full.
+
+The row number is 0 for the row that carries a frame start, and counts up by
+one at each later line start, modulo 2,048. Before the first frame start after
+a core reset, rows are numbered from 0 at the first line start.
+
+6. Edge unit
+============
+
+6.1 Derivative filter
+---------------------
+
+Let p[x] be the pixels of a row and N the number of pixels that arrived (2,048
+for a full row). The derivative is defined for 2 <= x <= N - 3 as
+
+   d[x] = -p[x-2] - 2 p[x-1] + 2 p[x+1] + p[x+2]
+
+which lies in -3,069 to 3,069. Each lane computes d for its own pixel.
+
+6.2 Peak detection
+------------------
+
+Candidate positions are 3 <= x <= N - 4. Position x holds a rising edge when
+
+   d[x] >= T and d[x] > d[x-1] and d[x] >= d[x+1]
+
+and a falling edge when the same holds for e[x] = -d[x]. T is the 12-bit edge
+threshold. Edges are taken in ascending x. An edge at x + 1 is suppressed when
+an edge was taken at x, so no two edges are adjacent and each beat yields at
+most one edge. Suppressed edges are not counted anywhere. The first 256 edges
+of a row are kept. Later edges are dropped and set the dropped-edges flag.
+
+6.3 Subpixel fit
+----------------
+
+For an edge at x let a, b and c be s[x-1], s[x] and s[x+1], where s = d for a
+rising edge and s = -d for a falling one. With
+
+   num = c - a
+   den = 2 (2b - a - c)
+
+den is positive and num / den lies in (-1/2, 1/2]. The fit quotient, rounded to
+6 fraction bits with ties up, is q = floor(64 num / den + 1/2). It is computed
+without signs as
+
+   u = floor((128 num + 65 den) / (2 den))
+
+with 0 <= u <= 64, and the edge position in 11.6 unsigned fixed point is
+
+   P = 64 x + u - 32
+
+The dividend needs 22 bits and the divisor 16. The quotient is formed by a
+pipelined restoring divider with one stage per quotient bit, which accepts one
+edge per cycle.
+
+6.4 Edge record
+---------------
+
+Each kept edge is written to word k of the edge list, k being its index in the
+row. The record is laid out as follows.
+
+======== =================================================
+Bits     Field
+======== =================================================
+16:0     position P, 11.6 unsigned
+17       polarity, 1 for a rising edge
+31:18    0
+======== =================================================
+
+7. Code unit
+============
+
+7.1 Pairing
+-----------
+
+The code unit reads the edge list in order. It keeps the latest rising edge
+that is not yet paired. A falling edge closes a stripe with that rising edge
+and clears it. A falling edge with no open rising edge is discarded, and a
+rising edge replaces an open one. A row therefore holds at most 128 stripes,
+numbered k = 0, 1, ... in order. For stripe k with rising position R and
+falling position F, the width is w = F - R and the centre is
+(R + F) >> 1, both in 11.6.
+
+7.2 Classification
+------------------
+
+The width is compared in quarter pixels, wq = w >> 4, against the two 10-bit
+width thresholds W1 and W2 (8.2 fixed point, quarter pixels).
+
+========================= ======
+Condition                 Symbol
+========================= ======
+wq < W1                   0
+W1 <= wq < W2             1
+wq >= W2                  2
+========================= ======
+
+The distance to the nearer threshold is dist = min(abs(wq - W1), abs(wq - W2)).
+With the 10-bit confidence margin M, the 2-bit confidence is 3 when
+dist >= 3M, 2 when dist >= 2M, 1 when dist >= M and 0 otherwise.
+
+7.3 Windows and stripe records
+------------------------------
+
+The window of stripe k holds the symbols and confidences of stripes k, k + 1,
+k + 2 and k + 3. A neighbour beyond the last stripe of the row counts as symbol
+0 with confidence 0. Window k is written to word k of the code bank.
+
+============ ==================================
+Bits         Field
+============ ==================================
+1:0, 3:2     symbol and confidence of stripe k
+5:4, 7:6     symbol and confidence of stripe k+1
+9:8, 11:10   symbol and confidence of stripe k+2
+13:12, 15:14 symbol and confidence of stripe k+3
+============ ==================================
+
+The centre of stripe k is written to word k of the edge list of the same bank,
+in bits 16:0 with the other bits 0. Stripe k closes at edge 2k + 1 or later, so
+word k has already been read when it is overwritten.
+
+8. Control ring
+===============
+
+8.1 Operation
+-------------
+
+The ring follows the capture, shift and update sequence of a boundary-scan data
+register. Every position has a shift stage, and every setting position has an
+update stage as well. All stages are clocked by ``ring_clk`` and sample the
+control pins at its rising edge.
+
+============================ =========================================================
+Control at a rising edge     Action
+============================ =========================================================
+``ring_capture`` = 1         each shift stage loads its update stage, or its status flag
+``ring_shift`` = 1           the ring moves one position toward ``ring_so``; position
+                             L - 1 loads ``ring_si``
+``ring_update`` = 1          every update stage loads its shift stage, unless a request
+                             is outstanding (section 8.5)
+============================ =========================================================
+
+Capture takes priority over shift at the same edge. An update at the same edge
+as a shift or capture copies the shift stages as they were before that edge.
+``ring_so`` is the shift stage of position 0, so after a capture the first bit
+out is position 0. The ring length is L = 74 + 8C, 394 positions for C = 40
+columns. The ring of the second instance is chained from ``ring_so`` of the
+first.
+
+8.2 Ring map
+------------
+
+Fields are listed from ``ring_so``. Within a field the least significant bit is
+at the lowest position.
+
+=========== ===== ============================ ===========================================
+Positions   Width Field                        Use
+=========== ===== ============================ ===========================================
+0           1     dropped edges                status, capture only
+1           1     truncated rows               status, capture only
+2           1     lost update                  status, capture only
+3           1     clear status                 1 clears the three flags with this update
+4-15        12    edge threshold T             edge unit
+16-25       10    width threshold W1           code unit, quarter pixels
+26-35       10    width threshold W2           code unit, quarter pixels
+36-45       10    confidence margin M          code unit, quarter pixels
+46-53       8     penalty P0, same stripe      back end
+54-61       8     penalty P1, one skipped      back end
+62-69       8     penalty P2, two skipped      back end
+70-73       4     unresolved threshold U       back end
+74 + 8j ... 8     projected window of column j back end, j = 0 to C - 1, layout of
+74 + 8j + 7                                    section 9.1
+=========== ===== ============================ ===========================================
+
+8.3 Reset values
+----------------
+
+The update stages and the core's copies reset to the same values.
+
+======================= =============
+Field                   Reset value
+======================= =============
+clear status            0
+edge threshold T        256
+width threshold W1      24 (6 pixels)
+width threshold W2      48 (12 pixels)
+confidence margin M     4 (1 pixel)
+penalty P0              16
+penalty P1              8
+penalty P2              16
+unresolved threshold U  0
+projected windows       0
+======================= =============
+
+8.4 Settings copies
+-------------------
+
+Each stage of the core keeps its own copy of the settings that it uses, and
+copies it from the update stages when it starts the first row of a frame whose
+copy mark is set.
+
+============== ===================== ===================================================
+Stage          Settings              Copied
+============== ===================== ===================================================
+edge unit      T, clear status       at the frame start beat, when a request is pending
+code unit      W1, W2, M             when it starts a row that carries the copy mark
+back end       P0, P1, P2, U,        when it starts a row that carries the copy mark,
+               projected windows     or sends the label of a truncated row that carries it
+============== ===================== ===================================================
+
+The edge unit decides once per frame. At a frame start beat it takes a copy
+when a request is pending and no earlier copy is still travelling, and the
+frame's first row then carries the copy mark through the code unit and the
+back end. Rows without the mark copy nothing, so all settings change together
+at a frame boundary, and the last row of a frame is decoded with that frame's
+settings. When the back end has copied, the acknowledge returns to the ring.
+A copy mark on a row that is truncated is honoured when the back end sends
+that row's label, which comes before any later row.
+
+When the clear status bit is 1 in the copied settings, the edge unit clears the
+dropped-edges and truncated-rows flags at the copy, and the ring clears the
+lost-update flag when it accepts that update.
+
+8.5 Request and acknowledge
+---------------------------
+
+The crossing uses one request toggle, owned by the ring, and one acknowledge
+toggle, owned by the core. Each is synchronized into the other domain by two
+stages. A request is outstanding in the ring while the request and the
+synchronized acknowledge differ, and pending in the core while the
+synchronized request and the acknowledge differ.
+
+The ring toggles the request for three events: an accepted ``ring_update``, the
+release of the ring reset, and the release of the core reset as seen through a
+two-stage synchronizer of ``rst_n`` on ``ring_clk``. Reset releases are held
+until no request is outstanding and are then served by one toggle. An update
+that arrives while a request is outstanding is ignored and sets the
+lost-update flag, because the update stages must hold still until the core has
+copied them. The core toggles the acknowledge when the back end has copied.
+Only the ring toggles the request and only the core toggles the acknowledge,
+so two events can never cancel each other.
+
+A frame start sampled by ``clk`` at least five ``clk`` periods after the
+``ring_clk`` edge that toggled the request takes the copy. An earlier frame
+start may or may not take it, and either way the whole frame uses one set of
+settings.
+
+The core takes no copy while its synchronized copy of the ring reset is
+asserted. A copy in flight when the ring is reset still completes its
+acknowledge, but the stages that had not yet copied keep their old values. The
+frame in which a ring reset falls may therefore be decoded with mixed
+settings, and the reload that follows the ring reset corrects the next frame.
+
+8.6 Status flags
+----------------
+
+The dropped-edges and truncated-rows flags are sticky in the ``clk`` domain and
+reach the capture stage through two-stage synchronizers on ``ring_clk``. The
+lost-update flag is sticky in the ``ring_clk`` domain. All three are cleared by
+an update with the clear status bit set, as described in section 8.4.
+
+9. Matcher
+==========
+
+9.1 Projected windows
+---------------------
+
+The matcher has C columns, one per projected stripe, with C = 40. Column j holds
+its projected window as four 2-bit symbols, symbol t in bits 2t + 1 to 2t. A
+projected symbol of 3 matches no observed symbol.
+
+9.2 Mismatch cost
+-----------------
+
+For observed window i with symbols o[t] and confidences c[t], the mismatch cost
+of column j is
+
+   m[i][j] = sum over t = 0..3 of c[t] where o[t] differs from symbol t of column j
+
+which lies in 0 to 12.
+
+9.3 Recursion
+-------------
+
+Costs are 10-bit unsigned and saturate at 1,023. For the first stripe of a row,
+C[0][j] = m[0][j]. For each later stripe i, column j takes the minimum of four
+predecessors from step i - 1:
+
+============= =========== ================== ==========
+Predecessor   Column      Candidate          Pointer
+============= =========== ================== ==========
+diagonal      j - 1       C[j-1]             1
+two skipped   j - 3       C[j-3] + P2        3
+one skipped   j - 2       C[j-2] + P1        2
+same stripe   j           C[j] + P0          0
+============= =========== ================== ==========
+
+A column below 0 reads 1,023. The candidates are compared as unsaturated sums.
+Ties take the first row of the table that is tied, which is the diagonal and
+then the lowest column index. Then
+
+   C[i][j] = min(1023, winner + m[i][j])
+
+and the pointer of column j at step i is the number of columns stepped back.
+Adding m after the comparison gives the same result and ties as adding it to
+every candidate first, because m is common to all four. The pointer word of
+step i holds 2C bits, the pointer of column j in bits 2j + 1 to 2j. The two
+256x48 pointer macros form one 96-bit word, with columns 0 to C/2 - 1 in the
+west macro and C/2 to C - 1 in the east macro. Unused bits are written as 0.
+
+The same-stripe move lets two observed stripes share one projected stripe, so a
+row with more stripes than columns is still decoded. It is the predecessor that
+the plan left out. The four moves fill the 2-bit pointer exactly.
+
+9.4 Argmin and traceback
+------------------------
+
+After the last step, n - 1, the argmin picks the lowest final cost F and the
+lowest column j* that holds it. When F = 1023 the row is saturated, the
+traceback follows no pointers, and every label of the row has stripe index 0
+and unresolved set. Otherwise the traceback starts at col[n-1] = j* and steps
+
+   col[i-1] = max(0, col[i] - pointer[i][col[i]])
+
+for i = n - 1 down to 1. A path's cost never falls along the path, so the path
+of an unsaturated F never reaches a column below 0. The clamp only guards
+against that.
+
+9.5 Pipeline
+------------
+
+The forward pass reads one window per cycle. The window and its confidences are
+broadcast through a central register and one register per group of eight
+columns. Each column registers its mismatch cost one step ahead of the
+add-compare-select, which is the only single-cycle recursion. A pipelined
+argmin follows the last step. The traceback reads one pointer word per cycle at
+descending addresses, and its only recursion is the C-to-1 selection of a
+2-bit pointer and the subtraction.
+
+10. Label output
+================
+
+10.1 Label format
+-----------------
+
+Each observed stripe gives one label. Labels of a row leave in descending
+stripe order, so the end-of-row label is the label of stripe 0.
+
+======= ============== ===================================================================
+Bits    Field          Value
+======= ============== ===================================================================
+5:0     stripe index   col[i], or 0 in a saturated row
+22:6    column         centre of stripe i, 11.6 unsigned
+33:23   row            row number (section 5)
+37:34   confidence     sum of the four confidences of window i, 0 to 12
+38      unresolved     1 when the row is saturated or the confidence is below U
+39      end of row     1 on the label of stripe 0
+======= ============== ===================================================================
+
+A row without stripes gives one label with stripe index 0, column 0, its row
+number, confidence 0, unresolved 1 and end of row 1. Every input row that
+begins with a line start gives exactly one end-of-row label, and rows leave in
+order.
+
+10.2 Handshake
+--------------
+
+A label is transferred in every cycle in which ``label_valid`` is 1. A 0 on
+``label_ready`` asks the block to stop. ``label_ready`` is registered at its
+pin, and that register enables every matcher, traceback and output register in
+the next cycle through clock gates. ``label_valid`` is 0 in any cycle that
+follows an edge at which the registered ready was 0. When ``label_ready`` is 0
+at edge k, ``label_valid`` is therefore 0 from edge k + 1 until ready returns,
+so the block sends at most two beats after ``label_ready`` falls, within the
+four that the consumer accepts. No label is lost or repeated.
+
+A back-end read is issued only when the registered ready is 1, and each
+back-end read data register is clocked through the same gate as the stage that
+it feeds. A free-running read register would lose one word at every stall,
+because the next word is already on the macro output.
+
+10.3 Back-pressure and truncation
+---------------------------------
+
+A row is decoded in full when the back end receives 2n + 48 enabled cycles
+between the later of the code unit finishing the row and the back end
+finishing the previous row, and the line start after next. With 256 edges at
+the end of every row this holds when ``label_ready`` is 1 in at least half of
+the cycles of every row time. The testbench's bounded random back-pressure
+keeps ready high in at least 3 of 4 cycles on average, with low runs of at most
+16 cycles, and asserts that no row is truncated.
+
+A row that still holds its bank at the line start after next is truncated. The
+deadline and the list of truncated rows are kept outside the stall gate. The
+list holds up to four rows. Labels of a truncated row that had already left
+stay valid, labels still inside the back end are discarded, and the row then
+sends one label with stripe index 0, column 0, its row number, confidence 0,
+unresolved 1 and end of row 1. A truncated row beyond the four that the list
+holds sends the same label with row number 2,047. Truncated rows send their
+labels before any later row, once ready returns. Each truncation sets the
+truncated-rows flag. A long stall therefore never merges rows, and every input
+row still gives exactly one end-of-row label.
+
+11. Memories and test port
+==========================
+
+11.1 Macros
+-----------
+
+The block holds six single-port macros of the kit. Each has its ``A_BIST_CLK``
+tied to ``A_CLK``, ``A_DLY`` tied to 1 and both bit masks tied to all ones,
+because the block always writes whole words.
+
+===== ================ ================================= ==========================
+Index Instance         Macro                             Use
+===== ================ ================================= ==========================
+0     edge bank 0      RM_IHPSG13_1P_256x32_c2_bm_bist   edge list and stripe records
+1     edge bank 1      RM_IHPSG13_1P_256x32_c2_bm_bist   edge list and stripe records
+2     code bank 0      RM_IHPSG13_1P_256x16_c2_bm_bist   code windows
+3     code bank 1      RM_IHPSG13_1P_256x16_c2_bm_bist   code windows
+4     pointer west     RM_IHPSG13_1P_256x48_c2_bm_bist   pointers of columns 0 to C/2-1
+5     pointer east     RM_IHPSG13_1P_256x48_c2_bm_bist   pointers of columns C/2 to C-1
+===== ================ ================================= ==========================
+
+11.2 Bank ownership
+-------------------
+
+A bank is owned by the front end from the line start of its row until the code
+unit has finished the row, and then by the back end until the back end has
+read its last word. Within the front end the edge write goes first, then the
+stripe record write, then the code unit's read, one access per cycle. The read
+data register of each edge and code bank follows the owner of the bank. It is
+free-running while the front end owns the bank and gated by the registered
+ready while the back end owns it. The pointer macros belong to the back end
+alone.
+
+11.3 Test port
+--------------
+
+The test port's inputs are registered once on ``clk``. ``bist_en`` passes
+through three registers, E1, E2 and E3. E2 drives ``A_BIST_EN`` of every macro.
+Functional accesses are blocked while any of E1, E2 or E3 is 1, and test
+accesses reach a macro only while all three are 1 and its bit of ``bist_men``
+is set. So no access of either kind falls in the cycle before or after a change
+of ``A_BIST_EN``, which the macro forbids. ``bist_dout`` returns the read data of
+the macro that ``bist_sel`` names (indices of section 11.1, zero-extended, 0 for
+indices 6 and 7), registered, three ``clk`` edges after the edge that samples
+the read on the test pins. Rows that overlap a test access are decoded from
+whatever the banks hold, but each still gives exactly one end-of-row label.
+Rows whose line start comes at least four cycles after ``bist_en`` falls are
+decoded normally.
+
+12. Floorplan and clocking
+==========================
+
+12.1 Size
+---------
+
+The die is a 1.6:1 rectangle with the long side north, sized for 52%
+utilization of the core by standard cells and macros at the first synthesis.
+The six macros cover 296,900 um2. The outline is fixed at RTL freeze.
+
+12.2 Placement
+--------------
+
+The macros form a band along the south edge as two rows that face a shared
+channel of about 150 um. The pointer macros lie on the south edge, mirrored so
+that their pins face north, with the west macro to the west. The edge and code
+banks lie above the channel with their pins facing south, in the order edge
+bank 0, code bank 0, code bank 1, edge bank 1 from the west, with gaps of about
+50 um for north-south routing. The channel holds the memory port and read data
+registers and their hold buffers. The code unit and the traceback lie beside
+the pointer row.
+
+The region north of the band is free of macros. The edge unit lies in the
+north-west under the pixel pins, the column array runs west to east across the
+middle in column order with the broadcast root at its centre, and the label
+registers and the ready register lie under the label pins in the north-east.
+The ring's fixed fields and the test port lie along the west edge.
+
+12.3 Supply grid
+----------------
+
+The grid uses Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1
+straps, which are also the block's supply pins. Metal5 straps cross every
+macro's Metal4 supply pins. Signals use Metal1 to Metal5, and TopMetal2 is left
+to the chip. The static IR drop limit is 3% of the supply per rail. The chip's
+own drop adds to the block's, so the chip's grid must leave the block its 3%.
+
+12.4 Clock trees
+----------------
+
+The ``clk`` tree drives the registers, the clock gates and the macro clock
+pins, which hang on the register tree. Every fanout is at most 8, the kit's
+limit. The ``ring_clk`` tree drives the ring alone.
+
+13. Unit boundaries
+===================
+
+13.1 Modules
+------------
+
+Each module is in a file of its own name under ``rtl/``.
+
+======================== ==========================================================
+Module                   Function
+======================== ==========================================================
+``sld``                  top, port registers of the test port and resets
+``sld_edge_unit``        pixel input registers, filters, peaks, fit, edge writes
+``sld_fit_divider``      pipelined restoring divider of the fit
+``sld_code_unit``        pairing, classification, windows, stripe records
+``sld_memory``           bank control, truncation, bank ports, read data registers
+``sld_test_port``        test port registers, ``bist_en`` stages, read data return
+``sld_sram_256x32``      wrapper of an edge bank macro
+``sld_sram_256x16``      wrapper of a code bank macro
+``sld_sram_256x48``      wrapper of a pointer macro
+``sld_back_end``         ready register, row control, truncated-row list, settings
+``sld_broadcast``        central and group registers of the observed window
+``sld_matcher_column``   mismatch cost, add-compare-select and pointer of a column
+``sld_argmin``           pipelined argmin of the final costs
+``sld_traceback``        pointer selection and label assembly
+``sld_ring``             ring shift and update stages, request, status capture
+``sld_settings_sync``    core side of the request and acknowledge
+``sld_sync``             two-stage synchronizer
+``sld_reset_sync``       reset synchronizer with ``test_mode`` bypass
+``sld_clock_gate``       clock gate with test enable
+======================== ==========================================================
+
+13.2 Back-end boundary
+----------------------
+
+The back end meets the rest of the block at the signals below, all on ``clk``.
+A pulse is 1 for exactly one cycle per event, so a signal that leaves gated
+logic is qualified by the registered ready.
+
+====================== ===== ========== ===================================================
+Signal                 Dir   Width      Meaning
+====================== ===== ========== ===================================================
+``ready_q``            out   1          registered ``label_ready``, enables back-end accesses
+``row_valid``          in    1          the oldest finished row waits for the back end
+``row_bank``           in    1          its bank
+``row_number``         in    11         its row number
+``row_stripes``        in    8          its stripe count, 0 to 128
+``row_copy``           in    1          its copy mark
+``row_take``           out   1          pulse, the back end takes the row and owns its bank
+``row_done``           out   1          pulse, the back end has captured its last word of the bank
+``trunc_valid``        in    1          pulse, the oldest unfinished row is truncated
+``trunc_row``          in    11         its row number
+``trunc_copy``         in    1          its copy mark
+``trunc_current``      in    1          the truncated row is the one that the back end holds
+``back_bank``          out   1          bank of the row in the back end
+``code_read``          out   1          read of code bank word ``code_addr``
+``code_addr``          out   8
+``code_rdata``         in    16         read data, two enabled edges after the request
+``edge_read``          out   1          read of edge bank word ``edge_addr``
+``edge_addr``          out   8
+``edge_rdata``         in    17         stripe centre, two enabled edges after the request
+``ptr_write``          out   1          write of pointer word ``ptr_addr``
+``ptr_read``           out   1          read of pointer word ``ptr_addr``
+``ptr_addr``           out   8
+``ptr_wdata``          out   2C
+``ptr_rdata``          in    2C         two enabled edges after the request
+``penalty_same``       in    8          update stages, held while a request is pending
+``penalty_skip1``      in    8
+``penalty_skip2``      in    8
+``unresolved_limit``   in    4
+``windows``            in    8C         column j in bits 8j + 7 to 8j
+``ring_in_reset``      in    1          synchronized ring reset, no copy while 1
+``copy_done``          out   1          pulse, the back end has taken the row's copy
+====================== ===== ========== ===================================================
+
+The memory issues a back-end request only at an edge where ``ready_q`` is 1
+and the bank is owned by the back end. The read data registers of back-end
+reads are gated by ``ready_q``, so data arrives two enabled edges after its
+request however long the stall.
