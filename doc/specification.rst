@@ -620,8 +620,9 @@ accesses reach a macro only while all three are 1 and its bit of ``bist_men``
 is set. So no access of either kind falls in the cycle before or after a change
 of ``A_BIST_EN``, which the macro forbids. ``bist_dout`` returns the read data of
 the macro that ``bist_sel`` names (indices of section 11.1, zero-extended, 0 for
-indices 6 and 7), registered, three ``clk`` edges after the edge that samples
-the read on the test pins. Rows that overlap a test access are decoded from
+indices 6 and 7), registered. For a read sampled on the test pins at edge t, the macro reads at
+edge t + 1, ``bist_sel`` is sampled at edge t + 1, and ``bist_dout`` holds the
+word from edge t + 2 until the next word arrives. Rows that overlap a test access are decoded from
 whatever the banks hold, but each still gives exactly one end-of-row label.
 Rows whose line start comes at least four cycles after ``bist_en`` falls are
 decoded normally.

@@ -1,0 +1,150 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their cover
+.. ----------------------------------------------------------------------------
+
+===================
+sld design review
+===================
+
+1. Scope
+========
+
+The plan was reviewed before design work against the requirements and the
+kit's macro and cell data, by working concrete cases through it. A second
+reading of the plan followed and added cases C1 to C4. Each case below held for
+the plan, and the specification carries its fix. The testbench runs are named
+by their plusargs (``test=NAME``).
+
+2. Findings
+===========
+
+The table lists each failing case with its severity, the fix and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The traceback reads words 100, 99, 98 and ready falls for one edge after
+       the read of 98 is issued. A free-running read register loads 98 over
+       99, so 98 is used twice and 99 never.
+     - high
+     - Back-end reads are issued only with the registered ready high, and
+       their read data registers are gated with the stage that they feed.
+       Edge and code bank read registers follow the bank's owner.
+     - ``test=backpressure`` (random stalls in the forward pass, argmin and
+       traceback, labels checked bit for bit)
+   * - R2
+     - A stall of 1,400 cycles truncates two rows, and the second row's
+       end-of-row label has no register to wait in, so rows merge.
+     - high
+     - The deadline and a list of truncated rows sit outside the stall gate.
+       Each truncated row sends one unresolved end-of-row label. The bound on
+       back-pressure is stated (specification, section 10.3).
+     - ``test=backpressure`` asserts no truncation within the bound;
+       ``test=overload`` checks one end-of-row label per input row and the
+       flag
+   * - R3
+     - A frame starts while the last row of the previous frame waits for the
+       back end. Copying every setting at frame start decodes that row with
+       the new windows.
+     - medium
+     - Each stage copies when it starts a row that carries the frame's copy
+       mark, and the acknowledge follows the back end's copy.
+     - ``test=ring`` (update pending across a frame boundary that changes the
+       projected windows, rows on both sides checked)
+   * - R4
+     - After two updates the toggles are equal, so a core reset alone sees no
+       request and decodes with reset values while the ring reads back the
+       programmed ones.
+     - medium
+     - The release of either reset ends in a pending request, raised by the
+       ring alone, and no copy is taken during a ring reset.
+     - ``test=resets`` (each reset alone after an even and an odd number of
+       updates, a ring reset in each cycle around a copy)
+   * - R5
+     - A flag set 0.2 ns before a ``ring_clk`` capture edge is sampled directly
+       and can go metastable.
+     - medium
+     - Flags are sticky on ``clk`` and pass two-stage synchronizers before the
+       capture stage. The clear bit acts through the request.
+     - sign-off crossings check; ``test=overload`` raises each flag and reads
+       it back through the ring
+   * - R6
+     - A row of 44 stripes on 40 columns saturates, the argmin picks column 0
+       and the traceback wraps to column 63.
+     - medium
+     - A saturated row follows no pointers and labels every stripe unresolved
+       with index 0. The column is clamped at 0.
+     - ``test=overload`` and ``test=saturation``
+   * - R7
+     - The 90 um channel between the macro rows would hold the code unit, the
+       traceback and the hold buffers at 96% with halos.
+     - medium
+     - The channel is about 150 um high and holds only the memory port
+       registers and hold buffers.
+     - first placement and global route, with the congestion map in its run
+       record
+   * - R8
+     - With C[j-1] = 1020, C[j-2] + P1 = 1016 and m = 10, saturating before
+       the comparison ties at 1023 and picks the diagonal.
+     - low
+     - Candidates are compared as unsaturated sums, and only the winner plus
+       m saturates.
+     - ``test=saturation`` (directed case near saturation)
+   * - R9
+     - With one register on ``bist_en`` the front end can write in the cycle
+       before ``A_BIST_EN`` changes.
+     - low
+     - Three ``bist_en`` registers, see C4.
+     - ``test=bist`` (entering and leaving test with traffic running)
+   * - C1
+     - With predecessors j-1, j-2 and j-3 every step advances a column, so at
+       step 41 every column of a 40-column matcher is saturated. A 256-edge
+       row of 128 stripes is never decoded, and one false stripe among 40
+       loses the whole row.
+     - high
+     - The same-stripe predecessor (column j, penalty P0) is added to the
+       diagonal, one-skipped and two-skipped moves, so four predecessors fill
+       the 2-bit pointer. The traceback steps back 0 to 3 columns. Tie order
+       is diagonal, then lowest column.
+     - ``test=overload`` and ``test=workload`` (rows with more stripes than
+       columns, checked against the model)
+   * - C2
+     - A request synchronized during a frame's first row is copied only by
+       the back end, then acknowledged, so the edge and width thresholds stay
+       old and the frame is decoded with mixed settings.
+     - medium
+     - The edge unit alone samples the request, at the frame start beat, and
+       marks that row. The code unit and the back end copy only on the mark.
+     - ``test=ring`` (updates landing in the first row of a frame)
+   * - C3
+     - The first row of a frame is truncated while the back end is stopped,
+       so the back end never sees the frame's mark, keeps old windows and
+       never acknowledges.
+     - medium
+     - A truncated row keeps its copy mark in the truncated-row list, and the
+       back end copies and acknowledges when it sends that row's label.
+     - ``test=overload`` (a stall across a frame start with an update
+       pending)
+   * - C4
+     - With E1 blocking functional enables and E2 driving ``A_BIST_EN``, an
+       edge write on leaving test falls in the cycle in which ``A_BIST_EN`` is
+       still 1, and the next one in the cycle after it falls.
+     - medium
+     - Functional accesses are blocked while E1, E2 or E3 is 1, and test
+       accesses pass only while all three are 1.
+     - ``test=bist``
+   * - D1
+     - Two edges in one beat need a merge FIFO whose depth no input bounds,
+       and its overflow would make the edge list depend on cycle timing.
+     - low
+     - An edge at the pixel after an edge is suppressed, so each beat yields
+       at most one edge and no FIFO is needed.
+     - ``test=random`` (model check of every edge list)
