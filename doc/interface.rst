@@ -103,9 +103,9 @@ The test port follows section 11.3 of the specification. A test access is
 presented on ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr`` and
 ``bist_din`` for one rising edge of ``clk``. ``bist_en`` must be 1 at that edge
 and at the two edges before it, or the access is dropped. Read
-data for a read sampled at edge t is on ``bist_dout`` after edge t + 2, with
-``bist_sel`` sampled at edge t + 1. Bits above the width of the selected macro
-read 0.
+data for a read sampled at edge t is on ``bist_dout`` after edge t + 3, with
+``bist_sel`` sampled at edge t, and stays there until the next test read
+returns. Bits above the width of the selected macro read 0.
 
 6. Scan
 =======

@@ -152,15 +152,18 @@ traceback                                                        reads pointers,
 
 The back end starts a row when the code unit has finished it and the back end
 has finished the previous row. It needs at most 2n + 48 cycles with the
-registered ready high for a row of n stripes, where 48 covers the pipeline
-latency and the argmin. A row must leave the back end before the line start
+registered ready high for a row of n stripes, where 48 bounds the pipeline
+latency and the argmin. The RTL takes 2n + 10 from the take of the row to its
+end-of-row label in the unit simulation of the back end. A row must leave the back end before the line start
 that follows the next one, when the edge unit takes its bank again. A row that
 has not finished by then is truncated (section 10.3).
 
-The code unit follows the edge unit a few cycles behind, so with all 256 edges
-at the end of a row it finishes shortly after the row's last beat. The 128
-stripes of such a row need 304 enabled cycles of the 1,024 before the deadline.
-The back-pressure that loses no row is stated in section 10.3.
+Edge writes hold the edge bank's port, so the code unit's reads and stripe
+writes wait for free cycles. With all 256 edges in the last 256 beats of a row
+the code unit finishes about 400 cycles after the row's last beat (403 in the
+unit simulation of the front end). The 128 stripes of such a row then need 304
+enabled cycles of the remaining 620 before the deadline. The back-pressure that
+loses no row is stated in section 10.3.
 
 5. Pixel input
 ==============
@@ -204,7 +207,9 @@ and a falling edge when the same holds for e[x] = -d[x]. T is the 12-bit edge
 threshold. Edges are taken in ascending x. An edge at x + 1 is suppressed when
 an edge was taken at x, so no two edges are adjacent and each beat yields at
 most one edge. Suppressed edges are not counted anywhere. The first 256 edges
-of a row are kept. Later edges are dropped and set the dropped-edges flag.
+of a row are kept. Later edges are dropped and set the dropped-edges flag, and
+a dropped edge still suppresses the position after it. Beat b decides
+positions 2b - 3 and 2b - 2, so one fit pipeline serves both lanes.
 
 6.3 Subpixel fit
 ----------------
@@ -271,6 +276,9 @@ W1 <= wq < W2             1
 wq >= W2                  2
 ========================= ======
 
+The first row that holds gives the symbol, so with W1 > W2 a width below W1 is
+symbol 0.
+
 The distance to the nearer threshold is dist = min(abs(wq - W1), abs(wq - W2)).
 With the 10-bit confidence margin M, the 2-bit confidence is 3 when
 dist >= 3M, 2 when dist >= 2M, 1 when dist >= M and 0 otherwise.
@@ -319,7 +327,8 @@ Control at a rising edge     Action
 Capture takes priority over shift at the same edge. An update at the same edge
 as a shift or capture copies the shift stages as they were before that edge.
 ``ring_so`` is the shift stage of position 0, so after a capture the first bit
-out is position 0. The ring length is L = 74 + 8C, 394 positions for C = 40
+out is position 0. The shift stages reset to the values of their update stages, and the status
+positions to 0. The ring length is L = 74 + 8C, 394 positions for C = 40
 columns. The ring of the second instance is chained from ``ring_so`` of the
 first.
 
@@ -394,7 +403,8 @@ A copy mark on a row that is truncated is honoured when the back end sends
 that row's label, which comes before any later row.
 
 When the clear status bit is 1 in the copied settings, the edge unit clears the
-dropped-edges and truncated-rows flags at the copy, and the ring clears the
+dropped-edges and truncated-rows flags one cycle after the copy (a flag set in
+that cycle stays set), and the ring clears the
 lost-update flag when it accepts that update.
 
 8.5 Request and acknowledge
@@ -409,10 +419,14 @@ synchronized request and the acknowledge differ.
 The ring toggles the request for three events: an accepted ``ring_update``, the
 release of the ring reset, and the release of the core reset as seen through a
 two-stage synchronizer of ``rst_n`` on ``ring_clk``. Reset releases are held
-until no request is outstanding and are then served by one toggle. An update
+until no request is outstanding and are then served by one toggle, together
+with an update accepted at the same edge. A ring reset also counts as a release
+of the core reset, since the ring cannot tell whether the core was reset while
+the ring was. An update
 that arrives while a request is outstanding is ignored and sets the
 lost-update flag, because the update stages must hold still until the core has
-copied them. The core toggles the acknowledge when the back end has copied.
+copied them. The core toggles the acknowledge each time the back end has copied. A copy is
+in flight from the edge unit's copy until the back end's.
 Only the ring toggles the request and only the core toggles the acknowledge,
 so two events can never cancel each other.
 
@@ -562,7 +576,7 @@ A row is decoded in full when the back end receives 2n + 48 enabled cycles
 between the later of the code unit finishing the row and the back end
 finishing the previous row, and the line start after next. With 256 edges at
 the end of every row this holds when ``label_ready`` is 1 in at least half of
-the cycles of every row time. The testbench's bounded random back-pressure
+the cycles between the code unit finishing a row and the deadline. The testbench's bounded random back-pressure
 keeps ready high in at least 3 of 4 cycles on average, with low runs of at most
 16 cycles, and asserts that no row is truncated.
 
@@ -604,7 +618,15 @@ Index Instance         Macro                             Use
 A bank is owned by the front end from the line start of its row until the code
 unit has finished the row, and then by the back end until the back end has
 read its last word. Within the front end the edge write goes first, then the
-stripe record write, then the code unit's read, one access per cycle. The read
+stripe record write, then the code unit's read, one access per cycle. Edge
+writes, row starts and row ends leave the edge unit in order, 13 edges after
+the pixel pins, and bank ownership and truncation are decided on that row
+start. The code unit tracks at most two rows, so a row start that finds a third
+aborts the oldest row in the code unit, which is reported as truncated. A
+truncation decided at the edge at which the back end takes the row counts as
+truncating the row that the back end holds, and a row whose last word is
+captured at the edge of its deadline is not truncated. A pointer write and read
+in one cycle act as a write. The read
 data register of each edge and code bank follows the owner of the bank. It is
 free-running while the front end owns the bank and gated by the registered
 ready while the back end owns it. The pointer macros belong to the back end
@@ -620,9 +642,12 @@ accesses reach a macro only while all three are 1 and its bit of ``bist_men``
 is set. So no access of either kind falls in the cycle before or after a change
 of ``A_BIST_EN``, which the macro forbids. ``bist_dout`` returns the read data of
 the macro that ``bist_sel`` names (indices of section 11.1, zero-extended, 0 for
-indices 6 and 7), registered. For a read sampled on the test pins at edge t, the macro reads at
-edge t + 1, ``bist_sel`` is sampled at edge t + 1, and ``bist_dout`` holds the
-word from edge t + 2 until the next word arrives. Rows that overlap a test access are decoded from
+indices 6 and 7), registered. ``bist_sel`` is sampled with the read. For a read sampled on the
+test pins at edge t, the macro reads at edge t + 1, the bank's read data
+register takes the word at edge t + 2, and ``bist_dout`` holds it from edge
+t + 3 until the next test read returns. ``bist_dout`` is 0 after reset. The
+read data registers keep capturing during a test access, so back-end reads
+that overlap one are not kept in step. Rows that overlap a test access are decoded from
 whatever the banks hold, but each still gives exactly one end-of-row label.
 Rows whose line start comes at least four cycles after ``bist_en`` falls are
 decoded normally.
@@ -746,7 +771,23 @@ Signal                 Dir   Width      Meaning
 ``copy_done``          out   1          pulse, the back end has taken the row's copy
 ====================== ===== ========== ===================================================
 
+The back end takes a row when it is idle, its truncated-row list is empty,
+``row_valid`` is 1 and ``trunc_valid`` is 0, so ``trunc_valid`` comes straight
+from a register. ``row_done`` is asserted at the edge that loads the row's
+end-of-row label into the label register, and never for a row that was
+truncated while the back end held it. The copy mark of such a row is ignored,
+because the back end copied at the take. The back end copies its settings and
+asserts ``copy_done`` at the enabled edge after it takes a copy-marked row or
+sends a copy-marked truncated-row label. A truncation enters the four-entry list
+only while the list has room and no overflow is counted; otherwise the 11-bit
+overflow count takes it, with its copy mark. The columns compute at every
+enabled edge, and only the pointer words of real steps are written. The column
+count is a multiple of 8 from 32 to 48.
+
 The memory issues a back-end request only at an edge where ``ready_q`` is 1
-and the bank is owned by the back end. The read data registers of back-end
+and the bank is owned by the back end. A bank that the back end owns is driven
+straight from the back end's request registers through the owner multiplexer,
+with the macro enable masked by ``ready_q``, so that the read latency is the
+same as for the pointer macros. The read data registers of back-end
 reads are gated by ``ready_q``, so data arrives two enabled edges after its
 request however long the stall.
