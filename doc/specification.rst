@@ -15,7 +15,7 @@ block finds up to 256 intensity edges in the row, pairs them into stripes,
 classifies each stripe width as one of three symbols, and gives each stripe a
 De Bruijn window made of its own symbol and those of its next three neighbours.
 A dynamic-programming matcher aligns the observed windows with the projected
-windows of 40 columns, one per projected stripe. Each observed stripe then
+windows of C = 32 columns, one per projected stripe. Each observed stripe then
 leaves the block as one 40-bit label that names its projected stripe and its
 image position.
 
@@ -42,7 +42,7 @@ Port                Dir   Width Edge  Function
 ``pix_line_start``  in    1     north first beat of a row
 ``pix_frame_start`` in    1     north first beat of a frame, together with line start
 ``pix_valid``       in    1     north beat valid
-``label_data``      out   40    north label, fields in section 9
+``label_data``      out   40    north label, fields in section 10
 ``label_valid``     out   1     north one label is transferred in this cycle
 ``label_ready``     in    1     north consumer can take labels
 ``clk``             in    1     west  core clock, 137.5 MHz
@@ -328,7 +328,7 @@ Capture takes priority over shift at the same edge. An update at the same edge
 as a shift or capture copies the shift stages as they were before that edge.
 ``ring_so`` is the shift stage of position 0, so after a capture the first bit
 out is position 0. The shift stages reset to the values of their update stages, and the status
-positions to 0. The ring length is L = 74 + 8C, 394 positions for C = 40
+positions to 0. The ring length is L = 74 + 8C, 330 positions for C = 32
 columns. The ring of the second instance is chained from ``ring_so`` of the
 first.
 
@@ -455,7 +455,11 @@ an update with the clear status bit set, as described in section 8.4.
 9.1 Projected windows
 ---------------------
 
-The matcher has C columns, one per projected stripe, with C = 40. Column j holds
+The matcher has C columns, one per projected stripe, with C = 32. The plan
+set C = 40 and allowed 32 to 48 after the first synthesis. At C = 40 the first
+synthesis gave 34,386 cells without buffers (43,285 with them), and at C = 32
+it gave 28,878 (36,384), so C = 32 comes nearest the planned 31,000 cells
+(runs record of the trial synthesis). Column j holds
 its projected window as four 2-bit symbols, symbol t in bits 2t + 1 to 2t. A
 projected symbol of 3 matches no observed symbol.
 

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module sld #(
-    parameter int COLUMNS = 40
+    parameter int COLUMNS = 32
 ) (
     input  logic [19:0] pix_data,
     input  logic        pix_line_start,

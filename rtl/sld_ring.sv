@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module sld_ring #(
-    parameter int COLUMNS = 40
+    parameter int COLUMNS = 32
 ) (
     input  logic                 ring_clk,
     input  logic                 rst_n,

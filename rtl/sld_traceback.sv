@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module sld_traceback #(
-    parameter int COLUMNS = 40
+    parameter int COLUMNS = 32
 ) (
     input  logic                 clk,
     input  logic                 rst_n,

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, implementation and sign-off targets of sld
+# ----------------------------------------------------------------------------
+SHELL := /bin/bash
+
+.PHONY: FORCE
+
+# ============================================================================
+# Implementation
+# ============================================================================
+# Each stage keeps a hash of its inputs in build/flow/STAGE.hash, rewritten only
+# when the hash changes, so that stages rerun on content and not on dates.
+
+FLOW      := build/flow
+DESIGN    ?= design.json
+OPENROAD  := openroad -no_init -exit
+RTL_FILES  = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN))
+
+FLOW_COMMON := flow/lib.tcl flow/settings.tcl
+TIMING      := constraints/sld_func.sdc constraints/sld_common.sdc
+RESULTS     := ^(synth|floorplan|scan|stage|constraints|global placement|after|detailed placement|placed|cts|post cts)
+
+# stamp NAME, inputs
+define stamp
+	@mkdir -p $(FLOW)
+	@sha256sum $(2) | sha256sum > $(FLOW)/$(1).hash.new
+	@if cmp -s $(FLOW)/$(1).hash.new $(FLOW)/$(1).hash; then rm $(FLOW)/$(1).hash.new; \
+	 else mv $(FLOW)/$(1).hash.new $(FLOW)/$(1).hash; fi
+endef
+
+# run LOG, command
+define run
+	@echo "$(2)"
+	@$(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
+	@grep -E "$(RESULTS)" $(1) || true
+endef
+
+.PHONY: synth floorplan scan pdn global_place scan_stitch detail_place cts post_cts report check_floorplan flow_clean
+
+synth:        $(FLOW)/synth.v
+floorplan:    $(FLOW)/floorplan.odb
+scan:         $(FLOW)/scan.odb
+pdn:          $(FLOW)/pdn.odb
+global_place: $(FLOW)/global_place.odb
+scan_stitch:  $(FLOW)/scan_stitch.odb
+detail_place: $(FLOW)/detail_place.odb
+cts:          $(FLOW)/cts.odb
+post_cts:     $(FLOW)/post_cts.odb
+report:       $(FLOW)/reports/placed.png
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(FLOW)/synth.hash: FORCE
+	$(call stamp,synth,$(DESIGN) $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/sld_clock_gate.v)
+
+# ABC hangs where TMPDIR is long, so it is kept short.
+$(FLOW)/synth.v: $(FLOW)/synth.hash
+	$(call run,$(FLOW)/synth.log,env SLD_DESIGN=$(DESIGN) TMPDIR=/tmp yosys -c flow/synth.tcl)
+
+# ----------------------------------------------------------------------------
+# Floorplan to detailed placement
+# ----------------------------------------------------------------------------
+$(FLOW)/floorplan.hash: $(FLOW)/synth.v FORCE
+	$(call stamp,floorplan,$< flow/floorplan.tcl flow/sld.pins $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.hash
+	$(call run,$(FLOW)/floorplan.log,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW)/scan.hash: $(FLOW)/floorplan.odb FORCE
+	$(call stamp,scan,$< flow/scan_replace.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/scan.odb: $(FLOW)/scan.hash
+	$(call run,$(FLOW)/scan.log,$(OPENROAD) flow/scan_replace.tcl)
+
+$(FLOW)/pdn.hash: $(FLOW)/scan.odb FORCE
+	$(call stamp,pdn,$< flow/pdn.tcl $(FLOW_COMMON))
+
+$(FLOW)/pdn.odb: $(FLOW)/pdn.hash
+	$(call run,$(FLOW)/pdn.log,$(OPENROAD) flow/pdn.tcl)
+
+$(FLOW)/global_place.hash: $(FLOW)/pdn.odb FORCE
+	$(call stamp,global_place,$< flow/global_place.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/global_place.odb: $(FLOW)/global_place.hash
+	$(call run,$(FLOW)/global_place.log,$(OPENROAD) flow/global_place.tcl)
+
+$(FLOW)/scan_stitch.hash: $(FLOW)/global_place.odb FORCE
+	$(call stamp,scan_stitch,$< flow/scan_stitch.tcl $(FLOW_COMMON))
+
+$(FLOW)/scan_stitch.odb: $(FLOW)/scan_stitch.hash
+	$(call run,$(FLOW)/scan_stitch.log,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(FLOW)/detail_place.hash: $(FLOW)/scan_stitch.odb FORCE
+	$(call stamp,detail_place,$< flow/detail_place.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/detail_place.odb: $(FLOW)/detail_place.hash
+	$(call run,$(FLOW)/detail_place.log,$(OPENROAD) flow/detail_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+$(FLOW)/cts.hash: $(FLOW)/detail_place.odb FORCE
+	$(call stamp,cts,$< flow/cts.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/cts.odb: $(FLOW)/cts.hash
+	$(call run,$(FLOW)/cts.log,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW)/post_cts.hash: $(FLOW)/cts.odb FORCE
+	$(call stamp,post_cts,$< flow/post_cts.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/post_cts.odb: $(FLOW)/post_cts.hash
+	$(call run,$(FLOW)/post_cts.log,$(OPENROAD) flow/post_cts.tcl)
+
+# ----------------------------------------------------------------------------
+# Reports and checks
+# ----------------------------------------------------------------------------
+$(FLOW)/report.hash: $(FLOW)/detail_place.odb FORCE
+	$(call stamp,report,$< flow/report.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/reports/placed.png: $(FLOW)/report.hash
+	$(call run,$(FLOW)/report.log,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl)
+
+check_floorplan: $(FLOW)/detail_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+flow_clean:
+	rm -rf $(FLOW)

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# sld_shift.sdc  Scan shift mode
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk      -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+# ----------------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------------
+# Shift mode: every scan flop shifts, and test_mode holds both resets released
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+
+source constraints/sld_common.sdc
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  {*}$core_clock -max 16.0 $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0.0  $core_scan_inputs
+set_output_delay {*}$core_clock -max 16.0 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0  $core_scan_outputs
+
+set ring_scan_inputs  [get_ports {scan_in[8] scan_in[9]}]
+set ring_scan_outputs [get_ports {scan_out[8] scan_out[9]}]
+set_input_delay  {*}$ring_clock -max 16.0 $ring_scan_inputs
+set_input_delay  {*}$ring_clock -min 0.0  $ring_scan_inputs
+set_output_delay {*}$ring_clock -max 16.0 $ring_scan_outputs
+set_output_delay {*}$ring_clock -min 0.0  $ring_scan_outputs

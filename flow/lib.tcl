@@ -1,0 +1,243 @@
+# ----------------------------------------------------------------------------
+# lib.tcl  Shared procedures of the sld flow
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+
+set flow_dir build/flow
+set stage_start [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+proc read_kit {} {
+    global kit_cells kit_srams tech_lef cell_lef macro_masters corner_files thread_count
+
+    set_thread_count $thread_count
+    define_corners {*}[dict keys $corner_files]
+    dict for {corner names} $corner_files {
+        lassign $names cell_lib macro_suffix
+        read_liberty -corner $corner $kit_cells/lib/$cell_lib
+        foreach master $macro_masters {
+            read_liberty -corner $corner $kit_srams/lib/${master}_${macro_suffix}.lib
+        }
+    }
+
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $macro_masters {
+        read_lef $kit_srams/lef/$master.lef
+    }
+}
+
+proc open_stage {name} {
+    global flow_dir
+    read_kit
+    read_db $flow_dir/$name.odb
+}
+
+proc save_stage {name} {
+    global flow_dir stage_start
+    write_db $flow_dir/$name.odb
+    puts [format "stage %s: saved in %d s" $name [expr {[clock seconds] - $stage_start}]]
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+proc read_timing {{tree_built 0}} {
+    global routing_layers dont_use_cells
+    set ::clock_tree_built $tree_built
+    # A query in the constraints that matches nothing stops the flow.
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename $query ::sld_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::sld_QUERY {*}$args]
+            if {![llength $found]} { error "QUERY $args matches nothing" }
+            return $found
+        }]
+    }
+    set ::sld_test_inputs_free 1
+    set failed [catch {read_sdc constraints/sld_func.sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::sld_$query ::$query
+    }
+    if {$failed} { error $message }
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_routing_layers -signal $routing_layers
+
+    # Scan flops stay usable here, since scan_replace and sizing need them.
+    set_dont_use [lsearch -all -inline -not $dont_use_cells sg13g2_sdf*]
+}
+
+proc report_slack {label} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        set tns   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        puts [format "%s %-4s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns" \
+            $label $corner [expr {min(0, $setup)}] $tns [expr {min(0, $hold)}]]
+    }
+}
+
+# Unconstrained endpoints, unclocked registers and the like stop the flow. Scan
+# pins that wait for stitching are the only endpoints allowed to be free.
+proc check_constraints {} {
+    set waiting 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pin {SCD SCE} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} { incr waiting }
+        }
+    }
+
+    sta::redirect_string_begin
+    check_setup -verbose
+    set found [string trim [sta::redirect_string_end]]
+    set sections [regexp -all -inline {Warning: [^\n]*} $found]
+    set unconstrained 0
+    regexp {There are (\d+) unconstrained endpoints} $found -> unconstrained
+    if {[llength $sections] > ($unconstrained > 0) || $unconstrained != $waiting} {
+        puts $found
+        error "check_setup is not clean"
+    }
+    puts "constraints: check_setup clean, $waiting scan pins wait for stitching"
+}
+
+# Macros inside the core, on the grid, apart, in R0 or MX, and every supply pin on its net.
+proc check_macros_and_supplies {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            }
+        }
+        if {![$master isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro [$inst getName] is outside the core"
+        }
+        if {[$box xMin] % 5 || [$box yMin] % 5} { error "macro [$inst getName] is off the manufacturing grid" }
+        if {[$inst getOrient] ni {R0 MX}} { error "macro [$inst getName] is in [$inst getOrient]" }
+        if {![$inst isFixed]} { error "macro [$inst getName] is not fixed" }
+        foreach other $boxes {
+            lassign $other name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                error "macros [$inst getName] and $name overlap"
+            }
+        }
+        lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Metal2 is reduced where it serves cell pins, but not over the cell-free gaps
+# of the upper macro row, which carry the traffic between the north and the channel.
+proc set_routing_adjustments {} {
+    global layer_adjustments gap_adjustment
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set block [ord::get_db_block]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set inside 0
+        foreach inst [$block getInsts] {
+            set macro [$inst getBBox]
+            if {[[$inst getMaster] isBlock] && [$box xMin] <= [$macro xMin] && [$box xMax] >= [$macro xMax]} { incr inside }
+        }
+        if {$inside} continue
+        set area [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+            [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+        foreach layer {Metal2 Metal3 Metal4} {
+            set_global_routing_region_adjustment $area -layer $layer -adjustment $gap_adjustment
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+proc find_macro {master_pattern name_pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match $master_pattern [$master getName]] \
+                && [string match $name_pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one macro $master_pattern named $name_pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# The port at the root of a clock net, found through clock gates and buffers.
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set input ""
+        foreach pin {CLK A} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} { set input $iterm; break }
+        }
+        if {$input eq ""} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Pin file: {edge {layer LAYER spans {{FROM TO {NAME ...}} ...}} ...}
+proc read_pin_file {path} {
+    set edges {}
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set words [regexp -all -inline {\S+} $line]
+        switch [lindex $words 0] {
+            edge    { set edge [lindex $words 1]; dict set edges $edge layer [lindex $words 2]; dict set edges $edge spans {} }
+            span    { dict with edges $edge { lappend spans [list [lindex $words 1] [lindex $words 2] {}] } }
+            default {
+                dict with edges $edge {
+                    set last [lindex $spans end]
+                    lset spans end 2 [concat [lindex $last 2] [list [lindex $words 0]]]
+                }
+            }
+        }
+    }
+    close $channel
+    return $edges
+}
+
+proc cell_area_um2 {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {![$master isFiller]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list $cells $macros]
+}

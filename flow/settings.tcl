@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Kit paths and flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set kit_cells   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set kit_srams   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef    $kit_cells/lef/sg13g2_tech.lef
+set cell_lef    $kit_cells/lef/sg13g2_stdcell.lef
+
+set macro_masters {
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+
+# The SRAM fast views are characterised at -55 C, the cells at -40 C.
+set corner_files {
+    slow {sg13g2_stdcell_slow_1p08V_125C.lib  slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C.lib  fast_1p32V_m55C}
+}
+
+set dont_use_cells {
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_sdf*
+    sg13g2_dl*
+    sg13g2_antennanp
+}
+
+set thread_count    4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_period_ps     7270
+set abc_driver          sg13g2_buf_4
+set abc_load_ff         6.0
+set tie_high            {sg13g2_tiehi L_HI}
+set tie_low             {sg13g2_tielo L_LO}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization  0.52
+set die_aspect          1.6
+set core_margin_x       10.08
+set core_margin_y       11.34
+set site_name           CoreSite
+
+# Macro band, from the south edge of the core
+set macro_south_gap     0.0
+set macro_channel       150.0
+set macro_row_gap       50.0
+set macro_halo          10.0
+
+# Pins
+set pin_file            flow/sld.pins
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.44
+set strap_core_width    1.60
+set strap_core_pitch    75.60
+set strap_macro_width   2.00
+set strap_macro_pitch   25.20
+set top_strap_width     4.00
+set top_strap_pitch     75.60
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.60
+set routing_layers      Metal2-Metal5
+set layer_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set gap_adjustment      0.10
+set hold_margin         0.05
+set setup_margin        0.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains_clk     8
+set scan_chains_ring    2
+set scan_chain_limit    600
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer   sg13g2_buf_16
+set clock_cluster_size  8
+set clock_cluster_span  60
+set clock_buffer_span   100

@@ -1,0 +1,722 @@
+// ----------------------------------------------------------------------------
+// sld_tb_tests.svh  Test sequences of the sld testbench
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Row sources
+  // ==========================================================================
+
+  // Random rows with short rows, idle cycles, extra beats and stray frame
+  // starts. A short row moves the deadline of the row before it.
+  function automatic row_plan random_plan();
+    row_plan p;
+    int      choice;
+    choice = $urandom_range(0, 11);
+    if (choice < 6)
+      p = stimulus::random_row($urandom_range(4, 300), $urandom_range(0, 6));
+    else if (choice < 9)
+      p = stimulus::pattern_row($urandom_range(0, 4));
+    else if (choice == 9)
+      p = stimulus::flat_row($urandom_range(0, 1023));
+    else if (choice == 10)
+      p = stimulus::dense_row();
+    else begin
+      p       = stimulus::random_row($urandom_range(4, 80), 2);
+      p.beats = $urandom_range(40, 900);
+      p.kind  = "short";
+      p.truncation_allowed = 1;
+      if (expected.size() > 0)
+        expected[expected.size()-1].truncation_allowed = 1;
+    end
+    if ($urandom_range(0, 9) == 0)
+      p.idle_permille = $urandom_range(1, 20);
+    if ($urandom_range(0, 3) == 0)
+      p.idle_after = $urandom_range(1, 60);
+    if ($urandom_range(0, 9) == 0)
+      p.stray_frame_beat = $urandom_range(1, 1023);
+    if (p.beats == ROW_BEATS && $urandom_range(0, 11) == 0)
+      p.beats = ROW_BEATS + $urandom_range(1, 40);
+    return p;
+  endfunction
+
+  function automatic row_plan filler_row();
+    row_plan p;
+    case (filler_kind)
+      "random": p = random_plan();
+      default:  p = stimulus::pattern_row($urandom_range(0, 4));
+    endcase
+    p.frame_start = filler_count % filler_frame_every == 0;
+    filler_count++;
+    return p;
+  endfunction
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  // Write, read back and wait for the acknowledge; frames must keep coming
+  task automatic program_settings(settings_t values);
+    ring_write(values);
+    wait (outstanding == 0);
+  endtask
+
+  // Time of the next line start after the row now being sent
+  function automatic real next_line_start();
+    row_record r;
+    r = started[started.size()-1];
+    return r.start_time + r.cycles * clk_period;
+  endfunction
+
+  function automatic real ring_edge_before(real t);
+    real first;
+    first = ring_phase + ring_period / 2.0;
+    return first + ring_period * $floor((t - first) / ring_period);
+  endfunction
+
+  task automatic wait_next_row();
+    wait_rows(rows_started + 1);
+  endtask
+
+  task automatic wait_until(real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    row_plan   rows [$];
+    row_record window [$];
+    real       first_start;
+    real       end_start;
+    int        fewest;
+
+    filler_enabled = 1;
+    settle();
+    program_settings(pattern_settings(0));
+    wait_next_row();
+
+    for (int i = 0; i < 21; i++) begin
+      row_plan p;
+      p             = stimulus::pattern_row(i);
+      p.frame_start = i % 8 == 0;
+      p.measured    = i < 20;
+      if (stimulus::edge_count(p) != MAX_EDGES)
+        fail($sformatf("stimulus: workload row %0d (%s) has %0d edges", i, p.kind, stimulus::edge_count(p)));
+      rows.push_back(p);
+    end
+    deadline_check = 1;
+    fork
+      run_rows(rows);
+      begin
+        wait_rows(rows_started + 6);
+        ring_read();
+      end
+    join
+    filler_enabled = 0;
+    drain();
+    deadline_check = 0;
+
+    foreach (finished[i])
+      if (finished[i].measured)
+        window.push_back(finished[i]);
+    if (window.size() != 20) begin
+      fail($sformatf("workload: %0d rows measured, expected 20", window.size()));
+      return;
+    end
+    first_start = window[0].start_time;
+    end_start   = window[19].start_time + window[19].cycles * clk_period;
+    fewest      = MAX_EDGES + 1;
+    foreach (window[i]) begin
+      if (window[i].truncated)
+        fail($sformatf("workload: row %0d truncated", window[i].row));
+      if (window[i].edges < fewest)
+        fewest = window[i].edges;
+    end
+    figures.push_back($sformatf("FIGURE row_cycles %0d",
+                                int'($ceil((end_start - first_start) / clk_period / 20.0 - 0.001))));
+    figures.push_back($sformatf("FIGURE row_edges %0d", fewest));
+    ring_read();
+  endtask
+
+  // ==========================================================================
+  // backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    row_plan rows [$];
+    filler_enabled = 1;
+    settle();
+    program_settings(pattern_settings(0));
+    wait_next_row();
+    ready_mode = 1;
+    for (int i = 0; i < 24; i++) begin
+      row_plan p;
+      p             = stimulus::pattern_row(i);
+      p.frame_start = i % 6 == 0;
+      rows.push_back(p);
+    end
+    run_rows(rows);
+    filler_enabled = 0;
+    drain();
+    ready_mode = 0;
+    if (rows_truncated != 0)
+      fail($sformatf("backpressure: %0d rows truncated within the bound", rows_truncated));
+    ring_read();
+  endtask
+
+  // ==========================================================================
+  // overload
+  // ==========================================================================
+
+  // Stall with truncation allowed for every row it can reach
+  task automatic long_stall(int cycles, bit overflow);
+    truncation_window = 1;
+    overflow_window   = overflow;
+    foreach (expected[i]) begin
+      expected[i].truncation_allowed = 1;
+      expected[i].overflow_allowed   = overflow;
+    end
+    stall(cycles);
+    wait_next_row();
+    wait_next_row();
+    truncation_window = 0;
+    overflow_window   = 0;
+  endtask
+
+  task automatic test_overload();
+    row_plan   rows [$];
+    row_plan   p;
+    settings_t next;
+    real       frame_time;
+    int        truncated;
+
+    filler_enabled = 1;
+    settle();
+    program_settings(pattern_settings(0));
+    wait_next_row();
+
+    // dropped edges, more stripes than columns, empty rows
+    step("dropped edges, wide and empty rows");
+    rows.push_back(stimulus::dense_row());
+    rows.push_back(stimulus::pattern_row(3));
+    rows.push_back(stimulus::flat_row(BASE_LEVEL));
+    rows.push_back(stimulus::flat_row(1023));
+    rows.push_back(stimulus::pattern_row(0));
+    run_rows(rows);
+    rows.delete();
+    wait_next_row();
+    wait_next_row();
+    ring_read();
+
+    // a long stall truncates about two rows
+    step("long stall");
+    truncated = rows_truncated;
+    long_stall(2600, 0);
+    wait_next_row();
+    if (rows_truncated == truncated)
+      fail("overload: a stall of 2600 cycles truncated no row");
+    ring_read();
+
+    // the first row of a frame is truncated with an update pending
+    step("truncated first row of a frame with an update pending");
+    next = pattern_settings(4);
+    ring_load(next, 1);
+    filler_enabled = 0;
+    rows.push_back(stimulus::pattern_row(0));
+    p = stimulus::pattern_row(0);
+    p.frame_start = 1;
+    rows.push_back(p);
+    for (int i = 0; i < 4; i++)
+      rows.push_back(stimulus::pattern_row(i + 1));
+    foreach (rows[i])
+      send(rows[i]);
+    wait_next_row();
+    frame_time = next_line_start();
+    ring_commit(frame_time - 40 * clk_period);
+    filler_enabled = 1;
+    wait_until(frame_time + 900 * clk_period);
+    long_stall(1500, 0);
+    wait (outstanding == 0);
+    foreach (finished[i])
+      if (finished[i].frame_first && finished[i].start_time == frame_time && !finished[i].truncated)
+        fail("overload: the first row of the frame was not truncated by a stall over its deadline");
+    rows.delete();
+
+    // a stall of seven row times overflows the list of truncated rows
+    step("stall of seven rows");
+    truncated = overflow_labels;
+    long_stall(7 * ROW_BEATS + 300, 1);
+    wait_next_row();
+    if (overflow_labels == truncated)
+      fail("overload: no truncated-row label with row number 2047 after a stall of seven rows");
+
+    // short rows and rows with extra beats
+    step("short rows and extra beats");
+    p = stimulus::pattern_row(1);
+    p.truncation_allowed = 1;
+    rows.push_back(p);
+    p = stimulus::random_row(20, 0);
+    p.beats = 300;
+    p.kind  = "short";
+    p.truncation_allowed = 1;
+    rows.push_back(p);
+    p = stimulus::pattern_row(0);
+    p.truncation_allowed = 1;
+    rows.push_back(p);
+    p = stimulus::pattern_row(2);
+    p.beats = ROW_BEATS + 30;
+    rows.push_back(p);
+    run_rows(rows);
+    rows.delete();
+    wait_next_row();
+    ring_read();
+
+    // clear the flags, then stop clearing
+    step("clear the flags");
+    next = pattern_settings(0);
+    next.clear_status = 1;
+    program_settings(next);
+    wait_next_row();
+    ring_read();
+    next.clear_status = 0;
+    program_settings(next);
+    ring_read();
+  endtask
+
+  // ==========================================================================
+  // ring
+  // ==========================================================================
+
+  // Queue two rows so that the second one, a frame start, is sampled at a
+  // chosen distance after a ring clock edge, and return that edge
+  task automatic frame_after_edge(real low, real high, output real update_edge, output real frame_time);
+    row_plan first;
+    row_plan second;
+    real     start;
+    wait_next_row();
+    start = next_line_start();
+    first = stimulus::pattern_row(0);
+    for (int idle = 0; idle < 200; idle++) begin
+      frame_time = start + (ROW_BEATS + idle) * clk_period;
+      update_edge = ring_edge_before(frame_time - low);
+      if (frame_time - update_edge <= high) begin
+        first.idle_after = idle;
+        break;
+      end
+    end
+    second = stimulus::pattern_row(1);
+    second.frame_start = 1;
+    send(first);
+    send(second);
+    send(stimulus::pattern_row(0));
+    send(stimulus::pattern_row(1));
+  endtask
+
+  task automatic test_ring();
+    settings_t values;
+    settings_t pattern_a;
+    settings_t pattern_b;
+    real       update_edge;
+    real       frame_time;
+    row_plan   p;
+    ring_t     image;
+
+    // reset values of every field
+    filler_enabled = 1;
+    ring_read();
+    settle();
+
+    // every field through a random image
+    values = random_settings();
+    program_settings(values);
+    ring_read();
+    values = random_settings();
+    values.clear_status = 0;
+    program_settings(values);
+    ring_read();
+
+    // an update pending across a frame boundary changes the windows: the
+    // last row of the old frame keeps them, the new frame takes the copy
+    pattern_a = pattern_settings(0);
+    pattern_b = pattern_settings(5);
+    program_settings(pattern_a);
+    ring_load(pattern_b, 1);
+    frame_after_edge(40 * clk_period, 90 * clk_period, update_edge, frame_time);
+    ring_commit(update_edge - 0.01);
+    wait (outstanding == 0);
+
+    // frame starts just at and just below five clk periods after the update
+    for (int n = 0; n < 4; n++) begin
+      values = (n % 2 == 0) ? pattern_a : pattern_b;
+      ring_load(values, 1);
+      if (n < 2)
+        frame_after_edge(5 * clk_period, 5 * clk_period + 1.0, update_edge, frame_time);
+      else
+        frame_after_edge((n == 2 ? 0.6 : 3.3) * clk_period, 4.7 * clk_period, update_edge, frame_time);
+      ring_commit(update_edge - 0.01);
+      if (ring_update_time < update_edge - 0.01 || ring_update_time > update_edge + 0.01)
+        fail($sformatf("bench: update at %0.3f ns, planned at %0.3f ns", ring_update_time, update_edge));
+      wait (outstanding == 0);
+    end
+
+    // an update in the first row of a frame waits for the next frame
+    ring_load(pattern_a, 1);
+    wait_next_row();
+    frame_time = next_line_start();
+    p = stimulus::pattern_row(0);
+    p.frame_start = 1;
+    send(p);
+    send(stimulus::pattern_row(1));
+    p = stimulus::pattern_row(0);
+    p.frame_start = 1;
+    send(p);
+    send(stimulus::pattern_row(2));
+    ring_commit(frame_time + 30 * clk_period);
+    wait (outstanding == 0);
+
+    // a second update while the first is outstanding is lost
+    ring_load(pattern_b, 1);
+    ring_commit();
+    for (int i = 0; i < 8; i++)
+      ring_drive(0, 1, 0, i % 2);
+    ring_commit();
+    ring_read();
+    wait (outstanding == 0);
+    values = pattern_b;
+    values.clear_status = 1;
+    program_settings(values);
+    ring_read();
+    values.clear_status = 0;
+    program_settings(values);
+
+    // capture wins over a shift at one edge, and an update with the last
+    // shift takes the stages from before that edge
+    values = random_settings();
+    values.clear_status = 0;
+    image  = ring_image(values, 3'b000);
+    ring_drive(1, 1, 0, 1);
+    for (int i = 0; i < RING_LENGTH - 1; i++)
+      ring_drive(0, 1, 0, image[i+1]);
+    ring_drive(0, 1, 1, 1);
+    ring_idle();
+    wait (outstanding == 0);
+    ring_read();
+  endtask
+
+  // ==========================================================================
+  // resets
+  // ==========================================================================
+
+  // Release the core reset so that the line start of the next row falls on
+  // the first (offset 1) or second (offset 2) edge after it
+  task automatic core_reset_before_row(int offset);
+    row_plan lost;
+    real     line_time;
+    filler_enabled = 0;
+    lost       = stimulus::flat_row(BASE_LEVEL);
+    lost.beats = 3 - offset;
+    lost.kind  = "ignored after reset";
+    send(stimulus::pattern_row(2));
+    send(lost);
+    send(stimulus::pattern_row(0));
+    send(stimulus::pattern_row(1));
+    p_frame_row();
+    wait_next_row();
+    line_time = next_line_start();
+    wait_until(line_time - 29.1 - (offset - 0.5) * clk_period);
+    core_reset_pulse();
+    filler_enabled = 1;
+    settle();
+  endtask
+
+  function automatic void p_frame_row();
+    row_plan p;
+    p = stimulus::pattern_row(0);
+    p.frame_start = 1;
+    send(p);
+    send(stimulus::pattern_row(4));
+  endfunction
+
+  // Ring reset 1 ns after an edge, with shifts at the first edges after it
+  task automatic ring_reset_then_shift();
+    @(posedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b0;
+    ring_reset_asserted();
+    #(4 * ring_period);
+    ring_rst_n = 1'b1;
+    ring_values = reset_settings();
+    request_after_release($realtime);
+    for (int i = 0; i < 40; i++)
+      ring_drive(0, 1, 0, $urandom_range(0, 1));
+    ring_checking = 1;
+    for (int i = 0; i < RING_LENGTH; i++)
+      ring_drive(0, 1, 0, 0);
+    ring_idle();
+    ring_checking = 0;
+  endtask
+
+  task automatic both_resets();
+    @(posedge clk);
+    #(clk_period * (0.15 + $urandom_range(0, 70) / 100.0));
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_asserted();
+    ring_reset_asserted();
+    #(29.1);
+    rst_n = 1'b1;
+    core_release = $realtime;
+    set_flag(STATUS_DROPPED, 0, $realtime + 4 * ring_period);
+    set_flag(STATUS_TRUNCATED, 0, $realtime + 4 * ring_period);
+    #(200.0 - 29.1);
+    ring_rst_n  = 1'b1;
+    ring_values = reset_settings();
+    request_after_release(core_release);
+  endtask
+
+  // Update just before a frame start and return the time of that start
+  task automatic update_before_frame(settings_t values, output real frame_time);
+    ring_load(values, 0);
+    while (filler_count % filler_frame_every != 0 || next_line_start() - $realtime < 400.0)
+      wait_next_row();
+    frame_time = next_line_start();
+    ring_commit();
+  endtask
+
+  // Ring reset at a clk offset from the frame start that takes a copy
+  task automatic ring_reset_around_copy(int offset, settings_t values);
+    real frame_time;
+    update_before_frame(values, frame_time);
+    wait_until(frame_time + (offset + 0.1 + $urandom_range(0, 80) / 100.0) * clk_period);
+    ring_reset();
+    settle();
+  endtask
+
+  // Core reset whose release falls at a clk offset from that frame start
+  task automatic core_reset_around_copy(int offset, settings_t values);
+    real frame_time;
+    update_before_frame(values, frame_time);
+    wait_until(frame_time + (offset - 4.0 + 0.1 + $urandom_range(0, 80) / 100.0) * clk_period);
+    core_reset_pulse();
+    settle();
+  endtask
+
+  task automatic test_resets();
+    settings_t first;
+    settings_t second;
+    first  = pattern_settings(0);
+    second = pattern_settings(3);
+    filler_enabled = 1;
+    settle();
+
+    // core reset alone after an odd, then an even number of updates
+    program_settings(first);
+    core_reset_before_row(1);
+    ring_read();
+    program_settings(second);
+    core_reset_before_row(2);
+    ring_read();
+
+    // core reset at a random point of a row
+    wait_next_row();
+    #(clk_period * $urandom_range(10, 1000));
+    core_reset();
+    settle();
+
+    // ring reset alone, shifts in the first edges after it, reset values
+    // at the next frame
+    ring_reset_then_shift();
+    settle();
+    ring_read();
+    program_settings(first);
+    ring_reset_then_shift();
+    settle();
+    ring_read();
+
+    // both together from a programmed state
+    program_settings(second);
+    both_resets();
+    settle();
+    ring_read();
+
+    // a ring reset in each clk cycle around a copy
+    for (int offset = -4; offset <= 4; offset++)
+      ring_reset_around_copy(offset, (offset % 2 == 0) ? first : second);
+    ring_read();
+
+    // a core reset around a copy
+    for (int offset = -2; offset <= 2; offset += 2)
+      core_reset_around_copy(offset, (offset % 4 == 0) ? second : first);
+    ring_read();
+  endtask
+
+  // ==========================================================================
+  // saturation
+  // ==========================================================================
+
+  task automatic test_saturation();
+    settings_t    values;
+    row_plan      rows [$];
+    row_plan      p;
+    sld_row_model m;
+    int           target [$];
+
+    values                  = pattern_settings(0);
+    values.penalty_same     = 10;
+    values.penalty_skip1    = 255;
+    values.penalty_skip2    = 255;
+    values.unresolved_limit = 1;
+    for (int j = 0; j < COLUMNS; j++)
+      values.windows[8*j +: 8] = 8'hFF;
+
+    filler_enabled = 1;
+    settle();
+    program_settings(values);
+    wait_next_row();
+
+    // 128 stripes: 128 - C same-stripe moves at 10 plus the mismatch costs
+    target = '{1000, 1012, 1021, 1022, 1023, 1024, 1030};
+    foreach (target[i]) begin
+      int extra;
+      extra = target[i] - 10 * (MAX_STRIPES - COLUMNS);
+      p = stimulus::cost_row(MAX_STRIPES, extra / 4, extra % 4);
+      m = stimulus::decode(p, values, 0);
+      if (m.final_cost != (target[i] > COST_MAX ? COST_MAX : target[i]))
+        fail($sformatf("stimulus: cost row for %0d gives %0d", target[i], m.final_cost));
+      rows.push_back(p);
+    end
+
+    // ties everywhere: no mismatch cost, C and C + 1 stripes
+    rows.push_back(stimulus::cost_row(COLUMNS, 0, 0));
+    rows.push_back(stimulus::cost_row(COLUMNS + 1, 0, 0));
+    rows.push_back(stimulus::cost_row(60, 9, 2));
+    rows[0].frame_start = 1;
+    run_rows(rows);
+    rows.delete();
+
+    // matching windows with expensive moves next to saturation
+    values = pattern_settings(0);
+    values.penalty_same  = 31;
+    values.penalty_skip1 = 250;
+    values.penalty_skip2 = 255;
+    program_settings(values);
+    wait_next_row();
+    for (int i = 0; i < 6; i++)
+      rows.push_back(stimulus::pattern_row(i % 4));
+    rows[0].frame_start = 1;
+    run_rows(rows);
+  endtask
+
+  // ==========================================================================
+  // bist
+  // ==========================================================================
+
+  logic [47:0] bist_memory [6][int];
+
+  function automatic logic [47:0] bist_mask(int macro);
+    if (macro < 2)
+      return 48'h0000_FFFF_FFFF;
+    if (macro < 4)
+      return 48'h0000_0000_FFFF;
+    return 48'hFFFF_FFFF_FFFF;
+  endfunction
+
+  task automatic bist_access(logic [5:0] select, bit write, bit read, int address, logic [47:0] data,
+                             int source);
+    @(posedge clk);
+    bist_men  <= select;
+    bist_wen  <= write;
+    bist_ren  <= read;
+    bist_addr <= address[7:0];
+    bist_din  <= data;
+    bist_sel  <= source[2:0];
+    @(posedge clk);
+    bist_men  <= '0;
+    bist_wen  <= 1'b0;
+    bist_ren  <= 1'b0;
+    for (int m = 0; m < 6; m++)
+      if (write && select[m])
+        bist_memory[m][address] = data & bist_mask(m);
+    repeat (4) @(posedge clk);
+    if (read) begin
+      logic [47:0] expected_data;
+      expected_data = '0;
+      if (source < 6 && bist_memory[source].exists(address))
+        expected_data = bist_memory[source][address];
+      bist_reads++;
+      if (bist_dout !== expected_data)
+        fail($sformatf("bist: macro %0d word %0d read %h, expected %h", source, address, bist_dout,
+                       expected_data));
+    end
+  endtask
+
+  task automatic bist_session(int words);
+    int address [$];
+    @(posedge clk);
+    bist_en <= 1'b1;
+    relax_until = 1.0e18;
+    foreach (expected[i])
+      expected[i].relaxed = 1;
+    repeat (6) @(posedge clk);
+
+    address = '{0, 255};
+    for (int i = 2; i < words; i++)
+      address.push_back($urandom_range(1, 254));
+    for (int m = 0; m < 6; m++)
+      foreach (address[i])
+        bist_access(6'b1 << m, 1, 0, address[i], {$urandom(), $urandom()}, m);
+    for (int m = 0; m < 8; m++)
+      foreach (address[i])
+        bist_access(m < 6 ? 6'b1 << m : 6'b0, 0, 1, address[i], '0, m);
+
+    // every macro at once, and a write that reads back the new word
+    bist_access(6'b111111, 1, 0, 77, {$urandom(), $urandom()}, 0);
+    for (int m = 0; m < 6; m++)
+      bist_access(6'b1 << m, 0, 1, 77, '0, m);
+    bist_access(6'b010000, 1, 1, 78, {$urandom(), $urandom()}, 4);
+
+    repeat (2) @(posedge clk);
+    bist_en <= 1'b0;
+    relax_until = $realtime + 4 * clk_period - 0.001;
+  endtask
+
+  task automatic test_bist();
+    filler_enabled = 1;
+    settle();
+    program_settings(pattern_settings(0));
+    wait_next_row();
+    #(clk_period * $urandom_range(100, 900));
+    bist_session(8);
+    wait_next_row();
+    wait_next_row();
+    bist_session(4);
+    wait_next_row();
+    #(clk_period * 1015);
+    bist_session(3);
+    repeat (3) wait_next_row();
+    ring_read();
+  endtask
+
+  // ==========================================================================
+  // random
+  // ==========================================================================
+
+  task automatic test_random();
+    settings_t values;
+    filler_enabled     = 1;
+    filler_kind        = "random";
+    filler_frame_every = $urandom_range(1, 4);
+    ready_mode         = $urandom_range(0, 1);
+    settle(3);
+    for (int i = 0; i < 4; i++) begin
+      values = random_settings();
+      values.clear_status = $urandom_range(0, 3) == 0;
+      program_settings(values);
+      repeat ($urandom_range(1, 3)) wait_next_row();
+      ring_read();
+    end
+    ready_mode = 0;
+  endtask
