@@ -126,3 +126,10 @@ check_floorplan: $(FLOW)/detail_place.odb
 
 flow_clean:
 	rm -rf $(FLOW)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

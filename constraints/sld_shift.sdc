@@ -32,3 +32,21 @@ set_input_delay  {*}$ring_clock -max 16.0 $ring_scan_inputs
 set_input_delay  {*}$ring_clock -min 0.0  $ring_scan_inputs
 set_output_delay {*}$ring_clock -max 16.0 $ring_scan_outputs
 set_output_delay {*}$ring_clock -min 0.0  $ring_scan_outputs
+
+# ----------------------------------------------------------------------------
+# Functional ports during shift
+# ----------------------------------------------------------------------------
+# The tester drives and strobes every pin at the shift rate, so the
+# functional ports take the scan budget in this mode.
+set shift_core_inputs  [get_ports {pix_* label_ready bist_en bist_men[*] bist_wen bist_ren bist_addr[*] bist_din[*] bist_sel[*]}]
+set shift_core_outputs [get_ports {label_data[*] label_valid bist_dout[*]}]
+set_input_delay  {*}$core_clock -max 16.0 $shift_core_inputs
+set_input_delay  {*}$core_clock -min 0.0  $shift_core_inputs
+set_output_delay {*}$core_clock -max 16.0 $shift_core_outputs
+set_output_delay {*}$core_clock -min 0.0  $shift_core_outputs
+
+set shift_ring_inputs [get_ports {ring_si ring_shift ring_capture ring_update}]
+set_input_delay  {*}$ring_clock -max 16.0 $shift_ring_inputs
+set_input_delay  {*}$ring_clock -min 0.0  $shift_ring_inputs
+set_output_delay {*}$ring_clock -max 16.0 [get_ports ring_so]
+set_output_delay {*}$ring_clock -min 0.0  [get_ports ring_so]

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh  Checks of every landing, with a pass and fail count
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+
+# record NAME STATUS
+record() {
+    if [ "$2" -eq 0 ]; then
+        echo "PASS $1"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $1"
+        failed=$((failed + 1))
+    fi
+}
+
+# signoff_verdict LOG: 0 when the run ended in SIGNOFF PARTIAL or PASS
+signoff_verdict() {
+    local last
+    last=$(grep -E '^SIGNOFF ' "$1" | tail -n 1)
+    echo "  ${last}"
+    case "$last" in
+        "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*) return 0 ;;
+        *) return 1 ;;
+    esac
+}
+
+# ----------------------------------------------------------------------------
+# Function checks, beside the flow
+# ----------------------------------------------------------------------------
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+signoff run signoff/sld.toml --only "$function_checks" --out build/ci/function -j 6 \
+    > build/ci/function.log 2>&1 &
+function_job=$!
+
+# ----------------------------------------------------------------------------
+# Flow through global placement and scan stitching
+# ----------------------------------------------------------------------------
+make scan_stitch > build/ci/flow.log 2>&1
+flow_status=$?
+grep -E '^(synth|floorplan|scan_replace|global placement|scan chain|constraints)' build/ci/flow.log
+record "flow through global placement" $flow_status
+
+if [ $flow_status -eq 0 ]; then
+    signoff run signoff/sld.toml --early build/flow/scan_stitch.odb --out build/ci/early -j 4 \
+        > build/ci/early.log 2>&1
+    signoff_verdict build/ci/early.log
+    record "signoff --early on the placement" $?
+
+    CHECK_DB=build/flow/scan_stitch.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+        > build/ci/floorplan.log 2>&1
+    floorplan_status=$?
+    grep -E '^(PASS|FAIL) ' build/ci/floorplan.log
+    grep -q '^FAIL ' build/ci/floorplan.log && floorplan_status=1
+    grep -q '^PASS ' build/ci/floorplan.log || floorplan_status=1
+    record "floorplan and scan targets" $floorplan_status
+else
+    tail -n 30 build/ci/flow.log
+    record "signoff --early on the placement" 1
+    record "floorplan and scan targets" 1
+fi
+
+wait $function_job
+signoff_verdict build/ci/function.log
+record "signoff --only $function_checks" $?
+grep -E '^ +fail ' build/ci/function.log | head -n 40
+
+echo "${passed} passed, ${failed} failed"
+[ $failed -eq 0 ]
