@@ -217,11 +217,11 @@ module sld_tb;
   row_record started [$];
   row_record finished [$];
   int        frame_choice [int];
-  int        rows_started   = 0;
-  int        rows_finished  = 0;
-  int        rows_truncated = 0;
+  int        rows_started    = 0;
+  int        rows_finished   = 0;
+  int        rows_truncated  = 0;
   int        overflow_labels = 0;
-  int        frames_done    = 0;
+  int        frames_done     = 0;
 
   bit        truncation_window = 0;
   bit        overflow_window   = 0;
@@ -293,17 +293,15 @@ module sld_tb;
   // Clock-domain monitor
   // ==========================================================================
 
-  longint cycle          = 0;
-  int     edges_since_rst = 0;
-  int     row_counter     = 0;
-  bit     first_line      = 1;
-  bit     ready_history [2] = '{1'b1, 1'b1};
-  real    core_release    = 0;
+  int  edges_since_rst   = 0;
+  int  row_counter       = 0;
+  bit  first_line        = 1;
+  bit  ready_history [2] = '{1'b1, 1'b1};
+  real core_release      = 0;
 
   function automatic bit core_accepts();
     return rst_n === 1'b1 && edges_since_rst >= 3;
   endfunction
-
 
   function automatic void line_start_seen(row_plan p, real t);
     row_record    r;
@@ -331,9 +329,9 @@ module sld_tb;
       if (core_pending && ring_rst_n !== 1'b1) begin
         relax_settings = 1;
       end else if (core_pending && t >= pending_certain - 0.001) begin
-        core_values  = ring_values;
-        core_pending = 0;
-        copied       = 1;
+        core_values    = ring_values;
+        core_pending   = 0;
+        copied         = 1;
         relax_settings = 0;
         if (core_values.clear_status) begin
           set_flag(STATUS_DROPPED, 0, t + 4 * ring_period);
@@ -498,8 +496,6 @@ module sld_tb;
   endfunction
 
   always @(posedge clk) begin
-    cycle++;
-
     if (rst_n !== 1'b1)
       edges_since_rst = 0;
     else if (edges_since_rst < 1000)

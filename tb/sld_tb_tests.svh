@@ -608,6 +608,19 @@
       rows.push_back(stimulus::pattern_row(i % 4));
     rows[0].frame_start = 1;
     run_rows(rows);
+    rows.delete();
+
+    // cheap moves of every kind compete in each column
+    values = pattern_settings(2);
+    values.penalty_same  = 2;
+    values.penalty_skip1 = 5;
+    values.penalty_skip2 = 3;
+    program_settings(values);
+    wait_next_row();
+    for (int i = 0; i < 8; i++)
+      rows.push_back(i % 2 == 0 ? stimulus::pattern_row(3) : stimulus::random_row(120, 3));
+    rows[0].frame_start = 1;
+    run_rows(rows);
   endtask
 
   // ==========================================================================
@@ -653,7 +666,8 @@
     end
   endtask
 
-  task automatic bist_session(int words);
+  // With align set, bist_en falls exactly four cycles before a line start
+  task automatic bist_session(int words, bit align);
     int address [$];
     @(posedge clk);
     bist_en <= 1'b1;
@@ -679,6 +693,12 @@
     bist_access(6'b010000, 1, 1, 78, {$urandom(), $urandom()}, 4);
 
     repeat (2) @(posedge clk);
+    if (align) begin
+      while (next_line_start() - $realtime < 20 * clk_period)
+        @(posedge clk);
+      while ($realtime + 4 * clk_period < next_line_start() - 0.01)
+        @(posedge clk);
+    end
     bist_en <= 1'b0;
     relax_until = $realtime + 4 * clk_period - 0.001;
   endtask
@@ -689,13 +709,13 @@
     program_settings(pattern_settings(0));
     wait_next_row();
     #(clk_period * $urandom_range(100, 900));
-    bist_session(8);
+    bist_session(8, 0);
     wait_next_row();
     wait_next_row();
-    bist_session(4);
+    bist_session(4, 1);
     wait_next_row();
     #(clk_period * 1015);
-    bist_session(3);
+    bist_session(3, 0);
     repeat (3) wait_next_row();
     ring_read();
   endtask
