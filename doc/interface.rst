@@ -76,8 +76,8 @@ controls held for one rising edge of ``ring_clk`` each.
    stages and the status flags.
 2. ``ring_shift`` = 1 for L edges moves the ring toward ``ring_so``. At each
    shift ``ring_so`` shows the next position, and ``ring_si`` enters position
-   L - 1. The value of position p is sent at the shift edge L - 1 - p, counted
-   from 0, so the last field in the ring map is sent first.
+   L - 1. The value for position p is sent at shift edge p, counted from 0, so
+   the first field in the ring map is sent first.
 3. ``ring_update`` = 1 for one edge copies the shift stages into the update
    stages.
 
@@ -105,7 +105,8 @@ presented on ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr`` and
 and at the two edges before it, or the access is dropped. Read
 data for a read sampled at edge t is on ``bist_dout`` after edge t + 3, with
 ``bist_sel`` sampled at edge t, and stays there until the next test read
-returns. Bits above the width of the selected macro read 0.
+returns. Bits above the width of the selected macro read 0, and a macro
+narrower than 48 bits takes the low bits of ``bist_din``.
 
 6. Scan
 =======

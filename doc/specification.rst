@@ -430,7 +430,9 @@ in flight from the edge unit's copy until the back end's.
 Only the ring toggles the request and only the core toggles the acknowledge,
 so two events can never cancel each other.
 
-A frame start sampled by ``clk`` at least five ``clk`` periods after the
+After a reset release the request toggles within six ``ring_clk`` periods,
+unless a request is still outstanding. A frame start sampled by ``clk`` at
+least five ``clk`` periods after the
 ``ring_clk`` edge that toggled the request takes the copy. An earlier frame
 start may or may not take it, and either way the whole frame uses one set of
 settings.
