@@ -310,7 +310,9 @@ word k has already been read when it is overwritten.
 -------------
 
 The ring follows the capture, shift and update sequence of a boundary-scan data
-register. Every position has a shift stage, and every setting position has an
+register (Capture-DR, Shift-DR and Update-DR of IEEE 1149.1, as the reference
+article on the MC68349 serial module and boundary scan describes them in its
+section on the boundary-scan architecture). Every position has a shift stage, and every setting position has an
 update stage as well. All stages are clocked by ``ring_clk`` and sample the
 control pins at its rising edge.
 
@@ -666,7 +668,24 @@ decoded normally.
 
 The die is a 1.6:1 rectangle with the long side north, sized for 52%
 utilization of the core by standard cells and macros at the first synthesis.
-The six macros cover 296,900 um2. The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze. The sizes of the placement run at 32
+columns (runs record of the placement at 32 columns) are derived below.
+
+================================== ==================== ========================
+Quantity                           Value                Source
+================================== ==================== ========================
+standard cells after scan swap     405,885 um2          synthesis, scan flops
+six macros                         296,931 um2          macro LEFs
+core at 52%                        1.352 mm2            (cells + macros) / 0.52
+core                               1,479.84 x 914.76 um 1.6:1 at the core area
+die                                1,500.00 x 937.44 um core plus row margins
+upper macro row                    1,307.5 um of macros edge 2 x 416.6, code 2 x 236.8
+gaps in the upper row              3 x 57.6 um          what the core width leaves
+channel between the rows           150 um               design review R7
+================================== ==================== ========================
+
+Repair and buffering then raise the utilization to 58.8% at detailed
+placement.
 
 12.2 Placement
 --------------
