@@ -34,7 +34,7 @@ signoff_verdict() {
 # ----------------------------------------------------------------------------
 # Function checks, beside the flow
 # ----------------------------------------------------------------------------
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 signoff run signoff/sld.toml --only "$function_checks" --out build/ci/function -j 6 \
     > build/ci/function.log 2>&1 &
 function_job=$!
