@@ -133,3 +133,10 @@ flow_clean:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ============================================================================
+# Own checks
+# ============================================================================
+.PHONY: xcheck
+xcheck:
+	bash scripts/reset_xcheck.sh

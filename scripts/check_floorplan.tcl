@@ -149,7 +149,7 @@ foreach inst $macros {
     set covered 0
     foreach blockage [$block getBlockages] {
         set area [$blockage getBBox]
-        if {[$blockage isSoft]} continue
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
         if {[$area xMin] <= $x0 && [$area yMin] <= $y0 && [$area xMax] >= $x1 && [$area yMax] >= $y1} { set covered 1 }
     }
     if {!$covered} { lappend wrong "[$inst getName] has no hard keep-out" }

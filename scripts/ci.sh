@@ -66,6 +66,9 @@ else
     record "floorplan and scan targets" 1
 fi
 
+bash scripts/reset_xcheck.sh
+record "four-state reset check" $?
+
 wait $function_job
 signoff_verdict build/ci/function.log
 record "signoff --only $function_checks" $?
