@@ -204,6 +204,7 @@ module sld_tb;
     int        stripes;
     real       start_time;
     real       deadline;
+    real       end_time;
     int        received;
     int        candidates;
     bit        truncated;
@@ -402,6 +403,7 @@ module sld_tb;
   function automatic void row_done(row_record r, real t, bit truncated, label_t last);
     int generation;
     r.truncated = truncated;
+    r.end_time  = t;
     if (truncated) begin
       rows_truncated++;
       if (last.row == OVERFLOW_ROW && r.row != OVERFLOW_ROW)
@@ -534,10 +536,13 @@ module sld_tb;
   int ready_mode    = 0;
   int low_remaining = 0;
   int stall_cycles  = 0;
+  bit hold_ready    = 0;
 
   always @(posedge clk) begin
     if (stall_cycles > 0) begin
       stall_cycles--;
+      label_ready <= 1'b0;
+    end else if (hold_ready) begin
       label_ready <= 1'b0;
     end else if (ready_mode == 1) begin
       if (low_remaining > 0) begin

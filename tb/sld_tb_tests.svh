@@ -168,6 +168,92 @@
   endtask
 
   // ==========================================================================
+  // Deadline edge
+  // ==========================================================================
+
+  function automatic row_record find_row(real start);
+    foreach (finished[i])
+      if (finished[i].start_time > start - 1.0 && finished[i].start_time < start + 1.0)
+        return finished[i];
+    return null;
+  endfunction
+
+  // label_ready is 0 from edge first to the edge before last
+  task automatic hold_ready_between(real first, real last);
+    wait_until(first - 0.5 * clk_period);
+    hold_ready = 1;
+    wait_until(last - 0.5 * clk_period);
+    hold_ready = 0;
+  endtask
+
+  // Packed-end rows wait with label_ready low and are released so that their
+  // end-of-row label is seen a chosen number of edges after the line start
+  // that is their deadline. That row start reaches the banks 13 edges after
+  // the pins, and a label is seen one edge after the label register loads
+  // it, so a label seen up to 14 edges after the line start was captured by
+  // the deadline edge and its row is not truncated.
+  task automatic deadline_sweep();
+    int        last_kept;
+    int        offset [$];
+    row_plan   p;
+    row_record r;
+    real       first;
+    real       row_time;
+    real       release_time;
+    int        latency;
+
+    last_kept = 14;
+    offset    = '{11, 11, 12, 12, 13, 13, 14, 14, 15, 15, 16, 16};
+    filler_enabled = 0;
+    wait (plan_queue.size() == 0);
+    repeat (2) @(posedge clk);
+    // the last two rows give the deadlines of the last released rows
+    for (int i = 0; i <= offset.size() + 2; i++) begin
+      p = stimulus::packed_end_row();
+      p.truncation_allowed = i >= 1 && i <= offset.size();
+      send(p);
+    end
+    wait_next_row();
+    first    = started[started.size()-1].start_time;
+    row_time = ROW_BEATS * clk_period;
+
+    // latency from the release of a waiting row to its end-of-row label
+    release_time = first + row_time + 600 * clk_period;
+    hold_ready_between(first + row_time + 100 * clk_period, release_time);
+    wait_until(first + 2 * row_time);
+    r = find_row(first);
+    if (r == null) begin
+      fail("deadline: the first packed-end row has not ended");
+      return;
+    end
+    latency = int'((r.end_time - release_time) / clk_period);
+    if (latency < 100 || latency > 600) begin
+      fail($sformatf("deadline: %0d cycles from the release to the end-of-row label", latency));
+      return;
+    end
+
+    // two rows per offset, one in each bank
+    for (int i = 1; i <= offset.size(); i++)
+      hold_ready_between(first + (i + 1) * row_time + 100 * clk_period,
+                         first + (i + 2) * row_time + (offset[i-1] - latency) * clk_period);
+    wait_until(first + (offset.size() + 3) * row_time);
+    filler_enabled = 1;
+
+    for (int i = 1; i <= offset.size(); i++) begin
+      r = find_row(first + i * row_time);
+      if (r == null)
+        fail($sformatf("deadline: row released for offset %0d has not ended", offset[i-1]));
+      else if (r.truncated != (offset[i-1] > last_kept))
+        fail($sformatf("deadline: row %0d with its last label %0d edges after its deadline line start is %s",
+                       r.row, offset[i-1], r.truncated ? "truncated" : "not truncated"));
+      else if (!r.truncated && (r.end_time < first + (i + 2) * row_time + (offset[i-1] - 0.5) * clk_period ||
+                                r.end_time > first + (i + 2) * row_time + (offset[i-1] + 0.5) * clk_period))
+        fail($sformatf("deadline: row %0d ended %0.1f edges after its deadline line start, planned %0d", r.row,
+                       (r.end_time - first - (i + 2) * row_time) / clk_period, offset[i-1]));
+    end
+  endtask
+
+  // ==========================================================================
   // overload
   // ==========================================================================
 
@@ -272,6 +358,11 @@
     run_rows(rows);
     rows.delete();
     wait_next_row();
+    ring_read();
+
+    // rows that end at, just before and just after their deadline edge
+    step("deadline edge");
+    deadline_sweep();
     ring_read();
 
     // clear the flags, then stop clearing
@@ -459,6 +550,38 @@
     ring_checking = 0;
   endtask
 
+  // Ring reset with a capture at the second edge that the ring accepts. The
+  // status synchronizers were cleared by the reset and have not yet passed a
+  // flag through both stages, so positions 0 and 1 read 0 even though the
+  // core still holds the dropped-edges flag.
+  task automatic ring_reset_then_capture();
+    flag_t saved [3];
+    @(posedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b0;
+    ring_reset_asserted();
+    #(4 * ring_period);
+    ring_rst_n = 1'b1;
+    ring_values = reset_settings();
+    request_after_release($realtime);
+    saved = flag;
+    set_flag(STATUS_DROPPED, 0, 0);
+    set_flag(STATUS_TRUNCATED, 0, 0);
+    repeat (3)
+      ring_idle();
+    ring_drive(1, 0, 0, 0);
+    for (int i = 0; i < RING_LENGTH; i++) begin
+      ring_drive(0, 1, 0, 0);
+      if (i == 0) begin
+        flag[STATUS_DROPPED]   = saved[STATUS_DROPPED];
+        flag[STATUS_TRUNCATED] = saved[STATUS_TRUNCATED];
+        ring_checking          = 1;
+      end
+    end
+    ring_idle();
+    ring_checking = 0;
+  endtask
+
   task automatic both_resets();
     @(posedge clk);
     #(clk_period * (0.15 + $urandom_range(0, 70) / 100.0));
@@ -536,6 +659,15 @@
     settle();
     ring_read();
 
+    // status read at the second ring edge after a ring reset, with the
+    // dropped-edges flag set in the core
+    send(stimulus::dense_row());
+    repeat (4) wait_next_row();
+    ring_read();
+    ring_reset_then_capture();
+    settle();
+    ring_read();
+
     // both together from a programmed state
     program_settings(second);
     both_resets();
@@ -606,6 +738,32 @@
     wait_next_row();
     for (int i = 0; i < 6; i++)
       rows.push_back(stimulus::pattern_row(i % 4));
+    rows[0].frame_start = 1;
+    run_rows(rows);
+    rows.delete();
+
+    // column 12 takes a same-stripe move that beats a two-skipped move from
+    // column 9, which beats the diagonal. Column 9 is one mismatch off the
+    // first window, and every other projected symbol matches nothing.
+    values = pattern_settings(0);
+    values.penalty_same  = 1;
+    values.penalty_skip1 = 8;
+    values.penalty_skip2 = 1;
+    for (int j = 0; j < COLUMNS; j++)
+      values.windows[8*j +: 8] = 8'hFF;
+    values.windows[8*12 +: 8] = 8'b11_01_01_01;
+    values.windows[8*9 +: 8]  = 8'b11_10_01_01;
+    program_settings(values);
+    wait_next_row();
+    for (int i = 0; i < 3; i++) begin
+      int_queue_t width_px;
+      width_px = '{12, 12, 12};
+      p = stimulus::alternating_row(width_px, 600 + 40 * i);
+      m = stimulus::decode(p, values, 0);
+      if (m.path.size() != 3 || m.path[0] != 12 || m.path[1] != 12 || m.path[2] != 12 || m.final_cost != 2)
+        fail($sformatf("stimulus: same-stripe row ends at column %0d with cost %0d", m.final_column, m.final_cost));
+      rows.push_back(p);
+    end
     rows[0].frame_start = 1;
     run_rows(rows);
     rows.delete();
