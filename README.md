@@ -20,17 +20,18 @@ Each figure names the run record under `runs/` and the commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one row per 1,024 cycles at 256 edges | 1,024 cycles per row, fewest edges 256 | bench `test=workload`, f41d27e |
-| Labels against the model | bit for bit | 12 of 12 runs pass | bench, f41d27e |
-| Stop after `label_ready` falls | within 4 cycles | 2 cycles, checked at every edge | bench, f41d27e |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff coverage, f41d27e |
-| Mutants | 26 of 30 and 14 of 20 caught | 46 of 50 caught | signoff mutants, f41d27e |
+| Throughput | one row per 1,024 cycles at 256 edges | 1,024 cycles per row, fewest edges 256 | bench `test=workload`, f75b9b4 |
+| Labels against the model | bit for bit | 12 of 12 runs pass | bench, f75b9b4 |
+| Stop after `label_ready` falls | within 4 cycles | 2 cycles, checked at every edge | bench, f75b9b4 |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff coverage, f75b9b4 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 caught | signoff mutants, f75b9b4 |
 | Setup at slow, 7.27 ns | slack >= 0 after routing | -0.345 ns placed, ideal clocks | placement_c32, 43d20a4 |
 | Hold at slow and fast | slack >= 0 after routing | not measured after a clock tree | open |
 | Cells | about 31,000 | 28,878 without buffers, 36,384 with | trial_synthesis, e56674f |
 | Outline | 1.6:1, long side north | 1,500.00 x 937.44 um | placement_c32, 43d20a4 |
 | Utilization | 52% at the start | 51.9% at floorplan, 58.8% placed | placement_c32, 43d20a4 |
 | Scan | 10 chains of at most 600, one clock each | 8 x 363-364 on `clk`, 2 x 335-336 on `ring_clk` | placement_c32, 43d20a4 |
+| Reset, four-state | no unknown output after reset | none in 40 cycles (Icarus, RTL) | `make xcheck`, f75b9b4 |
 | Global route | no overflow | 4,630 overflows, local to the macro band | placement_c32, 43d20a4 |
 | Static IR drop | 3% per rail | not run | open |
 | DRC and LVS | clean | not run | open |
