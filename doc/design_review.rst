@@ -97,7 +97,10 @@ run that covers it.
      - low
      - Candidates are compared as unsaturated sums, and only the winner plus
        m saturates.
-     - ``test=saturation`` (directed case near saturation)
+     - ``test=saturation`` drives final costs of 1000 to 1030. The pointer
+       difference itself cannot be seen at the ports, because a cell that
+       saturates leads only to saturated final costs, whose rows follow no
+       pointers (specification, section 9.4).
    * - R9
      - With one register on ``bist_en`` the front end can write in the cycle
        before ``A_BIST_EN`` changes.
