@@ -62,7 +62,27 @@ The global route of the placed design reported these layer totals.
 Average use is low, so the 4,630 overflows are local. Of the 2,159 congested
 tiles in the report, 2,155 lie between y = 250 um and y = 400 um, which is the
 top of the channel and the upper macro row with its gaps, where Metal1 to
-Metal4 are blocked. This is the risk that the plan named for the SRAM strips. The
+Metal4 are blocked. This is the risk that the plan named for the SRAM strips. The map below
+counts the congested tiles of the report in cells of 100 um by 104 um, north
+at the top.
+
+::
+
+   y (um)  tiles with overflow in each 100 um column, west to east
+    833       0    0    0    0    0    0    0    0    0    0    0    0    0    0    0
+    729       0    0    0    0    0    0    0    0    0    0    0    0    0    0    0
+    624       0    0    0    0    0    0    0    0    0    0    0    0    0    0    0
+    520       0    0    0    0    0    0    0    0    0    0    0    0    0    0    0
+    416       0    0    0    0    0    0    0    0    0    0    0    0    0    0    0
+    312     154   68   92  102  115   56  133   96  108   92   84  156   61   55   92
+    208      62   25   41   46   57   38   58   48   46   52   54   62   26   27   50
+    104       0    0    0    0    3    0    0    0    0    0    0    0    0    0    0
+      0       0    0    0    0    0    0    0    0    0    0    0    0    0    0    0
+   total 2159
+
+The upper macro row spans y = 283 um to 402 um and the channel lies below it.
+A rerun of ``make report`` from a clean clone of commit da01e76 gave the same
+slack, area and overflow figures to the last digit. The
 channel height and the gaps in the upper row are the first things to change
 before detailed routing is started.
 
