@@ -26,34 +26,11 @@ set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # ----------------------------------------------------------------------------
-# clk: pixel input, label output, test port
+# Port reference
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
-set pixel_inputs [get_ports {pix_data[*] pix_line_start pix_frame_start pix_valid}]
-set_input_delay {*}$core_clock -max 3.3 $pixel_inputs
-set_input_delay {*}$core_clock -min 0.0 $pixel_inputs
-
-set_input_delay  {*}$core_clock -max 2.9 [get_ports label_ready]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports label_ready]
-set_output_delay {*}$core_clock -max 2.9 [get_ports {label_data[*] label_valid}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {label_data[*] label_valid}]
-
-set test_inputs [get_ports {bist_en bist_men[*] bist_wen bist_ren bist_addr[*] bist_din[*] bist_sel[*]}]
-set_input_delay  {*}$core_clock -max 3.3 $test_inputs
-set_input_delay  {*}$core_clock -min 0.0 $test_inputs
-set_output_delay {*}$core_clock -max 2.9 [get_ports {bist_dout[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {bist_dout[*]}]
-
-# ----------------------------------------------------------------------------
-# ring_clk: control ring
-# ----------------------------------------------------------------------------
 set ring_clock [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_si ring_shift ring_capture ring_update}]
-set_input_delay  {*}$ring_clock -max 25.0 $ring_inputs
-set_input_delay  {*}$ring_clock -min 0.0  $ring_inputs
-set_output_delay {*}$ring_clock -max 25.0 [get_ports ring_so]
-set_output_delay {*}$ring_clock -min 0.0  [get_ports ring_so]
 
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous resets

@@ -24,9 +24,24 @@ if {!([info exists ::sld_test_inputs_free] && $::sld_test_inputs_free)} {
 source constraints/sld_common.sdc
 
 # ----------------------------------------------------------------------------
-# Scan ports
+# clk: pixel input, label output, test port
 # ----------------------------------------------------------------------------
-# Chains 0 to 7 hold clk registers and chains 8 and 9 ring_clk registers.
+set pixel_inputs [get_ports {pix_data[*] pix_line_start pix_frame_start pix_valid}]
+set_input_delay {*}$core_clock -max 3.3 $pixel_inputs
+set_input_delay {*}$core_clock -min 0.0 $pixel_inputs
+
+set_input_delay  {*}$core_clock -max 2.9 [get_ports label_ready]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports label_ready]
+set_output_delay {*}$core_clock -max 2.9 [get_ports {label_data[*] label_valid}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {label_data[*] label_valid}]
+
+set test_inputs [get_ports {bist_en bist_men[*] bist_wen bist_ren bist_addr[*] bist_din[*] bist_sel[*]}]
+set_input_delay  {*}$core_clock -max 3.3 $test_inputs
+set_input_delay  {*}$core_clock -min 0.0 $test_inputs
+set_output_delay {*}$core_clock -max 2.9 [get_ports {bist_dout[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {bist_dout[*]}]
+
+# Chains 0 to 7 hold clk registers.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay  {*}$core_clock -max 3.3 $core_scan_inputs
@@ -34,6 +49,16 @@ set_input_delay  {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 2.9 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 
+# ----------------------------------------------------------------------------
+# ring_clk: control ring
+# ----------------------------------------------------------------------------
+set ring_inputs [get_ports {ring_si ring_shift ring_capture ring_update}]
+set_input_delay  {*}$ring_clock -max 25.0 $ring_inputs
+set_input_delay  {*}$ring_clock -min 0.0  $ring_inputs
+set_output_delay {*}$ring_clock -max 25.0 [get_ports ring_so]
+set_output_delay {*}$ring_clock -min 0.0  [get_ports ring_so]
+
+# Chains 8 and 9 hold ring_clk registers.
 set ring_scan_inputs  [get_ports {scan_in[8] scan_in[9]}]
 set ring_scan_outputs [get_ports {scan_out[8] scan_out[9]}]
 set_input_delay  {*}$ring_clock -max 25.0 $ring_scan_inputs
@@ -41,8 +66,9 @@ set_input_delay  {*}$ring_clock -min 0.0  $ring_scan_inputs
 set_output_delay {*}$ring_clock -max 25.0 $ring_scan_outputs
 set_output_delay {*}$ring_clock -min 0.0  $ring_scan_outputs
 
-# A free scan_en is timed as a core input of the test port.
+# A free scan_en carries no functional timing, so only its hold and the width
+# of its tree are judged here.
 if {[info exists ::sld_test_inputs_free] && $::sld_test_inputs_free} {
-    set_input_delay {*}$core_clock -max 3.3 [get_ports scan_en]
+    set_input_delay {*}$core_clock -max 0.0 [get_ports scan_en]
     set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 }

@@ -36,12 +36,13 @@ repair_clock_nets
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
-# A leaf net qualifies when its driver is a tree buffer reached from the clock
-# port through buffers alone and it has room for two more loads.
+# A leaf net of the register tree qualifies when it is reached from the clock
+# port through buffers alone and has room for two more loads. Nets of the
+# tree builder's delay chains would clock a macro early.
 proc ungated_leaf_nets {root} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        if {![string match clknet_leaf_* [$net getName]]} continue
         set driver ""
         set loads 0
         foreach iterm [$net getITerms] {

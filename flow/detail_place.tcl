@@ -15,7 +15,7 @@ repair_design
 estimate_parasitics -placement
 report_slack "after repair_design:"
 
-repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 estimate_parasitics -placement
 report_slack "after repair_timing:"
 

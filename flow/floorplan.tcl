@@ -44,12 +44,17 @@ if {$a * $h - 2 * $mx < $upper_width} {
     set h [expr {($upper_width + 2 * $mx) / $a}]
 }
 
-# Core height in whole rows, die width on the Metal2 track grid.
+# Core height in whole rows, die width on the Metal2 track grid. Once the RTL
+# is frozen, die_size holds the outline printed below and the size stays.
 set row_height 3.78
-set core_height [expr {ceil(($h - 2 * $my) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $my}]
-set die_width   [expr {round($a * $die_height / 0.48) * 0.48}]
+if {[llength $die_size]} {
+    lassign $die_size die_width die_height
+} else {
+    set die_height [expr {ceil(($h - 2 * $my) / $row_height) * $row_height + 2 * $my}]
+    set die_width  [expr {round($a * $die_height / 0.48) * 0.48}]
+}
 set core_width  [expr {$die_width - 2 * $mx}]
+set core_height [expr {$die_height - 2 * $my}]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -96,11 +101,11 @@ place_macro_at $pointer_west $x $core_y0 MX
 set x [expr {$x + [macro_width $pointer_west] + $pointer_gap}]
 place_macro_at $pointer_east $x $core_y0 MX
 
-# Edge and code banks above the channel, pins facing south, code banks at the centre.
+# Edge and code banks above the channel, pins facing south, code banks at the
+# centre. The edge banks are flush with the core edges and the gaps take the
+# rest of the width, since a strip beside an edge bank could hold no cells
+# while every net between the north and the channel crosses a gap.
 set upper_y [expr {$core_y0 + ceil(([macro_height $pointer_west] + $macro_channel) / $row_height) * $row_height}]
-# The edge banks are flush with the core edges, and the gaps between the
-# macros take the rest of the width. A strip beside an edge bank could hold no
-# cells, while every net between the north and the channel crosses a gap.
 set macros_width 0.0
 foreach inst $upper_macros { set macros_width [expr {$macros_width + [macro_width $inst]}] }
 set gap [expr {floor(($core_width - $macros_width) / 3 / 0.48) * 0.48}]
@@ -151,6 +156,7 @@ proc cut_rows_across {x0 y0 x1 y1} {
     }
 }
 
+set core_box [$block getCoreArea]
 foreach west [lrange $upper_macros 0 end-1] east [lrange $upper_macros 1 end] {
     set west_box [$west getBBox]
     set east_box [$east getBBox]
@@ -158,6 +164,13 @@ foreach west [lrange $upper_macros 0 end-1] east [lrange $upper_macros 1 end] {
     odb::dbBlockage_create $block {*}$gap_box
     cut_rows_across {*}$gap_box
 }
+
+# The placer spreads cells evenly, which put a third of the logic south of the
+# upper row and 470 nets across it, although only its gaps carry vertical
+# routing. A partial blockage on the south band keeps the matcher to the north.
+set band_top [[[lindex $upper_macros 0] getBBox] yMin]
+set band [odb::dbBlockage_create $block [$core_box xMin] [$core_box yMin] [$core_box xMax] $band_top]
+$band setMaxDensity $south_band_density
 
 # ----------------------------------------------------------------------------
 # Pins

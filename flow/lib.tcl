@@ -47,6 +47,7 @@ proc save_stage {name} {
 proc read_timing {{tree_built 0}} {
     global routing_layers dont_use_cells
     set ::clock_tree_built $tree_built
+
     # A query in the constraints that matches nothing stops the flow.
     set queries {get_ports get_pins get_cells get_nets get_clocks}
     foreach query $queries {
@@ -64,11 +65,10 @@ proc read_timing {{tree_built 0}} {
         rename ::sld_$query ::$query
     }
     if {$failed} { error $message }
+
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     set_routing_layers -signal $routing_layers
-
-    # Scan flops stay usable here, since scan_replace and sizing need them.
-    set_dont_use [lsearch -all -inline -not $dont_use_cells sg13g2_sdf*]
+    set_dont_use $dont_use_cells
 }
 
 proc report_slack {label} {

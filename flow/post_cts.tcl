@@ -13,7 +13,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 estimate_parasitics -placement
 report_slack "after hold repair:"
 
-repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 estimate_parasitics -placement
 report_slack "after setup repair:"
 

@@ -22,13 +22,13 @@ set corner_files {
     fast {sg13g2_stdcell_fast_1p32V_m40C.lib  fast_1p32V_m55C}
 }
 
+# The clock gates serve only behind their wrapper, and latches nowhere.
 set dont_use_cells {
     sg13g2_lgcp_1
     sg13g2_slgcp_1
     sg13g2_sighold
     sg13g2_dfrbp_2
-    sg13g2_sdf*
-    sg13g2_dl*
+    sg13g2_dl[hl]*
     sg13g2_antennanp
 }
 
@@ -42,21 +42,23 @@ set abc_driver          sg13g2_buf_4
 set abc_load_ff         6.0
 set tie_high            {sg13g2_tiehi L_HI}
 set tie_low             {sg13g2_tielo L_LO}
+set synth_dont_use      {sg13g2_sdf* sg13g2_dlygate*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 set target_utilization  0.52
 set die_aspect          1.6
+set die_size            {}
 set core_margin_x       10.08
 set core_margin_y       11.34
 set site_name           CoreSite
 
-# Macro band, from the south edge of the core
-set macro_south_gap     0.0
+# Macro band
 set macro_channel       150.0
 set macro_row_gap       50.0
 set macro_halo          10.0
+set south_band_density  40
 
 # Pins
 set pin_file            flow/sld.pins

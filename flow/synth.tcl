@@ -14,7 +14,7 @@ set top         [dict get $design top]
 
 set slow_lib    $kit_cells/lib/[lindex [dict get $corner_files slow] 0]
 set dont_use    {}
-foreach cell $dont_use_cells { lappend dont_use -dont_use $cell }
+foreach cell [concat $dont_use_cells $synth_dont_use] { lappend dont_use -dont_use $cell }
 
 # ----------------------------------------------------------------------------
 # Read

@@ -8,11 +8,11 @@ programming. Each stripe leaves as a 40-bit label. The block is hardened flat
 in IHP SG13G2 at 137.5 MHz with six single-port SRAM macros, and is controlled
 through a chained register ring on its own 20 MHz clock.
 
-![Placed design](runs/placement_c32.png)
+![Placed design](runs/placement_blockage.png)
 
 The design is **not signed off**. It has been taken through detailed
-placement. The clock tree, routing, GDS and a whole sign-off run are still to
-come, and every target that needs them is open below.
+placement and the clock tree. Routing, GDS and a whole sign-off run are still
+to come, and every target that needs them is open below.
 
 ## Targets and results
 
@@ -25,14 +25,14 @@ Each figure names the run record under `runs/` and the commit that gave it.
 | Stop after `label_ready` falls | within 4 cycles | 2 cycles, checked at every edge | bench, f75b9b4 |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff coverage, f75b9b4 |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 caught | signoff mutants, f75b9b4 |
-| Setup at slow, 7.27 ns | slack >= 0 after routing | -0.345 ns placed, ideal clocks | placement_c32, 43d20a4 |
-| Hold at slow and fast | slack >= 0 after routing | not measured after a clock tree | open |
+| Setup at slow, 7.27 ns | slack >= 0 after routing | -0.062 ns placed, -0.026 ns after the tree (placement parasitics) | placement_blockage |
+| Hold at slow and fast | slack >= 0 after routing | 0.000 ns after the tree, placement parasitics | placement_blockage |
 | Cells | about 31,000 | 28,878 without buffers, 36,384 with | trial_synthesis, e56674f |
 | Outline | 1.6:1, long side north | 1,500.00 x 937.44 um | placement_c32, 43d20a4 |
-| Utilization | 52% at the start | 51.9% at floorplan, 58.8% placed | placement_c32, 43d20a4 |
+| Utilization | 52% at the start | 51.9% at floorplan, 58.3% placed | placement_blockage |
 | Scan | 10 chains of at most 600, one clock each | 8 x 363-364 on `clk`, 2 x 335-336 on `ring_clk` | placement_c32, 43d20a4 |
 | Reset, four-state | no unknown output after reset | none in 40 cycles (Icarus, RTL) | `make xcheck`, f75b9b4 |
-| Global route | no overflow | 4,630 overflows, local to the macro band | placement_c32, 43d20a4 |
+| Global route | no overflow | 858 overflows, mostly Metal4 over the macro pins | placement_blockage |
 | Static IR drop | 3% per rail | not run | open |
 | DRC and LVS | clean | not run | open |
 
@@ -62,6 +62,7 @@ counts as signed off.
 |---|---|
 | `make ci` | test command: bench, mutants, flow through placement and scan stitching, `signoff run --early`, floorplan and scan check |
 | `make detail_place` | synthesis through detailed placement, each stage saved under `build/flow/` |
+| `make cts`, `make post_cts` | clock tree, then the constraints read again and timing repaired |
 | `make report` | placed timing at both corners, congestion and layout picture |
 | `make check_floorplan` | the placed design against the floorplan and scan targets |
 | `signoff run signoff/sld.toml --only lock,design,bench` | function checks alone |
