@@ -25,14 +25,14 @@ Each figure names the run record under `runs/` and the commit that gave it.
 | Stop after `label_ready` falls | within 4 cycles | 2 cycles, checked at every edge | bench, f75b9b4 |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff coverage, f75b9b4 |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 caught | signoff mutants, f75b9b4 |
-| Setup at slow, 7.27 ns | slack >= 0 after routing | -0.062 ns placed, -0.026 ns after the tree (placement parasitics) | placement_blockage |
-| Hold at slow and fast | slack >= 0 after routing | 0.000 ns after the tree, placement parasitics | placement_blockage |
+| Setup at slow, 7.27 ns | slack >= 0 after routing | -0.062 ns placed, -0.026 ns after the tree (placement parasitics) | placement_blockage, 00b3a4b |
+| Hold at slow and fast | slack >= 0 after routing | 0.000 ns after the tree, placement parasitics | placement_blockage, 00b3a4b |
 | Cells | about 31,000 | 28,878 without buffers, 36,384 with | trial_synthesis, e56674f |
 | Outline | 1.6:1, long side north | 1,500.00 x 937.44 um | placement_c32, 43d20a4 |
-| Utilization | 52% at the start | 51.9% at floorplan, 58.3% placed | placement_blockage |
+| Utilization | 52% at the start | 51.9% at floorplan, 58.3% placed | placement_blockage, 00b3a4b |
 | Scan | 10 chains of at most 600, one clock each | 8 x 363-364 on `clk`, 2 x 335-336 on `ring_clk` | placement_c32, 43d20a4 |
 | Reset, four-state | no unknown output after reset | none in 40 cycles (Icarus, RTL) | `make xcheck`, f75b9b4 |
-| Global route | no overflow | 858 overflows, mostly Metal4 over the macro pins | placement_blockage |
+| Global route | no overflow | 858 overflows, mostly Metal4 over the macro pins | placement_blockage, 00b3a4b |
 | Static IR drop | 3% per rail | not run | open |
 | DRC and LVS | clean | not run | open |
 
