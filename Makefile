@@ -18,7 +18,7 @@ RTL_FILES  = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 
 FLOW_COMMON := flow/lib.tcl flow/settings.tcl
 TIMING      := constraints/sld_func.sdc constraints/sld_common.sdc
-RESULTS     := ^(synth|floorplan|scan|stage|constraints|global placement|after|detailed placement|placed|cts|post cts)
+RESULTS     := ^(synth|floorplan|scan|stage|constraints|global placement|global route|after|detailed placement|placed|cts|post cts|final|gds)
 
 # stamp NAME, inputs
 define stamp
@@ -35,7 +35,7 @@ define run
 	@grep -E "$(RESULTS)" $(1) || true
 endef
 
-.PHONY: synth floorplan scan pdn global_place scan_stitch detail_place cts post_cts report check_floorplan flow_clean
+.PHONY: synth floorplan scan pdn global_place scan_stitch detail_place cts post_cts global_route detail_route final gds report check_floorplan flow_clean
 
 synth:        $(FLOW)/synth.v
 floorplan:    $(FLOW)/floorplan.odb
@@ -46,6 +46,10 @@ scan_stitch:  $(FLOW)/scan_stitch.odb
 detail_place: $(FLOW)/detail_place.odb
 cts:          $(FLOW)/cts.odb
 post_cts:     $(FLOW)/post_cts.odb
+global_route: $(FLOW)/global_route.odb
+detail_route: $(FLOW)/detail_route.odb
+final:        $(FLOW)/final.odb
+gds:          $(FLOW)/final.gds
 report:       $(FLOW)/reports/placed.png
 
 # ----------------------------------------------------------------------------
@@ -113,6 +117,33 @@ $(FLOW)/post_cts.odb: $(FLOW)/post_cts.hash
 	$(call run,$(FLOW)/post_cts.log,$(OPENROAD) flow/post_cts.tcl)
 
 # ----------------------------------------------------------------------------
+# Routing and final views
+# ----------------------------------------------------------------------------
+$(FLOW)/global_route.hash: $(FLOW)/post_cts.odb FORCE
+	$(call stamp,global_route,$< flow/global_route.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/global_route.odb: $(FLOW)/global_route.hash
+	$(call run,$(FLOW)/global_route.log,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW)/detail_route.hash: $(FLOW)/global_route.odb FORCE
+	$(call stamp,detail_route,$< flow/detail_route.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/detail_route.odb: $(FLOW)/detail_route.hash
+	$(call run,$(FLOW)/detail_route.log,$(OPENROAD) flow/detail_route.tcl)
+
+$(FLOW)/final.hash: $(FLOW)/detail_route.odb FORCE
+	$(call stamp,final,$< flow/finish.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/final.odb: $(FLOW)/final.hash
+	$(call run,$(FLOW)/final.log,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
+
+$(FLOW)/gds.hash: $(FLOW)/final.odb FORCE
+	$(call stamp,gds,$(FLOW)/final.def flow/gds.py)
+
+$(FLOW)/final.gds: $(FLOW)/gds.hash
+	$(call run,$(FLOW)/gds.log,klayout -zz -r flow/gds.py -rd def_path=$(FLOW)/final.def -rd out=$@ -rd top=sld)
+
+# ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 $(FLOW)/report.hash: $(FLOW)/detail_place.odb FORCE
@@ -135,8 +166,26 @@ ci:
 	bash scripts/ci.sh
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+# Rebuilds what changed up to the GDS, then runs the sign-off command and the
+# project's own checks.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
+# ============================================================================
 # Own checks
 # ============================================================================
-.PHONY: xcheck
+.PHONY: xcheck scan_shift clock_report ring_reset
 xcheck:
 	bash scripts/reset_xcheck.sh
+
+scan_shift: $(FLOW)/final.odb
+	bash scripts/scan_shift.sh $(FLOW)/final.v
+
+clock_report: $(FLOW)/final.odb
+	bash scripts/clock_report.sh $(FLOW)/final.odb
+
+ring_reset:
+	bash scripts/ring_reset.sh

@@ -99,3 +99,12 @@ set clock_root_buffer   sg13g2_buf_16
 set clock_cluster_size  8
 set clock_cluster_span  60
 set clock_buffer_span   100
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_thread_count  8
+set antenna_margin      30
+set antenna_diode       sg13g2_antennanp
+set antenna_rounds      3
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

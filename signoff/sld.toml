@@ -70,3 +70,44 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# Request and acknowledge toggles, and the core's dropped and truncated flags
+# to the ring's status, each cross by a two-stage synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["request_reg", "acknowledge_reg", "dropped_flag_reg", "truncated_flag_reg"]
+reason = "single-bit toggles and sticky flags, each held until the far side has seen it"
+
+# Both resets are asserted asynchronously and released through a two-stage
+# synchronizer in each domain that they clear.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_core_reset.sync_stage*_reg", "u_core_reset_ring.sync_stage*_reg",
+          "u_ring_reset.sync_stage*_reg", "u_ring_reset_core.sync_stage*_reg"]
+reason = "asynchronous assertion, release through a synchronizer in each domain"
+
+# The core copies the ring's settings only at a frame start after the
+# synchronized request shows a new set, while the ring holds it until the
+# acknowledge returns.
+[[crossing]]
+scheme = "qualified"
+from   = ["ring_threshold*_reg", "ring_clear_status_reg", "ring_width_low*_reg", "ring_width_high*_reg",
+          "ring_margin*_reg", "penalty_same*_reg", "penalty_skip1*_reg", "penalty_skip2*_reg",
+          "u_back_end.unresolved_limit*_reg", "u_back_end.gen_column*.u_column.window_setting*_reg"]
+reason = "settings held by the ring from the request until the acknowledge, copied after the synchronized request"
+
+# ============================================================================
+# Scan inserted after synthesis
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the chains by placement"

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff.sh  Whole sign-off run and the project's own checks
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/checks
+passed=0
+failed=0
+
+# record NAME STATUS
+record() {
+    if [ "$2" -eq 0 ]; then
+        echo "PASS $1"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $1"
+        failed=$((failed + 1))
+    fi
+}
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+make gds > build/checks/flow.log 2>&1
+flow_status=$?
+grep -E '^(global route|after|final|gds|stage)' build/checks/flow.log
+record "flow to GDS" $flow_status
+if [ $flow_status -ne 0 ]; then
+    tail -n 30 build/checks/flow.log
+    echo "${passed} passed, ${failed} failed"
+    exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+signoff run signoff/sld.toml -j ${SIGNOFF_JOBS:-8} > build/checks/signoff.log 2>&1
+verdict=$(grep -E '^SIGNOFF ' build/checks/signoff.log | tail -n 1)
+grep -E '^(PASS|FAIL|OPEN|N/A) ' build/checks/signoff.log
+echo "  ${verdict}"
+case "$verdict" in
+    "SIGNOFF PASS"*) record "signoff run" 0 ;;
+    *) record "signoff run" 1 ;;
+esac
+
+# ----------------------------------------------------------------------------
+# Own checks of what the command does not measure
+# ----------------------------------------------------------------------------
+bash scripts/scan_shift.sh build/flow/final.v > build/checks/scan_shift.log 2>&1
+record "scan shift through every chain" $?
+tail -n 1 build/checks/scan_shift.log
+
+bash scripts/clock_report.sh build/flow/final.odb > build/checks/clock_report.log 2>&1
+record "skew and insertion delay" $?
+tail -n 1 build/checks/clock_report.log
+
+CHECK_DB=build/flow/final.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+    > build/checks/floorplan.log 2>&1
+floorplan_status=$?
+grep -E '^(PASS|FAIL) ' build/checks/floorplan.log
+grep -q '^FAIL ' build/checks/floorplan.log && floorplan_status=1
+grep -q '^PASS ' build/checks/floorplan.log || floorplan_status=1
+record "floorplan, utilization and pin order" $floorplan_status
+
+bash scripts/reset_xcheck.sh > build/checks/reset_xcheck.log 2>&1
+record "four-state reset check" $?
+tail -n 1 build/checks/reset_xcheck.log
+
+bash scripts/ring_reset.sh > build/checks/ring_reset.log 2>&1
+record "ring crossing under resets" $?
+tail -n 1 build/checks/ring_reset.log
+
+echo "${passed} passed, ${failed} failed"
+[ $failed -eq 0 ]
