@@ -703,7 +703,12 @@ The region north of the band is free of macros. The edge unit lies in the
 north-west under the pixel pins, the column array runs west to east across the
 middle in column order with the broadcast root at its centre, and the label
 registers and the ready register lie under the label pins in the north-east.
-The ring's fixed fields and the test port lie along the west edge.
+The ring's fixed fields lie along the west edge. The test port pins lie on
+the west edge beside the channel, below the upper macro row, because the test
+port registers sit in the channel next to the BIST pins that they drive. With
+the pins further north, the first global route at 32 columns sent about 120
+test nets over the edge bank at the west end of the upper row, where Metal2 to
+Metal4 are blocked (runs record of the first global route).
 
 12.3 Supply grid
 ----------------
@@ -720,6 +725,19 @@ own drop adds to the block's, so the chip's grid must leave the block its 3%.
 The ``clk`` tree drives the registers, the clock gates and the macro clock
 pins, which hang on the register tree. Every fanout is at most 8, the kit's
 limit. The ``ring_clk`` tree drives the ring alone.
+
+The trees are held to the targets in the table below at both corners, with
+extracted parasitics. Arrivals are the mean of the early and late derated
+arrivals at the clock pins, counted from the clock port with its driver.
+
+=========================================== ==================== ========================
+Target                                      Value                Reason
+=========================================== ==================== ========================
+insertion delay, any register or macro      at most 2.00 ns      about 27% of the period
+register skew, each clock                   at most 0.36 ns      5% of the ``clk`` period
+macro clock pins against the register mean  -0.30 to +0.15 ns    a late macro clock cuts
+                                                                 the read path
+=========================================== ==================== ========================
 
 13. Unit boundaries
 ===================

@@ -139,27 +139,13 @@ proc check_macros_and_supplies {} {
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Metal2 is reduced where it serves cell pins, but not over the cell-free gaps
-# of the upper macro row, which carry the traffic between the north and the channel.
+# Region adjustments are left out. In this OpenROAD a region adjustment over
+# the gaps of the upper macro row dropped the layer adjustments everywhere else
+# and left two vertical tracks at each gap's entrance.
 proc set_routing_adjustments {} {
-    global layer_adjustments gap_adjustment
+    global layer_adjustments
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
-    }
-    set block [ord::get_db_block]
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        set inside 0
-        foreach inst [$block getInsts] {
-            set macro [$inst getBBox]
-            if {[[$inst getMaster] isBlock] && [$box xMin] <= [$macro xMin] && [$box xMax] >= [$macro xMax]} { incr inside }
-        }
-        if {$inside} continue
-        set area [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
-            [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
-        foreach layer {Metal2 Metal3 Metal4} {
-            set_global_routing_region_adjustment $area -layer $layer -adjustment $gap_adjustment
-        }
     }
 }
 
