@@ -18,7 +18,7 @@ RTL_FILES  = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 
 FLOW_COMMON := flow/lib.tcl flow/settings.tcl
 TIMING      := constraints/sld_func.sdc constraints/sld_common.sdc
-RESULTS     := ^(synth|floorplan|scan|stage|constraints|global placement|global route|after|detailed placement|placed|cts|post cts|final|gds)
+RESULTS     := ^(synth|floorplan|scan|stage|constraints|global placement|global route|after|detailed placement|placed|cts|post cts|routed|eco|extract|final|gds|handoff)
 
 # stamp NAME, inputs
 define stamp
@@ -35,7 +35,7 @@ define run
 	@grep -E "$(RESULTS)" $(1) || true
 endef
 
-.PHONY: synth floorplan scan pdn global_place scan_stitch detail_place cts post_cts global_route detail_route final gds report check_floorplan flow_clean
+.PHONY: synth floorplan scan pdn global_place scan_stitch detail_place cts post_cts global_route detail_route eco final gds report check_floorplan flow_clean
 
 synth:        $(FLOW)/synth.v
 floorplan:    $(FLOW)/floorplan.odb
@@ -48,6 +48,7 @@ cts:          $(FLOW)/cts.odb
 post_cts:     $(FLOW)/post_cts.odb
 global_route: $(FLOW)/global_route.odb
 detail_route: $(FLOW)/detail_route.odb
+eco:          $(FLOW)/eco.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
 report:       $(FLOW)/reports/placed.png
@@ -131,8 +132,20 @@ $(FLOW)/detail_route.hash: $(FLOW)/global_route.odb FORCE
 $(FLOW)/detail_route.odb: $(FLOW)/detail_route.hash
 	$(call run,$(FLOW)/detail_route.log,$(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW)/final.hash: $(FLOW)/detail_route.odb FORCE
-	$(call stamp,final,$< flow/finish.tcl $(FLOW_COMMON) $(TIMING))
+$(FLOW)/detail_route.spef: $(FLOW)/detail_route.odb flow/extract.tcl
+	$(call run,$(FLOW)/detail_route_extract.log,env SLD_STAGE=detail_route $(OPENROAD) flow/extract.tcl)
+
+$(FLOW)/eco.hash: $(FLOW)/detail_route.odb $(FLOW)/detail_route.spef FORCE
+	$(call stamp,eco,$< $(FLOW)/detail_route.spef flow/eco.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/eco.odb: $(FLOW)/eco.hash
+	$(call run,$(FLOW)/eco.log,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/eco.spef: $(FLOW)/eco.odb flow/extract.tcl
+	$(call run,$(FLOW)/eco_extract.log,env SLD_STAGE=eco $(OPENROAD) flow/extract.tcl)
+
+$(FLOW)/final.hash: $(FLOW)/eco.odb $(FLOW)/eco.spef FORCE
+	$(call stamp,final,$< $(FLOW)/eco.spef flow/finish.tcl $(FLOW_COMMON) $(TIMING))
 
 $(FLOW)/final.odb: $(FLOW)/final.hash
 	$(call run,$(FLOW)/final.log,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
@@ -157,6 +170,39 @@ check_floorplan: $(FLOW)/detail_place.odb
 
 flow_clean:
 	rm -rf $(FLOW)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+HANDOFF       := build/handoff
+HANDOFF_INPUT  = $(FLOW)/final.odb $(wildcard $(FLOW)/final*.spef) flow/handoff.tcl $(FLOW_COMMON) $(TIMING) constraints/sld_shift.sdc
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,sld_slow.lib sld.lef sld.v sld_pg.v sld_func.sdc sld_shift.sdc sld_common.sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/sld_fast.lib $(HANDOFF)/sld.gds $(HANDOFF)/sld.spef
+
+$(FLOW)/handoff_slow.hash: $(FLOW)/final.odb FORCE
+	$(call stamp,handoff_slow,$(HANDOFF_INPUT))
+
+# The slow session also writes the views without a corner.
+$(HANDOFF_VIEWS) &: $(FLOW)/handoff_slow.hash
+	@mkdir -p $(HANDOFF)
+	$(call run,$(HANDOFF)/slow.log,env HANDOFF_CORNER=slow HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl)
+
+$(FLOW)/handoff_fast.hash: $(FLOW)/final.odb FORCE
+	$(call stamp,handoff_fast,$(HANDOFF_INPUT))
+
+$(HANDOFF)/sld_fast.lib: $(FLOW)/handoff_fast.hash
+	@mkdir -p $(HANDOFF)
+	$(call run,$(HANDOFF)/fast.log,env HANDOFF_CORNER=fast HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF)/sld.gds: $(FLOW)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/sld.spef: $(FLOW)/final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW)/final.spef $@
 
 # ============================================================================
 # Continuous integration

@@ -11,7 +11,7 @@ set report_dir $flow_dir/reports
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+set route_args [list \
     -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 \
     -output_drc $report_dir/detail_route_drc.rpt -output_maze $flow_dir/maze.log]
 detailed_route {*}$route_args

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/lib.tcl
 
-open_stage detail_route
+open_stage eco
 read_timing 1
 set report_dir $flow_dir/reports
 set block [ord::get_db_block]
@@ -19,9 +19,7 @@ check_macros_and_supplies
 # ----------------------------------------------------------------------------
 # One extraction at the nominal rules serves both corners of the flow's own
 # report. Sign-off extracts again with its own corner rules.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $flow_dir/final.spef
+file copy -force $flow_dir/eco.spef $flow_dir/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/final.spef
 }

@@ -80,9 +80,8 @@ set top_strap_pitch     75.60
 set place_density       0.60
 set routing_layers      Metal2-Metal5
 set layer_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-set gap_adjustment      0.10
 set hold_margin         0.05
-set setup_margin        0.0
+set setup_margin        0.05
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -107,4 +106,7 @@ set route_thread_count  8
 set antenna_margin      30
 set antenna_diode       sg13g2_antennanp
 set antenna_rounds      3
+set rcx_rules           $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set eco_setup_margin    0.10
+set eco_slew_margin     10
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -57,18 +57,18 @@ def read_png(path):
 
 
 def write_png(path, width, height, pixels):
-    # Colours are cut to 3 bits a channel, which keeps the file small.
+    # Colours are cut to six levels a channel, 216 in all, which fits one palette.
     palette = {}
     lines = []
     for row in pixels:
         line = bytearray([0])
         for colour in row:
             if colour not in palette:
+                if len(palette) == 256:
+                    raise SystemExit("more than 256 colours after quantization")
                 palette[colour] = len(palette)
             line.append(palette[colour])
         lines.append(bytes(line))
-    if len(palette) > 256:
-        raise SystemExit("more than 256 colours after quantization")
     table = b"".join(bytes(colour) for colour in sorted(palette, key=palette.get))
 
     def chunk(kind, body):
@@ -95,7 +95,7 @@ def main():
         row = []
         for x in range(target_width):
             base = int(x * step) * channels
-            row.append(tuple((source[base + c] >> 5) * 36 for c in range(3)))
+            row.append(tuple((source[base + c] * 5 + 127) // 255 * 51 for c in range(3)))
         pixels.append(row)
     write_png(sys.argv[2], target_width, target_height, pixels)
 

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing and electrical repair on the routed database
+# ----------------------------------------------------------------------------
+source flow/lib.tcl
+
+open_stage detail_route
+read_timing 1
+set_thread_count $route_thread_count
+set report_dir $flow_dir/reports
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# One extraction at the nominal rules is read into both corners. Placement
+# estimates are set first, so that the nets that repair changes are estimated
+# again rather than taken from a wire load model.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/detail_route.spef
+}
+report_slack "routed:"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/routed_electrical.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Every cell is recorded with its master, place and nets, so that only new,
+# resized and removed cells move and only their nets are routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] $nets]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
+    -repair_tns 100 -max_buffer_percent 10
+
+set changed {}
+set dirty_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $master} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        continue
+    }
+    lappend changed $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend dirty_nets [$net getName] }
+    }
+}
+set removed 0
+dict for {name record} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+        lappend dirty_nets {*}[lindex $record 1]
+    }
+}
+
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+set rerouted 0
+foreach name [lsort -unique $dirty_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+puts "eco: [llength $changed] cells added or resized, $removed removed, $rerouted nets rerouted"
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+set route_args [list -droute_end_iter 64 -verbose 1 \
+    -output_drc $report_dir/eco_drc.rpt -output_maze $flow_dir/eco_maze.log]
+detailed_route {*}$route_args
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $report_dir/eco_antennas.rpt
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+if {![design_is_routed]} { error "the ECO route left unrouted nets" }
+save_stage eco
