@@ -152,9 +152,14 @@ register or macro is given below.
    * - ``ring_update`` with ``ring_shift`` or ``ring_capture`` at one edge
      - The update stages take the shift stages as they were before the edge.
    * - Ring reset while a copy travels through the core
-     - The acknowledge still returns. Stages that had not copied keep their old
-       values, and the next frame start after the ring reset reloads every
-       stage with the reset values.
+     - The copy is aborted and returns no acknowledge. Stages that had copied
+       keep the new values, and the others keep their old values after the
+       ring reset too. Once the aborted copy's mark has passed the back end,
+       the reload after the ring reset gives every stage the reset values
+       (section 8.5 of the specification).
+   * - Ring reset while the core holds an acknowledge of 1
+     - The core clears its acknowledge, so the request that the ring raises
+       after the release is pending in the core, and the reload is taken.
    * - Core reset while a request is outstanding
      - The core forgets the request. The ring raises a new one after the
        release, and the first frame start after the reset reloads every stage.

@@ -110,15 +110,16 @@ Reset           Clears
                 states, back end, label output, settings copies (to the reset
                 values of section 8.3), sticky flags, acknowledge, test port
 ``ring_rst_n``  every ``ring_clk`` register: shift and update stages (to the reset
-                values), request, lost-update flag
+                values), request, lost-update flag, and the core's acknowledge
 =============== ==================================================================
 
 A reset of one domain leaves the other domain running. The release of either
 reset ends in a pending settings request (section 8.5), so the core reloads
 every setting at the first frame start after any reset. Between a core reset
 and that reload the core uses the reset values. While the ring is in reset the
-core takes no copy, keeps its current settings, and reloads the ring's reset
-values at the first frame start after the ring reset ends.
+core takes no copy and keeps its current settings. It reloads the ring's reset
+values at the first frame start after the ring reset ends, or after the end of
+a copy that the ring reset aborted (section 8.5).
 
 Each reset must be held low for at least four periods of its own clock with
 both clocks running: 29.1 ns for ``rst_n`` and 200 ns for ``ring_rst_n``. The
@@ -427,8 +428,10 @@ of the core reset, since the ring cannot tell whether the core was reset while
 the ring was. An update
 that arrives while a request is outstanding is ignored and sets the
 lost-update flag, because the update stages must hold still until the core has
-copied them. The core toggles the acknowledge each time the back end has copied. A copy is
-in flight from the edge unit's copy until the back end's.
+copied them. The core toggles the acknowledge each time the back end has
+completed a copy that no ring reset aborted. A copy is
+in flight from the edge unit's copy until the back end's, and only one copy is
+in flight at a time.
 Only the ring toggles the request and only the core toggles the acknowledge,
 so two events can never cancel each other.
 
@@ -439,11 +442,31 @@ least five ``clk`` periods after the
 start may or may not take it, and either way the whole frame uses one set of
 settings.
 
-The core takes no copy while its synchronized copy of the ring reset is
-asserted. A copy in flight when the ring is reset still completes its
-acknowledge, but the stages that had not yet copied keep their old values. The
-frame in which a ring reset falls may therefore be decoded with mixed
-settings, and the reload that follows the ring reset corrects the next frame.
+A ring reset clears the request, the ring's acknowledge synchronizer and the
+core's acknowledge, so both toggles start again from 0. The synchronizer of the
+ring reset in the core asserts asynchronously, so the core sees the assertion
+at once. The core takes no copy while its synchronized ring reset is asserted,
+and a stage whose copy edge follows the assertion does not copy. The core's
+acknowledge is 0 from the first ``clk`` edge after the assertion, well before
+the ring samples it again after the release.
+
+A copy in flight when the ring reset is asserted is aborted. The stages that
+had copied keep the new values, and the stages that had not yet copied keep
+their old values, also when the frame's copy mark reaches them after the ring
+reset has ended. The aborted copy returns no acknowledge, because an
+acknowledge would cancel the reload. It stays in flight until its mark has
+passed the back end, and the reload waits for it. The frame in which a ring
+reset falls may therefore be decoded with mixed settings, and the reload
+corrects the next frame.
+
+No ``clk`` cycle of a transfer is left open by the ring reset. The exception is
+a ring reset asserted within the setup and hold window of a ``clk`` edge at
+which a copy is taken or a stage copies. The settings copied at that edge are
+not defined, and no other edge is affected. Whether the copy was taken is
+decided by the edge unit's copy mark register alone, and the core counts the
+copy as in flight from that register on. Either outcome therefore leaves the
+copy mark, the copy in flight and the acknowledge consistent. The reload after
+the ring reset is taken in both cases, so the core never stops taking copies.
 
 8.6 Status flags
 ----------------
@@ -810,7 +833,7 @@ Signal                 Dir   Width      Meaning
 ``penalty_skip2``      in    8
 ``unresolved_limit``   in    4
 ``windows``            in    8C         column j in bits 8j + 7 to 8j
-``ring_in_reset``      in    1          synchronized ring reset, no copy while 1
+``copy_abort``         in    1          ring reset, or a copy aborted by it, no copy while 1
 ``copy_done``          out   1          pulse, the back end has taken the row's copy
 ====================== ===== ========== ===================================================
 
@@ -821,7 +844,8 @@ end-of-row label into the label register, and never for a row that was
 truncated while the back end held it. The copy mark of such a row is ignored,
 because the back end copied at the take. The back end copies its settings and
 asserts ``copy_done`` at the enabled edge after it takes a copy-marked row or
-sends a copy-marked truncated-row label. A truncation enters the four-entry list
+sends a copy-marked truncated-row label. While ``copy_abort`` is 1 at either
+edge it asserts ``copy_done`` without copying. A truncation enters the four-entry list
 only while the list has room and no overflow is counted; otherwise the 11-bit
 overflow count takes it, with its copy mark. The columns compute at every
 enabled edge, and only the pointer words of real steps are written. The column

@@ -92,6 +92,7 @@ module sld #(
     logic                 request;
     logic                 acknowledge;
     logic                 copy_pending;
+    logic                 copy_abort;
     logic                 copy_take;
     logic                 copy_done;
     logic                 dropped_flag;
@@ -142,6 +143,7 @@ module sld #(
         .copy_take     (copy_take),
         .copy_done     (copy_done),
         .pending       (copy_pending),
+        .copy_abort    (copy_abort),
         .acknowledge   (acknowledge)
     );
 
@@ -205,7 +207,7 @@ module sld #(
         .ring_width_low   (ring_width_low),
         .ring_width_high  (ring_width_high),
         .ring_margin      (ring_margin),
-        .ring_in_reset    (ring_in_reset),
+        .copy_abort       (copy_abort),
         .code_bank        (code_bank),
         .front_request    (front_request),
         .front_write      (front_write),
@@ -395,7 +397,7 @@ module sld #(
         .penalty_skip2    (penalty_skip2),
         .unresolved_limit (unresolved_limit),
         .windows          (windows),
-        .ring_in_reset    (ring_in_reset),
+        .copy_abort       (copy_abort),
         .copy_done        (copy_done)
     );
 

@@ -50,7 +50,7 @@ module sld_back_end #(
     input  logic [7:0]           penalty_skip2,
     input  logic [3:0]           unresolved_limit,
     input  logic [8*COLUMNS-1:0] windows,
-    input  logic                 ring_in_reset,
+    input  logic                 copy_abort,
     output logic                 copy_done
 );
 
@@ -98,7 +98,10 @@ module sld_back_end #(
     // The gates stay open while rst_n is low, so that every gated register
     // also sees clock edges during a reset that is asserted from power-up.
     assign clock_enable  = ready_q || !rst_n;
-    assign settings_load = (ready_q && copy_q) || !rst_n;
+
+    // A copy aborted after its decision, by a ring reset in the next cycle or
+    // during a stall, is stopped at the gate.
+    assign settings_load = (ready_q && copy_q && !copy_abort) || !rst_n;
 
     sld_clock_gate u_gate_control (
         .clk         (clk),
@@ -379,7 +382,7 @@ module sld_back_end #(
             end
 
             // Settings are copied one enabled edge after the decision
-            copy_q      <= (take_copy || pop_copy) && !ring_in_reset;
+            copy_q      <= (take_copy || pop_copy) && !copy_abort;
             copy_done_q <= take_copy || pop_copy;
         end
     end

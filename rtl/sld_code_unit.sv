@@ -15,7 +15,7 @@ module sld_code_unit (
     input  logic [9:0]  ring_width_low,
     input  logic [9:0]  ring_width_high,
     input  logic [9:0]  ring_margin,
-    input  logic        ring_in_reset,
+    input  logic        copy_abort,
 
     output logic        code_bank,
     output logic        front_request,
@@ -123,7 +123,7 @@ module sld_code_unit (
             width_low_q  <= 10'd24;
             width_high_q <= 10'd48;
             margin_q     <= 10'd4;
-        end else if (begin_row & begin_copy & !ring_in_reset) begin
+        end else if (begin_row & begin_copy & !copy_abort) begin
             width_low_q  <= ring_width_low;
             width_high_q <= ring_width_high;
             margin_q     <= ring_margin;

@@ -88,25 +88,28 @@ module sld_edge_unit (
     // ------------------------------------------------------------------------
     logic [11:0] threshold_q;
     logic        clear_copy_q;
-    logic        copy_delay_q;
+    logic        copy_now;
+    logic        copy_q;
 
-    assign copy_take = frame_beat & copy_pending;
+    assign copy_now = frame_beat & copy_pending;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             threshold_q  <= 12'd256;
             clear_copy_q <= 1'b0;
-            copy_delay_q <= 1'b0;
         end else begin
-            copy_delay_q <= copy_take;
-            if (copy_take) begin
+            if (copy_now) begin
                 threshold_q  <= ring_threshold;
                 clear_copy_q <= ring_clear_status;
             end
         end
     end
 
-    assign status_clear = copy_delay_q & clear_copy_q;
+    // Pending falls asynchronously with a ring reset, so the settings sync
+    // follows the copy mark register instead of sampling the take itself.
+    // Two registers sampling it could resolve differently.
+    assign copy_take    = copy_q;
+    assign status_clear = copy_q & clear_copy_q;
 
     // ------------------------------------------------------------------------
     // Derivative filters, one per lane
@@ -139,7 +142,6 @@ module sld_edge_unit (
     logic               start_q;
     logic               end_q;
     logic               frame_q;
-    logic               copy_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -173,7 +175,7 @@ module sld_edge_unit (
             start_q <= line_beat;
             end_q   <= (line_beat & row_open_q) | last_beat;
             frame_q <= frame_beat;
-            copy_q  <= copy_take;
+            copy_q  <= copy_now;
         end
     end
 

@@ -67,7 +67,7 @@ if [ -n "$fault" ]; then
         release)
             sed -i '/u_core_reset_ring (/,/);/ s/\.rst_n_in  (rst_n)/.rst_n_in  (1'"'"'b1)/' $out/rtl_broken/sld.sv ;;
         qualify)
-            sed -i 's/ & !ring_in_reset & !in_flight_q;/ \& !in_flight_q;/' $out/rtl_broken/sld_settings_sync.sv ;;
+            sed -i 's/ & !ring_in_reset & !in_flight_q & / \& !in_flight_q \& /' $out/rtl_broken/sld_settings_sync.sv ;;
         *)
             echo "RING RESET FAIL: unknown fault $fault"; exit 2 ;;
     esac
