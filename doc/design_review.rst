@@ -11,7 +11,8 @@ sld design review
 
 The plan was reviewed before design work against the requirements and the
 kit's macro and cell data, by working concrete cases through it. A second
-reading of the plan followed and added cases C1 to C4. Each case below held for
+reading of the plan followed and added cases C1 to C4, and the first layout
+and the ring crossing check added L1 and L2. Each case below held for
 the plan, and the specification carries its fix. The testbench runs are named
 by their plusargs (``test=NAME``).
 
@@ -151,3 +152,26 @@ run that covers it.
      - An edge at the pixel after an edge is suppressed, so each beat yields
        at most one edge and no FIFO is needed.
      - ``test=random`` (model check of every edge list)
+   * - L1
+     - A ring reset clears the request and the ring's acknowledge
+       synchronizer while the core's acknowledge is 1. The ring raises its
+       reload request before the synchronizer passes that 1 again, so request
+       and acknowledge end equal and the core keeps the old settings. A copy
+       in flight at the ring reset lets its later stages take the reset
+       values in the middle of a frame.
+     - high
+     - The core clears its acknowledge while it sees the ring reset, and a
+       copy in flight at a ring reset is aborted for its later stages and not
+       acknowledged. One register records each copy decision (specification,
+       section 8.5).
+     - ring crossing check under resets (``scripts/ring_reset.sh``: each reset
+       alone and both together in every core cycle of a transfer, four clock
+       phases, random start states, 5,384 cases)
+   * - L2
+     - Test port pins spread over the west edge from 487 um down to 28 um
+       put about 120 BIST nets across the west edge bank, which is flush with
+       the core edge, and global route overflowed over the upper macro row.
+     - medium
+     - The test port pins lie on the west edge beside the channel, next to
+       the test port registers.
+     - global route record at 32 columns (no overflow)

@@ -60,14 +60,25 @@ if [ $flow_status -eq 0 ]; then
     grep -q '^FAIL ' build/ci/floorplan.log && floorplan_status=1
     grep -q '^PASS ' build/ci/floorplan.log || floorplan_status=1
     record "floorplan and scan targets" $floorplan_status
+
+    bash scripts/scan_shift.sh build/flow/scan_stitch.odb > build/ci/scan_shift.log 2>&1
+    scan_status=$?
+    tail -n 1 build/ci/scan_shift.log
+    record "scan shift through every chain" $scan_status
 else
     tail -n 30 build/ci/flow.log
     record "signoff --early on the placement" 1
     record "floorplan and scan targets" 1
+    record "scan shift through every chain" 1
 fi
 
 bash scripts/reset_xcheck.sh
 record "four-state reset check" $?
+
+bash scripts/ring_reset.sh > build/ci/ring_reset.log 2>&1
+ring_status=$?
+tail -n 1 build/ci/ring_reset.log
+record "ring crossing under resets" $ring_status
 
 wait $function_job
 signoff_verdict build/ci/function.log
