@@ -132,20 +132,32 @@ $(FLOW)/detail_route.hash: $(FLOW)/global_route.odb FORCE
 $(FLOW)/detail_route.odb: $(FLOW)/detail_route.hash
 	$(call run,$(FLOW)/detail_route.log,$(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW)/detail_route.spef: $(FLOW)/detail_route.odb flow/extract.tcl
-	$(call run,$(FLOW)/detail_route_extract.log,env SLD_STAGE=detail_route $(OPENROAD) flow/extract.tcl)
+# extract STAGE: parasitics of a routed stage at nominal, slow and fast
+define extract
+	$(call run,$(FLOW)/$(1)_extract.log,env SLD_STAGE=$(1) $(OPENROAD) flow/extract.tcl)
+endef
 
-$(FLOW)/eco.hash: $(FLOW)/detail_route.odb $(FLOW)/detail_route.spef FORCE
-	$(call stamp,eco,$< $(FLOW)/detail_route.spef flow/eco.tcl $(FLOW_COMMON) $(TIMING))
+# eco FROM, TO: one repair round on the routed database. A second round from
+# eco.odb stops in repair_design with RSZ-0074 (a global route that reaches one
+# of three pins), so the flow runs one.
+define eco
+	$(call run,$(FLOW)/$(2).log,env SLD_ECO_FROM=$(1) SLD_ECO_TO=$(2) $(OPENROAD) flow/eco.tcl)
+endef
+
+$(FLOW)/detail_route_slow.spef: $(FLOW)/detail_route.odb flow/extract.tcl
+	$(call extract,detail_route)
+
+$(FLOW)/eco.hash: $(FLOW)/detail_route.odb $(FLOW)/detail_route_slow.spef FORCE
+	$(call stamp,eco,$< $(FLOW)/detail_route_slow.spef flow/eco.tcl $(FLOW_COMMON) $(TIMING))
 
 $(FLOW)/eco.odb: $(FLOW)/eco.hash
-	$(call run,$(FLOW)/eco.log,$(OPENROAD) flow/eco.tcl)
+	$(call eco,detail_route,eco)
 
-$(FLOW)/eco.spef: $(FLOW)/eco.odb flow/extract.tcl
-	$(call run,$(FLOW)/eco_extract.log,env SLD_STAGE=eco $(OPENROAD) flow/extract.tcl)
+$(FLOW)/eco_slow.spef: $(FLOW)/eco.odb flow/extract.tcl
+	$(call extract,eco)
 
-$(FLOW)/final.hash: $(FLOW)/eco.odb $(FLOW)/eco.spef FORCE
-	$(call stamp,final,$< $(FLOW)/eco.spef flow/finish.tcl $(FLOW_COMMON) $(TIMING))
+$(FLOW)/final.hash: $(FLOW)/eco.odb $(FLOW)/eco_slow.spef FORCE
+	$(call stamp,final,$< $(FLOW)/eco_slow.spef flow/finish.tcl $(FLOW_COMMON) $(TIMING))
 
 $(FLOW)/final.odb: $(FLOW)/final.hash
 	$(call run,$(FLOW)/final.log,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)

@@ -3,7 +3,10 @@
 # ----------------------------------------------------------------------------
 source flow/lib.tcl
 
-open_stage detail_route
+# Each round repairs the database of the round before it.
+set from_stage $::env(SLD_ECO_FROM)
+set to_stage   $::env(SLD_ECO_TO)
+open_stage $from_stage
 read_timing 1
 set_thread_count $route_thread_count
 set report_dir $flow_dir/reports
@@ -12,15 +15,18 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# One extraction at the nominal rules is read into both corners. Placement
-# estimates are set first, so that the nets that repair changes are estimated
-# again rather than taken from a wire load model.
+# The incremental route starts before the parasitics are read, since its start
+# leaves the estimator inconsistent with annotated nets (EST-0104). Placement
+# estimates are set ahead of the SPEF, so that the nets that repair changes
+# are estimated again rather than taken from a wire load model.
+remove_fillers
+global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/detail_route.spef
+    read_spef -corner $corner $flow_dir/${from_stage}_$corner.spef
 }
-report_slack "routed:"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/routed_electrical.txt
+report_slack "routed $from_stage:"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${from_stage}_electrical.txt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -38,9 +44,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] $nets]
 }
 
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
     -repair_tns 100 -max_buffer_percent 10
 
@@ -80,23 +84,23 @@ foreach name [lsort -unique $dirty_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-puts "eco: [llength $changed] cells added or resized, $removed removed, $rerouted nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/${to_stage}_congestion.rpt
+puts "eco $to_stage: [llength $changed] cells added or resized, $removed removed, $rerouted nets rerouted"
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 set route_args [list -droute_end_iter 64 -verbose 1 \
-    -output_drc $report_dir/eco_drc.rpt -output_maze $flow_dir/eco_maze.log]
+    -output_drc $report_dir/${to_stage}_drc.rpt -output_maze $flow_dir/${to_stage}_maze.log]
 detailed_route {*}$route_args
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_route {*}$route_args
 }
-check_antennas -report_file $report_dir/eco_antennas.rpt
+check_antennas -report_file $report_dir/${to_stage}_antennas.rpt
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 if {![design_is_routed]} { error "the ECO route left unrouted nets" }
-save_stage eco
+save_stage $to_stage

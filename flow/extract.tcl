@@ -1,13 +1,23 @@
 # ----------------------------------------------------------------------------
-# extract.tcl  Parasitics of a routed stage at the nominal rules
+# extract.tcl  Parasitics of a routed stage at each corner
 # ----------------------------------------------------------------------------
 # Extraction drops the router's patches from the database in memory, so it runs
-# in a session of its own that writes only the SPEF.
+# in a session of its own that writes only the SPEF files. The kit's rules are
+# nominal, so the slow and fast files scale every capacitance by the factors
+# that sign-off uses for maximum and minimum RC.
 source flow/lib.tcl
 
 set stage $::env(SLD_STAGE)
+set spef_dir [expr {[info exists ::env(SLD_SPEF_DIR)] ? $::env(SLD_SPEF_DIR) : $flow_dir}]
 open_stage $stage
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/$stage.spef
-puts "extract: $flow_dir/$stage.spef written"
+write_spef $spef_dir/$stage.spef
+
+# Each adjust_rc scales the extracted values, not those of the call before.
+set capacitance_factors {slow 1.12 fast 0.88}
+foreach {corner factor} $capacitance_factors {
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $spef_dir/${stage}_$corner.spef
+}
+puts "extract: $stage parasitics written at nominal, [dict keys $capacitance_factors]"

@@ -17,11 +17,12 @@ check_macros_and_supplies
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# One extraction at the nominal rules serves both corners of the flow's own
-# report. Sign-off extracts again with its own corner rules.
+# Sign-off extracts again. These files serve the flow's own report and the
+# hand-off views.
 file copy -force $flow_dir/eco.spef $flow_dir/final.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/final.spef
+    file copy -force $flow_dir/eco_$corner.spef $flow_dir/final_$corner.spef
+    read_spef -corner $corner $flow_dir/final_$corner.spef
 }
 
 # ----------------------------------------------------------------------------

@@ -23,10 +23,10 @@ record() {
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-make gds > build/checks/flow.log 2>&1
+make gds handoff > build/checks/flow.log 2>&1
 flow_status=$?
 grep -E '^(global route|after|final|gds|stage)' build/checks/flow.log
-record "flow to GDS" $flow_status
+record "flow to GDS and hand-off views" $flow_status
 if [ $flow_status -ne 0 ]; then
     tail -n 30 build/checks/flow.log
     echo "${passed} passed, ${failed} failed"
@@ -36,7 +36,10 @@ fi
 # ----------------------------------------------------------------------------
 # Sign-off command
 # ----------------------------------------------------------------------------
-signoff run signoff/sld.toml -j ${SIGNOFF_JOBS:-8} > build/checks/signoff.log 2>&1
+# SIGNOFF_RECORD=1 renews runs/signoff.csv, which is then committed.
+record_flag=""
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record_flag="--record"
+signoff run signoff/sld.toml -j ${SIGNOFF_JOBS:-8} $record_flag > build/checks/signoff.log 2>&1
 verdict=$(grep -E '^SIGNOFF ' build/checks/signoff.log | tail -n 1)
 grep -E '^(PASS|FAIL|OPEN|N/A) ' build/checks/signoff.log
 echo "  ${verdict}"
