@@ -3,3 +3,10 @@ trial_synthesis_c40,synthesis,e56674f,,,,,,569894,43285,column count 40
 trial_synthesis_c32,synthesis,e56674f,,,,,,491243,36384,column count 32 chosen
 placement_c32,detailed placement,43d20a4,-0.345,-28.721,-0.672,4630,,499711,36384,ideal clocks; overflow from one global route of the placement
 placement_blockage,clock tree,00b3a4b,-0.026,-0.039,0.000,858,,492167,,south band 40% during global placement; placed WNS -0.062; post-tree figures with placement parasitics
+global_route_first,global route,dd811c9,,,,1060,,,,test pins over the west edge bank and gap region adjustment
+global_route_pins,global route,e3165b8,,,,294,,,,test pins beside the channel
+global_route_c32,global route,e3165b8,-0.460,-23.795,0.000,0,,,,region adjustment dropped; setup with global-route parasitics
+signoff_first,signoff,e3165b8,-0.979,,0.000,0,34873,556774,35885,whole run; minimum-area faults from extraction in the final session
+signoff_eco_first,signoff,89990d3,-0.123,,-0.015,0,,,,ECO with wire-load estimates; --only slack electrical clocks routing antenna
+signoff_second,signoff,d4bb291,-0.281,,0.042,0,0,562930,36569,ring reset fix; ECO on nominal parasitics; DRC and LVS clean
+signoff_final,signoff,727fd18,0.021,,0.062,0,0,563239,36594,SIGNOFF OPEN; clocks and electrical open; RTL d4bb291

@@ -8,33 +8,47 @@ programming. Each stripe leaves as a 40-bit label. The block is hardened flat
 in IHP SG13G2 at 137.5 MHz with six single-port SRAM macros, and is controlled
 through a chained register ring on its own 20 MHz clock.
 
-![Placed design](runs/placement_blockage.png)
+![Routed design](runs/route_final.png)
 
-The design is **not signed off**. It has been taken through detailed
-placement and the clock tree. Routing, GDS and a whole sign-off run are still
-to come, and every target that needs them is open below.
+The design is **not signed off**. It is routed to GDS with DRC, LVS, routing,
+antenna, crossings, equivalence, gate-level simulation and static drop clean,
+and setup and hold are met at both corners. The last whole `signoff run`
+ended in SIGNOFF OPEN: one clock pin slew and the slew and load of some macro
+data pins are still open, and the project's clock report misses its
+insertion and skew targets. Each has its figure in `signoff/pending`.
+
+The RTL is frozen at commit d4bb291 (die 1,500.00 x 937.44 um). After freeze,
+an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Each figure names the run record under `runs/` and the commit that gave it.
+FINAL stands for the whole sign-off run of `make signoff` on the RTL of d4bb291
+and the flow of 727fd18, recorded in `runs/signoff_final.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one row per 1,024 cycles at 256 edges | 1,024 cycles per row, fewest edges 256 | bench `test=workload`, f75b9b4 |
-| Labels against the model | bit for bit | 12 of 12 runs pass | bench, f75b9b4 |
-| Stop after `label_ready` falls | within 4 cycles | 2 cycles, checked at every edge | bench, f75b9b4 |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff coverage, f75b9b4 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 caught | signoff mutants, f75b9b4 |
-| Setup at slow, 7.27 ns | slack >= 0 after routing | -0.062 ns placed, -0.026 ns after the tree (placement parasitics) | placement_blockage, 00b3a4b |
-| Hold at slow and fast | slack >= 0 after routing | 0.000 ns after the tree, placement parasitics | placement_blockage, 00b3a4b |
-| Cells | about 31,000 | 28,878 without buffers, 36,384 with | trial_synthesis, e56674f |
+| Throughput | one row per 1,024 cycles at 256 edges | 1,024 cycles per row, fewest edges 256 | signoff bench, FINAL |
+| Labels against the model | bit for bit | 16 of 16 bench items pass | signoff bench, FINAL |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff coverage, FINAL |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 caught | signoff mutants, FINAL |
+| Setup at slow, 7.27 ns | slack >= 0 | +0.021 ns (hold at slow +0.166 ns) | signoff slack, FINAL |
+| Hold at fast | slack >= 0 | +0.062 ns | signoff slack, FINAL |
+| Port skew | 2% of the period or 300 ps (500 ps with macros) | 0.173 ns | signoff clocks, FINAL |
+| Clock pin slew at typical | at most 150 ps | 267 ps on one pin (open) | signoff clocks, FINAL |
+| Slew, load and fanout | Liberty's and the SDC's limits | 13 macro data pins over slew (0.876 ns for 0.595), one at 64.49 fF for 64 (open) | signoff electrical, FINAL |
+| Clock insertion and skew | 2.00 ns and 0.36 ns at each corner | 2.36 ns and 0.40 ns at slow (open) | `scripts/clock_report.sh`, FINAL |
+| Cells | about 31,000 | 28,914 without buffers, 36,480 with | signoff size, FINAL |
 | Outline | 1.6:1, long side north | 1,500.00 x 937.44 um | placement_c32, 43d20a4 |
-| Utilization | 52% at the start | 51.9% at floorplan, 58.3% placed | placement_blockage, 00b3a4b |
-| Scan | 10 chains of at most 600, one clock each | 8 x 363-364 on `clk`, 2 x 335-336 on `ring_clk` | placement_c32, 43d20a4 |
-| Reset, four-state | no unknown output after reset | none in 40 cycles (Icarus, RTL) | `make xcheck`, f75b9b4 |
-| Global route | no overflow | 858 overflows, mostly Metal4 over the macro pins | placement_blockage, 00b3a4b |
-| Static IR drop | 3% per rail | not run | open |
-| DRC and LVS | clean | not run | open |
+| Utilization | 52% at the start | 51.9% at floorplan, 63.5% routed | `scripts/check_floorplan.tcl`, FINAL |
+| Pin order and sides | committed pin file | 65 north, 147 west, in order | `scripts/check_floorplan.tcl`, FINAL |
+| Scan | 10 chains, one clock each, shift at 25 MHz | 8 x 364 on `clk`, 335 and 336 on `ring_clk`, every bit shifted | `scripts/scan_shift.sh`, FINAL |
+| Reset, four-state | no unknown output after reset | none in 40 cycles (Icarus, RTL) | `scripts/reset_xcheck.sh`, FINAL |
+| Ring crossing under resets | outcome of the specification, section 8.5 | 5,384 of 5,384 cases | `scripts/ring_reset.sh`, FINAL |
+| Global route | no overflow | 0 | global_route_c32, e3165b8 |
+| DRC, LVS, antennas | clean | clean, clean, clean | signoff drc, lvs, antenna, FINAL |
+| Static IR drop | 3% per rail | 0.11% | signoff ir, FINAL |
+| Power on the workload | | 43.7 mW | signoff power, FINAL |
 
 ## Layout of the repository
 
@@ -60,12 +74,18 @@ counts as signed off.
 
 | Command | Action |
 |---|---|
-| `make ci` | test command: bench, mutants, flow through placement and scan stitching, `signoff run --early`, floorplan and scan check |
-| `make detail_place` | synthesis through detailed placement, each stage saved under `build/flow/` |
-| `make cts`, `make post_cts` | clock tree, then the constraints read again and timing repaired |
-| `make report` | placed timing at both corners, congestion and layout picture |
+| `make ci` | test command: bench, coverage, mutants, flow through placement and scan stitching, `signoff run --early`, floorplan and scan check, scan shift, four-state reset and ring reset checks |
+| `make gds` | synthesis to GDS, each stage saved under `build/flow/` |
+| `make signoff` | `make gds handoff`, the whole `signoff run`, then the project's own checks |
+| `make handoff` | LEF, Liberty at slow and fast, netlists, SDC, SPEF and GDS under `build/handoff/` |
 | `make check_floorplan` | the placed design against the floorplan and scan targets |
+| `make scan_shift`, `make clock_report`, `make ring_reset`, `make xcheck` | the project's own checks one at a time |
 | `signoff run signoff/sld.toml --only lock,design,bench` | function checks alone |
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
-to a cache folder.
+to a cache folder. The flow uses 4 threads, and 8 for detailed routing.
+
+The project's own checks cover only what `signoff` does not measure: the scan
+shift through every chain of the final netlist, clock insertion delay and
+skew at both corners, utilization, outline and pin order, a four-state reset
+simulation and the ring crossing under resets.
