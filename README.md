@@ -47,7 +47,7 @@ and the flow of 727fd18, recorded in `runs/signoff_final.rst`.
 | Ring crossing under resets | outcome of the specification, section 8.5 | 5,384 of 5,384 cases | `scripts/ring_reset.sh`, FINAL |
 | Global route | no overflow | 0 | global_route_c32, e3165b8 |
 | DRC, LVS, antennas | clean | clean, clean, clean | signoff drc, lvs, antenna, FINAL |
-| Static IR drop | 3% per rail | 0.11% | signoff ir, FINAL |
+| Static IR drop | 3% per rail | 0.11%, supplies ideal at the TopMetal1 pins | signoff ir, FINAL |
 | Power on the workload | | 43.7 mW | signoff power, FINAL |
 
 ## Layout of the repository
