@@ -100,5 +100,16 @@ wire over 150 um unbalanced the tree (runs record of the first sign-off run).
 ==============
 
 Density is not checked by the DRC deck as run. The macros are checked as black
-boxes in DRC and LVS. The run was made in a working copy whose build folder
-already held the stages, not from a fresh clone.
+boxes in DRC and LVS.
+
+5. Clean checkout
+=================
+
+``make signoff`` on a fresh clone of d61d1fa, with an empty build folder,
+rebuilt every stage from synthesis to the hand-off views and ran the command
+and the own checks in 46 minutes (4 threads, 8 for detailed routing and the
+sign-off jobs). It gave the same result: cell area 563,239 um2, SIGNOFF OPEN
+with 28 checks passed and clocks and electrical open, the record check within
+2% of ``runs/signoff.csv``, and "5 passed, 2 failed" over the sign-off run and
+the own checks, the two failures being the open sign-off verdict and the clock
+report.
