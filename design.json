@@ -49,7 +49,7 @@
       "+test=random +seed=12",
       "+test=random +seed=13",
       "+test=random +seed=14",
-      "+test=random +seed=15"
+      "+test=first_cycle +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,8 +11,9 @@ sld design review
 
 The plan was reviewed before design work against the requirements and the
 kit's macro and cell data, by working concrete cases through it. A second
-reading of the plan followed and added cases C1 to C4, and the first layout
-and the ring crossing check added L1 and L2. Each case below held for
+reading of the plan followed and added cases C1 to C4, and the first layout,
+the ring crossing check and the tests of accesses right after each reset
+added L1 to L3. Each case below held for
 the plan, and the specification carries its fix. The testbench runs are named
 by their plusargs (``test=NAME``).
 
@@ -175,3 +176,19 @@ run that covers it.
      - The test port pins lie on the west edge beside the channel, next to
        the test port registers.
      - global route record at 32 columns (no overflow)
+   * - L3
+     - Right after a ring reset's reload the request and the acknowledge are
+       both 1. A core reset of minimum length clears the core's
+       acknowledge, and a ``ring_update`` at the first ``ring_clk`` edge
+       after the release still meets the acknowledge of 1 in the ring's
+       synchronizer. The ring accepts it and toggles the request to 0, the
+       frame that starts five ``clk`` edges after the release is decoded
+       with the old edge threshold and the new values elsewhere, and the
+       core takes no copy after it while the ring reads back the update.
+     - high
+     - While the ring sees the core reset through its own synchronizer of
+       ``rst_n``, it toggles no request and ignores ``ring_update``, which
+       then sets the lost-update flag (specification, section 8.5).
+     - ``test=first_cycle`` (accesses in the first cycles after each reset),
+       and the ring crossing check under resets, whose model refuses such
+       updates

@@ -163,6 +163,11 @@ register or macro is given below.
    * - Core reset while a request is outstanding
      - The core forgets the request. The ring raises a new one after the
        release, and the first frame start after the reset reloads every stage.
+   * - ``ring_update`` while ``rst_n`` is low, or at the first or second
+       ``ring_clk`` edge after it rises
+     - Ignored, the update stages keep their values, and the lost-update flag
+       is set. This holds whatever acknowledge the ring still sees from before
+       the reset (section 8.5 of the specification).
    * - Functional access while ``bist_en`` is 1 or has just fallen
      - Blocked while any of the three ``bist_en`` registers is 1. Rows that
        lose writes or reads this way are decoded from whatever the banks hold

@@ -435,6 +435,19 @@ in flight at a time.
 Only the ring toggles the request and only the core toggles the acknowledge,
 so two events can never cancel each other.
 
+A core reset clears the core's acknowledge, and the ring sees that through its
+acknowledge synchronizer only some ``ring_clk`` edges later. The ring therefore
+toggles no request while ``rst_n`` is low and at the first two ``ring_clk``
+edges after it rises, which is how long its own two-stage synchronizer of
+``rst_n`` holds the reset, and a ``ring_update`` at those edges is ignored and
+sets the lost-update flag. By the third edge the acknowledge synchronizer has
+caught the cleared acknowledge, so the reload toggle and an update at that
+edge, accepted when no request is outstanding, see the core as it is. Without
+this rule an update at the first ``ring_clk`` edge after a short core reset met
+the acknowledge from before the reset, was accepted, and left the request and
+the acknowledge out of step, so the core decoded a frame with mixed settings
+and then took no further copy.
+
 After a reset release the request toggles within six ``ring_clk`` periods,
 unless a request is still outstanding. A frame start sampled by ``clk`` at
 least five ``clk`` periods after the

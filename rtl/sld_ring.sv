@@ -84,6 +84,9 @@ module sld_ring #(
     // ------------------------------------------------------------------------
     // Reset releases of either domain are held in reload_q and served by one
     // toggle once no request is outstanding, so the core always reloads.
+    // While the core reset is seen here, the synchronized acknowledge can
+    // still show the value from before the reset, so neither an update nor a
+    // reload may toggle the request until the core's release arrives.
     logic request_q;
     logic reload_q;
     logic core_seen_q;
@@ -98,10 +101,10 @@ module sld_ring #(
     logic [LENGTH-1:3] update_q;
 
     assign outstanding   = request_q ^ acknowledge_seen;
-    assign accept        = ring_update & !outstanding;
+    assign accept        = ring_update & !outstanding & core_rst_n;
     assign core_release  = core_rst_n & !core_seen_q;
     assign reload_wanted = reload_q | core_release;
-    assign toggle        = !outstanding & (ring_update | reload_wanted);
+    assign toggle        = !outstanding & core_rst_n & (ring_update | reload_wanted);
 
     always_ff @(posedge ring_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -113,7 +116,7 @@ module sld_ring #(
             request_q   <= request_q ^ toggle;
             reload_q    <= reload_wanted & !toggle;
             core_seen_q <= core_rst_n;
-            if (ring_update & outstanding) begin
+            if (ring_update & !accept) begin
                 lost_q <= 1'b1;
             end else if (accept & shift_q[3]) begin
                 lost_q <= 1'b0;

@@ -29,6 +29,9 @@ in build/ring_reset/, one log per run under runs/.
                    qualify  the core's pending request is not qualified by
                             the synchronized ring reset, so the edge unit
                             copies while the ring is in reset
+                   stale    the ring accepts an update while it still sees
+                            the core reset, against an acknowledge from
+                            before that reset
 
 The last line is "RING RESET PASS: N cases" or "RING RESET FAIL: ...", with a
 non-zero exit on any failing case, compile error, crash or time-out.
@@ -68,6 +71,8 @@ if [ -n "$fault" ]; then
             sed -i '/u_core_reset_ring (/,/);/ s/\.rst_n_in  (rst_n)/.rst_n_in  (1'"'"'b1)/' $out/rtl_broken/sld.sv ;;
         qualify)
             sed -i 's/ & !ring_in_reset & !in_flight_q & / \& !in_flight_q \& /' $out/rtl_broken/sld_settings_sync.sv ;;
+        stale)
+            sed -i 's/= ring_update & !outstanding & core_rst_n;/= ring_update \& !outstanding;/; s/= !outstanding & core_rst_n & (/= !outstanding \& (/' $out/rtl_broken/sld_ring.sv ;;
         *)
             echo "RING RESET FAIL: unknown fault $fault"; exit 2 ;;
     esac

@@ -435,9 +435,27 @@ module sld_ring_reset_tb;
     return reset_settings();
   endfunction
 
+  // Core reset as the ring sees it, through two stages cleared by rst_n
+  bit core_seen_1 = 0;
+  bit core_seen_2 = 0;
+
+  always @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_seen_1 <= 1'b0;
+      core_seen_2 <= 1'b0;
+    end else begin
+      core_seen_1 <= 1'b1;
+      core_seen_2 <= core_seen_1;
+    end
+  end
+
   function automatic void ring_model_edge(bit capture, bit shift, bit update, bit si);
     ring_t previous;
     previous = shift_stage;
+    if (update && !core_seen_2) begin
+      update    = 0;
+      lost_flag = 1;
+    end
     if (capture) begin
       shift_stage   = ring_image(update_stage, {lost_flag, 2'b00});
       ring_position = 0;

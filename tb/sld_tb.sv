@@ -174,6 +174,8 @@ module sld_tb;
   int        accepted_updates  = 0;
   int        lost_updates      = 0;
   int        frame_number      = 0;
+  bit        frame_ambiguous   = 0;
+  settings_t frame_other;
 
   // Window of a reset release in which the request may or may not be seen
   function automatic void request_after_release(real release_time);
@@ -236,6 +238,9 @@ module sld_tb;
   row_plan plan_queue [$];
   row_plan sent_queue [$];
   bit      driver_idle = 1;
+  row_plan last_line_plan;
+  real     last_line_time;
+  event    line_start_event;
 
   bit      filler_enabled     = 0;
   string   filler_kind        = "pattern";
@@ -346,6 +351,12 @@ module sld_tb;
           unknown_flag(STATUS_TRUNCATED);
         end
       end
+      frame_ambiguous = ambiguous;
+      frame_other     = old_values;
+    end else if (frame_ambiguous) begin
+      // the rest of a frame whose start may or may not have copied
+      ambiguous  = 1;
+      old_values = frame_other;
     end
 
     m = stimulus::decode(p, core_values, row_counter);
@@ -523,6 +534,9 @@ module sld_tb;
     if (pix_valid && pix_line_start) begin
       row_plan p;
       p = sent_queue.pop_front();
+      last_line_plan = p;
+      last_line_time = $realtime;
+      -> line_start_event;
       if (debug)
         $display("%9.1f us  line start %s frame %0d accepted %0d", $realtime / 1000.0, p.kind, p.frame_start, core_accepts());
       line_start_seen(p, $realtime);
@@ -570,10 +584,11 @@ module sld_tb;
 
   ring_t shift_stage;
   ring_t shift_known;
-  int    ring_edges_since_rst = 0;
-  bit    ring_checking        = 0;
-  int    ring_position        = 0;
-  real   ring_update_time     = 0;
+  int    ring_edges_since_rst  = 0;
+  int    ring_edges_since_core = 0;
+  bit    ring_checking         = 0;
+  int    ring_position         = 0;
+  real   ring_update_time      = 0;
 
   function automatic void ring_model_reset();
     ring_values = reset_settings();
@@ -601,27 +616,39 @@ module sld_tb;
     end
 
     if (update) begin
-      if (!outstanding_known)
-        fail("bench: update issued while the request state is not known");
-      if (outstanding) begin
+      ring_update_time = t;
+      // The ring's own synchronizer of rst_n still holds the core in reset
+      // at the first two edges after the pin rises, whatever the request.
+      if (ring_edges_since_core <= 2) begin
         set_flag(STATUS_LOST, 1, t + 0.5 * ring_period);
         lost_updates++;
       end else begin
-        ring_values = ring_settings(previous);
-        outstanding = 1;
-        accepted_updates++;
-        ack_generation++;
-        core_pending     = 1;
-        pending_earliest = t;
-        pending_certain  = t + 5 * clk_period;
-        ring_update_time = t;
-        if (ring_values.clear_status)
-          set_flag(STATUS_LOST, 0, t + 0.5 * ring_period);
+        if (!outstanding_known)
+          fail("bench: update issued while the request state is not known");
+        if (outstanding) begin
+          set_flag(STATUS_LOST, 1, t + 0.5 * ring_period);
+          lost_updates++;
+        end else begin
+          ring_values = ring_settings(previous);
+          outstanding = 1;
+          accepted_updates++;
+          ack_generation++;
+          core_pending     = 1;
+          pending_earliest = t;
+          pending_certain  = t + 5 * clk_period;
+          if (ring_values.clear_status)
+            set_flag(STATUS_LOST, 0, t + 0.5 * ring_period);
+        end
       end
     end
   endfunction
 
   always @(posedge ring_clk) begin
+    if (rst_n !== 1'b1)
+      ring_edges_since_core = 0;
+    else if (ring_edges_since_core < 1000)
+      ring_edges_since_core++;
+
     if (ring_rst_n !== 1'b1) begin
       ring_edges_since_rst = 0;
       ring_model_reset();
@@ -751,11 +778,12 @@ module sld_tb;
   function automatic void core_reset_asserted();
     expected.delete();
     started.delete();
-    core_values    = reset_settings();
-    core_pending   = 0;
-    relax_settings = 0;
-    first_line     = 1;
-    row_counter    = 0;
+    core_values     = reset_settings();
+    core_pending    = 0;
+    relax_settings  = 0;
+    frame_ambiguous = 0;
+    first_line      = 1;
+    row_counter     = 0;
     set_flag(STATUS_DROPPED, 0, 0);
     set_flag(STATUS_TRUNCATED, 0, 0);
   endfunction
@@ -889,6 +917,7 @@ module sld_tb;
       "saturation":   test_saturation();
       "bist":         test_bist();
       "random":       test_random();
+      "first_cycle":  test_first_cycle();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     // a short row ends only at the next line start

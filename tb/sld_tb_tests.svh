@@ -898,3 +898,467 @@
     end
     ready_mode = 0;
   endtask
+
+  // ==========================================================================
+  // first_cycle
+  // ==========================================================================
+
+  function automatic real clk_edge_after(real t, int count);
+    real first;
+    first = 1.0 + clk_period / 2.0;
+    return first + clk_period * ($floor((t - first) / clk_period) + count);
+  endfunction
+
+  function automatic real ring_edge_after(real t, int count);
+    return ring_edge_before(t) + count * ring_period;
+  endfunction
+
+  // Time at which the line start of a queued row is sampled
+  task automatic wait_line_start(row_plan p, output real line_time);
+    do
+      @(line_start_event);
+    while (last_line_plan != p);
+    line_time = last_line_time;
+  endtask
+
+  task automatic core_reset_at(real release_time);
+    wait_until(release_time - 29.1);
+    core_reset_pulse();
+  endtask
+
+  // The ring reset clears the request, which cannot toggle again before the
+  // third ring edge after the release, so a frame start before that edge
+  // keeps the current settings. A request that the core has not yet served
+  // is forgotten.
+  task automatic ring_reset_at(real release_time, bit forget_request);
+    wait_until(release_time - 200.0);
+    ring_rst_n = 1'b0;
+    if (forget_request) begin
+      core_pending = 0;
+      outstanding  = 0;
+    end
+    ring_reset_asserted();
+    #(200.0);
+    ring_rst_n  = 1'b1;
+    ring_values = reset_settings();
+    request_after_release($realtime);
+    pending_earliest = ring_edge_after($realtime, 3);
+  endtask
+
+  // Release in the first half of a ring period, so that pins driven at the
+  // next falling edge are sampled at the first rising edge after the release
+  function automatic real ring_release_time();
+    return ring_edge_after($realtime + 200.0, 1) + 10.0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ring reset
+  // --------------------------------------------------------------------------
+
+  // Frame start at a clk edge after the ring reset pin rises, optionally with
+  // an accepted update that the core has not yet copied
+  task automatic ring_reset_frame(int edge_number, bit with_update, settings_t values);
+    row_plan lead;
+    row_plan middle;
+    row_plan first;
+    real     lead_time;
+    real     frame_time;
+    real     release_time;
+
+    if (with_update)
+      ring_load(values, 1);
+    filler_enabled = 0;
+    lead = stimulus::pattern_row(2);
+    send(lead);
+    wait_line_start(lead, lead_time);
+
+    // keep the release clear of ring edges
+    middle = stimulus::pattern_row(1);
+    for (int idle = 0; idle < 8; idle++) begin
+      middle.idle_after = idle;
+      frame_time   = lead_time + (lead.cycles() + middle.cycles()) * clk_period;
+      release_time = frame_time - (edge_number - 0.5) * clk_period;
+      if (release_time - ring_edge_before(release_time) > 3.0 &&
+          ring_edge_after(release_time, 1) - release_time > 3.0)
+        break;
+    end
+    first = stimulus::pattern_row(0);
+    first.frame_start = 1;
+    send(middle);
+    send(first);
+    send(stimulus::pattern_row(3));
+    filler_enabled = 1;
+
+    if (with_update)
+      ring_commit(release_time - 280.0);
+    ring_reset_at(release_time, with_update);
+  endtask
+
+  // Shifts at every ring edge from the first one after the release
+  task automatic ring_reset_shift_first();
+    ring_reset_at(ring_release_time(), 0);
+    ring_checking = 1;
+    ring_drive(0, 1, 0, 1);
+    ring_drive(0, 1, 0, 1);
+    for (int i = 0; i < RING_LENGTH + 2; i++)
+      ring_drive(0, 1, 0, $urandom_range(0, 1));
+    ring_idle();
+    ring_checking = 0;
+  endtask
+
+  // Captures at the second, third and fifth ring edges with the dropped-edges
+  // flag set in the core. The status synchronizers restart from 0, so the
+  // capture at the third edge reads 0 and the one at the fifth reads the flag.
+  task automatic ring_reset_capture_first();
+    flag_t saved [3];
+    saved = flag;
+    if (!saved[STATUS_DROPPED].value || !saved[STATUS_DROPPED].known)
+      fail("bench: the dropped-edges flag is not set before the capture case");
+    ring_reset_at(ring_release_time(), 0);
+    set_flag(STATUS_DROPPED, 0, 0);
+    set_flag(STATUS_TRUNCATED, 0, 0);
+    ring_checking = 1;
+    ring_idle();
+    ring_drive(1, 0, 0, 0);
+    ring_drive(1, 0, 0, 0);
+    ring_drive(0, 1, 0, 0);
+    flag[STATUS_DROPPED]   = saved[STATUS_DROPPED];
+    flag[STATUS_TRUNCATED] = saved[STATUS_TRUNCATED];
+    ring_drive(1, 0, 0, 0);
+    for (int i = 0; i < RING_LENGTH; i++)
+      ring_drive(0, 1, 0, 0);
+    ring_idle();
+    ring_checking = 0;
+  endtask
+
+  // Updates at two neighbouring ring edges from first_edge on. An update at
+  // the third edge is served together with the reload, and the next one
+  // finds the request outstanding.
+  task automatic ring_reset_update_first(int first_edge);
+    ring_reset_at(ring_release_time(), 0);
+    outstanding       = 0;
+    outstanding_known = 1;
+    for (int e = 1; e <= 5; e++)
+      ring_drive(0, 0, e == first_edge || e == first_edge + 1, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset
+  // --------------------------------------------------------------------------
+
+  // A one-beat row with a frame start at a clk edge after the core reset pin
+  // rises, then a full row. With hold_cycles above 0, label_ready is 0 from
+  // before the reset until hold_cycles edges after the release.
+  task automatic core_reset_frame(int edge_number, int hold_cycles, output real frame_time,
+                                 output int label_edge);
+    row_plan lead;
+    row_plan middle;
+    row_plan first;
+    real     lead_time;
+    real     release_time;
+    int      labels;
+
+    filler_enabled = 0;
+    lead = stimulus::pattern_row(2);
+    send(lead);
+    wait_line_start(lead, lead_time);
+    middle = stimulus::pattern_row(1);
+    first  = stimulus::flat_row(BASE_LEVEL);
+    first.beats       = 1;
+    first.frame_start = 1;
+    first.kind        = "one beat";
+    send(middle);
+    send(first);
+    send(stimulus::pattern_row(0));
+    send(stimulus::pattern_row(3));
+    filler_enabled = 1;
+
+    frame_time   = lead_time + (lead.cycles() + middle.cycles()) * clk_period;
+    release_time = frame_time - (edge_number - 0.5) * clk_period;
+    if (hold_cycles > 0) begin
+      wait_until(release_time - 40.0);
+      hold_ready = 1;
+    end
+    core_reset_at(release_time);
+    labels = labels_checked;
+    if (hold_cycles > 0) begin
+      wait_until(release_time + (hold_cycles - 0.5) * clk_period);
+      hold_ready = 0;
+    end
+    wait (labels_checked > labels);
+    label_edge = int'((last_label_time - release_time) / clk_period + 0.5);
+  endtask
+
+  // Test accesses at the fourth and fifth clk edges after the release, with
+  // bist_en held at 1 throughout. bist_en is first sampled at the third edge,
+  // so the access at the fourth is dropped and the one at the fifth is made.
+  task automatic core_reset_bist_first();
+    int          macro;
+    int          word_early;
+    int          word_first;
+    logic [47:0] old_early;
+    logic [47:0] old_first;
+    logic [47:0] new_early;
+    logic [47:0] new_first;
+
+    macro      = $urandom_range(0, 5);
+    word_early = $urandom_range(0, 254);
+    word_first = word_early + 1;
+    old_early  = {$urandom(), $urandom()} & bist_mask(macro);
+    old_first  = {$urandom(), $urandom()} & bist_mask(macro);
+    new_early  = ~old_early & bist_mask(macro);
+    new_first  = ~old_first & bist_mask(macro);
+
+    filler_enabled = 0;
+    drain();
+    @(posedge clk);
+    bist_en <= 1'b1;
+    repeat (4) @(posedge clk);
+    bist_access(6'b1 << macro, 1, 0, word_early, old_early, macro);
+    bist_access(6'b1 << macro, 1, 0, word_first, old_first, macro);
+    bist_access(6'b1 << macro, 0, 1, word_early, '0, macro);
+
+    // reset released in the middle of a cycle
+    @(posedge clk);
+    #(clk_period / 2.0);
+    core_reset_pulse();
+    if (bist_dout !== '0)
+      fail($sformatf("bist: bist_dout is %h at the end of a core reset, expected 0", bist_dout));
+
+    // Pins change 1 ns after an edge. Verilator can let a nonblocking
+    // assignment made at the edge itself reach the flops at that edge.
+    for (int e = 1; e <= 9; e++) begin
+      @(posedge clk);
+      #(1.0);
+      if (e <= 7 && bist_dout !== '0)
+        fail($sformatf("bist: bist_dout is %h after clk edge %0d of a core reset release, expected 0", bist_dout, e));
+      if (e >= 8 && bist_dout !== new_first)
+        fail($sformatf("bist: bist_dout is %h after clk edge %0d of a core reset release, expected %h from the access at edge 5",
+                       bist_dout, e, new_first));
+      bist_reads += e == 8;
+
+      // access for the next edge
+      if (e == 3) begin
+        bist_men  <= 6'b1 << macro;
+        bist_wen  <= 1'b1;
+        bist_ren  <= 1'b1;
+        bist_addr <= word_early[7:0];
+        bist_din  <= new_early;
+        bist_sel  <= macro[2:0];
+      end else if (e == 4) begin
+        bist_addr <= word_first[7:0];
+        bist_din  <= new_first;
+      end else if (e == 5) begin
+        bist_men <= '0;
+        bist_wen <= 1'b0;
+        bist_ren <= 1'b0;
+      end
+    end
+    bist_memory[macro][word_first] = new_first;
+
+    bist_access(6'b1 << macro, 0, 1, word_early, '0, macro);
+    bist_access(6'b1 << macro, 0, 1, word_first, '0, macro);
+    @(posedge clk);
+    bist_en <= 1'b0;
+    repeat (8) @(posedge clk);
+    filler_enabled = 1;
+  endtask
+
+  // Captures at the first and third ring edges after the core reset pin rises.
+  // The flags are cleared when the reset is asserted and reach the capture
+  // stage two ring edges later, so the first capture still reads them.
+  task automatic core_reset_capture_first();
+    flag_t saved [3];
+    real   ring_edge;
+    real   release_time;
+    saved = flag;
+    if (!saved[STATUS_DROPPED].value || !saved[STATUS_DROPPED].known)
+      fail("bench: the dropped-edges flag is not set before the capture case");
+    ring_edge    = ring_edge_after($realtime + 100.0, 1);
+    release_time = clk_edge_after(ring_edge + 5.0, 1) + clk_period / 2.0;
+    core_reset_at(release_time);
+    flag[STATUS_DROPPED]   = saved[STATUS_DROPPED];
+    flag[STATUS_TRUNCATED] = saved[STATUS_TRUNCATED];
+    ring_checking = 1;
+    ring_drive(1, 0, 0, 0);
+    ring_drive(0, 1, 0, 0);
+    set_flag(STATUS_DROPPED, 0, 0);
+    set_flag(STATUS_TRUNCATED, 0, 0);
+    ring_drive(1, 0, 0, 0);
+    for (int i = 0; i < RING_LENGTH; i++)
+      ring_drive(0, 1, 0, 0);
+    ring_idle();
+    ring_checking = 0;
+  endtask
+
+  // An update at the first ring edge after the core reset pin rises, with a
+  // frame start at the fifth clk edge just before it. The ring may still see
+  // the acknowledge from before the reset, but its synchronizer of rst_n
+  // holds the core in reset at that edge, so the update is ignored and sets
+  // the lost-update flag. The core then reloads the settings held before it.
+  task automatic core_reset_update_first(settings_t values, output real frame_time);
+    row_plan lead;
+    row_plan middle;
+    row_plan first;
+    real     lead_time;
+    real     release_time;
+    real     update_edge;
+
+    ring_load(values, 1);
+    filler_enabled = 0;
+    lead = stimulus::pattern_row(2);
+    send(lead);
+    wait_line_start(lead, lead_time);
+    middle = stimulus::pattern_row(1);
+    for (int idle = 0; idle < 60; idle++) begin
+      middle.idle_after = idle;
+      frame_time   = lead_time + (lead.cycles() + middle.cycles()) * clk_period;
+      release_time = frame_time - 4.5 * clk_period;
+      update_edge  = ring_edge_after(release_time, 1);
+      if (update_edge - release_time > 44.0 && update_edge - release_time < 49.0)
+        break;
+    end
+    first = stimulus::pattern_row(0);
+    first.frame_start = 1;
+    send(middle);
+    send(first);
+    send(stimulus::pattern_row(1));
+    filler_enabled = 1;
+
+    fork
+      ring_commit(release_time + 0.01);
+    join_none
+    core_reset_at(release_time);
+    wait (!ring_busy);
+    if (ring_update_time < update_edge - 0.01 || ring_update_time > update_edge + 0.01)
+      fail($sformatf("bench: update at %0.3f ns, planned at %0.3f ns", ring_update_time, update_edge));
+  endtask
+
+  // A core reset released in the middle of a ring period, with an update at
+  // the third ring edge after it, the first at which the ring's synchronizer
+  // shows the release. Both toggles must be 0 before the reset, so that the
+  // request is not outstanding once the acknowledge is cleared. The update
+  // is then served by the reload's toggle, and the next update is accepted
+  // as soon as the core has acknowledged that one copy.
+  task automatic core_reset_update_third(settings_t values, settings_t next);
+    real release_time;
+    real update_edge;
+
+    ring_load(values, 1);
+    release_time = ring_edge_after($realtime + 100.0, 1) + ring_period / 2.0;
+    update_edge  = ring_edge_after(release_time, 3);
+    fork
+      ring_commit(update_edge - 1.0);
+    join_none
+    core_reset_at(release_time);
+    outstanding       = 0;
+    outstanding_known = 1;
+    wait (!ring_busy);
+    if (ring_update_time < update_edge - 0.01 || ring_update_time > update_edge + 0.01)
+      fail($sformatf("bench: update at %0.3f ns, planned at %0.3f ns", ring_update_time, update_edge));
+
+    // read back at once, then update again after the acknowledge
+    ring_load(next, 1);
+    wait (outstanding == 0);
+    ring_commit();
+  endtask
+
+  // Settings that the frame starting at a given time was decoded with
+  function automatic string frame_settings(real frame_time);
+    row_record r;
+    r = find_row(frame_time);
+    if (r == null)
+      return "not finished";
+    if (!frame_choice.exists(r.frame))
+      return "both settings sets give the same labels";
+    return frame_choice[r.frame] == 1 ? "decoded with the copy from the ring" : "decoded without a copy";
+  endfunction
+
+  task automatic test_first_cycle();
+    settings_t programmed;
+    settings_t pending;
+    settings_t high_threshold;
+    real       frame_time;
+    int        label_edge;
+
+    programmed     = pattern_settings(0);
+    pending        = pattern_settings(3);
+    high_threshold = pattern_settings(5);
+    high_threshold.edge_threshold = 700;
+    high_threshold.clear_status   = 1;
+
+    filler_enabled = 1;
+    settle();
+    program_settings(programmed);
+
+    // ring reset alone
+    step("ring reset, frame start at the second clk edge after it");
+    ring_reset_frame(2, 0, programmed);
+    settle();
+    program_settings(programmed);
+    step("ring reset with an update not yet copied, frame start at the third clk edge");
+    ring_reset_frame(3, 1, pending);
+    settle();
+    step("ring reset, shifts from the first ring edge");
+    ring_reset_shift_first();
+    settle();
+
+    send(stimulus::dense_row());
+    repeat (3) wait_next_row();
+    ring_read();
+    step("ring reset, captures at the second, third and fifth ring edges");
+    ring_reset_capture_first();
+    settle();
+    step("ring reset, updates at the second and third ring edges");
+    ring_reset_update_first(2);
+    settle();
+    ring_read();
+    step("ring reset, updates at the third and fourth ring edges");
+    ring_reset_update_first(3);
+    settle();
+    ring_read();
+
+    // core reset alone
+    program_settings(programmed);
+    step("core reset, frame start at the second clk edge and a line start at the third");
+    core_reset_frame(2, 0, frame_time, label_edge);
+    $display("first_cycle: first label at clk edge %0d after the core reset", label_edge);
+    settle();
+    step("core reset, frame start at the third clk edge, label_ready 0 until edge 80");
+    core_reset_frame(3, 80, frame_time, label_edge);
+    $display("first_cycle: first label at clk edge %0d after the core reset", label_edge);
+    settle();
+    $display("first_cycle: frame at the third clk edge after a core reset: %s", frame_settings(frame_time));
+    step("core reset, test accesses at the fourth and fifth clk edges");
+    core_reset_bist_first();
+    settle();
+    send(stimulus::dense_row());
+    repeat (3) wait_next_row();
+    ring_read();
+    step("core reset, captures at the first and third ring edges after it");
+    core_reset_capture_first();
+    settle();
+    ring_read();
+
+    // A ring reset leaves the request and the acknowledge at 1 once the
+    // reload is served, and the core reset then clears the acknowledge
+    step("core reset, frame start at the fifth clk edge and an update at the first ring edge");
+    ring_reset_at(ring_release_time(), 0);
+    settle();
+    core_reset_update_first(high_threshold, frame_time);
+    settle();
+    $display("first_cycle: frame at the fifth clk edge after a core reset: %s", frame_settings(frame_time));
+    ring_read();
+    step("the same update once the reload is served");
+    program_settings(high_threshold);
+    ring_read();
+
+    // Since the ring reset the request has toggled for its reload, for the
+    // reload after the core reset and for two updates, and each was
+    // acknowledged, so both toggles are 0 again
+    program_settings(programmed);
+    step("core reset, update at the third ring edge after it");
+    core_reset_update_third(pending, programmed);
+    settle();
+    ring_read();
+  endtask
