@@ -735,6 +735,15 @@ bank 0, code bank 0, code bank 1, edge bank 1 from the west, with gaps of about
 registers and their hold buffers. The code unit and the traceback lie beside
 the pointer row.
 
+Every cell that drives a macro input is placed at that input, with the
+buffers between, when its output reaches nothing but macro pins or its own
+hold multiplexer, and the register that a macro output alone loads is placed
+at that output. The long wires of the memory ports then run between standard
+cells, whose input slew limit is four times the macro's. Left to the placer,
+the edge bank write data registers lay north of the upper row, up to 1.2 mm
+from their pins, and their wires through a gap broke the macro input slew
+limit at slow (runs record of the port placement).
+
 The region north of the band is free of macros. The edge unit lies in the
 north-west under the pixel pins, the column array runs west to east across the
 middle in column order with the broadcast root at its centre, and the label
@@ -760,7 +769,17 @@ own drop adds to the block's, so the chip's grid must leave the block its 3%.
 
 The ``clk`` tree drives the registers, the clock gates and the macro clock
 pins, which hang on the register tree. Every fanout is at most 8, the kit's
-limit. The ``ring_clk`` tree drives the ring alone.
+limit. The ``ring_clk`` tree drives the ring alone. Trunk buffers stand at
+most 200 um apart.
+
+Two steps follow the tree builder. A register, clock gate or macro clock pin
+that its tree net can reach only across a macro is moved behind a buffer of
+its own on its side of the macro, because the router's detour would otherwise
+put a slow edge on it. Registers of a net that arrive more than 0.30 ns ahead
+of the latest register at slow get a buffer in front of them, where that
+keeps them ahead of the latest. The tree builder balances gated branches
+against free ones only coarsely, and without this step the free registers of
+the edge unit came about 0.4 ns ahead of the latest gated ones.
 
 The trees are held to the targets in the table below at both corners, with
 extracted parasitics. Arrivals are the mean of the early and late derated

@@ -82,6 +82,114 @@ dict for {inst pins} $macro_clocks {
     puts [format "cts: %s clocked from %s, %.0f um from its pin" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# ----------------------------------------------------------------------------
+# Tree nets across a macro
+# ----------------------------------------------------------------------------
+# The tree builder sees no macros, so a net can run from a buffer on one side
+# of the upper macro row to sinks on the other, and the router then detours
+# through a gap. One such net gave a register clock pin 267 ps of slew. Clock
+# pins of registers, gates and macros that every monotone route from their
+# driver would cross a macro to reach are moved to a new buffer at their own
+# centroid, so that the long wire ends on a buffer input. Buffer inputs stay,
+# because a stage added in front of a whole branch unbalances the tree.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+
+proc crosses_macro {x0 y0 x1 y1} {
+    foreach box $::macro_boxes {
+        set spans_x [expr {[$box xMin] <= min($x0, $x1) && [$box xMax] >= max($x0, $x1)}]
+        set between_y [expr {[$box yMin] > min($y0, $y1) && [$box yMax] < max($y0, $y1)}]
+        set spans_y [expr {[$box yMin] <= min($y0, $y1) && [$box yMax] >= max($y0, $y1)}]
+        set between_x [expr {[$box xMin] > min($x0, $x1) && [$box xMax] < max($x0, $x1)}]
+        if {($spans_x && $between_y) || ($spans_y && $between_x)} { return 1 }
+    }
+    return 0
+}
+
+set crossing_buffer sg13g2_buf_8
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x0 y0
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [$iterm getAvgXY] found x1 y1
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+        if {[crosses_macro $x0 $y0 $x1 $y1]} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 1}]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 2}]] / double([llength $far]))}]
+    set pins [lmap iterm $far {get_pins [$iterm getName]}]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $crossing_buffer \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clkbuf_cross_$split_nets -net_name clknet_cross_$split_nets
+    puts [format "cts: %d loads of %s moved behind a buffer at (%.0f, %.0f)" [llength $far] [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr split_nets
+}
+
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Early leaves of clk
+# ----------------------------------------------------------------------------
+# The tree builder balances the gated branches against the free ones only
+# coarsely, and the registers of the free branches in the edge unit arrive
+# about 0.4 ns ahead of the latest gated ones at slow, some of them hung
+# straight on a trunk net. The registers of a net that all come earlier than
+# the latest arrival less the skew target get a buffer in front of them, when
+# that keeps them ahead of the latest arrival. Late registers cannot be made
+# earlier this way, so the latest arrival stays.
+set_propagated_clock [all_clocks]
+set skew_window   0.30
+set leaf_buffer   sg13g2_buf_4
+set leaf_delay    0.15
+set early_leaves  0
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+    set leaves [dict create]
+    dict for {name arrival} $arrivals {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        dict lappend leaves [[$iterm getNet] getName] $name
+    }
+    set inserted 0
+    dict for {net_name pins} $leaves {
+        set values [lmap pin $pins {dict get $arrivals $pin}]
+        set early [tcl::mathfunc::min {*}$values]
+        set late  [tcl::mathfunc::max {*}$values]
+        if {$early >= $latest - $skew_window || $late + $leaf_delay > $latest} continue
+
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+        insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] -buffer_cell $leaf_buffer \
+            -location [list $x $y] -buffer_name clkbuf_early_$early_leaves -net_name clknet_early_$early_leaves
+        incr early_leaves
+        incr inserted
+    }
+    puts [format "cts: round %d, latest clk arrival %.3f ns at slow, %d early leaves delayed" $round $latest $inserted]
+    detailed_placement
+}
+
 check_placement
 save_stage cts

@@ -97,7 +97,9 @@ set clock_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer   sg13g2_buf_16
 set clock_cluster_size  8
 set clock_cluster_span  60
-set clock_buffer_span   100
+# With buffers every 100 um the trunk had runs of single-load buffers, each
+# about 0.11 ns at slow. A 16x buffer drives 200 um with a slew under 60 ps.
+set clock_buffer_span   200
 
 # ----------------------------------------------------------------------------
 # Routing
