@@ -44,7 +44,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] $nets]
 }
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+# The sign-off extraction read one read data register's load 0.5 fF over its
+# 300 fF limit where this extraction, capacitance scaled by 1.12, left 10%
+# to spare, so loads are repaired to 80% of their limit.
+set cap_margin 20
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
     -repair_tns 100 -max_buffer_percent 10
 
