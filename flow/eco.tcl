@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
 # 300 fF limit where this extraction, capacitance scaled by 1.12, left 10%
 # to spare, so loads are repaired to 80% of their limit.
 set cap_margin 20
+
+# The flow's own 1 ns slew limit, as at global route
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
     -repair_tns 100 -max_buffer_percent 10

@@ -26,6 +26,12 @@ report_slack "global route:"
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
+set repair_slew_limit 1.0
+# Long nets into the memory ports, left with slews of 1 to 1.5 ns at slow
+# under the Liberty limit of 2.51 ns, lost up to 2 ns once routed. The flow
+# repairs to a 1 ns limit of its own, which the sign-off constraints do not
+# carry.
+set_max_transition $repair_slew_limit [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement
