@@ -775,7 +775,7 @@ most 200 um apart.
 Two steps follow the tree builder. A register, clock gate or macro clock pin
 that its tree net can reach only across a macro is moved behind a buffer of
 its own on its side of the macro, because the router's detour would otherwise
-put a slow edge on it. Registers of a net that arrive more than 0.30 ns ahead
+put a slow edge on it. Registers of a net that arrive more than 0.25 ns ahead
 of the latest register at slow get a buffer in front of them, where that
 keeps them ahead of the latest. The tree builder balances gated branches
 against free ones only coarsely, and without this step the free registers of

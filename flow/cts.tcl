@@ -148,7 +148,9 @@ detailed_placement
 # that keeps them ahead of the latest arrival. Late registers cannot be made
 # earlier this way, so the latest arrival stays.
 set_propagated_clock [all_clocks]
-set skew_window   0.30
+# Placement parasitics read the skew about 0.09 ns lower than the routed
+# database, so the window is 0.11 ns inside the 0.36 ns target.
+set skew_window   0.25
 set leaf_buffer   sg13g2_buf_4
 set leaf_delay    0.15
 set early_leaves  0
