@@ -742,7 +742,7 @@ at that output. The long wires of the memory ports then run between standard
 cells, whose input slew limit is four times the macro's. Left to the placer,
 the edge bank write data registers lay north of the upper row, up to 1.2 mm
 from their pins, and their wires through a gap broke the macro input slew
-limit at slow (runs record of the port placement).
+limit at slow (runs record of the memory ports at their pins).
 
 The region north of the band is free of macros. The edge unit lies in the
 north-west under the pixel pins, the column array runs west to east across the

@@ -10,3 +10,7 @@ signoff_first,signoff,e3165b8,-0.979,,0.000,0,34873,556774,35885,whole run; mini
 signoff_eco_first,signoff,89990d3,-0.123,,-0.015,0,,,,ECO with wire-load estimates; --only slack electrical clocks routing antenna
 signoff_second,signoff,d4bb291,-0.281,,0.042,0,0,562930,36569,ring reset fix; ECO on nominal parasitics; DRC and LVS clean
 signoff_final,signoff,727fd18,0.021,,0.062,0,0,563239,36594,SIGNOFF OPEN; clocks and electrical open; RTL d4bb291
+signoff_ports_a,signoff,2cdc3ed,0.007,,0.032,0,0,557237,36632,port cells at macro pins and clock tree steps; electrical failed on one 300.5 fF load
+signoff_ports_b,final,49cde33,-0.412,-1.275,0.000,0,,557307,,ECO loads to 80%; flow's slow extraction; not taken to sign-off
+signoff_ports_c,signoff,797a84d,0.218,,0.071,0,0,561188,36822,clean clone of c373523; SIGNOFF PASS; clock report skew 0.365 ns
+signoff_ports_d,signoff,7084053,0.200,,0.063,0,0,559173,36676,clean clone; SIGNOFF PASS; own checks 7 of 7
