@@ -1,6 +1,8 @@
 # Limits of the sld block, from its specification
 kind = "block"
 kit = "ihp-sg13g2"
+# Cell ceiling: twice the estimate of about 31,000, since synthesis settings
+# alone move the count by half. The size itself is the specification's.
 cells = 62000
 
 [limits]
@@ -83,3 +85,8 @@ max = 1024
 [[goal]]
 figure = "bench_row_edges"
 min = 256
+
+# Outline fixed at RTL freeze: 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1406200
