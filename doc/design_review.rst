@@ -13,7 +13,8 @@ The plan was reviewed before design work against the requirements and the
 kit's macro and cell data, by working concrete cases through it. A second
 reading of the plan followed and added cases C1 to C4, and the first layout,
 the ring crossing check and the tests of accesses right after each reset
-added L1 to L3. Each case below held for
+added L1 to L3. A second reading of the as-built specification added S1 and
+S2, and the closure of the signed-off block added K1 to K6. Each case below held for
 the plan, and the specification carries its fix. The testbench runs are named
 by their plusargs (``test=NAME``).
 
@@ -192,3 +193,40 @@ run that covers it.
      - ``test=first_cycle`` (accesses in the first cycles after each reset),
        and the ring crossing check under resets, whose model refuses such
        updates
+   * - S1
+     - Row r has no stripes and the truncated-row list is empty. The
+       registered ready first returns to 1 at the edge at which the row
+       start of row r + 2 reaches the banks. The back end, idle, takes row r
+       at that edge, and the memory truncates the row that the back end now
+       holds. The abort was masked while the back end was idle, so the
+       pending empty-row label left, and the list then sent the row's
+       truncated-row label as well. Row r gave two end-of-row labels.
+     - high
+     - The abort also reaches an idle back end and discards its pending
+       empty-row label (specification, section 10.3). The overload run
+       failed on the RTL before the fix (two labels for rows 9 and 18) and
+       passes after it.
+     - ``test=overload``: eight empty rows taken two and one edges before,
+       at, and one edge after the deadline edge; the row taken one edge
+       early must show its label 14 edges after the deadline line start, so
+       the sweep cannot miss the deadline edge
+   * - S2
+     - ``label_ready`` stays low while line starts keep coming. The list
+       takes four rows and the 11-bit overflow count the next 2,047, and the
+       following truncation wrapped it to 0. 2,048 rows then gave no label,
+       and a copy mark held in the overflow was never returned, so the core
+       took no further copy and every later settings update was lost until
+       a reset.
+     - high
+     - The count saturates at 2,047, and a copy mark that enters the
+       overflow is kept and honoured with the next overflow label
+       (specification, section 10.3). At most 2,051 truncated rows are
+       reported while the labels drain, and rows past that give no label
+       while the truncated-rows flag is set. The overload run failed on the
+       RTL before the fix (lost-update flag read as 1 after the second
+       stall) and passes after it.
+     - ``test=overload``: a stall of 2,056 short rows with the frame's copy
+       mark inside the count, and one of 2,052 rows with the copy mark on
+       the row that reaches the limit, each followed by an update that must
+       decode and a second update that must be accepted
+

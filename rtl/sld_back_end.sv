@@ -139,6 +139,7 @@ module sld_back_end #(
     logic [1:0]  list_head;
     logic [2:0]  list_count;
     logic [10:0] overflow_count;
+    logic [11:0] overflow_next;
     logic        overflow_copy;
     logic        list_empty;
     logic        push_list;
@@ -156,6 +157,10 @@ module sld_back_end #(
     assign list_empty    = (list_count == 3'd0) && (overflow_count == 11'd0);
     assign push_list     = trunc_valid && (overflow_count == 11'd0) && (list_count != 3'd4);
     assign push_overflow = trunc_valid && !push_list;
+
+    // The count saturates, so that a long stall loses labels but never wraps
+    // to an empty list that would strand the overflow's copy mark.
+    assign overflow_next = {1'b0, overflow_count} + {11'd0, push_overflow} - {11'd0, pop_overflow};
 
     // The row in the back end took its copy when it was taken
     assign push_copy     = trunc_copy && !trunc_current;
@@ -195,7 +200,7 @@ module sld_back_end #(
                 list_head <= list_head + 2'd1;
             end
             list_count     <= list_count + {2'b00, push_list} - {2'b00, pop_list};
-            overflow_count <= overflow_count + {10'd0, push_overflow} - {10'd0, pop_overflow};
+            overflow_count <= overflow_next[11] ? 11'd2047 : overflow_next[10:0];
             overflow_copy  <= (push_overflow && push_copy) || (overflow_copy && !pop_overflow);
         end
     end
@@ -247,7 +252,10 @@ module sld_back_end #(
 
     assign last_pointer_written = forward_last_pipe[7];
     assign idle                 = (state == IDLE);
-    assign abort                = abort_now && !idle;
+
+    // The abort reaches an idle back end too. An empty row taken at the edge
+    // of its truncation would otherwise send its label beside the list's.
+    assign abort                = abort_now;
 
     // A truncation pulse pushes an older row into the list at this edge, so
     // no row is taken with it. An aborted row never reports row_done.

@@ -200,6 +200,8 @@ module sld_tb;
     bit        relaxed;
     bit        truncation_allowed;
     bit        overflow_allowed;
+    bit        unlabelled_allowed;
+    bit        unlabelled;
     bit        ack_row;
     int        ack_generation;
     int        edges;
@@ -228,8 +230,30 @@ module sld_tb;
 
   bit        truncation_window = 0;
   bit        overflow_window   = 0;
+  bit        unlabelled_window = 0;
   real       relax_until       = -1;
   bit        deadline_check    = 0;
+  int        duplicate_labels  = 0;
+
+  // Truncated-row labels of one stall: four from the list, then the
+  // saturated overflow count as row 2047, then none
+  localparam int LIST_ROWS        = 4;
+  localparam int TRUNCATION_LIMIT = LIST_ROWS + OVERFLOW_ROW;
+
+  int        window_own_labels      = 0;
+  int        window_overflow_labels = 0;
+  int        window_unlabelled      = 0;
+  bit        window_order_reported  = 0;
+  bit        window_early_reported  = 0;
+
+  function automatic void open_limit_window();
+    unlabelled_window      = 1;
+    window_own_labels      = 0;
+    window_overflow_labels = 0;
+    window_unlabelled      = 0;
+    window_order_reported  = 0;
+    window_early_reported  = 0;
+  endfunction
 
   // ==========================================================================
   // Pixel driver
@@ -369,6 +393,8 @@ module sld_tb;
     r.relaxed            = relax_settings || t < relax_until;
     r.truncation_allowed = p.truncation_allowed || truncation_window;
     r.overflow_allowed   = overflow_window;
+    r.unlabelled_allowed = unlabelled_window;
+    r.unlabelled         = 0;
     r.ack_row            = copied;
     r.ack_generation     = ack_generation;
     r.edges              = m.edges_found;
@@ -415,9 +441,11 @@ module sld_tb;
     int generation;
     r.truncated = truncated;
     r.end_time  = t;
+    if (r.unlabelled_allowed && !r.unlabelled)
+      limit_window_label(r, last);
     if (truncated) begin
       rows_truncated++;
-      if (last.row == OVERFLOW_ROW && r.row != OVERFLOW_ROW)
+      if (!r.unlabelled && last.row == OVERFLOW_ROW && r.row != OVERFLOW_ROW)
         overflow_labels++;
       if (r.relaxed)
         unknown_flag(STATUS_TRUNCATED);
@@ -448,8 +476,33 @@ module sld_tb;
     rows_finished++;
   endfunction
 
+  // Rows of a stall label in order, the first four with their own row
+  // number and the next 2047 as row 2047
+  function automatic void limit_window_label(row_record r, label_t last);
+    int  index;
+    bit  own;
+    index = window_own_labels + window_overflow_labels;
+    own   = last.row == r.row[10:0] && index < LIST_ROWS;
+    if (own)
+      window_own_labels++;
+    else if (last.row == OVERFLOW_ROW)
+      window_overflow_labels++;
+    if (!window_order_reported && (index < LIST_ROWS ? !own : last.row != OVERFLOW_ROW)) begin
+      window_order_reported = 1;
+      fail($sformatf("overload: truncated-row label %0d of the stall, for row %0d, carries row %0d, expected %0d",
+                     index, r.row, last.row, index < LIST_ROWS ? r.row : OVERFLOW_ROW));
+    end
+  endfunction
+
+  function automatic bit label_fits(label_t got, row_record r);
+    return (r.received < r.label.size() && got == r.label[r.received]) ||
+           (r.truncation_allowed && truncated_form(got, r));
+  endfunction
+
   function automatic void label_seen(label_t got, real t);
     row_record r;
+    row_record previous;
+    bit        after_fits;
     bit        match_a;
     bit        match_b;
     int        next;
@@ -459,6 +512,34 @@ module sld_tb;
       return;
     end
     r = expected[0];
+
+    // A row of the stall that this label does not fit gave no label. That
+    // is allowed only once the stall has reported its 2051 rows. Row numbers
+    // repeat within a stall, so a label that fits the first row after the
+    // stall ends it, even where it fits a later row number inside.
+    after_fits = 0;
+    if (r.unlabelled_allowed && r.received == 0 && !label_fits(got, r))
+      foreach (expected[i])
+        if (!expected[i].unlabelled_allowed) begin
+          after_fits = label_fits(got, expected[i]);
+          break;
+        end
+    while (r.unlabelled_allowed && r.received == 0 && (after_fits || !label_fits(got, r))) begin
+      if (window_own_labels + window_overflow_labels < TRUNCATION_LIMIT && !window_early_reported) begin
+        window_early_reported = 1;
+        fail($sformatf("overload: row %0d of the stall has no end-of-row label after %0d truncated-row labels (%0d with their own row number), the limit is %0d; next label %s",
+                       r.row, window_own_labels + window_overflow_labels, window_own_labels, TRUNCATION_LIMIT,
+                       label_text(got)));
+      end
+      r.unlabelled = 1;
+      window_unlabelled++;
+      row_done(r, t, 1, got);
+      if (expected.size() == 0) begin
+        fail($sformatf("label with no row outstanding: %s", label_text(got)));
+        return;
+      end
+      r = expected[0];
+    end
 
     if (r.relaxed) begin
       if (got.row != r.row[10:0] && !(r.overflow_allowed && got.row == OVERFLOW_ROW))
@@ -482,6 +563,17 @@ module sld_tb;
       if (r.truncation_allowed && truncated_form(got, r)) begin
         row_done(r, t, 1, got);
         return;
+      end
+      // a second end-of-row label of the row before is dropped, so that
+      // the rows after it are still checked in step
+      if (finished.size() > 0 && r.received == 0 && got.end_of_row) begin
+        previous = finished[finished.size()-1];
+        if (got.row == previous.row[10:0] && got.row != r.row[10:0]) begin
+          duplicate_labels++;
+          fail($sformatf("row %0d (%s): second end-of-row label %s", previous.row, previous.kind,
+                         label_text(got)));
+          return;
+        end
       end
       if (r.received < r.label.size())
         fail($sformatf("row %0d (%s, %0d stripes) label %0d: expected %s, got %s", r.row, r.kind,

@@ -253,6 +253,172 @@
     end
   endtask
 
+  // Empty rows wait with label_ready low, and ready returns so that the back
+  // end takes each one two edges before, one edge before, at and one edge
+  // after the edge at which the row start of row r + 2 reaches the banks,
+  // 13 edges after its line start. Ready is registered once, so the take is
+  // one edge after the edge that first samples label_ready as 1. A row taken
+  // one edge before its deadline loads its label at the deadline edge, so
+  // that label is seen 14 edges after the deadline line start, and this
+  // shows that the sweep reaches the deadline edge.
+  task automatic empty_row_deadline();
+    int        offset [$];
+    row_plan   p;
+    row_record r;
+    real       first;
+    real       row_time;
+    real       deadline_start;
+    int        seen;
+    int        labels;
+    int        duplicates [$];
+    bit        deadline_found;
+
+    offset = '{-2, -1, 0, 1, 1, 0, -1, -2};
+    filler_enabled = 0;
+    wait (plan_queue.size() == 0);
+    repeat (2) @(posedge clk);
+
+    // one empty row ahead, then three per offset so that the banks alternate
+    for (int i = 0; i < 3 * offset.size() + 3; i++) begin
+      p = stimulus::flat_row(BASE_LEVEL);
+      p.truncation_allowed = 1;
+      send(p);
+    end
+    wait_next_row();
+    first    = started[started.size()-1].start_time;
+    row_time = ROW_BEATS * clk_period;
+
+    foreach (offset[i]) begin
+      deadline_start = first + (3 * i + 3) * row_time;
+      wait_until(deadline_start - row_time - 100 * clk_period);
+      duplicates.push_back(duplicate_labels);
+      hold_ready = 1;
+      // label_ready rises after edge 11 + offset, so the take is at 13 + offset
+      wait_until(deadline_start + (11 + offset[i] - 0.5) * clk_period);
+      hold_ready = 0;
+      if (offset[i] >= 0)
+        set_flag(STATUS_TRUNCATED, 1, deadline_start + 20 * clk_period + 4 * ring_period);
+    end
+    wait_until(first + (3 * offset.size() + 3) * row_time);
+    duplicates.push_back(duplicate_labels);
+    filler_enabled = 1;
+
+    deadline_found = 0;
+    foreach (offset[i]) begin
+      deadline_start = first + (3 * i + 3) * row_time;
+      r = find_row(first + (3 * i + 1) * row_time);
+      if (r == null) begin
+        fail($sformatf("deadline: empty row for a take at deadline edge %0d has not ended", offset[i]));
+        continue;
+      end
+      seen   = int'((r.end_time - deadline_start) / clk_period);
+      labels = 1 + duplicates[i+1] - duplicates[i];
+      if (labels == 1)
+        $display("%9.1f us  empty row %0d taken at deadline edge %0d: end-of-row label %0d edges after the deadline line start",
+                 $realtime / 1000.0, r.row, offset[i], seen);
+      else
+        fail($sformatf("deadline: empty row %0d taken at deadline edge %0d gave %0d end-of-row labels, the first %0d edges after the deadline line start",
+                       r.row, offset[i], labels, seen));
+      if (offset[i] == -1 && seen == 14)
+        deadline_found = 1;
+      if (offset[i] >= 0 && seen <= 14)
+        fail($sformatf("deadline: empty row %0d taken at deadline edge %0d has its label %0d edges after the deadline line start, which needs a take before the deadline edge",
+                       r.row, offset[i], seen));
+    end
+    if (!deadline_found)
+      fail("deadline: no empty row taken one edge before its deadline loaded its label at the deadline edge, so the sweep did not reach the deadline edge");
+  endtask
+
+  // Short empty rows arrive with label_ready low until the given number of
+  // rows is truncated. Row copy_index starts a frame with an update pending,
+  // so its copy mark is truncated into the overflow. The last two rows of
+  // the burst have no line start after them until ready has returned and
+  // the labels have drained, so they are decoded. The next update is written
+  // in the same gap, and a pattern row of the same frame follows.
+  task automatic limit_stall(int truncations, int copy_index, settings_t values, settings_t next);
+    localparam int SHORT_BEATS = 32;
+    row_plan   short_row;
+    row_plan   p;
+    int        base_started;
+    int        base_finished;
+    real       first;
+    real       frame_time;
+    int        waited;
+
+    filler_enabled = 0;
+    wait (plan_queue.size() == 0 && driver_idle);
+    wait (expected.size() == 0);
+    repeat (20) @(posedge clk);
+
+    hold_ready = 1;
+    repeat (4) @(posedge clk);
+    base_started  = rows_started;
+    base_finished = rows_finished;
+    truncation_window = 1;
+    overflow_window   = 1;
+    open_limit_window();
+
+    short_row = stimulus::flat_row(BASE_LEVEL);
+    short_row.beats = SHORT_BEATS;
+    short_row.kind  = "short empty";
+    for (int i = 0; i < truncations + 2; i++) begin
+      if (i == 0 || i == copy_index || i == truncations + 1) begin
+        p = stimulus::flat_row(BASE_LEVEL);
+        p.beats       = SHORT_BEATS;
+        p.kind        = "short empty";
+        p.frame_start = i == 0 || i == copy_index;
+        if (i == truncations + 1)
+          p.idle_after = 7000;
+        send(p);
+      end else begin
+        send(short_row);
+      end
+    end
+    send(stimulus::pattern_row(0));
+    wait_rows(base_started + 1);
+    first      = started[started.size()-1].start_time;
+    frame_time = first + copy_index * SHORT_BEATS * clk_period;
+
+    // flag set from the first truncation, read while ready is still low
+    set_flag(STATUS_TRUNCATED, 1, first + (2 * SHORT_BEATS + 20) * clk_period + 4 * ring_period);
+    wait_rows(base_started + 8);
+    ring_load(values, 1);
+    ring_commit(frame_time - 40 * clk_period);
+
+    // the last two rows are not truncated
+    wait_rows(base_started + truncations);
+    truncation_window = 0;
+    overflow_window   = 0;
+    unlabelled_window = 0;
+    wait_rows(base_started + truncations + 2);
+    repeat (SHORT_BEATS + 100) @(posedge clk);
+    hold_ready = 0;
+    filler_enabled = 1;
+
+    // every row of the stall and the first decoded row after it
+    waited = 0;
+    while (rows_finished < base_finished + truncations + 1 && waited < TRUNCATION_LIMIT + 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rows_finished < base_finished + truncations + 1)
+      fail($sformatf("overload: %0d of the %0d rows of the stall finished %0d cycles after ready returned",
+                     rows_finished - base_finished, truncations + 1, waited));
+
+    if (window_own_labels != LIST_ROWS || window_overflow_labels != OVERFLOW_ROW ||
+        window_unlabelled != truncations - TRUNCATION_LIMIT)
+      fail($sformatf("overload: %0d rows truncated in one stall gave %0d labels with their own row number, %0d as row %0d and %0d rows no label, expected %0d, %0d and %0d",
+                     truncations, window_own_labels, window_overflow_labels, OVERFLOW_ROW, window_unlabelled,
+                     LIST_ROWS, OVERFLOW_ROW, truncations - TRUNCATION_LIMIT));
+    $display("%9.1f us  stall of %0d truncated rows: %0d labels with their own row number, %0d as row %0d, %0d rows without a label",
+             $realtime / 1000.0, truncations, window_own_labels, window_overflow_labels, OVERFLOW_ROW, window_unlabelled);
+
+    // the copy has returned its acknowledge, so the ring accepts an update
+    wait (outstanding == 0);
+    ring_write(next);
+    ring_read();
+  endtask
+
   // ==========================================================================
   // overload
   // ==========================================================================
@@ -365,6 +531,11 @@
     deadline_sweep();
     ring_read();
 
+    // empty rows taken around their deadline edge
+    step("empty rows at the deadline edge");
+    empty_row_deadline();
+    ring_read();
+
     // clear the flags, then stop clearing
     step("clear the flags");
     next = pattern_settings(0);
@@ -374,6 +545,25 @@
     ring_read();
     next.clear_status = 0;
     program_settings(next);
+    ring_read();
+
+    // A few rows past the limit of one stall, with the frame's copy mark
+    // counted in the overflow. The update and a later one must be taken.
+    step("stall past the truncated-row limit with an update pending");
+    next = pattern_settings(0);
+    next.clear_status = 1;
+    limit_stall(TRUNCATION_LIMIT + 5, 1000, pattern_settings(4), next);
+    wait (outstanding == 0);
+    wait_next_row();
+    wait_next_row();
+    ring_read();
+
+    // One row past the limit, with the copy mark truncated at saturation
+    step("stall one row past the limit, copy mark at saturation");
+    limit_stall(TRUNCATION_LIMIT + 1, TRUNCATION_LIMIT, pattern_settings(8), pattern_settings(0));
+    wait (outstanding == 0);
+    wait_next_row();
+    wait_next_row();
     ring_read();
   endtask
 
