@@ -20,7 +20,8 @@ leaves the block as one 40-bit label that names its projected stripe and its
 image position.
 
 The block is hardened flat in IHP SG13G2 at 137.5 MHz (7.27 ns) with about
-31,000 standard cells and six single-port SRAM macros. The depth ASIC carries
+29,100 logic cells (36,700 cells routed, section 12.1) and six single-port
+SRAM macros. The depth ASIC carries
 two instances, one per camera, whose control rings are chained.
 
 Two clocks are used. ``clk`` runs the datapath, the memories and the label
@@ -403,7 +404,9 @@ back end. Rows without the mark copy nothing, so all settings change together
 at a frame boundary, and the last row of a frame is decoded with that frame's
 settings. When the back end has copied, the acknowledge returns to the ring.
 A copy mark on a row that is truncated is honoured when the back end sends
-that row's label, which comes before any later row.
+that row's truncated-row label, which comes before any later row. A row that
+enters the overflow count has no label of its own, so its copy mark is
+honoured with the next overflow label that leaves (section 10.3).
 
 When the clear status bit is 1 in the copied settings, the edge unit clears the
 dropped-edges and truncated-rows flags one cycle after the copy (a flag set in
@@ -594,7 +597,8 @@ Bits    Field          Value
 A row without stripes gives one label with stripe index 0, column 0, its row
 number, confidence 0, unresolved 1 and end of row 1. Every input row that
 begins with a line start gives exactly one end-of-row label, and rows leave in
-order.
+order. The only exception is a stall long enough to fill the overflow count
+of truncated rows (section 10.3).
 
 10.2 Handshake
 --------------
@@ -633,7 +637,23 @@ unresolved 1 and end of row 1. A truncated row beyond the four that the list
 holds sends the same label with row number 2,047. Truncated rows send their
 labels before any later row, once ready returns. Each truncation sets the
 truncated-rows flag. A long stall therefore never merges rows, and every input
-row still gives exactly one end-of-row label.
+row still gives exactly one end-of-row label, up to the limit below.
+
+A row is truncated at the edge at which the row start of the row after next
+reaches the banks, one edge before ``trunc_valid`` rises. A row that the back
+end takes at that edge gives only its truncated-row label. This holds for a row without stripes too, whose
+pending empty-row label is discarded even though the back end is idle.
+
+The overflow count saturates at 2,047. A row truncated while the list is full and the count
+holds 2,047 rows gives no end-of-row label. A stall without line starts
+while the labels drain therefore reports at most 2,051 truncated rows, four
+with their own row numbers and 2,047 as row 2,047. A listed row whose own
+number is 2,047 looks the same as an overflow label. The truncated-rows flag is
+1 from the first truncation of the stall, so it is always set when rows went
+unlabelled, and the row numbers of the next decoded rows show how many rows
+were lost. A copy mark that enters the overflow is kept, at saturation too,
+and the back end copies when it sends the next overflow label. A stall past
+the limit therefore never loses a settings update.
 
 11. Memories and test port
 ==========================
@@ -723,6 +743,28 @@ channel between the rows           150 um               design review R7
 Repair and buffering then raise the utilization to 58.8% at detailed
 placement.
 
+The plan's estimate of about 31,000 standard cells counted logic alone. The
+corrected estimate is 29,100 logic cells at synthesis and about 36,700 cells
+in the routed block. Synthesis gives 29,096 cells besides buffers and ties
+and 7,563 buffers (runs record of the release). ABC's buffering step inserts
+7,553 of them, with its default limit of fanout 10 and a slew target of
+100 ps on a wire-load model, mostly one buffer that splits the loads of an
+ordinary net (5,642 nets carry one). The broadcast registers to the columns
+carry 432 and the ring's capture, shift and update controls 251. None of
+them reaches placement, because the floorplan step removes every buffer
+before the placer and repair buffer the design again for its own wires and
+the Liberty fanout limit of 8. The table below gives the count by stage.
+
+================== ======== ======== ===================================================
+Stage              Cells    Buffers  Added by
+================== ======== ======== ===================================================
+synthesis          36,661   7,563    ABC buffering, ten buffers on the scan outputs
+floorplan          29,563   0        buffers removed, 465 tie cells for reset pins of scan flops
+global placement   33,067   3,504    repair of fanout, slew and capacitance
+detailed placement 34,094   4,541    port buffers, repair, scan enable tree
+routed             36,676   6,152    clock trees 956, hold cells 674, antenna diodes 179
+================== ======== ======== ===================================================
+
 12.2 Placement
 --------------
 
@@ -761,8 +803,26 @@ Metal4 are blocked (runs record of the first global route).
 The grid uses Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1
 straps, which are also the block's supply pins. Metal5 straps cross every
 macro's Metal4 supply pins. Signals use Metal1 to Metal5, and TopMetal2 is left
-to the chip. The static IR drop limit is 3% of the supply per rail. The chip's
-own drop adds to the block's, so the chip's grid must leave the block its 3%.
+to the chip. The static IR drop limit is 3% of the supply per rail, counted
+from the chip's supply pads to the cells, so it is shared between the two
+levels. The block's share is 1% (12 mV) per rail, from its TopMetal1 pins to
+the cells, and the chip's share is 2% (24 mV) per rail, from the pads to the
+block's TopMetal1 pins. The block's measured drop is computed with ideal
+supplies over the whole length of every TopMetal1 pin, so the lateral drop
+along a TopMetal1 strap between the chip's TopMetal2 crossings comes out of
+the block's remaining share. The chip must deliver the workload's current
+per rail, given below at the typical corner (estimates, because the
+activity comes from a simulation without cell delays).
+
+=============================== ============ =====================================
+Quantity                        Value        Source
+=============================== ============ =====================================
+block share of the static drop  1% (12 mV)   per rail, VDD and VSS
+chip share of the static drop   2% (24 mV)   per rail, pads to the TopMetal1 pins
+power on the workload           41.3 mW      sign-off power at typ, 1.20 V
+current per rail                34.4 mA      power over 1.20 V
+measured block drop             0.09%        sign-off, worst of VDD and VSS
+=============================== ============ =====================================
 
 12.4 Clock trees
 ----------------
@@ -878,7 +938,7 @@ because the back end copied at the take. The back end copies its settings and
 asserts ``copy_done`` at the enabled edge after it takes a copy-marked row or
 sends a copy-marked truncated-row label. While ``copy_abort`` is 1 at either
 edge it asserts ``copy_done`` without copying. A truncation enters the four-entry list
-only while the list has room and no overflow is counted; otherwise the 11-bit
+only while the list has room and no overflow is counted; otherwise the saturating 11-bit
 overflow count takes it, with its copy mark. The columns compute at every
 enabled edge, and only the pointer words of real steps are written. The column
 count is a multiple of 8 from 32 to 48.
