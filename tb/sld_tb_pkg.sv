@@ -5,6 +5,8 @@
 package sld_tb_pkg;
   import sld_model_pkg::*;
 
+  `include "sld_ring_map.svh"
+
   typedef int int_queue_t [$];
 
   localparam int BASE_LEVEL = 100;
@@ -127,20 +129,38 @@ package sld_tb_pkg;
 
   function automatic string field_name(int position);
     /* verilator no_inline_task */
-    if (position == 0)  return "dropped edges";
-    if (position == 1)  return "truncated rows";
-    if (position == 2)  return "lost update";
-    if (position == 3)  return "clear status";
-    if (position < 16)  return "edge threshold";
-    if (position < 26)  return "width threshold W1";
-    if (position < 36)  return "width threshold W2";
-    if (position < 46)  return "confidence margin";
-    if (position < 54)  return "penalty P0";
-    if (position < 62)  return "penalty P1";
-    if (position < 70)  return "penalty P2";
-    if (position < 74)  return "unresolved threshold";
-    return $sformatf("window of column %0d", (position - 74) / 8);
+    return ring_field_name(position);
   endfunction
+
+  // ==========================================================================
+  // Ring map
+  // ==========================================================================
+
+  // The model packs the ring in the member order of settings_t, while the
+  // hand-off ring map and the include come from flow/sld.ring. Every position
+  // is compared at time 0, so that a bench that passes has checked the ring
+  // of the RTL against the map that is handed off.
+  function automatic bit ring_map_agrees();
+    /* verilator no_inline_task */
+    ring_t image;
+    if (RING_MAP_LENGTH != RING_LENGTH || RING_MAP_COLUMNS != COLUMNS)
+      $fatal(1, "ring map: %0d positions for %0d columns, the model has %0d for %0d",
+             RING_MAP_LENGTH, RING_MAP_COLUMNS, RING_LENGTH, COLUMNS);
+    if (ring_reset_image() !== ring_image(reset_settings(), 3'b000))
+      $fatal(1, "ring map: reset values differ from the model");
+    for (int position = 0; position < RING_LENGTH; position++) begin
+      image           = '0;
+      image[position] = 1'b1;
+      if (ring_unpack(image) !== ring_settings(image)
+          || ring_image(ring_unpack(image), ring_status(image)) !== image
+          || ring_pack(ring_unpack(image), ring_status(image)) !== image)
+        $fatal(1, "ring map: position %0d (%s) differs from the model", position,
+               ring_field_name(position));
+    end
+    return 1'b1;
+  endfunction
+
+  bit ring_map_checked = ring_map_agrees();
 
   // ==========================================================================
   // Row builders
