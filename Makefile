@@ -189,9 +189,12 @@ flow_clean:
 HANDOFF       := build/handoff
 HANDOFF_INPUT  = $(FLOW)/final.odb $(wildcard $(FLOW)/final*.spef) flow/handoff.tcl $(FLOW_COMMON) $(TIMING) constraints/sld_shift.sdc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,sld_slow.lib sld.lef sld.v sld_pg.v sld_func.sdc sld_shift.sdc sld_common.sdc)
+HANDOFF_SDC   := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/sld_$(mode)_$(corner).sdc))
+
+HANDOFF_TABLES := $(addprefix $(HANDOFF)/,sld_pins.csv sld_ring_map.csv)
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/sld_fast.lib $(HANDOFF)/sld.gds $(HANDOFF)/sld.spef
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/sld_fast.lib $(HANDOFF_SDC) $(HANDOFF)/sld.gds $(HANDOFF)/sld.spef $(HANDOFF_TABLES)
 
 $(FLOW)/handoff_slow.hash: $(FLOW)/final.odb FORCE
 	$(call stamp,handoff_slow,$(HANDOFF_INPUT))
@@ -208,6 +211,15 @@ $(HANDOFF)/sld_fast.lib: $(FLOW)/handoff_fast.hash
 	@mkdir -p $(HANDOFF)
 	$(call run,$(HANDOFF)/fast.log,env HANDOFF_CORNER=fast HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl)
 
+$(FLOW)/handoff_sdc.hash: $(FLOW)/final.odb FORCE
+	$(call stamp,handoff_sdc,$(FLOW)/final.odb $(wildcard $(FLOW)/final_*.spef) flow/handoff_sdc.tcl $(FLOW_COMMON) $(TIMING) constraints/sld_shift.sdc)
+
+# One session for each mode and corner, because the port delays count from
+# registers chosen at that corner.
+$(HANDOFF_SDC): $(HANDOFF)/sld_%.sdc: $(FLOW)/handoff_sdc.hash
+	@mkdir -p $(HANDOFF)
+	$(call run,$(HANDOFF)/sdc_$*.log,env HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_sdc.tcl)
+
 $(HANDOFF)/sld.gds: $(FLOW)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
@@ -215,6 +227,16 @@ $(HANDOFF)/sld.gds: $(FLOW)/final.gds
 $(HANDOFF)/sld.spef: $(FLOW)/final.odb
 	@mkdir -p $(HANDOFF)
 	cp $(FLOW)/final.spef $@
+
+$(HANDOFF)/sld_pins.csv: $(FLOW)/final.odb flow/pin_order.tcl flow/sld.pins $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF)
+	$(call run,$(HANDOFF)/pins.log,env PIN_ORDER_DB=$(FLOW)/final.odb PIN_ORDER_CSV=$@ $(OPENROAD) flow/pin_order.tcl)
+
+# The testbench reads the ring through the include, so a stale include stops
+# the hand-off.
+$(HANDOFF)/sld_ring_map.csv: flow/sld.ring scripts/ring_map.py tb/sld_ring_map.svh
+	@mkdir -p $(HANDOFF)
+	python3 scripts/ring_map.py --check --csv $@
 
 # ============================================================================
 # Continuous integration
@@ -235,7 +257,7 @@ signoff:
 # ============================================================================
 # Own checks
 # ============================================================================
-.PHONY: xcheck scan_shift clock_report ring_reset
+.PHONY: xcheck scan_shift clock_report ring_reset handoff_check
 xcheck:
 	bash scripts/reset_xcheck.sh
 
@@ -247,3 +269,6 @@ clock_report: $(FLOW)/final.odb
 
 ring_reset:
 	bash scripts/ring_reset.sh
+
+handoff_check: handoff
+	bash scripts/handoff_check.sh $(HANDOFF)

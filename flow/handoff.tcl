@@ -56,10 +56,125 @@ if {$spef_file ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views of the corner
+# Timing model of the corner
 # ----------------------------------------------------------------------------
-write_timing_model -library_name sld_$corner -cell_name sld $handoff/sld_$corner.lib
-puts "handoff $corner: wrote $handoff/sld_$corner.lib"
+# The model is written beside its final name and moved there only once its
+# checks carry the derates, so that a failed session leaves no view behind
+# that looks current.
+set lib_file $handoff/sld_$corner.lib
+set model_file $lib_file.model
+write_timing_model -library_name sld_$corner -cell_name sld $model_file
+
+# ----------------------------------------------------------------------------
+# Derates of the input checks
+# ----------------------------------------------------------------------------
+# write_timing_model times the block without the timing derates of the
+# constraints. The integrator's derates still reach the model's clock to
+# output arcs, which are cell arcs, but never its setup and hold values. Each
+# input check therefore gets the difference between its margin timed here
+# with the derates and without them, per port, clock and data edge.
+
+# Input check margins in ns, formed as write_timing_model forms them:
+# {port clock_port timing_type edge} -> data delay less clock delay plus the
+# setup time, or clock delay less data delay plus the hold time, worst over
+# the registers that the port reaches. Path delays count alike, because the
+# model holds them as checks too.
+proc input_margins {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clock_ports [get_name $clock] [get_full_name $source]
+        }
+    }
+    set margins {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in [dict values $clock_ports]} continue
+        foreach edge {rise fall} {
+            foreach delay {max min} {
+                set ends [find_timing_paths -${edge}_from $port -path_delay $delay \
+                    -group_path_count 100000 -endpoint_path_count 1]
+                foreach end $ends {
+                    if {[$end is_unconstrained] || [$end is_output_delay]} continue
+                    set data [expr {[$end data_arrival_time] - [[lindex [get_property $end points] 0] arrival]}]
+                    set clock [$end target_clk_delay]
+                    if {$delay eq "max"} {
+                        set type setup
+                        set margin [expr {($data - $clock + [$end margin]) * 1e9}]
+                    } else {
+                        set type hold
+                        set margin [expr {($clock - $data + [$end margin]) * 1e9}]
+                    }
+                    append type [expr {[[$end target_clk_edge] transition] eq "^" ? "_rising" : "_falling"}]
+                    set key [list $name [dict get $clock_ports [get_name [$end target_clk]]] $type $edge]
+                    if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
+                        dict set margins $key $margin
+                    }
+                }
+            }
+        }
+    }
+    return $margins
+}
+
+set derated [input_margins]
+unset_timing_derate
+set underated [input_margins]
+
+# Every check of the model must be found again without the derates, to within
+# the 10 fs that the Liberty prints, before its value is moved.
+set lines {}
+set pin ""
+set related ""
+set type ""
+set edge ""
+set moved 0
+set largest 0.0
+set parasitics [expr {$spef_file eq "" ? "placement estimates" : [file tail $spef_file]}]
+set channel [open $model_file]
+foreach line [split [string trimright [read $channel] "\n"] "\n"] {
+    if {[regexp {^(\s*comment\s*:\s*)""} $line -> head]} {
+        set line "$head\"sld at corner $corner: write_timing_model on [file tail $db_file], $parasitics\
+            and sld_func.sdc without driving cells; setup and hold values with the derates\
+            of sld_common.sdc, added by flow/handoff.tcl\";"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set related ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set type ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+    } elseif {$edge ne "" && [regexp {^\s*values\(} $line]} {
+        set key [list $pin $related $type $edge]
+        if {![regexp {^(\s*values\(")\s*(-?[0-9.]+)\s*("\);)\s*$} $line -> head value tail]} {
+            error "handoff $corner: $key in $model_file is no plain scalar: [string trim $line]"
+        }
+        if {![dict exists $underated $key] || ![dict exists $derated $key]} {
+            error "handoff $corner: $model_file holds $key, which the flat timing does not reach"
+        }
+        set margin [dict get $underated $key]
+        if {abs($value - $margin) > 1e-5} {
+            error [format "handoff %s: %s is %s ns in %s but %.5f ns in the flat timing without derates" \
+                $corner $key $value $model_file $margin]
+        }
+        set delta [expr {[dict get $derated $key] - $margin}]
+        set line $head[format %.5f [expr {$value + $delta}]]$tail
+        if {abs($delta) > abs($largest)} { set largest $delta }
+        incr moved
+        set edge ""
+    }
+    lappend lines $line
+}
+close $channel
+if {!$moved} { error "handoff $corner: $model_file holds no setup or hold value" }
+
+set channel [open $lib_file w]
+puts $channel [join $lines "\n"]
+close $channel
+file delete $model_file
+puts [format "handoff %s: wrote %s, %d setup and hold values with the derates, moved by at most %+.4f ns" \
+    $corner $lib_file $moved $largest]
 
 if {[file exists ${base}_$corner.spef]} {
     file copy -force ${base}_$corner.spef $handoff/sld_$corner.spef
@@ -81,9 +196,21 @@ if {$corner eq "slow"} {
     write_verilog -include_pwr_gnd $handoff/sld_pg.v
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff/sld.v
 
+    # The constraints also go as written. They choose their reference
+    # registers again wherever they are read, in the Liberty view as in the
+    # netlist, but they need constraints/sld_common.sdc on that relative path
+    # and the sign-off helper /opt/signoff/sdc.tcl. handoff_sdc.tcl writes the
+    # stand-alone files.
     foreach name {func shift common} {
         file copy -force constraints/sld_$name.sdc $handoff/sld_$name.sdc
         file mtime $handoff/sld_$name.sdc [clock seconds]
     }
-    puts "handoff: wrote $handoff/sld.lef, sld_pg.v, sld.v and the constraints of func and shift"
+    puts "handoff: wrote $handoff/sld.lef, sld_pg.v, sld.v and the constraints of func and shift as written"
 }
+
+# ----------------------------------------------------------------------------
+# Timing model read back
+# ----------------------------------------------------------------------------
+read_liberty $lib_file
+if {[sta::find_liberty_cell sld] in {"" NULL}} { error "handoff $corner: $lib_file holds no cell sld" }
+puts "handoff $corner: $lib_file reads back"

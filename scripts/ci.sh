@@ -72,6 +72,9 @@ else
     record "scan shift through every chain" 1
 fi
 
+python3 scripts/ring_map.py --check
+record "ring map include up to date" $?
+
 bash scripts/reset_xcheck.sh
 record "four-state reset check" $?
 
