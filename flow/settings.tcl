@@ -49,7 +49,7 @@ set synth_dont_use      {sg13g2_sdf* sg13g2_dlygate*}
 # ----------------------------------------------------------------------------
 set target_utilization  0.52
 set die_aspect          1.6
-set die_size            {}
+set die_size            {1500.00 937.44}
 set core_margin_x       10.08
 set core_margin_y       11.34
 set site_name           CoreSite

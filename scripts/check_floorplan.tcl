@@ -52,6 +52,17 @@ verdict start_utilization [expr {abs($start - 52.0) <= 1.0}] [format "%.1f%% at 
 set placed [utilization $block]
 verdict placed_utilization [expr {$placed <= 70.0}] [format "%.1f%% placed, at most 70%%" $placed]
 
+# The outline is frozen with the RTL, so any other die fails.
+set outline [setting CHECK_OUTLINE $die_size]
+if {[llength $outline] != 2} {
+    verdict frozen_outline 0 "no frozen outline in die_size of flow/settings.tcl"
+} else {
+    lassign $outline frozen_width frozen_height
+    set same [expr {[$die dx] == round($frozen_width * 1000) && [$die dy] == round($frozen_height * 1000)}]
+    verdict frozen_outline $same \
+        [format "%.2f x %.2f um, frozen %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
+}
+
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict outline [expr {abs($ratio - 1.6) <= 0.008}] \
     [format "%.2f x %.2f um, %.3f:1 with the long side north, target 1.6:1" [um [$die dx]] [um [$die dy]] $ratio]
