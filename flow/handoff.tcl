@@ -13,7 +13,17 @@ set handoff    [setting HANDOFF_DIR    build/handoff]
 if {$corner ni [dict keys $corner_files]} {
     error "handoff: HANDOFF_CORNER must be one of [dict keys $corner_files]"
 }
-if {![file exists $db_file]} { error "handoff: $db_file is missing" }
+# A failed session must leave no timing model of this corner behind.
+set lib_file $handoff/sld_$corner.lib
+set model_file $lib_file.model
+file delete $lib_file $model_file
+
+# The hand-off is made only from a routed and extracted database, so the
+# corner's own SPEF must stand beside it.
+set spef_file [file rootname $db_file]_$corner.spef
+foreach file [list $db_file $spef_file] {
+    if {![file exists $file]} { error "handoff $corner: $file is missing" }
+}
 file mkdir $handoff
 
 # Only this corner is loaded, so that the timing model holds its delays alone.
@@ -40,29 +50,14 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The corner's own extraction is preferred. The flow's single nominal
-# extraction serves both corners otherwise.
-set base [file rootname $db_file]
-set spef_file ""
-foreach candidate [list ${base}_$corner.spef $base.spef] {
-    if {[file exists $candidate]} { set spef_file $candidate; break }
-}
-if {$spef_file ne ""} {
-    read_spef $spef_file
-    puts "handoff $corner: parasitics from $spef_file"
-} else {
-    estimate_parasitics -placement
-    puts "handoff $corner: no SPEF beside $db_file, so the timing model rests on placement estimates"
-}
+read_spef $spef_file
+puts "handoff $corner: parasitics from $spef_file"
 
 # ----------------------------------------------------------------------------
 # Timing model of the corner
 # ----------------------------------------------------------------------------
 # The model is written beside its final name and moved there only once its
-# checks carry the derates, so that a failed session leaves no view behind
-# that looks current.
-set lib_file $handoff/sld_$corner.lib
-set model_file $lib_file.model
+# checks carry the derates.
 write_timing_model -library_name sld_$corner -cell_name sld $model_file
 
 # ----------------------------------------------------------------------------
@@ -130,11 +125,10 @@ set type ""
 set edge ""
 set moved 0
 set largest 0.0
-set parasitics [expr {$spef_file eq "" ? "placement estimates" : [file tail $spef_file]}]
 set channel [open $model_file]
 foreach line [split [string trimright [read $channel] "\n"] "\n"] {
     if {[regexp {^(\s*comment\s*:\s*)""} $line -> head]} {
-        set line "$head\"sld at corner $corner: write_timing_model on [file tail $db_file], $parasitics\
+        set line "$head\"sld at corner $corner: write_timing_model on [file tail $db_file], [file tail $spef_file]\
             and sld_func.sdc without driving cells; setup and hold values with the derates\
             of sld_common.sdc, added by flow/handoff.tcl\";"
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
@@ -176,11 +170,9 @@ file delete $model_file
 puts [format "handoff %s: wrote %s, %d setup and hold values with the derates, moved by at most %+.4f ns" \
     $corner $lib_file $moved $largest]
 
-if {[file exists ${base}_$corner.spef]} {
-    file copy -force ${base}_$corner.spef $handoff/sld_$corner.spef
-    file mtime $handoff/sld_$corner.spef [clock seconds]
-    puts "handoff $corner: wrote $handoff/sld_$corner.spef"
-}
+file copy -force $spef_file $handoff/sld_$corner.spef
+file mtime $handoff/sld_$corner.spef [clock seconds]
+puts "handoff $corner: wrote $handoff/sld_$corner.spef"
 
 # ----------------------------------------------------------------------------
 # Views without a corner

@@ -15,19 +15,21 @@ mkdir -p "$out"
 
 passed=0
 failed=0
+expected=0
+judged=0
 
 fail() {
     echo "FAIL $1"
     failed=$((failed + 1))
 }
 
-# session ROLE CORNER TOOL: runs one role of the check and keeps its log
+# session ROLE CORNER TOOL [MODE]: runs one role of the check and keeps its log
 session() {
-    local role=$1 corner=$2 tool=$3
-    local name=${corner:+${corner}_}$role
+    local role=$1 corner=$2 tool=$3 mode=${4:-}
+    local name=${mode:+${mode}_}${corner:+${corner}_}$role
     local result=$out/$name.txt
     rm -f "$result"
-    HANDOFF_CHECK_ROLE=$role HANDOFF_CHECK_CORNER=$corner \
+    HANDOFF_CHECK_ROLE=$role HANDOFF_CHECK_CORNER=$corner HANDOFF_CHECK_MODE=$mode \
         timeout "$session_limit" $tool -no_init -exit scripts/handoff_check.tcl > "$out/$name.log" 2>&1
     local status=$?
     if [ ! -f "$result" ] || [ "$(tail -n 1 "$result")" != "end of result" ]; then
@@ -42,24 +44,37 @@ session() {
     return 0
 }
 
-# tally FILE: prints a result and counts its verdict lines
+# tally FILE ITEM...: prints a result and counts its verdict lines. Each named
+# item must be judged exactly once in the file, or it counts as a failure.
 tally() {
-    local count
-    grep -v '^end of result$' "$1"
-    count=$(grep -c '^PASS ' "$1")
+    local file=$1 item count
+    shift
+    grep -v '^end of result$' "$file"
+    count=$(grep -c '^PASS ' "$file")
     passed=$((passed + count))
-    count=$(grep -c '^FAIL ' "$1")
+    count=$(grep -c '^FAIL ' "$file")
     failed=$((failed + count))
+    for item in "$@"; do
+        count=$(awk -v item="$item" '($1 == "PASS" || $1 == "FAIL") && $3 == item' "$file" | wc -l)
+        if [ "$count" -eq 1 ]; then
+            judged=$((judged + 1))
+        else
+            fail "$item judged $count times in $file"
+        fi
+    done
 }
 
 # ----------------------------------------------------------------------------
 # Views present
 # ----------------------------------------------------------------------------
+expected=$((expected + 1))
 missing=()
 for view in sld.lef sld_slow.lib sld_fast.lib sld.v sld_pg.v sld_func.sdc sld_shift.sdc \
-        sld_common.sdc sld_slow.spef sld_fast.spef sld.gds; do
+        sld_common.sdc sld_func_slow.sdc sld_func_fast.sdc sld_shift_slow.sdc sld_shift_fast.sdc \
+        sld.spef sld_slow.spef sld_fast.spef sld.gds sld_pins.csv sld_ring_map.csv; do
     [ -s "$views/$view" ] || missing+=("$view")
 done
+judged=$((judged + 1))
 if [ ${#missing[@]} -eq 0 ]; then
     echo "PASS views present in $views"
     passed=$((passed + 1))
@@ -70,12 +85,16 @@ fi
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-session lef "" openroad && tally "$out/lef.txt"
+lef_items=(macro outline pins_north pins_west pins_listed supplies topmetal2)
+expected=$((expected + ${#lef_items[@]}))
+session lef "" openroad && tally "$out/lef.txt" "${lef_items[@]}"
 
 # ----------------------------------------------------------------------------
 # Port timing, one session per view and corner
 # ----------------------------------------------------------------------------
+compare_items=(ports figures arcs table)
 for corner in slow fast; do
+    expected=$((expected + ${#compare_items[@]}))
     session model $corner sta
     model_status=$?
     session flat $corner openroad
@@ -84,7 +103,18 @@ for corner in slow fast; do
         fail "$corner port timing not compared"
         continue
     fi
-    session compare $corner sta && tally "$out/${corner}_compare.txt"
+    session compare $corner sta && tally "$out/${corner}_compare.txt" "${compare_items[@]}"
+done
+
+# ----------------------------------------------------------------------------
+# Stand-alone constraints, one session per mode and corner
+# ----------------------------------------------------------------------------
+sdc_items=(read clocks delays)
+for mode in func shift; do
+    for corner in slow fast; do
+        expected=$((expected + ${#sdc_items[@]}))
+        session sdc $corner sta $mode && tally "$out/${mode}_${corner}_sdc.txt" "${sdc_items[@]}"
+    done
 done
 
 # ----------------------------------------------------------------------------
@@ -92,5 +122,5 @@ done
 # ----------------------------------------------------------------------------
 echo "Figures in ns from the clock edge at the clock port, both sessions with the driving cells and loads of $views/sld_func.sdc."
 echo "Results and session logs: $out"
-echo "handoff check: ${passed} passed, ${failed} failed"
-[ $failed -eq 0 ] && [ $passed -gt 0 ]
+echo "handoff check: ${passed} passed, ${failed} failed, ${judged} of ${expected} named items judged"
+[ $failed -eq 0 ] && [ $judged -eq $expected ]

@@ -8,12 +8,19 @@ proc setting {name default} {
 }
 set role      [setting HANDOFF_CHECK_ROLE   ""]
 set corner    [setting HANDOFF_CHECK_CORNER ""]
+set mode      [setting HANDOFF_CHECK_MODE   ""]
 set views     [setting HANDOFF_CHECK_VIEWS build/handoff]
 set out       [setting HANDOFF_CHECK_OUT   build/handoff_check]
 set db_file   [setting HANDOFF_CHECK_DB   build/flow/final.odb]
 set pins_file [setting HANDOFF_CHECK_PINS flow/sld.pins]
 
 set supply_pins {VDD VSS}
+
+# Signal ports without port figures, each for a stated reason: the resets are
+# bounded by set_max_delay alone, and the test inputs are held by case
+# analysis in mode func.
+set reset_ports    {rst_n ring_rst_n}
+set constant_ports {test_mode scan_en}
 
 # Every role leaves one result file, which ends in a marker line only when the
 # role ran to its end. The shell wrapper counts a file without it as a failure.
@@ -35,18 +42,19 @@ proc require {files} {
 proc ns {seconds} { return [format "%.4f" [expr {$seconds * 1e9}]] }
 
 file mkdir $out
-if {$role ni {lef model flat compare}} { error "HANDOFF_CHECK_ROLE must be lef, model, flat or compare" }
+if {$role ni {lef model flat compare sdc}} { error "HANDOFF_CHECK_ROLE must be lef, model, flat, compare or sdc" }
 if {$role ne "lef" && $corner ni [dict keys $corner_files]} {
     error "HANDOFF_CHECK_CORNER must be one of [dict keys $corner_files]"
 }
-set result_file [expr {$role eq "lef" ? "$out/lef.txt" : "$out/${corner}_$role.txt"}]
+if {($role eq "sdc") != ($mode in {func shift})} { error "HANDOFF_CHECK_MODE must be func or shift for role sdc, and empty otherwise" }
+set result_file $out/[join [concat $mode $corner $role] _].txt
 file delete $result_file
 
 # ============================================================================
 # Abstract
 # ============================================================================
 if {$role eq "lef"} {
-    require [list $tech_lef $views/sld.lef $pins_file]
+    require [list $db_file $views/sld.lef $pins_file]
 
     set lines {}
     proc verdict {item ok detail} {
@@ -56,16 +64,37 @@ if {$role eq "lef"} {
         lappend lines $line
     }
 
-    read_lef $tech_lef
+    # The routed database brings the technology, and its die is the outline
+    # that the abstract must carry.
+    read_db $db_file
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set units [$block getDbUnitsPerMicron]
     read_lef $views/sld.lef
     set master [[ord::get_db] findMaster sld]
     if {$master eq "NULL"} {
         verdict macro 0 "$views/sld.lef holds no macro sld"
         finish $lines
     }
+    verdict macro 1 "$views/sld.lef holds macro sld"
+
+    # ------------------------------------------------------------------------
+    # Outline
+    # ------------------------------------------------------------------------
     set width  [$master getWidth]
     set height [$master getHeight]
-    verdict macro 1 [format "sld is %.2f x %.2f um" [expr {$width / 1000.0}] [expr {$height / 1000.0}]]
+    proc um {value} { return [format %.2f [expr {double($value) / $::units}]] }
+    set outline "[um $width] x [um $height] um"
+    set wrong {}
+    if {$width != [$die dx] || $height != [$die dy]} {
+        lappend wrong "SIZE $outline, die of $db_file [um [$die dx]] x [um [$die dy]] um"
+    }
+    lassign [lmap size $die_size {expr {round($size * $units)}}] frozen_width frozen_height
+    if {$width != $frozen_width || $height != $frozen_height} {
+        lappend wrong "SIZE $outline, frozen outline [join $die_size { x }] um"
+    }
+    verdict outline [expr {![llength $wrong]}] \
+        [expr {[llength $wrong] ? [join $wrong ", "] : "SIZE $outline, as the die of $db_file and the frozen outline"}]
 
     # Shapes of a pin or obstruction: {layer xMin yMin xMax yMax}, a via by
     # each of its layers.
@@ -296,7 +325,12 @@ proc write_figures {header} {
     foreach pair [lsort -index 0 $ports] {
         lassign $pair name direction
         lappend lines "port $name $direction"
-        if {$name in $clock_ports} continue
+        if {$name in $clock_ports} {
+            lappend lines "clock $name"
+            continue
+        }
+        set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $name]]]
+        if {$value in {0 1}} { lappend lines "constant $name $value" }
         lassign [port_figures [get_ports $name] $direction] figures notes
         dict for {key value} $figures {
             lappend lines "figure $name [lindex $key 0] [lindex $key 1] [ns $value]"
@@ -369,6 +403,89 @@ if {$role eq "flat"} {
 }
 
 # ============================================================================
+# Stand-alone constraints of one mode and corner
+# ============================================================================
+# Each file is read in a session of its own with the hand-off netlist, the
+# kit Liberty of its corner and the corner's SPEF, as the integrator reads it.
+if {$role eq "sdc"} {
+    lassign [dict get $corner_files $corner] cell_lib macro_suffix
+    set libraries [list $kit_cells/lib/$cell_lib]
+    foreach master $macro_masters { lappend libraries $kit_srams/lib/${master}_${macro_suffix}.lib }
+    set sdc_file  $views/sld_${mode}_$corner.sdc
+    set spef_file $views/sld_$corner.spef
+    require [concat $libraries [list $views/sld.v $spef_file $sdc_file]]
+
+    set lines {}
+    proc verdict {item ok detail} {
+        upvar lines lines
+        global mode corner
+        set line [format "%-4s %-10s %-8s %s" [expr {$ok ? "PASS" : "FAIL"}] ${mode}_$corner $item $detail]
+        puts $line
+        lappend lines $line
+    }
+
+    # ------------------------------------------------------------------------
+    # Read
+    # ------------------------------------------------------------------------
+    # A warning counts as a failure, because write_sdc names only objects of
+    # the block, so any object not found means that the views disagree.
+    sta::redirect_string_begin
+    set failed [catch {
+        foreach library $libraries { read_liberty $library }
+        read_verilog $views/sld.v
+        link_design sld
+        read_spef $spef_file
+        read_sdc $sdc_file
+    } message]
+    set warnings [regexp -all -inline -line {^.*(?:Warning|Error).*$} [sta::redirect_string_end]]
+    if {$failed} { lappend warnings [lindex [split $message "\n"] 0] }
+    verdict read [expr {![llength $warnings]}] [expr {[llength $warnings] \
+        ? "warnings or errors ([llength $warnings]): [join [lrange $warnings 0 2] {; }]" \
+        : "[file tail $sdc_file] with sld.v and [file tail $spef_file], no warning"}]
+    if {$failed} { finish $lines }
+
+    # ------------------------------------------------------------------------
+    # Clocks
+    # ------------------------------------------------------------------------
+    # check_timing_cmd flags: no input delay, no output delay, multiple clocks,
+    # no clock, unconstrained endpoints, loops, generated clocks
+    proc timing_problems {flags} {
+        return [lmap problem [sta::check_timing_cmd {*}$flags] {
+            format "%s (%s)" [lindex $problem 0] [join [lrange $problem 1 3] " "]
+        }]
+    }
+    set clock_names [lmap clock [all_clocks] {get_name $clock}]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set problems [timing_problems {0 0 1 1 0 0 1}]
+    if {![llength $clock_names]} { lappend problems "no clock" }
+    verdict clocks [expr {![llength $problems]}] [expr {[llength $problems] \
+        ? [join $problems ", "] : "[join $clock_names { and }] on [join $clock_ports { and }], every register clocked"}]
+
+    # ------------------------------------------------------------------------
+    # Port delays
+    # ------------------------------------------------------------------------
+    set inputs {}
+    set held {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+        if {$value in {0 1}} { lappend held $name=$value; continue }
+        lappend inputs $name
+    }
+    set outputs [all_outputs]
+    set problems [timing_problems {1 1 0 0 1 1 0}]
+    if {![llength $inputs]} { lappend problems "no input left to carry an input delay" }
+    if {![llength $outputs]} { lappend problems "no output" }
+    verdict delays [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems ", "] : \
+        "[llength $inputs] inputs and [llength $outputs] outputs with port delays, every endpoint constrained, held [join $held { }]"}]
+    finish $lines
+}
+
+# ============================================================================
 # Comparison of one corner
 # ============================================================================
 # Model and flat figures may differ by 0.10 ns. The Liberty view holds scalar
@@ -388,25 +505,29 @@ if {$role eq "compare"} {
         set figures {}
         set ports {}
         set notes {}
+        set clocks {}
+        set constants {}
         set header {}
         set complete 0
         foreach line [split $text "\n"] {
             set words [regexp -all -inline {\S+} $line]
             switch -- [lindex $words 0] {
-                figure  { dict set figures [lrange $words 1 3] [lindex $words 4] }
-                port    { dict set ports [lindex $words 1] [lindex $words 2] }
-                note    { lappend notes [lrange $words 1 end] }
+                figure   { dict set figures [lrange $words 1 3] [lindex $words 4] }
+                port     { dict set ports [lindex $words 1] [lindex $words 2] }
+                note     { lappend notes [lrange $words 1 end] }
+                clock    { lappend clocks [lindex $words 1] }
+                constant { dict set constants [lindex $words 1] [lindex $words 2] }
                 session - reference { lappend header $line }
-                end     { set complete 1 }
-                ""      {}
-                default { error "$file: unparsed line '$line'" }
+                end      { set complete 1 }
+                ""       {}
+                default  { error "$file: unparsed line '$line'" }
             }
         }
         if {!$complete} { error "$file ends early" }
-        return [list $figures $ports $notes $header]
+        return [list $figures $ports $notes $header [dict create clocks $clocks constants $constants]]
     }
-    lassign [read_figures $out/${corner}_model.txt] model model_ports model_notes model_header
-    lassign [read_figures $out/${corner}_flat.txt]  flat  flat_ports  flat_notes  flat_header
+    lassign [read_figures $out/${corner}_model.txt] model model_ports model_notes model_header model_held
+    lassign [read_figures $out/${corner}_flat.txt]  flat  flat_ports  flat_notes  flat_header  flat_held
 
     set lines [concat $flat_header $model_header]
     proc verdict {item ok detail} {
@@ -438,6 +559,68 @@ if {$role eq "compare"} {
     }
     verdict ports [expr {![llength $wrong]}] \
         [expr {[llength $wrong] ? [join $wrong ", "] : "[llength $listed] signal ports in both, directions alike"}]
+
+    # ------------------------------------------------------------------------
+    # Figures of every port
+    # ------------------------------------------------------------------------
+    # Every listed port carries a figure for each check, as many in the model
+    # as in the flat block. Only clocks, resets with a path delay, and test
+    # inputs held constant have none, and each must show that in both views.
+    proc port_kinds {figures pin} {
+        set kinds {}
+        dict for {key value} $figures {
+            lassign $key port clock kind
+            if {$port eq $pin} { dict lappend kinds $clock $kind }
+        }
+        return $kinds
+    }
+    set check_kinds {input {hold setup} output {output_max output_min}}
+    set wrong {}
+    set timed 0
+    set clock_pins {}
+    set held {}
+    foreach pin $listed {
+        set clock_in    [lmap view [list $model_held $flat_held] {expr {$pin in [dict get $view clocks]}}]
+        set constant_in [lmap view [list $model_held $flat_held] {dict exists [dict get $view constants] $pin}]
+        set noted_in    [lmap notes [list $model_notes $flat_notes] {expr {$pin in [lmap note $notes {lindex $note 0}]}}]
+        set model_kinds [port_kinds $model $pin]
+        set flat_kinds  [port_kinds $flat $pin]
+        set model_count [llength [concat {*}[dict values $model_kinds]]]
+        set flat_count  [llength [concat {*}[dict values $flat_kinds]]]
+
+        if {$clock_in eq {1 1}} { lappend clock_pins $pin; continue }
+        if {$clock_in ne {0 0}} { lappend wrong "$pin is a clock in one view only"; continue }
+        if {$pin in $reset_ports} {
+            if {$noted_in ne {1 1}} { lappend wrong "$pin is not bounded by a path delay in both views" }
+            continue
+        }
+        if {$pin in $constant_ports} {
+            set values [lmap view [list $model_held $flat_held] {
+                expr {[dict exists [dict get $view constants] $pin] ? [dict get $view constants $pin] : "free"}
+            }]
+            if {$constant_in ne {1 1} || [lindex $values 0] ne [lindex $values 1]} {
+                lappend wrong "$pin is [lindex $values 0] in the model and [lindex $values 1] in the flat block"
+            } else {
+                lappend held $pin=[lindex $values 0]
+            }
+            continue
+        }
+
+        if {!$model_count && !$flat_count} { lappend wrong "$pin has no figure"; continue }
+        if {$model_count != $flat_count} {
+            lappend wrong "$pin has $model_count figures in the model and $flat_count in the flat block"
+            continue
+        }
+        set direction [expr {[dict exists $flat_ports $pin] ? [dict get $flat_ports $pin] : "input"}]
+        foreach {view kinds_by_clock} [list model $model_kinds flat $flat_kinds] {
+            dict for {clock kinds} $kinds_by_clock {
+                if {[lsort $kinds] ne [dict get $check_kinds $direction]} { lappend wrong "$pin has only $kinds for $clock in $view" }
+            }
+        }
+        incr timed
+    }
+    verdict figures [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] ", "] : \
+        "$timed ports with every figure in both, clocks $clock_pins, resets $reset_ports by path delays, held [join $held { }]"}]
 
     set keys [lsort -unique [concat [dict keys $model] [dict keys $flat]]]
     set one_sided [lmap key $keys {expr {[dict exists $model $key] && [dict exists $flat $key] ? [continue] : $key}}]
@@ -482,5 +665,8 @@ if {$role eq "compare"} {
     }
     lappend lines [format "largest difference %s: %+.4f ns (model - flat) at %s, tolerance %.2f ns" \
         $corner $largest $largest_at $tolerance_ns]
+
+    set compared [expr {[llength $keys] - [llength $one_sided]}]
+    verdict table [expr {[dict size $groups] > 0}] "[dict size $groups] groups of $compared figures compared"
     finish $lines
 }

@@ -42,6 +42,8 @@ module sld_tb;
     forever #(ring_period / 2.0) ring_clk = ~ring_clk;
   end
 
+  initial if (!ring_map_checked) $fatal(1, "ring map: agreement check did not run");
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
