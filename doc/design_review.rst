@@ -13,9 +13,11 @@ The plan was reviewed before design work against the requirements and the
 kit's macro and cell data, by working concrete cases through it. A second
 reading of the plan followed and added cases C1 to C4, and the first layout,
 the ring crossing check and the tests of accesses right after each reset
-added L1 to L3. A second reading of the as-built specification added S1 and
-S2, and the closure of the signed-off block added K1 to K6. Each case below held for
-the plan, and the specification carries its fix. The testbench runs are named
+added L1 to L3. Cases R1 to L3 held for the plan. A second reading of the
+as-built specification added S1 and S2, which held for the RTL, and the
+closure of the signed-off block added K1 to K6, which held for the flow, the
+hand-off and the documents. The specification carries each fix. The
+testbench runs are named
 by their plusargs (``test=NAME``).
 
 2. Findings
@@ -206,10 +208,10 @@ run that covers it.
        empty-row label (specification, section 10.3). The overload run
        failed on the RTL before the fix (two labels for rows 9 and 18) and
        passes after it.
-     - ``test=overload``: eight empty rows taken two and one edges before,
-       at, and one edge after the deadline edge; the row taken one edge
+     - ``test=overload`` takes eight empty rows two and one edges before,
+       at, and one edge after the deadline edge. The row taken one edge
        early must show its label 14 edges after the deadline line start, so
-       the sweep cannot miss the deadline edge
+       the sweep cannot miss the deadline edge.
    * - S2
      - ``label_ready`` stays low while line starts keep coming. The list
        takes four rows and the 11-bit overflow count the next 2,047, and the
@@ -225,8 +227,68 @@ run that covers it.
        while the truncated-rows flag is set. The overload run failed on the
        RTL before the fix (lost-update flag read as 1 after the second
        stall) and passes after it.
-     - ``test=overload``: a stall of 2,056 short rows with the frame's copy
-       mark inside the count, and one of 2,052 rows with the copy mark on
-       the row that reaches the limit, each followed by an update that must
-       decode and a second update that must be accepted
+     - ``test=overload`` stalls over 2,056 short rows with the frame's copy
+       mark inside the count, and over 2,052 rows with the copy mark on the
+       first row past the limit. Each stall is followed by an update that
+       must decode and a second update that must be accepted.
 
+   * - K1
+     - The specification estimated about 31,000 standard cells, while
+       synthesis at 32 columns gives 29,096 logic cells and 7,563 buffers,
+       and the routed block holds 36,676 cells (run D of the sign-off
+       record). The limits set a cell ceiling of twice the estimate.
+     - low
+     - The specification states the corrected estimate with the origin of
+       the synthesis buffers (ABC's buffering at fanout 10) and shows that
+       the floorplan step removes all of them before placement (section
+       12.1).
+     - ``scripts/cell_census.tcl`` on each stage of the release run, and
+       the size check of the sign-off command
+   * - K2
+     - The flow derived the die from each netlist's cell area, although the
+       outline is fixed at RTL freeze, so a new synthesis could change the
+       outline without a check failing.
+     - medium
+     - ``die_size`` holds the frozen outline of 1,500.00 x 937.44 um, and the
+       floorplan check fails on any other die.
+     - ``scripts/check_floorplan.tcl``, seen to fail with the outline set to
+       1,500.00 x 940.80 um, and the die area goal of the limits
+   * - K3
+     - No run record showed a timing path, so the causes of the worst
+       setup and hold paths were not on record.
+     - low
+     - ``scripts/worst_paths.py`` takes the worst endpoints from the sign-off
+       command's reports and splits each path into cell delay, wire delay
+       and clock skew.
+     - runs record of release 1.0, section on worst paths
+   * - K4
+     - The tree step judged early registers on placement parasitics, which
+       read the spread of the clock arrivals about 0.1 ns narrower than the
+       routed block, and the clk register skew ended 21 ps inside its
+       0.36 ns target. A macro clock pin could also be hung on a leaf of the
+       tree that feeds the clock gates, 0.9 ns ahead of the registers.
+     - medium
+     - The ECO round balances the early leaves again on extracted
+       parasitics, macro clock pins hang only on leaves of the register
+       tree, and a buffer beside the clk pin drives the trunk to the middle
+       of the die (specification, section 12.4).
+     - ``scripts/clock_report.sh`` and ``scripts/clock_tree.py`` on the
+       release run
+   * - K5
+     - The specification gave the block the whole 3% static drop, although
+       the chip's drop adds to the block's at the cells.
+     - medium
+     - The block's share is 1% and the chip's 2% per rail, with the
+       workload current per rail (specification, section 12.3).
+     - static IR drop of the sign-off command against the block's share,
+       listed in the README
+   * - K6
+     - The hand-off Liberty left the constraints' 5% derates out of its
+       input setup and hold values, so it read up to 0.27 ns optimistic at
+       slow against flat timing of the routed block.
+     - high
+     - The hand-off adds each input check's derate difference, timed flat
+       in the same one-corner session, and checks every model value
+       against the flat timing first.
+     - ``scripts/handoff_check.sh`` in ``make signoff`` (85 passed and 22
+       failed on the views of 7084053 before the fix)

@@ -647,8 +647,8 @@ pending empty-row label is discarded even though the back end is idle.
 The overflow count saturates at 2,047. A row truncated while the list is full and the count
 holds 2,047 rows gives no end-of-row label. A stall without line starts
 while the labels drain therefore reports at most 2,051 truncated rows, four
-with their own row numbers and 2,047 as row 2,047. A listed row whose own
-number is 2,047 looks the same as an overflow label. The truncated-rows flag is
+with their row numbers and 2,047 as row 2,047. A listed row numbered 2,047
+looks the same as an overflow label. The truncated-rows flag is
 1 from the first truncation of the stall, so it is always set when rows went
 unlabelled, and the row numbers of the next decoded rows show how many rows
 were lost. A copy mark that enters the overflow is kept, at saturation too,
@@ -743,10 +743,10 @@ channel between the rows           150 um               design review R7
 Repair and buffering then raise the utilization to 58.8% at detailed
 placement.
 
-The plan's estimate of about 31,000 standard cells counted logic alone. The
+An early estimate of about 31,000 standard cells counted logic alone. The
 corrected estimate is 29,100 logic cells at synthesis and about 36,700 cells
 in the routed block. Synthesis gives 29,096 cells besides buffers and ties
-and 7,563 buffers (runs record of the release). ABC's buffering step inserts
+and 7,563 buffers (runs record of release 1.0). ABC's buffering step inserts
 7,553 of them, with its default limit of fanout 10 and a slew target of
 100 ps on a wire-load model, mostly one buffer that splits the loads of an
 ordinary net (5,642 nets carry one). The broadcast registers to the columns
@@ -828,18 +828,25 @@ measured block drop             0.09%        sign-off, worst of VDD and VSS
 ----------------
 
 The ``clk`` tree drives the registers, the clock gates and the macro clock
-pins, which hang on the register tree. Every fanout is at most 8, the kit's
-limit. The ``ring_clk`` tree drives the ring alone. Trunk buffers stand at
-most 200 um apart.
+pins, which hang on leaves of the register tree. A leaf of the tree that
+feeds the clock gates comes about 0.9 ns ahead of the registers, so a macro
+clocked from one would break its window below. Every fanout is at most 8, the
+kit's limit. The ``ring_clk`` tree drives the ring alone. Trunk buffers stand
+at most 200 um apart, and a 16x buffer beside the ``clk`` pin drives the
+trunk to the tree's roots in the middle of the die.
 
-Two steps follow the tree builder. A register, clock gate or macro clock pin
-that its tree net can reach only across a macro is moved behind a buffer of
-its own on its side of the macro, because the router's detour would otherwise
-put a slow edge on it. Registers of a net that arrive more than 0.25 ns ahead
-of the latest register at slow get a buffer in front of them, where that
-keeps them ahead of the latest. The tree builder balances gated branches
-against free ones only coarsely, and without this step the free registers of
-the edge unit came about 0.4 ns ahead of the latest gated ones.
+Three steps follow the tree builder. A register, clock gate or macro clock
+pin that its tree net can reach only across a macro moves to the nearest
+leaf of the same clock on its side of the macro, or else behind a buffer of
+its own there, because the router's detour would otherwise put a slow edge
+on it. Registers of a net that arrive more than 0.25 ns ahead of the latest
+register at slow get a buffer in front of them, where that keeps them ahead
+of the latest. The tree builder balances gated branches against free ones
+only coarsely, and without this step the free registers of the edge unit
+came about 0.4 ns ahead of the latest gated ones. The tree step judges these
+arrivals on placement parasitics, which read their spread about 0.1 ns
+narrower than the routed block, so the ECO round on the routed database
+repeats the last step on extracted parasitics.
 
 The trees are held to the targets in the table below at both corners, with
 extracted parasitics. Arrivals are the mean of the early and late derated
@@ -938,8 +945,8 @@ because the back end copied at the take. The back end copies its settings and
 asserts ``copy_done`` at the enabled edge after it takes a copy-marked row or
 sends a copy-marked truncated-row label. While ``copy_abort`` is 1 at either
 edge it asserts ``copy_done`` without copying. A truncation enters the four-entry list
-only while the list has room and no overflow is counted; otherwise the saturating 11-bit
-overflow count takes it, with its copy mark. The columns compute at every
+only while the list has room and no overflow is counted. Otherwise the
+saturating 11-bit overflow count takes it, with its copy mark. The columns compute at every
 enabled edge, and only the pointer words of real steps are written. The column
 count is a multiple of 8 from 32 to 48.
 

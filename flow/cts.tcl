@@ -34,15 +34,33 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Port buffer of clk
+# ----------------------------------------------------------------------------
+# The clk pin lies on the west edge and the tree's roots near the middle of
+# the die. Driven from the port, the 700 um trunk net reached the first tree
+# buffer 0.42 ns after the edge at slow, with a 0.24 ns slew. A 16x buffer
+# beside the pin drives it instead.
+set clock_bterm [$block findBTerm clk]
+set clock_net   [$clock_bterm getNet]
+lassign [[lindex [$clock_bterm getBPins] 0] getBoxes] pin_box
+set port_loads [lmap iterm [$clock_net getITerms] {get_pins [$iterm getName]}]
+insert_buffer -net [get_nets [$clock_net getName]] -load_pins $port_loads -buffer_cell $clock_root_buffer \
+    -location [list [expr {([$pin_box xMax] + 10000) / 1000.0}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]] \
+    -buffer_name clkbuf_port_clk -net_name clknet_port_clk
+puts "cts: [llength $port_loads] loads of the clk port moved behind clkbuf_port_clk"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 # A leaf net of the register tree qualifies when it is reached from the clock
 # port through buffers alone and has room for two more loads. Nets of the
-# tree builder's delay chains would clock a macro early.
+# tree builder's delay chains would clock a macro early, and so would a leaf
+# of the tree that feeds the clock gates, which comes about 0.9 ns ahead of
+# the registers.
 proc ungated_leaf_nets {root} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
-        if {![string match clknet_leaf_* [$net getName]]} continue
+        if {![string match clknet_leaf_*_${root}_regs [$net getName]]} continue
         set driver ""
         set loads 0
         foreach iterm [$net getITerms] {
@@ -89,9 +107,11 @@ dict for {inst pins} $macro_clocks {
 # of the upper macro row to sinks on the other, and the router then detours
 # through a gap. One such net gave a register clock pin 267 ps of slew. Clock
 # pins of registers, gates and macros that every monotone route from their
-# driver would cross a macro to reach are moved to a new buffer at their own
-# centroid, so that the long wire ends on a buffer input. Buffer inputs stay,
-# because a stage added in front of a whole branch unbalances the tree.
+# driver would cross a macro to reach move to the nearest leaf net of the same
+# clock on their side of the macro. Only where no such leaf has room do they
+# get a new buffer at their own centroid, which adds a stage and made one
+# register the latest of the tree by 60 ps. Buffer inputs stay, because a
+# stage added in front of a whole branch unbalances the tree.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
@@ -108,12 +128,32 @@ proc crosses_macro {x0 y0 x1 y1} {
     return 0
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+
+# Leaf nets by clock: clknet_leaf_N_CLOCK and clknet_L_I__leaf_CLOCK
+proc leaf_clock {name} {
+    if {[regexp {^clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_)(.+)$} $name -> clock]} { return $clock }
+    return ""
+}
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+    set clock [leaf_clock [$net getName]]
+    if {$clock ne ""} { dict lappend leaf_nets $clock $net }
+}
+
+proc load_count {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
 set crossing_buffer sg13g2_buf_8
 set split_nets 0
+set moved_loads 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    set driver [net_driver $net]
     if {$driver eq ""} continue
     lassign [$driver getAvgXY] found x0 y0
     set far {}
@@ -125,15 +165,46 @@ foreach net [$block getNets] {
     }
     if {![llength $far]} continue
 
-    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 1}]] / double([llength $far]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 2}]] / double([llength $far]))}]
-    set pins [lmap iterm $far {get_pins [$iterm getName]}]
+    # Nearest leaf of the same clock with room, on the load's side
+    set clock [leaf_clock [$net getName]]
+    set left {}
+    foreach iterm $far {
+        lassign [$iterm getAvgXY] found x1 y1
+        set best ""
+        set best_distance 0
+        if {$clock ne ""} {
+            foreach leaf [dict get $leaf_nets $clock] {
+                if {$leaf eq $net || [load_count $leaf] >= $clock_cluster_size} continue
+                set leaf_driver [net_driver $leaf]
+                if {$leaf_driver eq ""} continue
+                lassign [$leaf_driver getAvgXY] found x2 y2
+                if {[crosses_macro $x2 $y2 $x1 $y1]} continue
+                set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+                if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
+            }
+        }
+        if {$best ne "" && $best_distance <= 1000 * $clock_buffer_span} {
+            $iterm disconnect
+            $iterm connect $best
+            puts [format "cts: %s moved from %s to %s, %.0f um from its driver" [$iterm getName] [$net getName] \
+                [$best getName] [expr {$best_distance / 1000.0}]]
+            incr moved_loads
+        } else {
+            lappend left $iterm
+        }
+    }
+    if {![llength $left]} continue
+
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $left {lindex [$iterm getAvgXY] 1}]] / double([llength $left]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $left {lindex [$iterm getAvgXY] 2}]] / double([llength $left]))}]
+    set pins [lmap iterm $left {get_pins [$iterm getName]}]
     insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $crossing_buffer \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name clkbuf_cross_$split_nets -net_name clknet_cross_$split_nets
-    puts [format "cts: %d loads of %s moved behind a buffer at (%.0f, %.0f)" [llength $far] [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts [format "cts: %d loads of %s moved behind a buffer at (%.0f, %.0f)" [llength $left] [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr split_nets
 }
+puts "cts: $moved_loads clock pins across a macro moved to another leaf, $split_nets given a buffer"
 
 detailed_placement
 
@@ -148,8 +219,9 @@ detailed_placement
 # that keeps them ahead of the latest arrival. Late registers cannot be made
 # earlier this way, so the latest arrival stays.
 set_propagated_clock [all_clocks]
-# Placement parasitics read the skew about 0.09 ns lower than the routed
-# database, so the window is 0.11 ns inside the 0.36 ns target.
+# Placement parasitics read the spread of the arrivals about 0.1 ns narrower
+# than the routed block, and the ECO round balances the rest on extracted
+# parasitics.
 set skew_window   0.25
 set leaf_buffer   sg13g2_buf_4
 set leaf_delay    0.15

@@ -44,6 +44,51 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] $nets]
 }
 
+# ----------------------------------------------------------------------------
+# Early leaves of clk on extracted parasitics
+# ----------------------------------------------------------------------------
+# The tree step judges the arrivals on placement parasitics, which read their
+# spread about 0.1 ns narrower than the routed block. Here every leaf net
+# whose registers all come more than skew_window ahead of the latest at slow
+# gets a buffer in front of them, when that keeps them ahead of the latest.
+set skew_window  0.25
+set leaf_buffer  sg13g2_buf_4
+set leaf_delay   0.20
+set arrivals [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+set leaves [dict create]
+dict for {name arrival} $arrivals {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend leaves [[$iterm getNet] getName] $name
+}
+set early_leaves 0
+dict for {net_name pins} $leaves {
+    set values [lmap pin $pins {dict get $arrivals $pin}]
+    set early [tcl::mathfunc::min {*}$values]
+    set late  [tcl::mathfunc::max {*}$values]
+    if {$early >= $latest - $skew_window || $late + $leaf_delay > $latest} continue
+
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+    insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] -buffer_cell $leaf_buffer \
+        -location [list $x $y] -buffer_name clkbuf_eco_$early_leaves -net_name clknet_eco_$early_leaves
+    incr early_leaves
+}
+puts [format "eco %s: clk arrivals %.3f to %.3f ns at slow, %d early leaves delayed" \
+    $to_stage $earliest $latest $early_leaves]
+
 # The sign-off extraction read one read data register's load 0.5 fF over its
 # 300 fF limit where this extraction, capacitance scaled by 1.12, left 10%
 # to spare, so loads are repaired to 80% of their limit.
@@ -67,7 +112,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend dirty_nets [$net getName] }
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend dirty_nets [$net getName] }
     }
 }
 set removed 0

@@ -12,6 +12,8 @@ def kind(name, master):
         return "delay"
     if name.startswith("clkbuf_early_"):
         return "early"
+    if name.startswith("clkbuf_eco_"):
+        return "eco"
     if name.startswith("clkbuf_cross_"):
         return "cross"
     if "gcp" in master:
@@ -40,7 +42,7 @@ def main(path):
 
     levels = collections.Counter(len(stages) for _, _, stages in pins)
     print("stages per pin: " + ", ".join(f"{n}: {levels[n]}" for n in sorted(levels)))
-    for label in ("delay", "early", "cross", "gate"):
+    for label in ("delay", "early", "eco", "cross", "gate"):
         counts = collections.Counter(sum(kind(s[0], s[1]) == label for s in stages) for _, _, stages in pins)
         print(f"{label} stages per pin: " + ", ".join(f"{n}: {counts[n]}" for n in sorted(counts)))
 
