@@ -835,18 +835,21 @@ kit's limit. The ``ring_clk`` tree drives the ring alone. Trunk buffers stand
 at most 200 um apart, and a 16x buffer beside the ``clk`` pin drives the
 trunk to the tree's roots in the middle of the die.
 
-Three steps follow the tree builder. A register, clock gate or macro clock
-pin that its tree net can reach only across a macro moves to the nearest
-leaf of the same clock on its side of the macro, or else behind a buffer of
-its own there, because the router's detour would otherwise put a slow edge
-on it. Registers of a net that arrive more than 0.25 ns ahead of the latest
-register at slow get a buffer in front of them, where that keeps them ahead
-of the latest. The tree builder balances gated branches against free ones
-only coarsely, and without this step the free registers of the edge unit
-came about 0.4 ns ahead of the latest gated ones. The tree step judges these
-arrivals on placement parasitics, which read their spread about 0.1 ns
-narrower than the routed block, so the ECO round on the routed database
-repeats the last step on extracted parasitics.
+A register, clock gate or macro clock pin that its tree net reaches only
+across a macro, or across the upper macro row as a whole, moves to the
+nearest leaf of the same clock on its side, or else behind a buffer of its
+own there, because the router's detour would otherwise put a slow edge on
+it. The tree builder had hung the back end's control clock gate on a delay
+buffer in the channel, whose net crossed the upper row twice and made that
+gate's registers the latest of the tree.
+
+The tree builder balances gated branches against free ones only coarsely,
+and placement parasitics read the spread of the arrivals about 0.1 ns
+narrower than the routed block. The balance is therefore set in the ECO
+round on the routed database, on extracted parasitics. Every leaf net whose
+registers all arrive more than 0.25 ns ahead of the latest register at slow
+gets a buffer in front of them, where that keeps them ahead of the latest,
+and an 8x buffer where the leaf is spread over more than 100 um.
 
 The trees are held to the targets in the table below at both corners, with
 extracted parasitics. Arrivals are the mean of the early and late derated

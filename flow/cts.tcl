@@ -117,7 +117,25 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
 }
 
+# The upper macro row as one band: a tree net from one side of it to the
+# other runs through a gap at best, and one such net sent the clock gate of
+# the back end's control across the row and back, 0.33 ns for its wire.
+set core_box [$block getCoreArea]
+set band_low  ""
+set band_high ""
+foreach box $macro_boxes {
+    if {[$box yMin] <= [$core_box yMin]} continue
+    if {$band_low eq "" || [$box yMin] < $band_low} { set band_low [$box yMin] }
+    if {$band_high eq "" || [$box yMax] > $band_high} { set band_high [$box yMax] }
+}
+
+proc crosses_band {y0 y1} {
+    if {$::band_low eq ""} { return 0 }
+    return [expr {min($y0, $y1) < $::band_low && max($y0, $y1) > $::band_high}]
+}
+
 proc crosses_macro {x0 y0 x1 y1} {
+    if {[crosses_band $y0 $y1]} { return 1 }
     foreach box $::macro_boxes {
         set spans_x [expr {[$box xMin] <= min($x0, $x1) && [$box xMax] >= max($x0, $x1)}]
         set between_y [expr {[$box yMin] > min($y0, $y1) && [$box yMax] < max($y0, $y1)}]
@@ -133,9 +151,23 @@ proc net_driver {net} {
     return ""
 }
 
-# Leaf nets by clock: clknet_leaf_N_CLOCK and clknet_L_I__leaf_CLOCK
+# Leaf nets by clock: clknet_leaf_N_CLOCK and clknet_L_I__leaf_CLOCK. A net
+# below a leaf, such as a delay buffer's, takes the clock of that leaf.
 proc leaf_clock {name} {
     if {[regexp {^clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_)(.+)$} $name -> clock]} { return $clock }
+    return ""
+}
+
+proc net_clock {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set clock [leaf_clock [$net getName]]
+        if {$clock ne ""} { return $clock }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
     return ""
 }
 set leaf_nets [dict create]
@@ -166,7 +198,7 @@ foreach net [$block getNets] {
     if {![llength $far]} continue
 
     # Nearest leaf of the same clock with room, on the load's side
-    set clock [leaf_clock [$net getName]]
+    set clock [net_clock $net]
     set left {}
     foreach iterm $far {
         lassign [$iterm getAvgXY] found x1 y1
@@ -207,63 +239,6 @@ foreach net [$block getNets] {
 puts "cts: $moved_loads clock pins across a macro moved to another leaf, $split_nets given a buffer"
 
 detailed_placement
-
-# ----------------------------------------------------------------------------
-# Early leaves of clk
-# ----------------------------------------------------------------------------
-# The tree builder balances the gated branches against the free ones only
-# coarsely, and the registers of the free branches in the edge unit arrive
-# about 0.4 ns ahead of the latest gated ones at slow, some of them hung
-# straight on a trunk net. The registers of a net that all come earlier than
-# the latest arrival less the skew target get a buffer in front of them, when
-# that keeps them ahead of the latest arrival. Late registers cannot be made
-# earlier this way, so the latest arrival stays.
-set_propagated_clock [all_clocks]
-# Placement parasitics read the spread of the arrivals about 0.1 ns narrower
-# than the routed block, and the ECO round balances the rest on extracted
-# parasitics.
-set skew_window   0.25
-set leaf_buffer   sg13g2_buf_4
-set leaf_delay    0.15
-set early_leaves  0
-for {set round 0} {$round < 2} {incr round} {
-    estimate_parasitics -placement
-    set arrivals [dict create]
-    foreach pin [all_registers -clock clk -clock_pins] {
-        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-
-    set leaves [dict create]
-    dict for {name arrival} $arrivals {
-        set iterm [sta::sta_to_db_pin [get_pins $name]]
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
-        dict lappend leaves [[$iterm getNet] getName] $name
-    }
-    set inserted 0
-    dict for {net_name pins} $leaves {
-        set values [lmap pin $pins {dict get $arrivals $pin}]
-        set early [tcl::mathfunc::min {*}$values]
-        set late  [tcl::mathfunc::max {*}$values]
-        if {$early >= $latest - $skew_window || $late + $leaf_delay > $latest} continue
-
-        set xs {}
-        set ys {}
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
-        insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] -buffer_cell $leaf_buffer \
-            -location [list $x $y] -buffer_name clkbuf_early_$early_leaves -net_name clknet_early_$early_leaves
-        incr early_leaves
-        incr inserted
-    }
-    puts [format "cts: round %d, latest clk arrival %.3f ns at slow, %d early leaves delayed" $round $latest $inserted]
-    detailed_placement
-}
 
 check_placement
 save_stage cts

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 # whose registers all come more than skew_window ahead of the latest at slow
 # gets a buffer in front of them, when that keeps them ahead of the latest.
 set skew_window  0.25
-set leaf_buffer  sg13g2_buf_4
+set wide_leaf    100
 set leaf_delay   0.20
 set arrivals [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -82,10 +82,16 @@ dict for {net_name pins} $leaves {
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+
+    # A 4x buffer on a leaf spread over 300 um came 0.34 ns slow in the tree
+    # step, so wide leaves get an 8x buffer.
+    set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set leaf_buffer [expr {$spread > $wide_leaf ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] -buffer_cell $leaf_buffer \
         -location [list $x $y] -buffer_name clkbuf_eco_$early_leaves -net_name clknet_eco_$early_leaves
     incr early_leaves
 }
+
 puts [format "eco %s: clk arrivals %.3f to %.3f ns at slow, %d early leaves delayed" \
     $to_stage $earliest $latest $early_leaves]
 

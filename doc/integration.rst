@@ -1,0 +1,647 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Integration datasheet of the sld block
+.. ----------------------------------------------------------------------------
+
+=================
+sld integration
+=================
+
+1. Design
+=========
+
+sld decodes the coded-stripe pattern of one camera row at a time. It takes two
+10-bit pixels per ``clk`` cycle from the camera receiver without a handshake,
+finds up to 256 edges in each row of 2,048 pixels, and sends one 40-bit label
+per observed stripe to the triangulation block over a valid and ready
+handshake. Thresholds, penalties and projected windows are written through a
+register ring on ``ring_clk``, which is asynchronous to ``clk``. The block is
+a flat IHP SG13G2 layout with six single-port SRAM macros. The depth ASIC
+carries two instances, one per camera, whose rings are chained (section 6).
+
+Behaviour at the ports is defined by the specification and by the interface
+document. The measured figures come from run D of the sign-off record (commit
+7084053), a ``make signoff`` on a clean clone of that commit that ended in
+SIGNOFF PASS. They are given in tables, and each table names the run.
+
+1.1 Outline and pins
+--------------------
+
+The die is a rectangle with the long side north (specification, section
+12.1). Signal pins lie on the north and west edges only. The supply pins are
+the TopMetal1 straps of the block's grid (section 2). The outline and pin
+figures of run D of the sign-off record (commit 7084053) are listed below.
+
+================================ ============================== ==========
+Quantity                         Value                          Source
+================================ ============================== ==========
+die                              1,500.00 x 937.44 um           run D
+core                             1,479.84 x 914.76 um           run D
+north edge pins                  65, on Metal4                  run D
+west edge pins                   147, on Metal3                 run D
+north pin shape                  0.20 um wide, 1.00 um deep     run D
+west pin shape                   1.00 um deep, 0.20 um wide     run D
+================================ ============================== ==========
+
+The pins are placed in groups, each spread evenly over a span of its edge
+(``flow/sld.pins``). North spans are fractions of the edge from the west end,
+and west spans from the north end. Buses run from bit 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 16 67
+
+   * - Edge
+     - Layer
+     - Span
+     - Pins, in order
+   * - north
+     - Metal4
+     - 0.030 to 0.300
+     - ``pix_data[0]`` to ``pix_data[19]``, ``pix_line_start``,
+       ``pix_frame_start``, ``pix_valid``
+   * - north
+     - Metal4
+     - 0.600 to 0.960
+     - ``label_data[0]`` to ``label_data[39]``, ``label_valid``,
+       ``label_ready``
+   * - west
+     - Metal3
+     - 0.060 to 0.260
+     - ``ring_clk``, ``ring_rst_n``, ``ring_si``, ``ring_shift``,
+       ``ring_capture``, ``ring_update``, ``ring_so``, ``test_mode``,
+       ``scan_en``, ``scan_in[0]`` to ``scan_in[9]``, ``scan_out[0]`` to
+       ``scan_out[9]``
+   * - west
+     - Metal3
+     - 0.300 to 0.330
+     - ``clk``, ``rst_n``
+   * - west
+     - Metal3
+     - 0.710 to 0.985
+     - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``,
+       ``bist_din``, ``bist_sel``, ``bist_dout``
+
+1.2 Pin order file
+------------------
+
+``make handoff`` writes the pin order file ``build/handoff/sld_pins.csv`` with
+``flow/pin_order.tcl``. The script reads the final routed database and lists
+the signal pins in the order of ``flow/sld.pins``, north pins first. The
+TopMetal1 supply straps follow, VDD and then VSS, each from the west. The
+script stops without writing a table when a pin is missing from either side,
+lies on another edge or layer than ``flow/sld.pins`` gives, has more than one
+shape, or stands out of order along its edge. The columns are listed below.
+
+=============== ==============================================================
+Column          Content
+=============== ==============================================================
+``order``       position in the file, from 1
+``pin``         port name, or ``VDD`` and ``VSS`` once per strap
+``use``         ``input`` or ``output``, and ``power`` or ``ground`` for straps
+``side``        ``north`` or ``west``, and ``top`` for the straps
+``layer``       Metal4, Metal3 or TopMetal1
+``width_um``    size of the shape along x
+``height_um``   size of the shape along y
+``x_um``        centre of the shape, from the south-west corner of the die
+``y_um``        centre of the shape, from the south-west corner of the die
+=============== ==============================================================
+
+1.3 Layers
+----------
+
+Signals are routed on Metal2 to Metal5 inside the block, and Metal1 holds the
+cells and the supply followpins. The specification allows signals on Metal1 to
+Metal5 (specification, section 12.3). The signal pins are on Metal3 at the
+west edge and on Metal4 at the north edge. TopMetal1 carries the supply straps
+alone. The block uses no TopMetal2, which is free for the chip's signals and
+supply grid over the block. The abstract blocks Metal1 to TopMetal1 (section
+8), so the chip crosses the block on TopMetal2 only.
+
+2. Supplies
+===========
+
+The block has one supply pair, VDD and VSS. Its pins are the vertical
+TopMetal1 straps of the grid, which run the height of the core and alternate
+VSS and VDD from the west (``flow/pdn.tcl``). The chip connects them from its
+horizontal TopMetal2 straps, with a TopVia2 array wherever a TopMetal2 strap
+crosses a TopMetal1 strap of the same net. The straps are 4 um wide to take
+those arrays. Each strap must be crossed by the chip's grid, because the
+block's drop was computed with each strap fed.
+
+The static drop limit of 3% per rail counts from the chip's supply pads to the
+cells and is shared between the two levels (specification, section 12.3). The
+block's share runs from its TopMetal1 pins to the cells, and the chip's share
+from the pads to those pins. The block's figure is computed with ideal
+supplies over the whole length of every TopMetal1 strap, so the drop along a
+strap between two TopMetal2 crossings is taken from what the block's share
+leaves. The grid, the shares and the figures of run D of the sign-off record
+(commit 7084053) are listed below. The currents are estimates, because the
+power is computed at the typical corner from the activity of a simulation
+without cell delays (section 7).
+
+=============================================== ================================ =======================
+Quantity                                        Value                            Source
+=============================================== ================================ =======================
+TopMetal1 strap width                           4.00 um                          ``flow/settings.tcl``
+strap pitch, each net                           75.60 um                         ``flow/settings.tcl``
+VSS straps                                      20, first centre at x = 28.98 um run D
+VDD straps                                      19, first centre at x = 66.78 um run D
+strap length, VDD                               915.2 um                         run D
+static drop limit                               3% per rail                      specification, 12.3
+block share, pins to cells                      1% (12 mV) per rail              specification, 12.3
+chip share, pads to pins                        2% (24 mV) per rail              specification, 12.3
+block drop, VDD                                 0.091% (1.09 mV)                 run D
+block drop, VSS                                 0.075% (0.90 mV)                 run D
+block share left, VDD                           10.9 mV                          12 mV - 1.09 mV
+current per rail, workload at typ               34.4 mA (estimate)               run D, 41.3 mW / 1.20 V
+mean current per VDD strap                      1.81 mA (estimate)               34.4 mA / 19
+TopMetal1 strap resistance                      5.25 mohm/um                     kit, 0.021 ohm/sq
+drop along a VDD strap fed at its two ends only 1.09 mV (estimate)               I R L / 8
+=============================================== ================================ =======================
+
+The last row shows that a chip grid which crosses each strap at least near
+both of its ends keeps the drop along the straps well within what the block's
+share leaves. The estimate spreads the mean current of a strap evenly along
+it, and a strap over the clock roots or the SRAM band can carry more.
+
+3. Clocks and port timing
+=========================
+
+3.1 Clocks and corners
+----------------------
+
+The two clocks are asynchronous to each other. Inside the block every path
+between them ends in a synchronizer or in a register held by the ring
+handshake (specification, sections 8.5 and 8.6). Their periods in each
+sign-off mode are listed below. Setup uncertainty is 0.22 ns, hold
+uncertainty 50 ps, and on-chip variation 5% early and late on cells and nets.
+
+============ ============== ============ ============ =====================================
+Clock        Port           ``func``     ``shift``    Domain
+============ ============== ============ ============ =====================================
+``clk``      ``clk``        7.27 ns      40 ns        datapath, memories, labels, test port
+``ring_clk`` ``ring_clk``   50 ns        40 ns        control ring
+============ ============== ============ ============ =====================================
+
+The corners of sign-off and of the hand-off views are listed below
+(``flow/settings.tcl``).
+
+=========== ===================== ===================== ==============================
+Corner      Cells                 SRAM macros           Use
+=========== ===================== ===================== ==============================
+slow        1.08 V, 125 C         1.08 V, 125 C         setup and hold, Liberty view
+typical     1.20 V, 25 C          1.20 V, 25 C          power, clock pin slew
+fast        1.32 V, -40 C         1.32 V, -55 C         hold, Liberty view
+=========== ===================== ===================== ==============================
+
+3.2 Insertion delay
+-------------------
+
+Two figures describe the clock trees, and they are measured differently.
+The sign-off figure (``clock_arrival``) is one value per clock and corner. It
+is the mean clock arrival at the block's registers with the driving cell and
+derates of the constraints, and it is the reference from which the port
+budgets count (section 3.3). The project's clock report
+(``scripts/clock_report.sh``) gives the spread at slow and fast. Its earliest
+and latest arrivals are taken over the registers and the SRAM clock pins, and
+the latest is the insertion delay that the specification holds to 2.00 ns
+(specification, section 12.4). Each of its arrivals is the mean of the early
+and late derated arrivals at one pin. Both figures count from the clock port
+with the ``sg13g2_buf_4`` driver of the constraints. The last column is the
+sign-off's worst distance of a port register from the mean. The figures of run
+D of the sign-off record (commit 7084053) are listed below in ns.
+
+============ ======== ========= ======== ======== ======== ======== ================ =========
+Clock        Corner   Sign-off  Earliest Latest   Register Register SRAM clock from  Port
+                      mean                        mean     skew     register mean    registers
+                                                                                     from mean
+============ ======== ========= ======== ======== ======== ======== ================ =========
+``clk``      slow     1.701     1.527    1.866    1.699    0.339    +0.003 to +0.088 0.113
+``clk``      typical  1.083                                                          0.100
+``clk``      fast     0.737     0.661    0.830    0.736    0.169    -0.003 to +0.064 0.094
+``ring_clk`` slow     0.884     0.740    0.910    0.883    0.171                     0.144
+``ring_clk`` typical  0.559                                                          0.094
+``ring_clk`` fast     0.376     0.309    0.393    0.376    0.084                     0.067
+============ ======== ========= ======== ======== ======== ======== ================ =========
+
+The ``shift`` mode gives the same arrivals. The clock report covers only slow
+and fast. The Liberty views carry the clock trees as minimum and maximum
+clock-tree-path arcs, without the port driver (section 8).
+
+3.3 Port budgets
+----------------
+
+A port budget is the part of the period that the block leaves to the chip
+outside the pin. It counts from the rising clock edge as it reaches the
+block's registers at their mean arrival, the sign-off mean of section 3.2. An
+input's maximum budget is the latest time after that edge at which the chip
+may present new data at the pin, and its minimum of 0 means that the data
+must not change before that edge. An output's maximum budget is the time
+before the next edge that the block leaves for the chip's path from the pin
+to its capture register, and its minimum of 0 means that the output does not
+change before the edge. A chip register that exchanges data with an instance
+therefore has the whole budget when its clock edge arrives together with the
+instance's mean arrival. A difference between the two arrivals moves the
+setup budget and the hold margin by the same amount. The budgets
+hold with a ``sg13g2_buf_4`` driving each input and 20 fF on each output
+(interface, section 1).
+
+The budgets of the ``func`` mode (``constraints/sld_func.sdc``) are listed
+below in ns, as maximum and minimum.
+
+================================================================================================ ============ ========== ==========
+Ports                                                                                            Clock        Input      Output
+================================================================================================ ============ ========== ==========
+``pix_data``, ``pix_line_start``, ``pix_frame_start``, ``pix_valid``                             ``clk``      3.3, 0
+``label_ready``                                                                                  ``clk``      2.9, 0
+``label_data``, ``label_valid``                                                                  ``clk``                 2.9, 0
+``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_sel`` ``clk``      3.3, 0
+``bist_dout``                                                                                    ``clk``                 2.9, 0
+``scan_in[7:0]``, ``scan_out[7:0]``                                                              ``clk``      3.3, 0     2.9, 0
+``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``                                   ``ring_clk`` 25, 0
+``ring_so``                                                                                      ``ring_clk``            25, 0
+``scan_in[9:8]``, ``scan_out[9:8]``                                                              ``ring_clk`` 25, 0      25, 0
+================================================================================================ ============ ========== ==========
+
+In ``func`` the scan ports keep the budgets of their chain's clock, because
+the first and last register of each chain is a functional register. In
+``shift`` all ports have 16 ns in and out against a 40 ns period
+(``constraints/sld_shift.sdc``). ``test_mode`` and ``scan_en`` are static in
+each mode. ``rst_n`` and ``ring_rst_n`` have no budget. Inside the block each
+is bounded to one period of its clock, and the Liberty views carry setup arcs
+from each reset against both clocks. The chip times both as asynchronous
+resets (section 4).
+
+4. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its domain (specification, section 3.3). A reset of one
+domain leaves the other running. Both clocks must run during a reset, and
+``test_mode`` at 1 holds both synchronized resets released. What each reset
+clears and how long it must be held are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - Reset
+     - Minimum low
+     - Clears
+     - After the release
+   * - ``rst_n``
+     - 29.1 ns, four ``clk`` periods
+     - Every ``clk`` register: pixel input, edge and code units, bank states,
+       back end, label output, settings copies (to the reset values of the
+       specification, section 8.3), sticky flags, acknowledge, test port.
+     - The block ignores its ``clk`` inputs at the first two rising edges of
+       ``clk`` after ``rst_n`` rises, and ``label_valid`` is 0 until then.
+       The core decodes with the reset values until it reloads the ring's
+       settings at the first frame start. A ``ring_update`` while ``rst_n`` is
+       low or at the first two ``ring_clk`` edges after it rises is ignored
+       and sets the lost-update flag.
+   * - ``ring_rst_n``
+     - 200 ns, four ``ring_clk`` periods
+     - Every ``ring_clk`` register: shift and update stages (to the reset
+       values), request, lost-update flag, and the core's acknowledge.
+     - Ring controls are ignored for the first two rising edges of
+       ``ring_clk``. The core takes no copy during the ring reset and keeps its
+       settings. It loads the ring's reset values at the first frame start
+       after the release, or after a copy that the ring reset aborted has
+       passed the back end.
+
+The release of either reset ends in a reload request, so the core reloads
+all settings at the first frame start after any reset. An update made before
+the core has taken that reload can be refused. After a reset, software
+therefore waits one frame before the first update, or reads the lost-update
+flag after it (section 6).
+
+5. Modes and test
+=================
+
+5.1 Modes
+---------
+
+The two sign-off modes are set by two static pins, as listed below
+(specification, section 3.2). ``scan_en`` is also the test enable of all
+clock gates.
+
+=========== ============== ============ ================================================
+Mode        ``test_mode``  ``scan_en``  Use
+=========== ============== ============ ================================================
+``func``    0              0            operation, and the test port (section 5.3)
+``shift``   1              1            scan shift, both clocks at 25 MHz (40 ns)
+=========== ============== ============ ================================================
+
+5.2 Scan chains
+---------------
+
+Every flip-flop is on one of ten chains stitched by placement. Chains 0 to 7
+hold ``clk`` registers and chains 8 and 9 hold ``ring_clk`` registers, so no
+chain crosses a domain and no lockup latch is needed. Chain c runs from
+``scan_in[c]`` to ``scan_out[c]`` and moves one position per rising edge of
+its clock (interface, section 6). The chain lengths of run D of the sign-off
+record (commit 7084053) are listed below.
+
+======= ============== ==========
+Chain   Clock          Flip-flops
+======= ============== ==========
+0       ``clk``        364
+1       ``clk``        364
+2       ``clk``        364
+3       ``clk``        364
+4       ``clk``        364
+5       ``clk``        364
+6       ``clk``        364
+7       ``clk``        364
+8       ``ring_clk``   335
+9       ``ring_clk``   336
+total                  3,583
+======= ============== ==========
+
+The specification allows at most 600 flip-flops per chain.
+
+5.3 Test port
+-------------
+
+The west test port reaches the BIST pins of all six macros and works in the
+``func`` mode at the ``clk`` budgets of section 3.3 (specification, section
+11.3). Its inputs are registered once on ``clk``. An access is presented on
+``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr`` and ``bist_din`` for
+one rising edge, and ``bist_en`` must be 1 at that edge and at the two edges
+before it, or the access is dropped (interface, section 5). For a read sampled
+at edge t, ``bist_dout`` holds the word from edge t + 3 until the next test
+read returns, which is a latency of three ``clk`` cycles. ``bist_sel`` is
+sampled with the read and selects the macro by the indices of the
+specification, section 11.1. Rows that overlap a test access are decoded from
+whatever the banks hold but still give one end-of-row label each. Rows whose
+line start comes at least four cycles after ``bist_en`` falls are decoded
+normally.
+
+6. Control ring
+===============
+
+6.1 Programming
+---------------
+
+The ring follows the capture, shift and update sequence of a boundary-scan
+data register (specification, section 8). Its length is L = 330 positions for
+the 32 columns of the matcher. The controls are sampled at rising edges of
+``ring_clk``, and each is held for the edges of its step. The access sequence
+of one instance is given by the interface, section 4.1, and is summarized
+below.
+
+======= =========================== ====================================================================================
+Step    Control                     Action
+======= =========================== ====================================================================================
+capture ``ring_capture`` = 1        the shift stages load the update stages and the status flags
+shift   ``ring_shift`` = 1, L edges the ring moves one position toward ``ring_so`` and ``ring_si`` enters position L - 1
+update  ``ring_update`` = 1         the update stages load the shift stages
+======= =========================== ====================================================================================
+
+A write is a capture, L shifts and an update. The value for position p is
+sent on ``ring_si`` at shift edge p, counted from 0, so L - 1 - p further
+shift edges follow it before the update. A read is a capture followed by L
+shifts. After the capture ``ring_so`` shows position 0, and after the k-th
+shift edge it shows position k. An update at the edge of the last shift
+would take the shift stages as they were before that edge, so the update
+follows the last shift.
+
+An accepted update raises a request to the core. The core copies the settings
+at a frame start of its camera and then returns the acknowledge (specification,
+sections 8.4 and 8.5). A frame start sampled at least five ``clk`` periods
+after the ``ring_clk`` edge of the update takes the copy. Until the
+acknowledge returns, further updates are refused and set the lost-update flag.
+Software therefore waits one frame between updates, or reads the flag back
+and repeats the update (interface, section 4.2). An update with the clear
+status bit at 1 clears the three status flags when it is accepted and copied
+(specification, section 8.4).
+
+6.2 Ring map file
+-----------------
+
+``make handoff`` writes the ring map ``build/handoff/sld_ring_map.csv`` with
+``scripts/ring_map.py`` from the field table ``flow/sld.ring``. The same table
+generates the testbench's ring include, and the target stops when that
+include is out of date. The file has one row per ring position. Positions
+count from ``ring_so``, and within a field the least significant bit is at the
+lowest position (specification, section 8.2). The columns are listed below.
+
+========================== ======================================================
+Column                     Content
+========================== ======================================================
+``position_from_ring_so``  ring position p, 0 to L - 1
+``field``                  field name, ``window_j`` for the window of column j
+``bit``                    bit of the field at this position
+``width``                  width of the field
+``reset``                  reset value of the field
+``reset_bit``              reset value of this bit
+``kind``                   ``status`` (capture only) or ``setting``
+``unit``                   unit that uses the field
+``takes_effect``           when a new value reaches that unit
+========================== ======================================================
+
+6.3 Two instances
+-----------------
+
+The rings of the two instances are connected in series (specification,
+section 8.1). The connections are listed below.
+
+=============================================================== ======================================
+Signal                                                          Connection
+=============================================================== ======================================
+``ring_si`` of the first instance                               driven by the chip
+``ring_so`` of the first instance                               ``ring_si`` of the second instance
+``ring_so`` of the second instance                              returns to the chip
+``ring_clk``, ``ring_shift``, ``ring_capture``, ``ring_update`` shared by both instances
+``ring_rst_n``                                                  normally shared
+=============================================================== ======================================
+
+With shared controls both rings capture, shift and update at the same
+``ring_clk`` edge, and the chain is 2L = 660 positions long. Chain positions
+count from the chain output, at ``ring_so`` of the second instance. Chain
+positions 0 to 329 are the second instance's ring positions as in the ring
+map, and chain positions 330 to 659 are the first instance's ring positions
+plus 330. The positions of the status flags and of the clear status bit in the
+chain are listed below.
+
+==================== ================= ================
+Field                Second instance   First instance
+==================== ================= ================
+dropped edges        0                 330
+truncated rows       1                 331
+lost update          2                 332
+clear status         3                 333
+settings             4 to 329          334 to 659
+==================== ================= ================
+
+A write of both instances is one capture, 660 shifts and one update. The
+value for chain position q is sent at shift edge q, counted from 0, so the
+second instance's fields are sent first. After a capture, a read returns the
+second instance's position 0 first, and the first instance's status flags
+come out at chain positions 330 to 332.
+
+Each instance has a separate request and acknowledge with its core, and
+copies at a frame start of its camera. An update can therefore be taken by
+one instance and refused by the other. After each update, software must
+capture and read both lost-update flags (chain positions 2 and 332). A refused
+update is repeated by writing the whole chain again after one frame of each
+camera, which gives the other instance the same values again.
+
+The link from ``ring_so`` of the first instance to ``ring_si`` of the second
+is a register-to-register path on ``ring_clk`` between two blocks, because
+``ring_so`` is the shift stage of position 0 and ``ring_si`` enters the shift
+stage of position L - 1. Each block leaves 25 ns outside its ring pins
+(section 3.3), and the two budgets together take the whole 50 ns period. The
+chip must therefore time this link for setup and hold itself, with the
+delivered Liberty views and the ``ring_clk`` arrival at each instance.
+
+7. Power
+========
+
+Power is measured on the sustained workload of the testbench in the ``func``
+mode. Every figure is an estimate, because it is computed at the typical
+corner (1.20 V, 25 C) alone and the activity comes from a simulation without
+cell delays, which leaves out glitch power. The figures of run D of the
+sign-off record (commit 7084053) are listed below. The total is split once
+by kind and once by group.
+
+=========================== ============ ===================================
+Quantity                    Value        Split
+=========================== ============ ===================================
+total                       41.3 mW
+internal                    32.7 mW      by kind
+switching                   8.6 mW       by kind
+leakage                     0.009 mW     by kind
+clock network               22.1 mW      by group
+sequential                  16.3 mW      by group
+combinational               1.4 mW       by group
+SRAM macros                 1.5 mW       by group
+workload length             252.8 us     ``clk`` at 7.27 ns
+=========================== ============ ===================================
+
+The current per rail that follows from the total is given in section 2.
+
+8. Hand-off views
+=================
+
+``make handoff`` builds the views under ``build/handoff/`` from the final
+routed database, and ``make signoff`` builds them together with the GDS. The
+Liberty views are written in one session per corner, with only that corner's
+libraries and parasitics loaded. The views are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 12 37 34
+
+   * - View
+     - Built by
+     - Contents
+     - Left out
+   * - ``sld.lef``
+     - ``make handoff``
+     - Abstract of the outline, the signal pins and the TopMetal1 supply
+       straps. Every layer that the block uses, Metal1 to TopMetal1, is
+       blocked over the block except empty strips of 10.71 um along the south
+       edge and 0.82 um along the east edge.
+     - TopMetal2, which is free for the chip. The cells.
+   * - ``sld_slow.lib``, ``sld_fast.lib``
+     - ``make handoff``
+     - Timing model of one corner each, on that corner's routed parasitics.
+       Clock-tree-path arcs of both clocks, setup and hold arcs of the
+       inputs, clock-to-output arcs of the outputs. The block's on-chip
+       variation margins are added to the input setup and hold arcs.
+     - The port drivers, so that the chip's timer adds its own. The typical
+       corner.
+   * - ``sld.v``
+     - ``make handoff``
+     - Netlist without supplies, for simulation and timing.
+     - The fill cells.
+   * - ``sld_pg.v``
+     - ``make handoff``
+     - Netlist with VDD and VSS and all cells including fill, for LVS.
+     -
+   * - ``sld_slow.spef``, ``sld_fast.spef``, ``sld.spef``
+     - ``make handoff``
+     - Parasitics of the flow's extraction with the kit's nominal rules,
+       with the capacitances scaled by 1.12 at slow and 0.88 at fast.
+       ``sld.spef`` is the nominal one.
+     - Sign-off extracts again and does not use these files.
+   * - ``sld.gds``
+     - ``make gds``, copied by ``make handoff``
+     - Layout of the routed block with the kit's cell and SRAM layouts.
+     - Metal fill and density (section 9).
+   * - ``sld_func.sdc``, ``sld_shift.sdc``, ``sld_common.sdc``
+     - ``make handoff``
+     - The block's constraints as signed off. The mode files read
+       ``constraints/sld_common.sdc`` and the sign-off command's port
+       reference, so they are read from a folder whose ``constraints/``
+       holds the three files.
+     - Chip constraints.
+   * - ``sld_pins.csv``
+     - ``make handoff``
+     - Pin order with the position and size of each pin and strap
+       (section 1.2).
+     -
+   * - ``sld_ring_map.csv``
+     - ``make handoff``
+     - Ring map, one row per position (section 6.2).
+     -
+
+The project reads the views back with ``scripts/handoff_check.sh``, which
+``make signoff`` runs after the sign-off command and ``make handoff_check``
+runs alone. It fails when a view is missing or empty. It reads the abstract
+and checks the outline, each signal pin's edge, layer, span and order against
+``flow/sld.pins``, that no pin lies outside that file besides VDD and VSS,
+that the supplies are on TopMetal1 alone, and that no pin or obstruction is on
+TopMetal2. For each corner it places the Liberty view in a wrapper and times
+it against the flat routed block with the same corner's parasitics, both
+under the delivered ``sld_func.sdc``. It then compares input setup and hold
+and clock-to-output times of each port, allowing 0.10 ns between the two.
+The resets are bounded by path delays and are not compared. Run D predates
+the pin order file, the ring map file and this check, so its views have not
+been through them.
+
+9. Not checked at block level
+=============================
+
+The items below were not checked at block level, or were checked only in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - What it leaves to the chip
+   * - Density and metal fill
+     - The DRC deck was run without density rules, and the GDS holds no metal
+       fill. Fill and density over the block are left to the chip.
+   * - Inside of the SRAM macros
+     - The three macro types are black boxes in DRC and LVS. Their layout is
+       the kit's.
+   * - Temperature of the fast SRAM view
+     - The kit's fast SRAM views are characterised at -55 C, while the fast
+       cells are at -40 C (``sg13g2_stdcell_fast_1p32V_m40C.lib`` against
+       ``*_fast_1p32V_m55C.lib``), and the kit has no SRAM view at -40 C. Fast
+       hold at sign-off and ``sld_fast.lib`` mix the two.
+   * - Static drop
+     - Computed with ideal supplies over the whole length of every TopMetal1
+       pin. The chip's grid and the drop along the straps are the chip's
+       (section 2).
+   * - Scan
+     - The scan shift simulation of the final netlist runs without cell or
+       wire delays. Shift timing rests on the sign-off ``shift`` mode. No
+       capture mode (``test_mode`` 1, ``scan_en`` 0) is timed, and
+       equivalence was proved with ``scan_en`` and ``test_mode`` at 0 only.
+   * - Tie near saturation
+     - The pointer that an add-before-compare order would change near
+       saturation cannot be seen at the ports, because such a cell leads
+       only to saturated rows, which follow no pointers (design review, R8).
+       Labels are checked near saturation, and the pointer itself is not.
+   * - Power
+     - An estimate at the typical corner from zero-delay activity (section 7).
+   * - Ring link between the instances
+     - Timed at the chip (section 6.3).
+   * - Views of run D
+     - Not read back by the project's view check, which came later (section
+       8).
