@@ -95,6 +95,62 @@ dict for {net_name pins} $leaves {
 puts [format "eco %s: clk arrivals %.3f to %.3f ns at slow, %d early leaves delayed" \
     $to_stage $earliest $latest $early_leaves]
 
+# ----------------------------------------------------------------------------
+# SRAM clock pins on extracted parasitics
+# ----------------------------------------------------------------------------
+# The tree step hangs each macro on a leaf near its pin, and one code bank
+# came 0.16 ns behind the register mean at slow, over its window of +0.15 ns.
+# A macro more than macro_late behind the mean moves to the leaf of the
+# register tree within macro_span of its pin, on the pin's side of the macro,
+# whose driver arrives nearest the mean. The move is made after repair,
+# because a connection changed by hand leaves the parasitics inconsistent for
+# the timer.
+set macro_late 0.08
+set macro_span 400
+set register_arrivals {}
+dict for {name arrival} $arrivals {
+    if {![[[[sta::sta_to_db_pin [get_pins $name]] getInst] getMaster] isBlock]} { lappend register_arrivals $arrival }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set leaf_drivers [dict create]
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_clk_regs [$net getName]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads > 6} continue
+    lassign [$driver getAvgXY] found x y
+    dict set leaf_drivers $net [list [get_property [get_pins [$driver getName]] arrival_max_rise] $x $y]
+}
+set leaf_drivers_all $leaf_drivers
+set macro_moves {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm A_CLK]
+    set arrival [dict get $arrivals [$pin getName]]
+    if {$arrival - $register_mean <= $macro_late} continue
+    lassign [$pin getAvgXY] found px py
+    set box [$inst getBBox]
+    set below [expr {$py - [$box yMin] < [$box yMax] - $py}]
+    set best ""
+    set best_gap 0
+    dict for {net record} $leaf_drivers {
+        if {$net eq [$pin getNet]} continue
+        lassign $record leaf_arrival x y
+        if {($below && $y > [$box yMin]) || (!$below && $y < [$box yMax])} continue
+        if {abs($x - $px) + abs($y - $py) > 1000 * $macro_span} continue
+        set gap [expr {abs($leaf_arrival - $register_mean)}]
+        if {$best eq "" || $gap < $best_gap} { set best $net; set best_gap $gap }
+    }
+    if {$best eq "" || [lindex [dict get $leaf_drivers $best] 0] > $arrival - 0.05} continue
+    lappend macro_moves $inst $best
+    dict unset leaf_drivers $best
+    puts [format "eco %s: %s at %+.3f ns from the register mean moves to %s, driven at %+.3f ns" $to_stage \
+        [$inst getName] [expr {$arrival - $register_mean}] [$best getName] \
+        [expr {[lindex [dict get $leaf_drivers_all $best] 0] - $register_mean}]]
+}
+
 # The sign-off extraction read one read data register's load 0.5 fF over its
 # 300 fF limit where this extraction, capacitance scaled by 1.12, left 10%
 # to spare, so loads are repaired to 80% of their limit.
@@ -106,8 +162,18 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
     -repair_tns 100 -max_buffer_percent 10
 
-set changed {}
 set dirty_nets {}
+foreach {inst net} $macro_moves {
+    lappend dirty_nets [[[$inst findITerm A_CLK] getNet] getName] [$net getName]
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+if {[llength $macro_moves]} { estimate_parasitics -placement }
+
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
