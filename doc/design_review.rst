@@ -268,8 +268,10 @@ run that covers it.
        0.36 ns target. A macro clock pin could also be hung on a leaf of the
        tree that feeds the clock gates, 0.9 ns ahead of the registers.
      - medium
-     - The ECO round balances the early leaves again on extracted
-       parasitics, macro clock pins hang only on leaves of the register
+     - The ECO round sets the balance of the early leaves on extracted
+       parasitics and moves a late macro clock pin to a leaf near the
+       register mean. Sinks across the upper macro row move to a leaf on
+       their side, macro clock pins hang only on leaves of the register
        tree, and a buffer beside the clk pin drives the trunk to the middle
        of the die (specification, section 12.4).
      - ``scripts/clock_report.sh`` and ``scripts/clock_tree.py`` on the

@@ -20,7 +20,7 @@ leaves the block as one 40-bit label that names its projected stripe and its
 image position.
 
 The block is hardened flat in IHP SG13G2 at 137.5 MHz (7.27 ns) with about
-29,100 logic cells (36,700 cells routed, section 12.1) and six single-port
+28,900 logic cells (36,800 cells routed, section 12.1) and six single-port
 SRAM macros. The depth ASIC carries
 two instances, one per camera, whose control rings are chained.
 
@@ -744,25 +744,25 @@ Repair and buffering then raise the utilization to 58.8% at detailed
 placement.
 
 An early estimate of about 31,000 standard cells counted logic alone. The
-corrected estimate is 29,100 logic cells at synthesis and about 36,700 cells
-in the routed block. Synthesis gives 29,096 cells besides buffers and ties
-and 7,563 buffers (runs record of release 1.0). ABC's buffering step inserts
-7,553 of them, with its default limit of fanout 10 and a slew target of
-100 ps on a wire-load model, mostly one buffer that splits the loads of an
-ordinary net (5,642 nets carry one). The broadcast registers to the columns
-carry 432 and the ring's capture, shift and update controls 251. None of
-them reaches placement, because the floorplan step removes every buffer
-before the placer and repair buffer the design again for its own wires and
-the Liberty fanout limit of 8. The table below gives the count by stage.
+corrected estimate is 28,900 logic cells at synthesis and about 36,800 cells
+in the routed block (runs record of release 1.0). Synthesis gives 28,930
+cells besides buffers and ties, and 7,520 buffers. ABC's buffering step
+inserts them, with its default limit of fanout 10 and a slew target of
+100 ps on a wire-load model, mostly as one buffer that splits the loads of
+an ordinary net (5,581 of the 6,209 buffered nets carry one). None of them
+reaches placement, because the floorplan step removes every buffer before
+the placer, and placement and repair buffer the design again for its own
+wires and the Liberty fanout limit of 8. The table below gives the count by
+stage.
 
 ================== ======== ======== ===================================================
 Stage              Cells    Buffers  Added by
 ================== ======== ======== ===================================================
-synthesis          36,661   7,563    ABC buffering, ten buffers on the scan outputs
-floorplan          29,563   0        buffers removed, 465 tie cells for reset pins of scan flops
-global placement   33,067   3,504    repair of fanout, slew and capacitance
-detailed placement 34,094   4,541    port buffers, repair, scan enable tree
-routed             36,676   6,152    clock trees 956, hold cells 674, antenna diodes 179
+synthesis          36,452   7,520    ABC buffering, ten buffers on the scan outputs
+floorplan          29,397   0        buffers removed, 465 tie cells for reset pins of scan flops
+global placement   32,603   3,206    repair of fanout, slew and capacitance
+detailed placement 33,642   4,255    port buffers, repair, scan enable tree
+routed             36,741   6,391    clock trees 1,215, hold cells 677, antenna diodes 173
 ================== ======== ======== ===================================================
 
 12.2 Placement
@@ -811,17 +811,18 @@ block's TopMetal1 pins. The block's measured drop is computed with ideal
 supplies over the whole length of every TopMetal1 pin, so the lateral drop
 along a TopMetal1 strap between the chip's TopMetal2 crossings comes out of
 the block's remaining share. The chip must deliver the workload's current
-per rail, given below at the typical corner (estimates, because the
-activity comes from a simulation without cell delays).
+per rail, given below at the typical corner from the release run (runs
+record of release 1.0). The power and current are estimates, because the
+activity comes from a simulation without cell delays.
 
 =============================== ============ =====================================
 Quantity                        Value        Source
 =============================== ============ =====================================
 block share of the static drop  1% (12 mV)   per rail, VDD and VSS
 chip share of the static drop   2% (24 mV)   per rail, pads to the TopMetal1 pins
-power on the workload           41.3 mW      sign-off power at typ, 1.20 V
-current per rail                34.4 mA      power over 1.20 V
-measured block drop             0.09%        sign-off, worst of VDD and VSS
+power on the workload           43.6 mW      release run, typ, 1.20 V
+current per rail                36.3 mA      power over 1.20 V
+measured block drop             0.08%        release run, worst of VDD and VSS
 =============================== ============ =====================================
 
 12.4 Clock trees
@@ -849,7 +850,12 @@ narrower than the routed block. The balance is therefore set in the ECO
 round on the routed database, on extracted parasitics. Every leaf net whose
 registers all arrive more than 0.25 ns ahead of the latest register at slow
 gets a buffer in front of them, where that keeps them ahead of the latest,
-and an 8x buffer where the leaf is spread over more than 100 um.
+and an 8x buffer where the leaf is spread over more than 100 um. A macro
+clock pin more than 0.08 ns behind the register mean at slow moves in the
+same round to the register-tree leaf within 400 um, on its side of the
+macro, whose driver arrives nearest the mean. The tree step hangs each macro
+on a leaf near its pin, and one code bank came 0.16 ns behind the mean that
+way.
 
 The trees are held to the targets in the table below at both corners, with
 extracted parasitics. Arrivals are the mean of the early and late derated

@@ -14,3 +14,5 @@ signoff_ports_a,signoff,2cdc3ed,0.007,,0.032,0,0,557237,36632,port cells at macr
 signoff_ports_b,final,49cde33,-0.412,-1.275,0.000,0,,557307,,ECO loads to 80%; flow's slow extraction; not taken to sign-off
 signoff_ports_c,signoff,797a84d,0.218,,0.071,0,0,561188,36822,clean clone of c373523; SIGNOFF PASS; clock report skew 0.365 ns
 signoff_ports_d,signoff,7084053,0.200,,0.063,0,0,559173,36676,clean clone; SIGNOFF PASS; own checks 7 of 7
+release_rehearsal,signoff,d321d9c,0.160,,0.071,0,0,565050,36758,clone of d321d9c; make stopped once in detailed routing and restarted in the same clone; SIGNOFF PASS; clock report SRAM +0.162 ns failed
+release_1_0,signoff,c99b18f,0.179,,0.070,0,0,564957,36741,fresh clone with empty build; SIGNOFF PASS 29 passed; own checks 8 of 8; release 1.0

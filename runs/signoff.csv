@@ -1,16 +1,16 @@
 name,figure,value
 sld,bench_row_cycles,1024
 sld,bench_row_edges,256
-sld,cell_area_um2,559173
+sld,cell_area_um2,564957
 sld,core_area_um2,1.3537e+06
 sld,die_area_um2,1.40616e+06
 sld,excepted_endpoints,1352
 sld,exceptions,11
-sld,hold_slack_ns,0.062697
+sld,hold_slack_ns,0.070248
 sld,max_delays_ns,97.27
 sld,period_ns,7.27
-sld,power_mw,41.2876
-sld,setup_slack_ns,0.200259
-sld,synth_cells,36661
+sld,power_mw,43.6107
+sld,setup_slack_ns,0.178586
+sld,synth_cells,36452
 sld,timed_endpoints,19170
-sld,wire_length_um,1.88874e+06
+sld,wire_length_um,1.92955e+06
