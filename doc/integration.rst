@@ -19,9 +19,10 @@ a flat IHP SG13G2 layout with six single-port SRAM macros. The depth ASIC
 carries two instances, one per camera, whose rings are chained (section 6).
 
 Behaviour at the ports is defined by the specification and by the interface
-document. The measured figures come from run D of the sign-off record (commit
-7084053), a ``make signoff`` on a clean clone of that commit that ended in
-SIGNOFF PASS. They are given in tables, and each table names the run.
+document. The measured figures come from the release run (runs record of
+release 1.0, commit c99b18f), a ``make signoff`` on a clean clone of that
+commit that ended in SIGNOFF PASS. They are given in tables, and each table
+names the run.
 
 1.1 Outline and pins
 --------------------
@@ -29,18 +30,19 @@ SIGNOFF PASS. They are given in tables, and each table names the run.
 The die is a rectangle with the long side north (specification, section
 12.1). Signal pins lie on the north and west edges only. The supply pins are
 the TopMetal1 straps of the block's grid (section 2). The outline and pin
-figures of run D of the sign-off record (commit 7084053) are listed below.
+figures of the release run (runs record of release 1.0, commit c99b18f) are
+listed below.
 
-================================ ============================== ==========
+================================ ============================== ============
 Quantity                         Value                          Source
-================================ ============================== ==========
-die                              1,500.00 x 937.44 um           run D
-core                             1,479.84 x 914.76 um           run D
-north edge pins                  65, on Metal4                  run D
-west edge pins                   147, on Metal3                 run D
-north pin shape                  0.20 um wide, 1.00 um deep     run D
-west pin shape                   1.00 um deep, 0.20 um wide     run D
-================================ ============================== ==========
+================================ ============================== ============
+die                              1,500.00 x 937.44 um           release run
+core                             1,479.84 x 914.76 um           release run
+north edge pins                  65, on Metal4                  release run
+west edge pins                   147, on Metal3                 release run
+north pin shape                  0.20 um wide, 1.00 um deep     release run
+west pin shape                   1.00 um deep, 0.20 um wide     release run
+================================ ============================== ============
 
 The pins are placed in groups, each spread evenly over a span of its edge
 (``flow/sld.pins``). North spans are fractions of the edge from the west end,
@@ -134,30 +136,30 @@ block's share runs from its TopMetal1 pins to the cells, and the chip's share
 from the pads to those pins. The block's figure is computed with ideal
 supplies over the whole length of every TopMetal1 strap, so the drop along a
 strap between two TopMetal2 crossings is taken from what the block's share
-leaves. The grid, the shares and the figures of run D of the sign-off record
-(commit 7084053) are listed below. The currents are estimates, because the
-power is computed at the typical corner from the activity of a simulation
-without cell delays (section 7).
+leaves. The grid, the shares and the figures of the release run (runs record
+of release 1.0, commit c99b18f) are listed below. The currents are estimates,
+because the power is computed at the typical corner from the activity of a
+simulation without cell delays (section 7).
 
-=============================================== ================================ =======================
+=============================================== ================================ ================================
 Quantity                                        Value                            Source
-=============================================== ================================ =======================
+=============================================== ================================ ================================
 TopMetal1 strap width                           4.00 um                          ``flow/settings.tcl``
 strap pitch, each net                           75.60 um                         ``flow/settings.tcl``
-VSS straps                                      20, first centre at x = 28.98 um run D
-VDD straps                                      19, first centre at x = 66.78 um run D
-strap length, VDD                               915.2 um                         run D
+VSS straps                                      20, first centre at x = 28.98 um release run
+VDD straps                                      19, first centre at x = 66.78 um release run
+strap length, VDD                               915.2 um                         release run
 static drop limit                               3% per rail                      specification, 12.3
 block share, pins to cells                      1% (12 mV) per rail              specification, 12.3
 chip share, pads to pins                        2% (24 mV) per rail              specification, 12.3
-block drop, VDD                                 0.091% (1.09 mV)                 run D
-block drop, VSS                                 0.075% (0.90 mV)                 run D
-block share left, VDD                           10.9 mV                          12 mV - 1.09 mV
-current per rail, workload at typ               34.4 mA (estimate)               run D, 41.3 mW / 1.20 V
-mean current per VDD strap                      1.81 mA (estimate)               34.4 mA / 19
+block drop, VDD                                 0.0755% (0.906 mV)               release run
+block drop, VSS                                 0.0744% (0.893 mV)               release run
+block share left, VDD                           11.1 mV                          12 mV - 0.906 mV
+current per rail, workload at typ               36.3 mA (estimate)               release run, 43.6 mW / 1.20 V
+mean current per VDD strap                      1.91 mA (estimate)               36.3 mA / 19
 TopMetal1 strap resistance                      5.25 mohm/um                     kit, 0.021 ohm/sq
-drop along a VDD strap fed at its two ends only 1.09 mV (estimate)               I R L / 8
-=============================================== ================================ =======================
+drop along a VDD strap fed at its two ends only 1.15 mV (estimate)               I R L / 8
+=============================================== ================================ ================================
 
 The last row shows that a chip grid which crosses each strap at least near
 both of its ends keeps the drop along the straps well within what the block's
@@ -208,20 +210,21 @@ the latest is the insertion delay that the specification holds to 2.00 ns
 (specification, section 12.4). Each of its arrivals is the mean of the early
 and late derated arrivals at one pin. Both figures count from the clock port
 with the ``sg13g2_buf_4`` driver of the constraints. The last column is the
-sign-off's worst distance of a port register from the mean. The figures of run
-D of the sign-off record (commit 7084053) are listed below in ns.
+sign-off's worst distance of a port register from the mean. The figures of
+the release run (runs record of release 1.0, commit c99b18f) are listed below
+in ns.
 
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 Clock        Corner   Sign-off  Earliest Latest   Register Register SRAM clock from  Port
                       mean                        mean     skew     register mean    registers
                                                                                      from mean
 ============ ======== ========= ======== ======== ======== ======== ================ =========
-``clk``      slow     1.701     1.527    1.866    1.699    0.339    +0.003 to +0.088 0.113
-``clk``      typical  1.083                                                          0.100
-``clk``      fast     0.737     0.661    0.830    0.736    0.169    -0.003 to +0.064 0.094
-``ring_clk`` slow     0.884     0.740    0.910    0.883    0.171                     0.144
-``ring_clk`` typical  0.559                                                          0.094
-``ring_clk`` fast     0.376     0.309    0.393    0.376    0.084                     0.067
+``clk``      slow     1.784     1.692    1.924    1.783    0.232    -0.039 to +0.027 0.074
+``clk``      typical  1.149                                                          0.051
+``clk``      fast     0.799     0.752    0.918    0.798    0.166    -0.016 to +0.030 0.057
+``ring_clk`` slow     0.891     0.869    0.915    0.890    0.046                     0.025
+``ring_clk`` typical  0.565                                                          0.027
+``ring_clk`` fast     0.384     0.367    0.412    0.384    0.045                     0.029
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 
 The ``shift`` mode gives the same arrivals. The clock report covers only slow
@@ -340,8 +343,8 @@ Every flip-flop is on one of ten chains stitched by placement. Chains 0 to 7
 hold ``clk`` registers and chains 8 and 9 hold ``ring_clk`` registers, so no
 chain crosses a domain and no lockup latch is needed. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]`` and moves one position per rising edge of
-its clock (interface, section 6). The chain lengths of run D of the sign-off
-record (commit 7084053) are listed below.
+its clock (interface, section 6). The chain lengths of the release run (runs
+record of release 1.0, commit c99b18f) are listed below.
 
 ======= ============== ==========
 Chain   Clock          Flip-flops
@@ -502,19 +505,19 @@ delivered Liberty views and the ``ring_clk`` arrival at each instance.
 Power is measured on the sustained workload of the testbench in the ``func``
 mode. Every figure is an estimate, because it is computed at the typical
 corner (1.20 V, 25 C) alone and the activity comes from a simulation without
-cell delays, which leaves out glitch power. The figures of run D of the
-sign-off record (commit 7084053) are listed below. The total is split once
-by kind and once by group.
+cell delays, which leaves out glitch power. The figures of the release run
+(runs record of release 1.0, commit c99b18f) are listed below. The total is
+split once by kind and once by group.
 
 =========================== ============ ===================================
 Quantity                    Value        Split
 =========================== ============ ===================================
-total                       41.3 mW
-internal                    32.7 mW      by kind
-switching                   8.6 mW       by kind
+total                       43.6 mW
+internal                    34.4 mW      by kind
+switching                   9.2 mW       by kind
 leakage                     0.009 mW     by kind
-clock network               22.1 mW      by group
-sequential                  16.3 mW      by group
+clock network               24.4 mW      by group
+sequential                  16.2 mW      by group
 combinational               1.4 mW       by group
 SRAM macros                 1.5 mW       by group
 workload length             252.8 us     ``clk`` at 7.27 ns
@@ -542,15 +545,17 @@ libraries and parasitics loaded. The views are listed below.
      - ``make handoff``
      - Abstract of the outline, the signal pins and the TopMetal1 supply
        straps. Every layer that the block uses, Metal1 to TopMetal1, is
-       blocked over the block except empty strips of 10.71 um along the south
-       edge and 0.82 um along the east edge.
+       blocked over the block except empty strips of 6.995 um along the south
+       edge and 4.655 um along the east edge in the release run.
      - TopMetal2, which is free for the chip. The cells.
    * - ``sld_slow.lib``, ``sld_fast.lib``
      - ``make handoff``
      - Timing model of one corner each, on that corner's routed parasitics.
        Clock-tree-path arcs of both clocks, setup and hold arcs of the
-       inputs, clock-to-output arcs of the outputs. The block's on-chip
-       variation margins are added to the input setup and hold arcs.
+       inputs, clock-to-output arcs of the outputs. The input setup and hold
+       values carry the block's own derates of
+       ``constraints/sld_common.sdc``, which ``flow/handoff.tcl`` adds to
+       the timing model, because the chip's derates never reach them.
      - The port drivers, so that the chip's timer adds its own. The typical
        corner.
    * - ``sld.v``
@@ -578,6 +583,16 @@ libraries and parasitics loaded. The views are listed below.
        reference, so they are read from a folder whose ``constraints/``
        holds the three files.
      - Chip constraints.
+   * - ``sld_func_slow.sdc``, ``sld_func_fast.sdc``, ``sld_shift_slow.sdc``,
+       ``sld_shift_fast.sdc``
+     - ``make handoff``
+     - Stand-alone constraints of one mode and corner each, written by
+       ``flow/handoff_sdc.tcl`` with ``write_sdc`` from the routed database
+       and that corner's parasitics. They read no other file. The port delays
+       count from the reference registers chosen at that corner, so each file
+       serves only its corner, with ``sld.v`` and that corner's SPEF.
+     - The reasons for the exceptions, which stand in the mode files. Chip
+       constraints.
    * - ``sld_pins.csv``
      - ``make handoff``
      - Pin order with the position and size of each pin and strap
@@ -598,9 +613,22 @@ TopMetal2. For each corner it places the Liberty view in a wrapper and times
 it against the flat routed block with the same corner's parasitics, both
 under the delivered ``sld_func.sdc``. It then compares input setup and hold
 and clock-to-output times of each port, allowing 0.10 ns between the two.
-The resets are bounded by path delays and are not compared. Run D predates
-the pin order file, the ring map file and this check, so its views have not
-been through them.
+The resets are bounded by path delays and are not compared. Each of the four
+stand-alone constraint files is then read back in a session of its own with
+``sld.v``, the kit's libraries and the SPEF of its corner. The check fails on
+any warning while a file is read, on a register without a clock, and on a port
+without a delay or an endpoint left unconstrained.
+
+In the release run (runs record of release 1.0, commit c99b18f),
+``flow/handoff.tcl`` moved 428 setup and hold values in each Liberty view, by
+at most +0.272 ns at slow and +0.108 ns at fast. The largest difference
+between a Liberty view and the flat timing was -0.066 ns at slow (``ring_so``,
+latest clock to output) and +0.037 ns at fast (``scan_out[1]``, earliest clock
+to output). The check ended with the line below.
+
+::
+
+   handoff check: 124 passed, 0 failed, 28 of 28 named items judged
 
 9. Not checked at block level
 =============================
@@ -642,6 +670,6 @@ The items below were not checked at block level, or were checked only in part.
      - An estimate at the typical corner from zero-delay activity (section 7).
    * - Ring link between the instances
      - Timed at the chip (section 6.3).
-   * - Views of run D
-     - Not read back by the project's view check, which came later (section
-       8).
+   * - Liberty views inside the chip
+     - The views are compared with flat timing of the block alone (section 8).
+       Their timing inside the chip is the chip's.
