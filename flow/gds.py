@@ -66,6 +66,10 @@ if via_cells == 0:
     print("gds: no via cells, so the DEF lost its vias")
     errors += 1
 
-final.write(out)
+# No write time in the library and structure headers, so that two builds of
+# the same commit give the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(out, save_options)
 print("gds: %s written, %d cells, %d via cells, %d errors" % (out, final.cells(), via_cells, errors))
 sys.exit(1 if errors else 0)
