@@ -613,9 +613,10 @@ so the block sends at most two beats after ``label_ready`` falls, within the
 four that the consumer accepts. No label is lost or repeated.
 
 A back-end read is issued only when the registered ready is 1, and each
-back-end read data register is clocked through the same gate as the stage that
-it feeds. A free-running read register would lose one word at every stall,
-because the next word is already on the macro output.
+back-end read data register is clocked only at edges at which the registered
+ready is 1, like the stage that it feeds. A free-running read register would
+lose one word at every stall, because the next word is already on the macro
+output. Section 10.4 gives the gates.
 
 10.3 Back-pressure and truncation
 ---------------------------------
@@ -654,6 +655,76 @@ unlabelled, and the row numbers of the next decoded rows show how many rows
 were lost. A copy mark that enters the overflow is kept, at saturation too,
 and the back end copies when it sends the next overflow label. A stall past
 the limit therefore never loses a settings update.
+
+10.4 Clock gates
+----------------
+
+Every clock gate of the block is the kit's latch-based gate behind the
+``sld_clock_gate`` wrapper. Its enable is taken while ``clk`` is low and acts
+at the next rising edge, so an enable computed in cycle k decides whether the
+gated registers load at the edge that ends cycle k. The back end's registers
+hold their value in most cycles of the sustained workload, because a row needs
+at most 2n + 48 enabled cycles of its 1,024, so each group is clocked only in
+the cycles in which it can change. Edges below are counted in enabled edges
+from the edge r that loads a forward request (``request_forward_q``) or a
+traceback request (``trace_read_q``).
+
+The gates and their enables are listed in the table below, with the register
+counts of the synthesized block at C = 32. ``ready_q`` is a factor of every
+back-end enable, so a stall stops every matcher, traceback and output register
+in the cycle after ``label_ready`` falls, as section 10.2 requires.
+
+==================================== ========= ============================================== ==================================
+Gate                                 Registers Enable                                         Open at
+==================================== ========= ============================================== ==================================
+back-end control and requests (2)    70        ``ready_q``                                    every enabled edge
+pointer word                         62        ``ready_q`` and a step's pointers pending      r + 7 of each forward step
+matcher: central and group           836       ``ready_q`` and the matcher busy               r + 1 of the first forward step
+registers (5), columns (32), argmin                                                           to r + 9 of the last
+traceback                            47        ``ready_q`` and the traceback busy             r + 2 of the first traceback read
+                                                                                              to r + 3 of the last
+label output                         40        ``ready_q`` and a pop or a pending label       each edge that loads a label
+back-end settings, column windows    28, 256   ``ready_q`` and a copy not aborted             the edge after a copy decision
+(33)
+edge bank read data (2)              64        the front end or nobody owns the bank, or      every edge, or r + 2 of each
+                                               ``ready_q`` and a traceback read               traceback read
+code bank read data (2)              32        ``ready_q`` and a back-end read                r + 2 of each read
+pointer read data                    96        ``ready_q`` and a traceback read               r + 2 of each traceback read
+==================================== ========= ============================================== ==================================
+
+The matcher is busy while a forward request, a forward step token
+(``forward_valid_pipe``), the last step's pointer token
+(``forward_last_pipe[7]``) or the first traceback request is present. A forward
+step is read at r + 1, reaches the read data register at r + 2, the central
+broadcast register at r + 3, the group registers at r + 4, the mismatch
+register at r + 5 and the cost and pointer registers at r + 6. The argmin takes
+the last step's costs at r + 7, r + 8 and r + 9, and the traceback takes the
+argmin's result at the edge after. Every value that a later stage uses is
+therefore loaded inside the window, and the first step of a row restarts the
+cost recursion, so the registers' contents between rows are never used. The
+traceback is busy while its start token (``trace_first_pipe``) or a label token
+(``trace_valid_pipe[2]``) is present, which covers the edge that loads the start
+column and every edge that loads a label. The pointer word register loads only
+when ``forward_valid_pipe[6]`` is 1, and the label register only on a pop of
+the truncated-row list or a pending label, so their gates change no value.
+
+A back-end read data register takes the macro's word at the enabled edge two
+enabled edges after the request, when ``forward_valid_pipe[1]`` (code bank) or
+``trace_valid_pipe[1]`` (code bank, edge bank and pointer macros) is 1. The
+macro is enabled only at edges at which ``ready_q`` is 1, so its output holds
+the word through a stall until the register takes it. An enable made of the
+read alone, without ``ready_q``, would take the next word over the one that a
+stalled stage still needs. The code bank's read data serves only the back end
+and the test port, so it is not clocked while the front end owns the bank.
+
+While ``rst_n`` is low every back-end gate is open, so that its registers see
+clock edges during a reset asserted from power-up. The memory's read data
+gates follow their enables in reset (the edge banks' open, the others
+closed), and their registers are cleared asynchronously. ``scan_en`` opens every gate for the shift, and in a
+capture cycle (``test_mode`` 1, ``scan_en`` 0) each gate follows its functional
+enable. During a test port access (``test_block``) every read data gate is
+open, so that the test port sees each macro's word at the fixed latency of
+section 11.3.
 
 11. Memories and test port
 ==========================
@@ -931,6 +1002,8 @@ Signal                 Dir   Width      Meaning
 ``edge_read``          out   1          read of edge bank word ``edge_addr``
 ``edge_addr``          out   8
 ``edge_rdata``         in    17         stripe centre, two enabled edges after the request
+``code_read_valid``    out   1          a code bank read was requested two enabled edges ago
+``edge_read_valid``    out   1          an edge bank and pointer read was requested two enabled edges ago
 ``ptr_write``          out   1          write of pointer word ``ptr_addr``
 ``ptr_read``           out   1          read of pointer word ``ptr_addr``
 ``ptr_addr``           out   8
@@ -955,14 +1028,16 @@ asserts ``copy_done`` at the enabled edge after it takes a copy-marked row or
 sends a copy-marked truncated-row label. While ``copy_abort`` is 1 at either
 edge it asserts ``copy_done`` without copying. A truncation enters the four-entry list
 only while the list has room and no overflow is counted. Otherwise the
-saturating 11-bit overflow count takes it, with its copy mark. The columns compute at every
-enabled edge, and only the pointer words of real steps are written. The column
-count is a multiple of 8 from 32 to 48.
+saturating 11-bit overflow count takes it, with its copy mark. The columns
+compute only while the matcher is busy (section 10.4), and only the pointer
+words of real steps are written. The column count is a multiple of 8 from 32
+to 48.
 
 The memory issues a back-end request only at an edge where ``ready_q`` is 1
 and the bank is owned by the back end. A bank that the back end owns is driven
 straight from the back end's request registers through the owner multiplexer,
 with the macro enable masked by ``ready_q``, so that the read latency is the
 same as for the pointer macros. The read data registers of back-end
-reads are gated by ``ready_q``, so data arrives two enabled edges after its
-request however long the stall.
+reads are gated by ``ready_q`` and by ``code_read_valid`` or
+``edge_read_valid``, so data arrives two enabled edges after its request
+however long the stall.

@@ -244,6 +244,8 @@ module sld #(
     logic                 edge_read;
     logic [7:0]           edge_addr;
     logic [16:0]          edge_rdata;
+    logic                 code_read_valid;
+    logic                 edge_read_valid;
     logic                 ptr_write;
     logic                 ptr_read;
     logic [7:0]           ptr_addr;
@@ -310,6 +312,8 @@ module sld #(
         .edge_read           (edge_read),
         .edge_addr           (edge_addr),
         .edge_rdata          (edge_rdata),
+        .code_read_valid     (code_read_valid),
+        .edge_read_valid     (edge_read_valid),
         .ptr_write           (ptr_write),
         .ptr_read            (ptr_read),
         .ptr_addr            (ptr_addr),
@@ -387,6 +391,8 @@ module sld #(
         .edge_read        (edge_read),
         .edge_addr        (edge_addr),
         .edge_rdata       (edge_rdata),
+        .code_read_valid  (code_read_valid),
+        .edge_read_valid  (edge_read_valid),
         .ptr_write        (ptr_write),
         .ptr_read         (ptr_read),
         .ptr_addr         (ptr_addr),

@@ -38,6 +38,8 @@ module sld_back_end #(
     output logic                 edge_read,
     output logic [7:0]           edge_addr,
     input  logic [16:0]          edge_rdata,
+    output logic                 code_read_valid,
+    output logic                 edge_read_valid,
     output logic                 ptr_write,
     output logic                 ptr_read,
     output logic [7:0]           ptr_addr,
@@ -89,15 +91,23 @@ module sld_back_end #(
     // ========================================================================
     logic control_clk;
     logic port_clk;
+    logic pointer_clk;
     logic output_clk;
     logic settings_clk;
     logic clock_enable;
+    logic matcher_enable;
+    logic traceback_enable;
+    logic pointer_enable;
+    logic output_enable;
     logic settings_load;
     logic copy_q;
+    logic matcher_busy;
+    logic traceback_busy;
+    logic output_busy;
 
     // The gates stay open while rst_n is low, so that every gated register
     // also sees clock edges during a reset that is asserted from power-up.
-    assign clock_enable  = ready_q || !rst_n;
+    assign clock_enable = ready_q || !rst_n;
 
     // A copy aborted after its decision, by a ring reset in the next cycle or
     // during a stall, is stopped at the gate.
@@ -117,9 +127,16 @@ module sld_back_end #(
         .gated_clk   (port_clk)
     );
 
+    sld_clock_gate u_gate_pointer (
+        .clk         (clk),
+        .enable      (pointer_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
     sld_clock_gate u_gate_output (
         .clk         (clk),
-        .enable      (clock_enable),
+        .enable      (output_enable),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
@@ -252,6 +269,30 @@ module sld_back_end #(
 
     assign last_pointer_written = forward_last_pipe[7];
     assign idle                 = (state == IDLE);
+
+    // ------------------------------------------------------------------------
+    // Busy windows of the gated stages
+    // ------------------------------------------------------------------------
+    // A forward step is read at the request edge + 1 and reaches the read
+    // register at + 2, the broadcast at + 3 and + 4, the mismatch at + 5 and
+    // the cost and pointer at + 6, all counted in enabled edges. The argmin
+    // takes the last step's costs at + 7 to + 9, while the last pointer word
+    // is written and the first traceback read is issued. Outside these
+    // windows the matcher's registers hold, and every row starts again from
+    // its first step.
+    assign matcher_busy   = request_forward_q || (|forward_valid_pipe) || forward_last_pipe[7]
+                         || (trace_read_q && request_first_q);
+    assign traceback_busy = trace_first_pipe || trace_valid_pipe[2];
+    assign output_busy    = pop_request || label_valid_q;
+
+    assign matcher_enable   = (ready_q && matcher_busy) || !rst_n;
+    assign traceback_enable = (ready_q && traceback_busy) || !rst_n;
+    assign pointer_enable   = (ready_q && forward_valid_pipe[6]) || !rst_n;
+    assign output_enable    = (ready_q && output_busy) || !rst_n;
+
+    // Read data is taken two enabled edges after its request
+    assign code_read_valid = forward_valid_pipe[1] || trace_valid_pipe[1];
+    assign edge_read_valid = trace_valid_pipe[1];
 
     // The abort reaches an idle back end too. An empty row taken at the edge
     // of its truncation would otherwise send its label beside the list's.
@@ -407,18 +448,25 @@ module sld_back_end #(
             trace_read_q <= 1'b0;
             ptr_write_q  <= 1'b0;
             ptr_addr_q   <= '0;
-            ptr_wdata_q  <= '0;
         end else begin
             code_read_q  <= code_read_next;
             code_addr_q  <= code_addr_next;
             trace_read_q <= trace_read_next;
             ptr_write_q  <= forward_valid_pipe[6] && !abort;
             if (forward_valid_pipe[6]) begin
-                ptr_addr_q  <= ptr_write_q ? ptr_addr_q + 8'd1 : 8'd0;
-                ptr_wdata_q <= pointers;
+                ptr_addr_q <= ptr_write_q ? ptr_addr_q + 8'd1 : 8'd0;
             end else if (trace_read_next) begin
                 ptr_addr_q <= code_addr_next;
             end
+        end
+    end
+
+    // Pointer word, clocked only when a step's pointers arrive
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ptr_wdata_q <= '0;
+        end else begin
+            ptr_wdata_q <= pointers;
         end
     end
 
@@ -462,7 +510,7 @@ module sld_back_end #(
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
-        .clock_enable    (clock_enable),
+        .clock_enable    (matcher_enable),
         .window          (code_rdata),
         .first           (forward_first_pipe[2]),
         .penalties       (penalties),
@@ -483,7 +531,7 @@ module sld_back_end #(
             .clk            (clk),
             .rst_n          (rst_n),
             .scan_en        (scan_en),
-            .clock_enable   (clock_enable),
+            .clock_enable   (matcher_enable),
             .settings_load  (settings_load),
             .window_setting (windows[8*j +: 8]),
             .observed       (group_window[16*GROUP +: 16]),
@@ -508,7 +556,7 @@ module sld_back_end #(
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .clock_enable (clock_enable),
+        .clock_enable (matcher_enable),
         .costs        (costs),
         .min_cost     (min_cost),
         .min_index    (min_index)
@@ -525,7 +573,7 @@ module sld_back_end #(
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
-        .clock_enable     (clock_enable),
+        .clock_enable     (traceback_enable),
         .trace_start      (trace_first_pipe),
         .trace_valid      (trace_valid_pipe[2]),
         .trace_last       (trace_last_pipe[2]),

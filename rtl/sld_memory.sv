@@ -54,6 +54,8 @@ module sld_memory #(
     input  logic                   edge_read,
     input  logic [7:0]             edge_addr,
     output logic [16:0]            edge_rdata,
+    input  logic                   code_read_valid,
+    input  logic                   edge_read_valid,
     input  logic                   ptr_write,
     input  logic                   ptr_read,
     input  logic [7:0]             ptr_addr,
@@ -96,7 +98,6 @@ module sld_memory #(
     logic        older_bank_q;
     logic [1:0]  bank_waiting;
     logic [1:0]  bank_back;
-    logic [1:0]  bank_enable;
     logic [1:0]  take_here;
     logic [1:0]  truncate_here;
 
@@ -198,8 +199,10 @@ module sld_memory #(
     // The front end drives a bank through the port registers here. A bank
     // owned by the back end is driven by the back end's own request
     // registers, which load only at edges where ready_q is 1. Its macro is
-    // enabled only at such edges and its read data register is gated the
-    // same way, so read data stays two enabled edges behind the request.
+    // enabled only at such edges, and its read data registers take a word
+    // only at an enabled edge two enabled edges after its request, so a
+    // stall never overwrites a word that the back end has not used. The code
+    // bank's read register serves the back end and the test port alone.
     logic [1:0]  edge_enable_q;
     logic [1:0]  edge_write_q;
     logic [1:0]  edge_read_q;
@@ -226,17 +229,21 @@ module sld_memory #(
     assign front_grant       = front_request & !edge_blocks_front;
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank_port
-        logic read_clock;
+        logic edge_read_clock;
+        logic code_read_clock;
         logic edge_here;
         logic front_here;
         logic window_here;
         logic back_here;
+        logic edge_read_enable;
+        logic code_read_enable;
 
-        assign bank_enable[bank] = !bank_back[bank] | ready_q;
-        assign edge_here         = edge_write & (edge_row_bank == bank[0]);
-        assign front_here        = front_request & (code_bank == bank[0]);
-        assign window_here       = window_write & (code_bank == bank[0]);
-        assign back_here         = bank_back[bank] & ready_q & (back_bank == bank[0]);
+        assign edge_here        = edge_write & (edge_row_bank == bank[0]);
+        assign front_here       = front_request & (code_bank == bank[0]);
+        assign window_here      = window_write & (code_bank == bank[0]);
+        assign back_here        = bank_back[bank] & ready_q & (back_bank == bank[0]);
+        assign edge_read_enable = !bank_back[bank] | (back_here & edge_read_valid) | test_block;
+        assign code_read_enable = (back_here & code_read_valid) | test_block;
 
         // Edge bank: edge write, then stripe write, then code unit read
         always_ff @(posedge clk or negedge rst_n) begin
@@ -303,22 +310,35 @@ module sld_memory #(
         end
 
         // Read data registers sit right at the macro outputs
-        sld_clock_gate u_read_gate (
+        sld_clock_gate u_edge_read_gate (
             .clk         (clk),
-            .enable      (bank_enable[bank] | test_block),
+            .enable      (edge_read_enable),
             .test_enable (scan_en),
-            .gated_clk   (read_clock)
+            .gated_clk   (edge_read_clock)
+        );
+
+        sld_clock_gate u_code_read_gate (
+            .clk         (clk),
+            .enable      (code_read_enable),
+            .test_enable (scan_en),
+            .gated_clk   (code_read_clock)
         );
 
         logic [31:0] edge_read_data_q;
         logic [15:0] code_read_data_q;
 
-        always_ff @(posedge read_clock or negedge rst_n) begin
+        always_ff @(posedge edge_read_clock or negedge rst_n) begin
             if (!rst_n) begin
                 edge_read_data_q <= '0;
-                code_read_data_q <= '0;
             end else begin
                 edge_read_data_q <= edge_macro_data[bank];
+            end
+        end
+
+        always_ff @(posedge code_read_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                code_read_data_q <= '0;
+            end else begin
                 code_read_data_q <= code_macro_data[bank];
             end
         end
@@ -334,7 +354,8 @@ module sld_memory #(
     // ------------------------------------------------------------------------
     // Pointer ports
     // ------------------------------------------------------------------------
-    // The pointer macros take the back end's request registers directly
+    // The pointer macros take the back end's request registers directly.
+    // Pointer words are read together with the edge bank's stripe records.
     logic        pointer_read_clock;
     logic [47:0] pointer_west_macro_data;
     logic [47:0] pointer_east_macro_data;
@@ -350,7 +371,7 @@ module sld_memory #(
 
     sld_clock_gate u_pointer_read_gate (
         .clk         (clk),
-        .enable      (ready_q | test_block),
+        .enable      ((ready_q & edge_read_valid) | test_block),
         .test_enable (scan_en),
         .gated_clk   (pointer_read_clock)
     );
