@@ -111,3 +111,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the chains by placement"
+
+# ============================================================================
+# Goals
+# ============================================================================
+# Power on the sustained workload at typical, 31% below release 1.0's
+# 43.6 mW, because the chip carries two instances.
+[[goal]]
+figure = "power_mw"
+max    = 30.0
