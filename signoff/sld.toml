@@ -113,6 +113,19 @@ stage  = "layout"
 reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the chains by placement"
 
 # ============================================================================
+# Stall sweep
+# ============================================================================
+# Stalls at every enabled edge of a row's back-end work, truncations and
+# pops of truncated rows, and settings updates inside stalls, beside the
+# locked bench.
+[[extra_bench]]
+top       = "sld_stall_tb"
+files     = ["model/sld_model_pkg.sv", "tb/sld_tb_pkg.sv", "tests/sld_stall_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
+
+# ============================================================================
 # Goals
 # ============================================================================
 # Power on the sustained workload at typical, 31% below release 1.0's
