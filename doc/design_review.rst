@@ -16,7 +16,10 @@ the ring crossing check and the tests of accesses right after each reset
 added L1 to L3. Cases R1 to L3 held for the plan. A second reading of the
 as-built specification added S1 and S2, which held for the RTL, and the
 closure of the signed-off block added K1 to K6, which held for the flow, the
-hand-off and the documents. The specification carries each fix. The
+hand-off and the documents. A reading of the power recovery plan of release
+1.1 against the requirements, the as-built specification and the release
+record added P1 to P4, and a reading of the changed specification of its
+clock gates added the G cases. The specification carries each fix. The
 testbench runs are named
 by their plusargs (``test=NAME``).
 
@@ -294,3 +297,71 @@ run that covers it.
        against the flat timing first.
      - ``scripts/handoff_check.sh`` in ``make signoff`` (85 passed and 22
        failed on the views of 7084053 before the fix)
+   * - P1
+     - During the forward pass the code macro reads word k + 1 while the
+       read register holds word k, and ``ready_q`` falls, so the broadcast
+       register does not take word k. A read register enabled only by a read
+       issued at the edge before takes word k + 1 over word k, and word k
+       never reaches the columns. The workload keeps ``label_ready`` at 1,
+       so the power run would not show it.
+     - high
+     - A back-end read data register takes its word only at an edge at
+       which ``ready_q`` is 1, two enabled edges after the read
+       (specification, sections 10.2 and 10.4).
+     - the locked bench's ``test=backpressure`` and ``test=random`` runs on
+       every gating change, and the stall sweep bench
+       (``tests/sld_stall_tb.sv``). With the code bank's read enable made
+       without ``ready_q``, the stall sweep failed all three of its runs and
+       the locked bench 2 of its 12.
+   * - P2
+     - Global-route parasitics misjudged a 4x leaf buffer over 300 um by
+       0.19 ns and read clock net capacitance 26% high, so a tree change
+       that trades wire power for buffer power can read as a saving while
+       the latest register sits 76 ps under the insertion limit.
+     - medium
+     - The tree stage only screens an idea. It is accepted on the routed
+       database by the sign-off command's power figure and the clock report.
+     - power recovery record, one routed run for each accepted idea
+   * - P3
+     - The trunk runs about 900 um from the port buffer to the register
+       tree's root, and trunk buffers must stand at most 200 um apart, so
+       taking the trunk repeaters for delay buffers and removing them breaks
+       the rule and the trunk's slew.
+     - medium
+     - The trunk repeaters stay at 16x, sized for slew. Only leaf buffers
+       are sized down to their loads (specification, section 12.4).
+     - clock tree before and after in the power recovery record
+   * - P4
+     - Three attempts that end above the 30 mW goal put the goal on the
+       pending list, so the run ends in SIGNOFF OPEN while the release asks
+       for SIGNOFF PASS, and the release is either blocked or the goal is
+       deleted to pass.
+     - low
+     - The release may end in SIGNOFF OPEN with the power goal as its only
+       open row, and the README and the integration notes then say that
+       1.1 is not signed off on that goal.
+     - record of release 1.1
+   * - G1
+     - Section 11.2 still said that a bank's read data register is
+       free-running while the front end owns the bank and gated by the
+       registered ready alone while the back end owns it. A code bank's
+       register is no longer clocked for the front end, and a back-end read
+       register takes a word only two enabled edges after a read.
+     - low
+     - Section 11.2 states the new enables and refers to section 10.4.
+     - text only, checked against the netlist's gate counts and against
+       traces of a one-stripe and a three-stripe row
+   * - G2
+     - After a row ends the matcher gate closes, so the next row's step 0
+       selects its pointers from costs held since the previous row, and
+       pointer word 0 differs from that of the ungated design. A test port
+       read of a pointer macro shows it (31 to 55 words in 1,500 rows of a
+       side-by-side simulation of the two designs). No label uses the
+       pointers of step 0.
+     - low
+     - Section 9.3 states that the pointer word of step 0 holds no defined
+       value. The side-by-side simulation found no label difference in
+       about 91,500 rows and 3.25 million labels with random stalls,
+       truncations, resets and test port sessions.
+     - the locked bench and the stall sweep bench, which compare every label
+       with the model

@@ -438,6 +438,21 @@ in flight at a time.
 Only the ring toggles the request and only the core toggles the acknowledge,
 so two events can never cancel each other.
 
+The release of ``rst_n`` reaches the ring through that synchronizer, so its
+timing against ``ring_clk`` decides the edge at which the ring sees it. A rise
+of ``rst_n`` at its pin more than 0.5 ns before a rising edge of ``ring_clk``
+at its pin is taken at that edge, and one more than 0.5 ns after it at the
+next edge. A rise within 0.5 ns of the edge may be taken at either, and the
+second stage resolves a metastable first stage, so the ring toggles the
+request one ``ring_clk`` period earlier or later but never twice. In the
+routed block of release 1.0 the undecided window lies between 0.01 and
+0.08 ns after the ``ring_clk`` edge at slow and between 0.07 and 0.10 ns at
+fast, from the recovery and removal times of the synchronizer's registers
+and the pin-to-register delays, without derates. The window of 0.5 ns
+leaves room for derates and a new layout. The testbench simulates without
+delays, where a release is taken at the first rising edge of ``ring_clk``
+after it.
+
 A core reset clears the core's acknowledge, and the ring sees that through its
 acknowledge synchronizer only some ``ring_clk`` edges later. The ring therefore
 toggles no request while ``rst_n`` is low and at the first two ``ring_clk``
@@ -544,6 +559,9 @@ every candidate first, because m is common to all four. The pointer word of
 step i holds 2C bits, the pointer of column j in bits 2j + 1 to 2j. The two
 256x48 pointer macros form one 96-bit word, with columns 0 to C/2 - 1 in the
 west macro and C/2 to C - 1 in the east macro. Unused bits are written as 0.
+The pointer word of step 0 is written like the others but holds no defined
+value, because the traceback never reads the pointers of the first step. A
+test port read of it returns a value that depends on earlier rows.
 
 The same-stripe move lets two observed stripes share one projected stripe, so a
 row with more stripes than columns is still decoded. It is the predecessor that
@@ -670,9 +688,10 @@ from the edge r that loads a forward request (``request_forward_q``) or a
 traceback request (``trace_read_q``).
 
 The gates and their enables are listed in the table below, with the register
-counts of the synthesized block at C = 32. ``ready_q`` is a factor of every
-back-end enable, so a stall stops every matcher, traceback and output register
-in the cycle after ``label_ready`` falls, as section 10.2 requires.
+counts of the synthesized block at C = 32. Outside reset and test port
+accesses ``ready_q`` is a factor of every back-end enable, so a stall stops
+every matcher, traceback and output register in the cycle after
+``label_ready`` falls, as section 10.2 requires.
 
 ==================================== ========= ============================================== ==================================
 Gate                                 Registers Enable                                         Open at
@@ -683,7 +702,8 @@ matcher: central and group           836       ``ready_q`` and the matcher busy 
 registers (5), columns (32), argmin                                                           to r + 9 of the last
 traceback                            47        ``ready_q`` and the traceback busy             r + 2 of the first traceback read
                                                                                               to r + 3 of the last
-label output                         40        ``ready_q`` and a pop or a pending label       each edge that loads a label
+label output                         40        ``ready_q`` and a pop or a pending label       each edge that loads a label, and
+                                                                                              an abort edge with a pending label
 back-end settings, column windows    28, 256   ``ready_q`` and a copy not aborted             the edge after a copy decision
 (33)
 edge bank read data (2)              64        the front end or nobody owns the bank, or      every edge, or r + 2 of each
@@ -701,7 +721,9 @@ register at r + 5 and the cost and pointer registers at r + 6. The argmin takes
 the last step's costs at r + 7, r + 8 and r + 9, and the traceback takes the
 argmin's result at the edge after. Every value that a later stage uses is
 therefore loaded inside the window, and the first step of a row restarts the
-cost recursion, so the registers' contents between rows are never used. The
+cost recursion, so no label depends on the registers' contents between rows.
+Only the pointer word of step 0, which no label uses, is selected from costs
+held since the previous row (section 9.3). The
 traceback is busy while its start token (``trace_first_pipe``) or a label token
 (``trace_valid_pipe[2]``) is present, which covers the edge that loads the start
 column and every edge that loads a label. The pointer word register loads only
@@ -717,8 +739,9 @@ read alone, without ``ready_q``, would take the next word over the one that a
 stalled stage still needs. The code bank's read data serves only the back end
 and the test port, so it is not clocked while the front end owns the bank.
 
-While ``rst_n`` is low every back-end gate is open, so that its registers see
-clock edges during a reset asserted from power-up. The memory's read data
+While the synchronized core reset is asserted, which lasts two rising edges of
+``clk`` past the rise of ``rst_n`` (section 3.3), every back-end gate is open,
+so that its registers see clock edges during a reset asserted from power-up. The memory's read data
 gates follow their enables in reset (the edge banks' open, the others
 closed), and their registers are cleared asynchronously. ``scan_en`` opens every gate for the shift, and in a
 capture cycle (``test_mode`` 1, ``scan_en`` 0) each gate follows its functional
@@ -762,10 +785,12 @@ truncation decided at the edge at which the back end takes the row counts as
 truncating the row that the back end holds, and a row whose last word is
 captured at the edge of its deadline is not truncated. A pointer write and read
 in one cycle act as a write. The read
-data register of each edge and code bank follows the owner of the bank. It is
-free-running while the front end owns the bank and gated by the registered
-ready while the back end owns it. The pointer macros belong to the back end
-alone.
+data register of an edge bank is free-running while the front end owns the
+bank or no row holds it. The read data register of a code bank is clocked
+only for the back end and the test port. While the back end owns a bank, its
+read data registers take a word only at the enabled edge two enabled edges
+after a back-end read (section 10.4). The pointer macros belong to the back
+end alone.
 
 11.3 Test port
 --------------
