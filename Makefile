@@ -144,7 +144,12 @@ define eco
 	$(call run,$(FLOW)/$(2).log,env SLD_ECO_FROM=$(1) SLD_ECO_TO=$(2) $(OPENROAD) flow/eco.tcl)
 endef
 
-$(FLOW)/detail_route_slow.spef: $(FLOW)/detail_route.odb flow/extract.tcl
+# Extraction too reruns on content, so that a new checkout beside an old build
+# folder starts no stage whose inputs are the same.
+$(FLOW)/extract_detail_route.hash: $(FLOW)/detail_route.odb FORCE
+	$(call stamp,extract_detail_route,$< flow/extract.tcl $(FLOW_COMMON))
+
+$(FLOW)/detail_route_slow.spef: $(FLOW)/extract_detail_route.hash
 	$(call extract,detail_route)
 
 $(FLOW)/eco.hash: $(FLOW)/detail_route.odb $(FLOW)/detail_route_slow.spef FORCE
@@ -153,7 +158,10 @@ $(FLOW)/eco.hash: $(FLOW)/detail_route.odb $(FLOW)/detail_route_slow.spef FORCE
 $(FLOW)/eco.odb: $(FLOW)/eco.hash
 	$(call eco,detail_route,eco)
 
-$(FLOW)/eco_slow.spef: $(FLOW)/eco.odb flow/extract.tcl
+$(FLOW)/extract_eco.hash: $(FLOW)/eco.odb FORCE
+	$(call stamp,extract_eco,$< flow/extract.tcl $(FLOW_COMMON))
+
+$(FLOW)/eco_slow.spef: $(FLOW)/extract_eco.hash
 	$(call extract,eco)
 
 $(FLOW)/final.hash: $(FLOW)/eco.odb $(FLOW)/eco_slow.spef FORCE
