@@ -696,7 +696,7 @@ every matcher, traceback and output register in the cycle after
 ==================================== ========= ============================================== ==================================
 Gate                                 Registers Enable                                         Open at
 ==================================== ========= ============================================== ==================================
-back-end control and requests (2)    70        ``ready_q``                                    every enabled edge
+back-end control and requests (3)    70        ``ready_q``                                    every enabled edge
 pointer word                         62        ``ready_q`` and a step's pointers pending      r + 7 of each forward step
 matcher: central and group           836       ``ready_q`` and the matcher busy               r + 1 of the first forward step
 registers (5), columns (32), argmin                                                           to r + 9 of the last

@@ -91,6 +91,7 @@ module sld_back_end #(
     // ========================================================================
     logic control_clk;
     logic port_clk;
+    logic pointer_port_clk;
     logic pointer_clk;
     logic output_clk;
     logic settings_clk;
@@ -125,6 +126,16 @@ module sld_back_end #(
         .enable      (clock_enable),
         .test_enable (scan_en),
         .gated_clk   (port_clk)
+    );
+
+    // The pointer requests drive the south macro row and the code and edge
+    // requests the upper one. A gate of their own keeps each gate's registers
+    // on one side of the upper row, so that no gated tree crosses it twice.
+    sld_clock_gate u_gate_pointer_port (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_port_clk)
     );
 
     sld_clock_gate u_gate_pointer (
@@ -446,13 +457,19 @@ module sld_back_end #(
             code_read_q  <= 1'b0;
             code_addr_q  <= '0;
             trace_read_q <= 1'b0;
-            ptr_write_q  <= 1'b0;
-            ptr_addr_q   <= '0;
         end else begin
             code_read_q  <= code_read_next;
             code_addr_q  <= code_addr_next;
             trace_read_q <= trace_read_next;
-            ptr_write_q  <= forward_valid_pipe[6] && !abort;
+        end
+    end
+
+    always_ff @(posedge pointer_port_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ptr_write_q <= 1'b0;
+            ptr_addr_q  <= '0;
+        end else begin
+            ptr_write_q <= forward_valid_pipe[6] && !abort;
             if (forward_valid_pipe[6]) begin
                 ptr_addr_q <= ptr_write_q ? ptr_addr_q + 8'd1 : 8'd0;
             end else if (trace_read_next) begin
