@@ -239,61 +239,6 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved_loads clock pins across a macro moved to another leaf, $split_nets given a buffer"
 
-# ----------------------------------------------------------------------------
-# Leaf buffer sizes
-# ----------------------------------------------------------------------------
-# The tree builder gives every leaf the same buffer, sized for the widest
-# cluster. Each leaf buffer, one that drives no other buffer, takes the
-# smallest size that keeps its pins within clock_slew_target at slow and
-# within clock_stage_tolerance of the arrival with its first size. The
-# smaller input also lightens the net above it. Buffers above the leaves keep
-# their size, because smaller ones there slowed the tree by 0.2 to 0.6 ns.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc load_worst {loads} {
-    set arrival 0.0
-    set slew 0.0
-    foreach pin $loads {
-        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-    return [list $arrival $slew]
-}
-
-set sized [dict create]
-set clock_buffer_cells [lmap name $clock_buffers {[ord::get_db] findMaster $name}]
-set candidates {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf_* $name] || [string match clkbuf_port_* $name]} continue
-    if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} continue
-    set drives_buffer 0
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set drives_buffer 1 }
-    }
-    if {$drives_buffer} continue
-    lappend candidates [list $inst [get_property [get_pins $name/X] arrival_max_rise]]
-}
-foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-    set inst [lindex $candidate 0]
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads [get_pins [$iterm getName]] }
-    }
-    set original [$inst getMaster]
-    lassign [load_worst $loads] arrival_limit
-    set arrival_limit [expr {$arrival_limit + $clock_stage_tolerance}]
-    foreach master $clock_buffer_cells {
-        $inst swapMaster $master
-        if {$master eq $original} break
-        lassign [load_worst $loads] arrival slew
-        if {$arrival <= $arrival_limit && $slew <= $clock_slew_target} break
-    }
-    dict incr sized "[$original getName] -> [$master getName]"
-}
-dict for {change count} $sized { puts "cts: $count leaf buffers $change" }
-
 detailed_placement
 
 check_placement

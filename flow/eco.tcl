@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 # spread about 0.1 ns narrower than the routed block. Here every leaf net
 # whose registers all come more than skew_window ahead of the latest at slow
 # gets a buffer in front of them, when that keeps them ahead of the latest.
-set skew_window  0.25
+set skew_window  0.20
 set wide_leaf    100
 set leaf_delay   0.20
 set arrivals [dict create]

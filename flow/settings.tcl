@@ -96,10 +96,11 @@ set scan_chain_limit    600
 set clock_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer   sg13g2_buf_16
 set clock_tree_buffer   sg13g2_buf_16
+# A leaf drives at most 8 pins within 60 um, which an 8x buffer does with a
+# slew under 70 ps at slow. The builder's dummy loads only balance its own
+# estimate, which the ECO round sets again on the routed block.
 set clock_leaf_buffer   sg13g2_buf_8
 set clock_tree_options  {-dont_use_dummy_load}
-set clock_slew_target   0.12
-set clock_stage_tolerance 0.03
 set clock_cluster_size  8
 set clock_cluster_span  60
 # With buffers every 100 um the trunk had runs of single-load buffers, each
