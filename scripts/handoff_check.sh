@@ -83,6 +83,23 @@ else
 fi
 
 # ----------------------------------------------------------------------------
+# Pin table against release 1.0
+# ----------------------------------------------------------------------------
+# Later releases drop into the chip's floorplan in place of 1.0, so every pin
+# keeps its order, side, layer, size and place.
+reference=${HANDOFF_CHECK_PINS:-doc/release_1_0_pins.csv}
+expected=$((expected + 1))
+judged=$((judged + 1))
+if [ ! -s "$reference" ] || [ ! -s "$views/sld_pins.csv" ]; then
+    fail "pin table: $reference or $views/sld_pins.csv is missing"
+elif diff <(grep -v '^#' "$reference") "$views/sld_pins.csv" > "$out/pins_against_1_0.diff"; then
+    echo "PASS pin table equal to release 1.0's, $(grep -vc '^#' "$reference") lines"
+    passed=$((passed + 1))
+else
+    fail "pin table differs from release 1.0's in $(grep -c '^[<>]' "$out/pins_against_1_0.diff") lines, see $out/pins_against_1_0.diff"
+fi
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 lef_items=(macro outline pins_north pins_west pins_listed supplies topmetal2)
