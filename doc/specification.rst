@@ -940,13 +940,35 @@ it. The tree builder had hung the back end's control clock gate on a delay
 buffer in the channel, whose net crossed the upper row twice and made that
 gate's registers the latest of the tree.
 
+The tree builder moves each clock gate to the centroid of the registers
+that it clocks, where it roots the gated branch. A gate whose registers lie
+on both sides of the upper macro row therefore lands inside the row, is
+pushed into the channel by the placer, and its branch crosses the row twice.
+The pointer requests, which drive the south macro row, have a gate of their
+own for that reason, beside the gate of the code and edge bank requests,
+although both are enabled by ``ready_q``.
+
+Leaf buffers are 8x, because a leaf drives at most 8 pins within 60 um, and
+16x buffers remain above the leaves, where smaller ones slowed the routed
+tree. The builder's dummy loads are left out, since they only balance its
+own estimate. The trunk repeaters stay 16x, sized for the slew of the
+200 um spans and not used as delay.
+
 The tree builder balances gated branches against free ones only coarsely,
 and placement parasitics read the spread of the arrivals about 0.1 ns
 narrower than the routed block. The balance is therefore set in the ECO
 round on the routed database, on extracted parasitics. Every leaf net whose
-registers all arrive more than 0.25 ns ahead of the latest register at slow
+registers all arrive more than 0.20 ns ahead of the latest register at slow
 gets a buffer in front of them, where that keeps them ahead of the latest,
-and an 8x buffer where the leaf is spread over more than 100 um. A macro
+and an 8x buffer where the leaf is spread over more than 100 um. A leaf more
+than 0.35 ns ahead gets a second buffer where both keep it ahead of the
+latest. The window is 0.20 ns rather than the 0.25 ns of release 1.0,
+because a leaf delayed by an 8x buffer gains only about 0.12 ns, and the
+clock gates of release 1.1 left the routed branches up to 0.40 ns apart
+before the ECO round. Register clock pins whose slew at slow exceeds
+0.20 ns, where the router took a tree net around a macro, get a buffer of
+their own at their centroid, so that the clock pin slew stays within 150 ps
+at typical. A macro
 clock pin more than 0.08 ns behind the register mean at slow moves in the
 same round to the register-tree leaf within 400 um, on its side of the
 macro, whose driver arrives nearest the mean. The tree step hangs each macro

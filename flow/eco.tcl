@@ -52,8 +52,10 @@ foreach inst [$block getInsts] {
 # whose registers all come more than skew_window ahead of the latest at slow
 # gets a buffer in front of them, when that keeps them ahead of the latest.
 set skew_window  0.20
+set far_window   0.35
 set wide_leaf    100
 set leaf_delay   0.20
+set far_leaves   0
 set arrivals [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
     dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
@@ -89,11 +91,51 @@ dict for {net_name pins} $leaves {
     set leaf_buffer [expr {$spread > $wide_leaf ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] -buffer_cell $leaf_buffer \
         -location [list $x $y] -buffer_name clkbuf_eco_$early_leaves -net_name clknet_eco_$early_leaves
+
+    # A leaf far ahead gets a second buffer, because one 8x buffer moved the
+    # earliest leaves of the first 1.1 runs by only 0.12 ns.
+    if {$early < $latest - $far_window && $late + 2 * $leaf_delay <= $latest} {
+        set leaf_net [get_nets -of_objects [get_pins [lindex $pins 0]]]
+        insert_buffer -net $leaf_net -load_pins [get_pins $pins] -buffer_cell $leaf_buffer \
+            -location [list $x $y] -buffer_name clkbuf_eco_far_$early_leaves -net_name clknet_eco_far_$early_leaves
+        incr far_leaves
+    }
     incr early_leaves
 }
 
-puts [format "eco %s: clk arrivals %.3f to %.3f ns at slow, %d early leaves delayed" \
-    $to_stage $earliest $latest $early_leaves]
+puts [format "eco %s: clk arrivals %.3f to %.3f ns at slow, %d early leaves delayed, %d of them twice" \
+    $to_stage $earliest $latest $early_leaves $far_leaves]
+
+# ----------------------------------------------------------------------------
+# Slow clock pins
+# ----------------------------------------------------------------------------
+# A tree net that the router takes around a macro can leave its register
+# pins with a slew over the 150 ps limit at typical (168 ps on six control
+# registers of the first 1.1 runs). Those pins get a buffer of their own at
+# their centroid, so the long wire ends at one buffer input.
+set pin_slew_limit 0.20
+set slow_nets [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $pin_slew_limit} continue
+    dict lappend slow_nets [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin]
+}
+set slow_buffers 0
+dict for {net_name pins} $slow_nets {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+    insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 \
+        -location [list $x $y] -buffer_name clkbuf_slew_$slow_buffers -net_name clknet_slew_$slow_buffers
+    incr slow_buffers
+}
+puts "eco $to_stage: $slow_buffers buffers for clock pins over $pin_slew_limit ns of slew at slow"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on extracted parasitics
@@ -159,8 +201,13 @@ set cap_margin 20
 # The flow's own 1 ns slew limit, as at global route
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-    -repair_tns 100 -max_buffer_percent 10
+
+# Setup repair sizes and swaps but inserts no buffers. Routed nets that the
+# router took around a block carry a long wire in their parasitics, so a
+# rebuffered net got a chain of 13 1x buffers between two pins a few um
+# apart, which held 1.45 ns of the worst path once the net was routed again.
+repair_timing -setup -skip_buffering -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 set dirty_nets {}
 foreach {inst net} $macro_moves {
