@@ -16,3 +16,11 @@ signoff_ports_c,signoff,797a84d,0.218,,0.071,0,0,561188,36822,clean clone of c37
 signoff_ports_d,signoff,7084053,0.200,,0.063,0,0,559173,36676,clean clone; SIGNOFF PASS; own checks 7 of 7
 release_rehearsal,signoff,d321d9c,0.160,,0.071,0,0,565050,36758,clone of d321d9c; make stopped once in detailed routing and restarted in the same clone; SIGNOFF PASS; clock report SRAM +0.162 ns failed
 release_1_0,signoff,c99b18f,0.179,,0.070,0,0,564957,36741,fresh clone with empty build; SIGNOFF PASS 29 passed; own checks 8 of 8; release 1.0
+release_1_0_clone,signoff,7986f0c,0.179,,0.070,0,0,564957,36741,fresh clone with the release run's build folder; extraction to hand-off rebuilt; SIGNOFF PASS 29 passed; own checks 8 of 8; release 1.0
+power_a,signoff,0285c98,0.155,,0.035,0,0,546624,36671,working build; gates and leaves sized to loads; 22.54 mW; SIGNOFF FAIL on record only; clock report insertion 2.083 skew 0.520 failed
+power_b,signoff,0285c98,,,,0,,572645,,working build with the 1.0 tree; 27.75 mW; clock report skew 0.404 failed; stopped in DRC
+power_c1,signoff,34457b5,0.027,,,0,,558302,,working build; 24.58 mW; clock pin slew 167.7 ps and clock report skew 0.364 failed; stopped in DRC
+power_c2,signoff,34457b5,-0.326,,,0,,573969,,working build with the 1.0 tree; 28.29 mW; setup failed; clock report passed; stopped in DRC
+power_c1_v2,signoff,34457b5,0.002,,,0,,558617,,ECO round of C1 with the far-leaf and slow-pin buffers of 7b54655 but buffered setup repair; clock report passed; clock pin slew met; stopped after the command
+power_c1b,signoff,7b54655,0.030,,0.037,0,0,558195,36966,ECO round of C1 without setup buffering; 24.61 mW; SIGNOFF FAIL on record only; own checks 7 of 8; record run SIGNOFF PASS committed as bd113ca
+release_1_1,signoff,bd113ca,0.030,,0.037,0,0,558195,36966,fresh clone with empty build; SIGNOFF PASS 29 passed incl. record and goals; own checks 8 of 8; 24.61 mW; release 1.1
