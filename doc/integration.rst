@@ -19,10 +19,13 @@ a flat IHP SG13G2 layout with six single-port SRAM macros. The depth ASIC
 carries two instances, one per camera, whose rings are chained (section 6).
 
 Behaviour at the ports is defined by the specification and by the interface
-document. The measured figures come from the release run (runs record of
-release 1.0, commit c99b18f), a ``make signoff`` on a clean clone of that
-commit that ended in SIGNOFF PASS. They are given in tables, and each table
-names the run.
+document. The measured figures come from the release run of release 1.1
+(runs record of the power recovery, commit bd113ca), a ``make signoff`` on a
+fresh clone of that commit with an empty build folder. They are given in
+tables, and each table names the run. Release 1.1 replaces release 1.0
+(7986f0c) in place: its outline, pins, pin order, layers, supply pins and
+ring map are those of 1.0, and its power on the workload is 24.6 mW against
+43.6 mW.
 
 1.1 Outline and pins
 --------------------
@@ -30,7 +33,7 @@ names the run.
 The die is a rectangle with the long side north (specification, section
 12.1). Signal pins lie on the north and west edges only. The supply pins are
 the TopMetal1 straps of the block's grid (section 2). The outline and pin
-figures of the release run (runs record of release 1.0, commit c99b18f) are
+figures of the release run (commit bd113ca), equal to release 1.0's, are
 listed below.
 
 ================================ ============================== ============
@@ -136,8 +139,8 @@ block's share runs from its TopMetal1 pins to the cells, and the chip's share
 from the pads to those pins. The block's figure is computed with ideal
 supplies over the whole length of every TopMetal1 strap, so the drop along a
 strap between two TopMetal2 crossings is taken from what the block's share
-leaves. The grid, the shares and the figures of the release run (runs record
-of release 1.0, commit c99b18f) are listed below. The currents are estimates,
+leaves. The grid, the shares and the figures of the release run (commit
+bd113ca) are listed below. The currents are estimates,
 because the power is computed at the typical corner from the activity of a
 simulation without cell delays (section 7).
 
@@ -152,13 +155,13 @@ strap length, VDD                               915.2 um                        
 static drop limit                               3% per rail                      specification, 12.3
 block share, pins to cells                      1% (12 mV) per rail              specification, 12.3
 chip share, pads to pins                        2% (24 mV) per rail              specification, 12.3
-block drop, VDD                                 0.0755% (0.906 mV)               release run
-block drop, VSS                                 0.0744% (0.893 mV)               release run
-block share left, VDD                           11.1 mV                          12 mV - 0.906 mV
-current per rail, workload at typ               36.3 mA (estimate)               release run, 43.6 mW / 1.20 V
-mean current per VDD strap                      1.91 mA (estimate)               36.3 mA / 19
+block drop, VDD                                 0.0842% (1.01 mV)                release run
+block drop, VSS                                 0.0705% (0.846 mV)               release run
+block share left, VDD                           11.0 mV                          12 mV - 1.01 mV
+current per rail, workload at typ               20.5 mA (estimate)               release run, 24.6 mW / 1.20 V
+mean current per VDD strap                      1.08 mA (estimate)               20.5 mA / 19
 TopMetal1 strap resistance                      5.25 mohm/um                     kit, 0.021 ohm/sq
-drop along a VDD strap fed at its two ends only 1.15 mV (estimate)               I R L / 8
+drop along a VDD strap fed at its two ends only 0.65 mV (estimate)               I R L / 8
 =============================================== ================================ ================================
 
 The last row shows that a chip grid which crosses each strap at least near
@@ -211,21 +214,24 @@ the latest is the insertion delay that the specification holds to 2.00 ns
 and late derated arrivals at one pin. Both figures count from the clock port
 with the ``sg13g2_buf_4`` driver of the constraints. The last column is the
 sign-off's worst distance of a port register from the mean. The figures of
-the release run (runs record of release 1.0, commit c99b18f) are listed below
-in ns.
+the release run (commit bd113ca) are listed below in ns.
 
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 Clock        Corner   Sign-off  Earliest Latest   Register Register SRAM clock from  Port
                       mean                        mean     skew     register mean    registers
                                                                                      from mean
 ============ ======== ========= ======== ======== ======== ======== ================ =========
-``clk``      slow     1.784     1.692    1.924    1.783    0.232    -0.039 to +0.027 0.074
-``clk``      typical  1.149                                                          0.051
-``clk``      fast     0.799     0.752    0.918    0.798    0.166    -0.016 to +0.030 0.057
-``ring_clk`` slow     0.891     0.869    0.915    0.890    0.046                     0.025
-``ring_clk`` typical  0.565                                                          0.027
-``ring_clk`` fast     0.384     0.367    0.412    0.384    0.045                     0.029
+``clk``      slow     1.743     1.597    1.927    1.742    0.330    -0.135 to -0.012 0.082
+``clk``      typical  1.119                                                          0.061
+``clk``      fast     0.774     0.712    0.912    0.773    0.201    -0.053 to -0.012 0.054
+``ring_clk`` slow     0.866     0.838    0.883    0.866    0.045                     0.027
+``ring_clk`` typical  0.547                                                          0.018
+``ring_clk`` fast     0.369     0.356    0.380    0.369    0.024                     0.013
 ============ ======== ========= ======== ======== ======== ======== ================ =========
+
+Release 1.0 had a sign-off mean of 1.784 ns at slow and 0.799 ns at fast
+for ``clk``, so the port budgets that count from the mean moved by 0.04 ns
+or less. The Liberty views of 1.1 carry the new arrivals.
 
 The ``shift`` mode gives the same arrivals. The clock report covers only slow
 and fast. The Liberty views carry the clock trees as minimum and maximum
@@ -343,8 +349,8 @@ Every flip-flop is on one of ten chains stitched by placement. Chains 0 to 7
 hold ``clk`` registers and chains 8 and 9 hold ``ring_clk`` registers, so no
 chain crosses a domain and no lockup latch is needed. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]`` and moves one position per rising edge of
-its clock (interface, section 6). The chain lengths of the release run (runs
-record of release 1.0, commit c99b18f) are listed below.
+its clock (interface, section 6). The chain lengths of the release run
+(commit bd113ca), the same as in 1.0, are listed below.
 
 ======= ============== ==========
 Chain   Clock          Flip-flops
@@ -505,23 +511,30 @@ delivered Liberty views and the ``ring_clk`` arrival at each instance.
 Power is measured on the sustained workload of the testbench in the ``func``
 mode. Every figure is an estimate, because it is computed at the typical
 corner (1.20 V, 25 C) alone and the activity comes from a simulation without
-cell delays, which leaves out glitch power. The figures of the release run
-(runs record of release 1.0, commit c99b18f) are listed below. The total is
-split once by kind and once by group.
+cell delays, which leaves out glitch power. The figures of the release runs
+of 1.1 (commit bd113ca) and 1.0 (commit c99b18f) are listed below. The total
+is split once by kind and once by group.
 
-=========================== ============ ===================================
-Quantity                    Value        Split
-=========================== ============ ===================================
-total                       43.6 mW
-internal                    34.4 mW      by kind
-switching                   9.2 mW       by kind
-leakage                     0.009 mW     by kind
-clock network               24.4 mW      by group
-sequential                  16.2 mW      by group
-combinational               1.4 mW       by group
-SRAM macros                 1.5 mW       by group
-workload length             252.8 us     ``clk`` at 7.27 ns
-=========================== ============ ===================================
+=========================== ========= ========= ===================================
+Quantity                    1.1       1.0       Split
+=========================== ========= ========= ===================================
+total                       24.6 mW   43.6 mW
+internal                    19.1 mW   34.4 mW   by kind
+switching                   5.5 mW    9.2 mW    by kind
+leakage                     0.009 mW  0.009 mW  by kind
+clock network               11.5 mW   24.4 mW   by group
+sequential                  10.3 mW   16.2 mW   by group
+combinational               1.3 mW    1.4 mW    by group
+SRAM macros                 1.5 mW    1.5 mW    by group
+workload length             252.8 us  252.8 us  ``clk`` at 7.27 ns
+=========================== ========= ========= ===================================
+
+Release 1.1 clocks the back end's registers only in the cycles in which
+they can change (specification, section 10.4). The workload's rows hold few
+stripes, so the matcher's registers are clocked in 7.3% of the cycles. A
+workload with 128 stripes in every row keeps the matcher busy in up to 30%
+of the cycles and draws more, which was not measured. The power by unit is
+given in the runs record of the power recovery, section 6.
 
 The current per rail that follows from the total is given in section 2.
 
@@ -619,16 +632,22 @@ stand-alone constraint files is then read back in a session of its own with
 any warning while a file is read, on a register without a clock, and on a port
 without a delay or an endpoint left unconstrained.
 
-In the release run (runs record of release 1.0, commit c99b18f),
-``flow/handoff.tcl`` moved 428 setup and hold values in each Liberty view, by
-at most +0.272 ns at slow and +0.108 ns at fast. The largest difference
-between a Liberty view and the flat timing was -0.066 ns at slow (``ring_so``,
-latest clock to output) and +0.037 ns at fast (``scan_out[1]``, earliest clock
-to output). The check ended with the line below.
+In the release run (commit bd113ca), ``flow/handoff.tcl`` moved 428 setup
+and hold values in each Liberty view, by at most +0.282 ns at slow and
++0.111 ns at fast. The largest difference between a Liberty view and the
+flat timing was -0.075 ns at slow (``ring_so``, latest clock to output) and
++0.036 ns at fast (``scan_out[4]``, earliest clock to output). The check also
+holds the pin table to release 1.0's, line by line, so that 1.1 drops into
+the chip's floorplan in place of 1.0. It ended with the line below.
 
 ::
 
-   handoff check: 124 passed, 0 failed, 28 of 28 named items judged
+   handoff check: 125 passed, 0 failed, 29 of 29 named items judged
+
+The GDS is written without timestamps and each SPEF with a fixed
+``*DATE`` line, so two builds of one commit give views with the same
+SHA-256. The checksums of the release run's views are listed in the runs
+record of the power recovery, section 9.
 
 9. Not checked at block level
 =============================

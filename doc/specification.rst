@@ -907,8 +907,9 @@ block's TopMetal1 pins. The block's measured drop is computed with ideal
 supplies over the whole length of every TopMetal1 pin, so the lateral drop
 along a TopMetal1 strap between the chip's TopMetal2 crossings comes out of
 the block's remaining share. The chip must deliver the workload's current
-per rail, given below at the typical corner from the release run (runs
-record of release 1.0). The power and current are estimates, because the
+per rail, given below at the typical corner from the release run of
+release 1.1 (runs record of the power recovery). The power and current are
+estimates, because the
 activity comes from a simulation without cell delays.
 
 =============================== ============ =====================================
@@ -916,8 +917,8 @@ Quantity                        Value        Source
 =============================== ============ =====================================
 block share of the static drop  1% (12 mV)   per rail, VDD and VSS
 chip share of the static drop   2% (24 mV)   per rail, pads to the TopMetal1 pins
-power on the workload           43.6 mW      release run, typ, 1.20 V
-current per rail                36.3 mA      power over 1.20 V
+power on the workload           24.6 mW      release run, typ, 1.20 V
+current per rail                20.5 mA      power over 1.20 V
 measured block drop             0.08%        release run, worst of VDD and VSS
 =============================== ============ =====================================
 

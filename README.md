@@ -9,51 +9,77 @@ in IHP SG13G2 at 137.5 MHz with six single-port SRAM macros, and is controlled
 through a chained register ring on its own 20 MHz clock. The chip carries two
 instances, one per camera (integration notes, `doc/integration.rst`).
 
-![Routed design](runs/release_1_0.png)
+![Routed design](runs/release_1_1.png)
 
-Release 1.0 is commit c99b18f. `make signoff` on a fresh clone of it, with
-an empty build folder, rebuilt every stage from synthesis to GDS and the
-hand-off views, and the whole `signoff run` ended in SIGNOFF PASS in both
-modes at every corner, with every own check of the project passing. That run
-is the release run of `runs/release_1_0.rst`, and it gave every figure below
-unless the table names another run. Only SIGNOFF PASS counts as signed off.
+Release 1.1 is commit bd113ca. It lowers the power on the sustained
+workload from 43.6 mW to 24.6 mW at the typical corner, with the function,
+outline, pins, pin order and ring map of release 1.0. The back end's
+registers are clocked only when they can change (specification, section
+10.4), and the clock tree and ECO round were rebuilt around the new gates.
+Its release run, a `make signoff` on a fresh clone of bd113ca with an
+empty build folder, ended in SIGNOFF PASS (29 checks, the record and the
+30 mW power goal among them) with every own check passing (8 passed, 0
+failed). It is recorded in `runs/power_recovery.rst` and gave every 1.1
+figure below. Only SIGNOFF PASS counts as signed off.
 
-The RTL was frozen at commit d4bb291 (die 1,500.00 x 937.44 um). Two changes
-followed, each for a failing test: 385be64, the ring refuses an update while
-it still sees the core reset (design review, L3), and 4e89163, an empty row
-taken at its truncation edge gives one label and the overflow count of
-truncated rows saturates (design review, S1 and S2).
+Release 1.0 is commit 7986f0c, whose design inputs are those of c99b18f.
+c99b18f was first named as release 1.0, but its `runs/signoff.csv` still
+held the figures of an earlier run, because the release run had been made
+with `--record` and its record was committed only afterwards (eb27208). A
+clean clone of c99b18f therefore fails the record check on power and wire
+length. A fresh clone of 7986f0c, given the release run's build folder,
+ended in SIGNOFF PASS with the record check passing and every own check
+passing (`runs/power_recovery.rst`, section 1). A release is now made in
+three steps: a sign-off run with `--record` on the candidate's build (`SIGNOFF_RECORD=1 make signoff`), a
+commit of `runs/signoff.csv`, then `make signoff` without `--record` on a
+fresh clone of that commit with an empty build folder.
+
+The RTL was frozen at commit d4bb291 (die 1,500.00 x 937.44 um). Four
+changes followed. 385be64 makes the ring refuse an update while it still
+sees the core reset (design review, L3), and 4e89163 gives an empty row
+taken at its truncation edge one label and saturates the overflow count of
+truncated rows (design review, S1 and S2), each for a failing test.
+c73358a clocks the matcher, traceback, label output, pointer word and
+back-end read data registers only when they can change, for the power
+split of release 1.0 (design review, P1 to P4, G1 and G2), and 0b6a399
+puts the pointer requests on a clock gate of their own, for the clock tree
+(specification, section 12.4).
 
 ## Targets and results
 
-Each figure comes from the release run of c99b18f unless the last column
-names another run.
+The 1.1 column comes from the release run of bd113ca and the 1.0 column from
+release 1.0's release run (c99b18f, whose design 7986f0c carries).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput | one row per 1,024 cycles at 256 edges | 1,024 cycles per row, fewest edges 256 | signoff bench |
-| Labels against the model | bit for bit | 16 of 16 bench items pass, 12 runs | signoff bench |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 caught | signoff mutants |
-| Setup at slow, 7.27 ns | slack >= 0 | +0.179 ns | signoff slack |
-| Hold at fast | slack >= 0 | +0.070 ns (+0.169 ns at slow) | signoff slack |
-| Port skew | 2% of the period or 300 ps (500 ps with macros) | 0.074 ns | signoff clocks |
-| Clock pin slew at typical | at most 150 ps | 74 ps | signoff clocks |
-| Slew, load and fanout | Liberty's and the SDC's limits | met, worst macro input 0.563 ns for 0.595 at slow | signoff electrical |
-| Clock insertion and skew | 2.00 ns and 0.36 ns at each corner | 1.924 ns and 0.232 ns at slow, 0.918 ns and 0.166 ns at fast | `scripts/clock_report.sh` |
-| SRAM clock against the register mean | -0.30 to +0.15 ns | -0.039 to +0.027 ns at slow | `scripts/clock_report.sh` |
-| Cells | about 28,900 logic cells (specification, section 12.1) | 28,930 without buffers and ties, 36,452 with; 36,741 routed | signoff size, `scripts/cell_census.tcl` |
-| Outline | 1,500.00 x 937.44 um, frozen | 1,500.00 x 937.44 um (1,406,160 um2, goal at most 1,406,200) | signoff goals, `scripts/check_floorplan.tcl` |
-| Utilization | 52% at the start | 51.8% at floorplan, 63.7% routed | `scripts/check_floorplan.tcl` |
-| Pin order and sides | committed pin file | 65 north, 147 west, in order | `scripts/check_floorplan.tcl`, hand-off check |
-| Scan | 10 chains, one clock each, shift at 25 MHz | 8 x 364 on `clk`, 335 and 336 on `ring_clk`, every bit shifted | `scripts/scan_shift.sh` |
-| Reset, four-state | no unknown output after reset | none in 40 cycles (Icarus, RTL) | `scripts/reset_xcheck.sh` |
-| Ring crossing under resets | outcome of the specification, section 8.5 | 5,384 of 5,384 cases | `scripts/ring_reset.sh` |
-| Hand-off views | agree with flat timing within 0.10 ns | 124 items pass, largest difference 0.07 ns | `scripts/handoff_check.sh` |
-| Global route | no overflow | 0 | flow |
-| DRC, LVS, antennas | clean | clean, clean, clean | signoff drc, lvs, antenna |
-| Static IR drop | block's share 1% per rail (specification, section 12.3) | 0.08% (0.91 mV), supplies ideal at the TopMetal1 pins | signoff ir |
-| Power on the workload | | 43.6 mW at typ, 36.3 mA per rail (estimate) | signoff power |
+| Target | Specification | 1.1 | 1.0 | Source |
+|---|---|---|---|---|
+| Throughput | one row per 1,024 cycles at 256 edges | 1,024 cycles per row, fewest edges 256 | same | signoff bench |
+| Labels against the model | bit for bit | 16 of 16 bench items pass, 12 runs | same | signoff bench |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | same | signoff coverage |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 caught | same | signoff mutants |
+| Setup at slow, 7.27 ns | slack >= 0 | +0.030 ns | +0.179 ns | signoff slack |
+| Hold at fast | slack >= 0 | +0.037 ns (+0.105 ns at slow) | +0.070 ns (+0.169 ns at slow) | signoff slack |
+| Port skew | 2% of the period or 300 ps (500 ps with macros) | 0.082 ns | 0.074 ns | signoff clocks |
+| Clock pin slew at typical | at most 150 ps | 65 ps | 74 ps | signoff clocks |
+| Slew, load and fanout | Liberty's and the SDC's limits | met | met | signoff electrical |
+| Clock insertion and skew | 2.00 ns and 0.36 ns at each corner | 1.927 ns and 0.330 ns at slow, 0.912 ns and 0.201 ns at fast | 1.924 and 0.232 ns at slow, 0.918 and 0.166 ns at fast | `scripts/clock_report.sh` |
+| SRAM clock against the register mean | -0.30 to +0.15 ns | -0.135 to -0.012 ns at slow | -0.039 to +0.027 ns | `scripts/clock_report.sh` |
+| Cells | about 28,900 logic cells (specification, section 12.1) | 28,963 logic, 36,494 synthesized, 36,966 placed | 28,930, 36,452, 36,741 | signoff size, `scripts/cell_census.tcl` |
+| Outline | 1,500.00 x 937.44 um, frozen | 1,500.00 x 937.44 um | same | signoff goals, `scripts/check_floorplan.tcl` |
+| Utilization | 52% at the start | 51.8% at floorplan, 63.2% routed | 51.8%, 63.7% | `scripts/check_floorplan.tcl` |
+| Pin order and sides | release 1.0's pin table | 65 north, 147 west, every pin equal to 1.0's | committed pin file | `scripts/check_floorplan.tcl`, hand-off check |
+| Scan | 10 chains, one clock each, shift at 25 MHz | 8 x 364 on `clk`, 335 and 336 on `ring_clk`, every bit shifted | same | `scripts/scan_shift.sh` |
+| Reset, four-state | no unknown output after reset | none in 40 cycles (Icarus, RTL) | same | `scripts/reset_xcheck.sh` |
+| Ring crossing under resets | outcome of the specification, section 8.5 | 5,384 of 5,384 cases | same | `scripts/ring_reset.sh` |
+| Hand-off views | agree with flat timing within 0.10 ns | 125 items pass | 124 items pass | `scripts/handoff_check.sh` |
+| Global route | no overflow | 0 | 0 | flow |
+| DRC, LVS, antennas | clean | clean, clean, clean | same | signoff drc, lvs, antenna |
+| Static IR drop | block's share 1% per rail (specification, section 12.3) | 0.08% (1.01 mV) | 0.08% (0.91 mV) | signoff ir |
+| Power on the workload | at most 30.0 mW (goal of 1.1) | 24.6 mW at typ, 20.5 mA per rail (estimate) | 43.6 mW, 36.3 mA | signoff power, goals |
+
+Release 1.0 kept +0.179 ns of setup slack, and 1.1 keeps +0.030 ns. The
+worst paths of 1.1 are six recovery paths from the core reset synchronizer
+through the reset tree into the pointer read data registers. Every data
+path keeps +0.206 ns or more (`runs/power_recovery.rst`, section 7).
 
 ## Open and unchecked
 
@@ -76,14 +102,24 @@ with its reason.
 - The flow's own timing, on its extraction scaled by 1.12, reads the worst
   setup paths about 0.22 ns more pessimistic than the sign-off command.
 - The pointer difference of design review R8 is not observable at the ports.
-- The specification does not state the sampling window of `rst_n` against
-  `ring_clk`, and the bench keeps releases clear of ring edges.
+- Setup slack is +0.030 ns, below the +0.179 ns of release 1.0, on six
+  recovery paths of the core reset into the pointer read data registers.
+  Sizing the reset tree's 1x and 2x buffers to 4x in the ECO round gave
+  +0.190 ns on a working build, with timing, clocks and power checked only
+  (`runs/power_recovery.rst`, section 8). It is not in the flow of 1.1.
+- Register skew keeps 0.030 ns of its 0.36 ns limit at slow, against
+  0.128 ns in 1.0, because the gated branches arrive further apart.
+- The mutant that drops the reset of a broadcast group's penalty register
+  survives, in 1.0 and 1.1. The register is loaded from the settings at
+  every edge of the matcher's window before its first use, so no output
+  can show it.
+- The pointer word of step 0 holds no defined value, and a test port read
+  of it depends on earlier rows (specification, section 9.3).
+- The free-running registers of the front end, 8.2 mW in the edge unit,
+  are the next part of the power and were left as in 1.0.
 - A stall in which line starts keep coming while the truncated rows drain
   is not tested against the limit of 2,051 labels (specification, section
   10.3).
-- The latest clk register sits behind a channel leaf fed across the upper
-  macro row (0.40 ns for that stage), which the tree step leaves alone. It
-  is the next cause to remove if insertion must fall below 1.92 ns.
 
 ## Layout of the repository
 
@@ -91,6 +127,7 @@ with its reason.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/`, `tb/` | reference model and self-checking testbench, the generated ring map include |
+| `tests/` | stall sweep testbench beside the locked testbench |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Tcl flow by stage, pin order, ring map source, synthesis script, hand-off |
 | `scripts/` | the project's own checks, analysis scripts and the CI script |
@@ -116,8 +153,12 @@ and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make scan_shift`, `make clock_report`, `make ring_reset`, `make xcheck`, `make handoff_check` | the project's own checks one at a time |
 | `signoff run signoff/sld.toml --only lock,design,bench` | function checks alone |
 | `python3 scripts/worst_paths.py`, `python3 scripts/clock_tree.py` | worst paths from the sign-off reports, stages of the clk tree |
+| `POWER_DIR=build/signoff/sld POWER_SPLIT_OUT=DIR openroad -no_init -exit scripts/power_split.tcl` | the sign-off power split by unit, cell class, clk tree level and clock gate group |
+| `python3 scripts/power_compare.py BEFORE AFTER` | two power splits side by side |
 
-Stages rerun when the content of their inputs changes. `build/` may be a link
+The GDS and SPEF views carry no write time, so two builds of one commit
+give the same checksums. Stages rerun when the content of their inputs
+changes. `build/` may be a link
 to a cache folder. The flow uses 4 threads, and 8 for detailed routing.
 
 The project's own checks cover only what `signoff` does not measure: the scan
