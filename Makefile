@@ -18,7 +18,7 @@ RTL_FILES  = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 
 FLOW_COMMON := flow/lib.tcl flow/settings.tcl
 TIMING      := constraints/sld_func.sdc constraints/sld_common.sdc
-RESULTS     := ^(synth|floorplan|scan|stage|constraints|global placement|global route|after|detailed placement|placed|cts|post cts|routed|eco|extract|final|gds|handoff)
+RESULTS     := ^(synth|floorplan|scan|stage|reset tree|spares|constraints|global placement|global route|after|detailed placement|placed|cts|post cts|routed|eco|extract|final|gds|handoff)
 
 # stamp NAME, inputs
 define stamp
@@ -35,13 +35,15 @@ define run
 	@grep -E "$(RESULTS)" $(1) || true
 endef
 
-.PHONY: synth floorplan scan pdn global_place scan_stitch detail_place cts post_cts global_route detail_route eco final gds report check_floorplan flow_clean
+.PHONY: synth floorplan scan pdn global_place reset_tree spares scan_stitch detail_place cts post_cts global_route detail_route eco final gds report check_floorplan flow_clean
 
 synth:        $(FLOW)/synth.v
 floorplan:    $(FLOW)/floorplan.odb
 scan:         $(FLOW)/scan.odb
 pdn:          $(FLOW)/pdn.odb
 global_place: $(FLOW)/global_place.odb
+reset_tree:   $(FLOW)/reset_tree.odb
+spares:       $(FLOW)/spares.odb
 scan_stitch:  $(FLOW)/scan_stitch.odb
 detail_place: $(FLOW)/detail_place.odb
 cts:          $(FLOW)/cts.odb
@@ -90,7 +92,19 @@ $(FLOW)/global_place.hash: $(FLOW)/pdn.odb FORCE
 $(FLOW)/global_place.odb: $(FLOW)/global_place.hash
 	$(call run,$(FLOW)/global_place.log,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW)/scan_stitch.hash: $(FLOW)/global_place.odb FORCE
+$(FLOW)/reset_tree.hash: $(FLOW)/global_place.odb FORCE
+	$(call stamp,reset_tree,$< flow/reset_tree.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/reset_tree.odb: $(FLOW)/reset_tree.hash
+	$(call run,$(FLOW)/reset_tree.log,$(OPENROAD) flow/reset_tree.tcl)
+
+$(FLOW)/spares.hash: $(FLOW)/reset_tree.odb FORCE
+	$(call stamp,spares,$< flow/spares.tcl $(FLOW_COMMON))
+
+$(FLOW)/spares.odb: $(FLOW)/spares.hash
+	$(call run,$(FLOW)/spares.log,$(OPENROAD) flow/spares.tcl)
+
+$(FLOW)/scan_stitch.hash: $(FLOW)/spares.odb FORCE
 	$(call stamp,scan_stitch,$< flow/scan_stitch.tcl $(FLOW_COMMON))
 
 $(FLOW)/scan_stitch.odb: $(FLOW)/scan_stitch.hash
