@@ -84,6 +84,15 @@ set hold_margin         0.05
 set setup_margin        0.05
 
 # ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+# Buffers by level from the leaves up, each driving at most the kit's fanout
+# limit of 8. The trunk buffer beside the synchronizer drives the region tops.
+set reset_fanout        8
+set reset_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_trunk_buffer  sg13g2_buf_16
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set scan_chains_clk     8
