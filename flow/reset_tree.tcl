@@ -22,11 +22,12 @@ proc net_driver {net} {
 }
 
 proc trace_root {net} {
-    while 1 {
+    while {$net ne "NULL"} {
         set driver [net_driver $net]
         if {$driver eq "" || ![is_buffer [$driver getInst]]} { return $net }
         set net [[[$driver getInst] findITerm A] getNet]
     }
+    return ""
 }
 
 # Loads below a net through buffers, and the buffers passed
