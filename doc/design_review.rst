@@ -19,7 +19,11 @@ closure of the signed-off block added K1 to K6, which held for the flow, the
 hand-off and the documents. A reading of the power recovery plan of release
 1.1 against the requirements, the as-built specification and the release
 record added P1 to P4, and a reading of the changed specification of its
-clock gates added the G cases. The specification carries each fix. The
+clock gates added the G cases. A reading of the plan of release 1.2 (reset
+distribution, skew margin, spare cells, the chip's peak current and the
+drain of truncated rows under line starts) against the requirements, the
+as-built specification, the release 1.1 record and the flow added H1 to H5,
+and the bench written for the drain added D1. The specification carries each fix. The
 testbench runs are named
 by their plusargs (``test=NAME``).
 
@@ -365,3 +369,71 @@ run that covers it.
        truncations, resets and test port sessions.
      - the locked bench and the stall sweep bench, which compare every label
        with the model
+   * - H1
+     - The peak workload's power taken like the workload power, averaged over
+       the whole run, hides the peak. A stream of 128-stripe rows averages to
+       about 26 mW, while each forward pass draws an estimated 35 to 38 mW
+       for microseconds, which decoupling cannot bridge. The chip's grid and
+       pads would be sized too small, and the drop would be taken at the
+       averaged power.
+     - high
+     - The peak configuration sets a power window over the forward pass of a
+       128-stripe row and a second one over whole steady rows. The static
+       drop is taken at the forward-pass power, and the chip is sized on it
+       for both instances at once. The peak run is a bench of its own beside
+       the locked one, with its own design file, because the locked bench
+       already holds twelve runs.
+     - power and drop of the peak configuration on the release database
+   * - H2
+     - Spare scan flip-flops with a tied clock, kept off the chains, stop the
+       chain stitcher, which traces every scan flip-flop's clock, and skipping
+       them fails the floorplan check's and the scan shift check's count of
+       flip-flops on chains.
+     - high
+     - Each group's spare flip-flops are clocked through a spare clock gate
+       whose functional enable is tied low and whose test enable is
+       ``scan_en``, and they are stitched into their region's chain.
+     - scan shift check over all flip-flops in the release run
+   * - H3
+     - A failing drain test kept as a listed miss would fail the bench check
+       and stop the mutant count, while the release asks for SIGNOFF PASS
+       with mutant figures no lower than 1.1's.
+     - medium
+     - A failing drain test is fixed in the RTL, specification first, with
+       the test unchanged. Only if that fix cannot land may the release end
+       in SIGNOFF OPEN with that bench and the mutants as its only open rows.
+     - the drain bench in the release run (it passed on its first runs, so
+       no fix was needed)
+   * - H4
+     - Copies of the synchronizer's second stage by region would be fed by
+       one first stage, which may feed only the next stage. The copies would
+       sample a possibly metastable first stage over up to a millimetre of
+       wire, and two regions could leave reset one edge apart.
+     - high
+     - One complete two-stage synchronizer per domain stays. The reset is
+       distributed by a buffer tree built by region after global placement
+       (specification, section 12.5), so no register copy and no extra
+       release edge was needed.
+     - crossing check, reset sweeps and the first-cycle run of the release
+       run, and the tree's recovery and removal slack
+   * - H5
+     - Spare cells listed under the inserted-cell entry remove no spare from
+       the equivalence check, and an entry that keeps one value in every mode
+       can fail the constrained check.
+     - medium
+     - The spares have no entry in the sign-off configuration. The spare
+       logic cells carry dont_touch, the spare flip-flops stay free for the
+       tree builder, and each repair step is followed by a check that every
+       spare is still present and tied.
+     - spare cell list of the release run against the specification's count
+   * - D1
+     - No test had held ``label_ready`` low past the four-entry list into the
+       saturated overflow count and then drained the truncated rows in bursts
+       while line starts kept arriving. Section 10.3 did not say what a row
+       truncated with the count saturated and the list not full gives.
+     - medium
+     - Section 10.3 states that such a row gives no end-of-row label, as
+       section 13.2 implies, and that more than 2,051 rows can be reported
+       when line starts continue during the drain.
+     - drain bench (``tests/sld_drain_tb.sv``), three seeds, each label
+       against the model

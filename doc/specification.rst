@@ -663,10 +663,14 @@ reaches the banks, one edge before ``trunc_valid`` rises. A row that the back
 end takes at that edge gives only its truncated-row label. This holds for a row without stripes too, whose
 pending empty-row label is discarded even though the back end is idle.
 
-The overflow count saturates at 2,047. A row truncated while the list is full and the count
-holds 2,047 rows gives no end-of-row label. A stall without line starts
-while the labels drain therefore reports at most 2,051 truncated rows, four
-with their row numbers and 2,047 as row 2,047. A listed row numbered 2,047
+The overflow count saturates at 2,047. A row truncated while the count
+holds 2,047 rows gives no end-of-row label, whether or not the list has
+room, because every truncation goes to the count while it holds rows
+(section 13.2). A stall without line starts while the labels drain
+therefore reports at most 2,051 truncated rows, four with their row numbers
+and 2,047 as row 2,047. When line starts keep arriving during the drain,
+each counted label that leaves makes room for one more counted row, so more
+than 2,051 rows can be reported in all. A listed row numbered 2,047
 looks the same as an overflow label. The truncated-rows flag is
 1 from the first truncation of the stall, so it is always set when rows went
 unlabelled, and the row numbers of the next decoded rows show how many rows
@@ -988,6 +992,71 @@ register skew, each clock                   at most 0.36 ns      5% of the ``clk
 macro clock pins against the register mean  -0.30 to +0.15 ns    a late macro clock cuts
                                                                  the read path
 =========================================== ==================== ========================
+
+12.5 Reset distribution
+-----------------------
+
+Each reset has one two-stage synchronizer in its own domain, at the west
+edge beside the reset pins (section 3.3). Its output is the OR of the second
+stage and ``test_mode``, and that gate drives the tree. The two synchronizers
+that carry a reset into the other domain drive fewer than eight loads each
+and have no tree. The loads of the two trees are listed below.
+
+=========== ============ ============================== ========================
+Reset       Clock        Loads north of the upper row   Loads in and beside the
+                                                        channel
+=========== ============ ============================== ========================
+core        ``clk``      2,342                          570
+ring        ``ring_clk`` 667                            0
+=========== ============ ============================== ========================
+
+The trees are built in a flow stage of their own after global placement,
+ahead of the spare cells, the scan chains and detailed placement, so that
+the placer legalizes their buffers and the clock tree and timing repair see
+them. The stage first removes the buffers that timing-driven placement left
+on the reset nets. In release 1.1 these were chains of up to ten 1x and 2x
+buffers, which held the worst recovery slack of the block (+0.030 ns at slow).
+
+The loads of each region are split across the wider side of their bounding
+box, in parts of whole clusters, until every cluster holds at most eight
+loads, the kit's fanout limit. Each cluster gets a buffer at its centroid,
+and the buffers of one level are clustered the same way for the next. A
+buffer whose centroid falls inside a macro or its halo moves to the nearest
+side outside it. The regions are split at the middle of the upper macro
+row, so that only the trunk crosses the row, once for each region top, and
+it does so through a gap. The levels are listed below.
+
+========= ========= ========================================== =========
+Level     Cell      Core tree                                  Ring tree
+========= ========= ========================================== =========
+leaf      buf_4     293 north, 72 south                        84
+level 1   buf_8     37 north, 9 south                          11
+level 2   buf_16    5 north, 2 south                           2
+trunk     buf_16    1, beside the synchronizer                 1
+========= ========= ========================================== =========
+
+Every reset pin is therefore four buffers from its synchronizer. Later
+repair steps may resize a tree buffer, and the ECO round may trim one on
+extracted parasitics, but no step rebuilds the tree. The stage checks that
+every load reaches the synchronizer again through the new buffers.
+
+Every core register must leave reset at the same edge, because the memory
+and the back end exchange one-cycle pulses. The tree is therefore held to
+the recovery and removal targets below at both corners, with extracted
+parasitics, and the sign-off timing includes both checks.
+
+===================================== =================== ==================================
+Target                                Value               Reason
+===================================== =================== ==================================
+recovery slack at slow                at least +1.00 ns   one release edge for every register
+removal slack at fast                 at least +0.10 ns   hold-like check, 50 ps uncertainty
+fanout of each tree net               at most 8           the kit's limit
+===================================== =================== ==================================
+
+``test_mode`` is a constant in both sign-off modes. In ``shift`` it is 1, so
+the OR at the root holds the tree released and ``rst_n`` reaches neither the
+synchronizer's clear nor the tree, and the shift mode has no reset path to
+time. In ``func`` it is 0 and the tree carries the synchronizer's output.
 
 13. Unit boundaries
 ===================

@@ -196,6 +196,7 @@ dict for {root_name pins} $roots {
             if {[region_of $y] eq $region} { lappend level [list $iterm $x $y] }
         }
         if {![llength $level]} continue
+        lappend counts "$region [llength $level] loads"
         set depth 0
         while {[llength $level] > $reset_fanout || $depth == 0} {
             set master [lindex $reset_buffers [expr {min($depth, [llength $reset_buffers] - 1)}]]

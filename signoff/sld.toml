@@ -126,6 +126,18 @@ timescale = "1ns/1ps"
 plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
 
 # ============================================================================
+# Drain of truncated rows
+# ============================================================================
+# Stalls past the truncated-row list and the saturated count, drained in
+# bursts with and without line starts, with settings updates held across.
+[[extra_bench]]
+top       = "sld_drain_tb"
+files     = ["model/sld_model_pkg.sv", "tb/sld_tb_pkg.sv", "tests/sld_drain_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
+
+# ============================================================================
 # Goals
 # ============================================================================
 # Power on the sustained workload at typical, 31% below release 1.0's
