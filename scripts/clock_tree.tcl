@@ -10,14 +10,19 @@ set db_file   [setting TREE_DB   build/flow/final.odb]
 set spef_file [setting TREE_SPEF build/flow/final_slow.spef]
 set out_file  [setting TREE_OUT  build/clock_tree/arrivals_slow.tsv]
 
+# TREE_SPEF=placement estimates the parasitics of an unrouted stage.
 foreach file [list $db_file $spef_file] {
-    if {![file exists $file]} { error "clock tree: $file is missing" }
+    if {$file ne "placement" && ![file exists $file]} { error "clock tree: $file is missing" }
 }
 set corner_files [dict filter $corner_files key slow]
 read_kit
 read_db $db_file
 read_timing 1
-read_spef $spef_file
+if {$spef_file eq "placement"} {
+    estimate_parasitics -placement
+} else {
+    read_spef $spef_file
+}
 set_propagated_clock [all_clocks]
 
 # Each stage is a cell between the clock port and the pin, with its output arrival
