@@ -45,6 +45,23 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Branch latencies of clk on extracted parasitics
+# ----------------------------------------------------------------------------
+# A clock gate or free leaf whose registers come more than 0.08 ns from the
+# register mean is planned to move to a tree net nearby whose arrival suits
+# it, so that late branches come earlier instead of every other branch being
+# delayed to them. The leaves below are judged on the arrivals that the moves
+# are expected to give. The moves are made after repair, because a
+# connection changed by hand leaves the parasitics inconsistent for the timer.
+set branch_moves [plan_clock_branches clk "eco $to_stage" 0.08 250 0.0004 $clock_cluster_size]
+set branch_change [dict create]
+foreach move $branch_moves {
+    lassign $move input net change pins
+    foreach pin $pins { dict set branch_change [get_full_name [get_pins [$pin getName]]] $change }
+}
+puts "eco $to_stage: [llength $branch_moves] clock branch roots planned to move"
+
+# ----------------------------------------------------------------------------
 # Early leaves of clk on extracted parasitics
 # ----------------------------------------------------------------------------
 # The tree step judges the arrivals on placement parasitics, which read their
@@ -58,7 +75,9 @@ set leaf_delay   0.20
 set far_leaves   0
 set arrivals [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
-    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    set name [get_full_name $pin]
+    set change [expr {[dict exists $branch_change $name] ? [dict get $branch_change $name] : 0.0}]
+    dict set arrivals $name [expr {[get_property $pin arrival_max_rise] + $change}]
 }
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
@@ -210,6 +229,12 @@ repair_timing -setup -skip_buffering -setup_margin $eco_setup_margin -repair_tns
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 set dirty_nets {}
+foreach move $branch_moves {
+    lassign $move input net
+    lappend dirty_nets [[$input getNet] getName] [$net getName]
+    $input disconnect
+    $input connect $net
+}
 foreach {inst net} $macro_moves {
     lappend dirty_nets [[[$inst findITerm A_CLK] getNet] getName] [$net getName]
     foreach pin {A_CLK A_BIST_CLK} {
