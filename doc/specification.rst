@@ -989,6 +989,129 @@ macro clock pins against the register mean  -0.30 to +0.15 ns    a late macro cl
                                                                  the read path
 =========================================== ==================== ========================
 
+12.6 Spare cells
+----------------
+
+The block carries 25 groups of spare cells, so that a later fix can be made
+in the metal layers alone. Every group holds the same 23 cells and its own
+tie cells, placed together, and the groups are spread over the standard-cell
+regions. The cells of one group are listed below.
+
+================== ===================== ===== ==========================================
+Kind               Cell                  Count Inputs
+================== ===================== ===== ==========================================
+``nand2``          ``sg13g2_nand2_1``    4     tied low
+``nor2``           ``sg13g2_nor2_1``     4     tied low
+``aoi21``          ``sg13g2_a21oi_1``    2     tied low
+``oai21``          ``sg13g2_o21ai_1``    2     tied low
+``inv``            ``sg13g2_inv_1``      3     tied low
+``inv4``           ``sg13g2_inv_4``      1     tied low
+``buf``            ``sg13g2_buf_1``      2     tied low
+``buf4``           ``sg13g2_buf_4``      1     tied low
+``mux2``           ``sg13g2_mux2_1``     1     tied low
+``flop``           ``sg13g2_sdfrbpq_1``  2     D low, RESET_B high, CLK from the group's
+                                               gate, SCD and SCE on the scan chain
+``gate``           ``sg13g2_slgcp_1``    1     CLK on ``clk``, SCE on ``scan_en``, GATE
+                                               from the first flip-flop's Q
+``tie_low``        ``sg13g2_tielo``      5     drives 8 inputs each
+``tie_high``       ``sg13g2_tiehi``      1     drives the two RESET_B pins
+================== ===================== ===== ==========================================
+
+A cell is named ``spare_REGION_N_KIND_I`` after its region, its group N and
+its kind, counted from 0 (``spare_back_end_2_nand2_0``). The regions are
+found from the placed registers, whose names keep their RTL hierarchy. The
+groups by region are listed below, with the register names that define each
+region and the number of its registers at global placement of release 1.1.
+
+============== ================================================== ========= ====== ===========
+Region         Defined by                                         Registers Groups Spare cells
+============== ================================================== ========= ====== ===========
+edge unit      ``u_edge_unit``                                    720       6      138
+code unit      ``u_code_unit``                                    239       2      46
+column array   ``u_back_end.gen_column``, ``u_back_end.costs``    1,186     8      184
+back end       every other ``u_back_end``                         356       5      115
+channel        ``u_memory``, ``u_test_port`` and the top level,   463       4      92
+               between the two macro rows
+total                                                             2,964     25     575
+============== ================================================== ========= ====== ===========
+
+The remaining 619 registers (the ring, the settings copies, the label and
+port registers outside the channel) carry names of the top level and lie
+among the regions above, so their nearest groups serve them.
+
+Four fixes followed the RTL freeze: L3 (385be64, ``sld_ring``), S1 and S2
+(4e89163, ``sld_back_end``) and the read data gates that G1 describes
+(c73358a, ``sld_memory``, text in b3fab48). Each changed module was first
+synthesized alone before and after its commit with the settings of
+``flow/synth.tcl`` (library, dont-use list, ABC script and register names),
+with its hierarchy kept, and its cells were counted without buffers and tie
+cells. That difference does not measure the fix, because ABC maps the
+multiplexers of the ring's 327 update registers in another form once the
+polarity of their enable changes. The changed logic was therefore synthesized alone with the
+same settings, as a module whose inputs are the signals that existed before
+the change and whose outputs are the changed signals. This patch is what a
+metal-only fix needs from the spares. Both counts are listed below.
+
+========= ========= ================ ========================= ====== =====================================
+Fix       Commit    Module           Whole module, before and  Patch  Cells of the patch
+                                     after
+========= ========= ================ ========================= ====== =====================================
+L3        385be64   ``sld_ring``     3,283 and 2,663 (-620)    8      4 inverters, 4 NAND2
+S1, S2    4e89163   ``sld_back_end`` 24,336 and 24,339 (+3)    34     13 inverters, 17 NAND2, 1 NAND3,
+                                                                      2 NOR2, 1 NOR3 (S1 is a reconnection)
+G1        c73358a   ``sld_memory``   1,139 and 1,151 (+12)     12     2 clock gates, 4 NAND2, 2 NAND3,
+                                                                      2 OAI21, 1 A21O, 1 inverter
+total                                                          54
+========= ========= ================ ========================= ====== =====================================
+
+The four fixes needed 54 cells, of which about three quarters are inverters
+and NAND gates, two are clock gates and none is a flip-flop. The spares are
+sized at about 2% of the block. The 575 spare cells are 2.0% of the 28,963
+logic cells of release 1.1, and with their 150 tie cells the block gains 725
+cells, 2.0% of its 36,966 placed cells. That is ten times what the fixes
+after freeze needed. A fix of L3's size fits one group, G1 takes two for its
+two clock gates, and a fix of S2's size takes two or more groups of its
+region, so every region has at least two. The groups follow the registers of each region, except that two
+are moved from the column array to the back end, because the 1,186 column
+registers are 32 copies of one module and two of the four fixes fell in the
+back end.
+
+The stage ``flow/spares.tcl`` creates the groups after global placement. The
+registers of a region are cut into bands of equal count from north to south,
+as many as the region's shape asks for, and each band into slices of equal
+count from west to east. A group is placed in rows of about 40 um around the
+median register of its slice, and the detailed placer legalizes it.
+
+Every input of the spare logic and the D input of each spare flip-flop are
+tied low, and RESET_B high, by the group's tie cells, which drive at most 8
+pins each because of the kit's fanout limit of 8. A fix that uses a spare
+flip-flop connects its RESET_B to the synchronized reset of its domain.
+
+Every spare flip-flop is on a scan chain (section 3.2). The two flip-flops of
+a group are clocked through the group's clock gate, whose CLK is on the
+``clk`` tree like every gate of the block and whose SCE is ``scan_en``.
+``flow/scan_stitch.tcl`` traces their clock through the gate to ``clk`` and
+stitches them into the chain of their place, so they shift in ``shift`` and
+the eight ``clk`` chains hold 370 or 371 registers. The gate's functional
+enable (GATE) is the Q output of the group's first flip-flop, whose D is tied
+low, so the gate passes at most one edge after power-up, which loads 0, and
+the group takes no further edge in ``func``. GATE is not tied low, because
+the timer then takes the gated clock as constant 0 in every mode, ``shift``
+too, and the chain pins that follow the 50 spare flip-flops had no launching
+clock (50 unconstrained endpoints in the flow's check of the detailed
+placement).
+
+The spare logic cells and the tie cells carry dont_touch, so that no repair
+step resizes, buffers or removes them. The flip-flops and the gates do not,
+because the tree builder reconnects their clock pins and stops on a
+dont_touch cell (ODB-0370). After detailed placement, after the tree, after
+global route, after the ECO round and in the final step, the flow stops
+unless every spare of the tables above is present with its cell, every tied
+input is still on a tie cell of its polarity, and the flip-flops and gates
+are still on their gate, chain, ``clk`` and ``scan_en`` nets. The spares need
+no entry in the sign-off configuration. ``make handoff`` lists them with
+their places (integration notes, section 8).
+
 13. Unit boundaries
 ===================
 
