@@ -34,4 +34,5 @@ report_slack "detailed placement:"
 check_constraints
 report_design_area
 
+check_spares
 save_stage detail_place

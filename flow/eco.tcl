@@ -274,4 +274,5 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 if {![design_is_routed]} { error "the ECO route left unrouted nets" }
+check_spares
 save_stage $to_stage

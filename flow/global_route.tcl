@@ -58,4 +58,5 @@ estimate_parasitics -global_routing
 report_slack "global route final:"
 check_constraints
 write_guides $flow_dir/route.guide
+check_spares
 save_stage global_route

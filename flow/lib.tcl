@@ -227,3 +227,144 @@ proc cell_area_um2 {} {
     }
     return [list $cells $macros]
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups by region and the cells of one group (specification, section 12.6)
+set spare_groups {
+    edge_unit     6
+    code_unit     2
+    column_array  8
+    back_end      5
+    channel       4
+}
+set spare_cells {
+    nand2  sg13g2_nand2_1    4
+    nor2   sg13g2_nor2_1     4
+    aoi21  sg13g2_a21oi_1    2
+    oai21  sg13g2_o21ai_1    2
+    inv    sg13g2_inv_1      3
+    inv4   sg13g2_inv_4      1
+    buf    sg13g2_buf_1      2
+    buf4   sg13g2_buf_4      1
+    mux2   sg13g2_mux2_1     1
+    flop   sg13g2_sdfrbpq_1  2
+    gate   sg13g2_slgcp_1    1
+}
+set spare_tie_loads 8
+
+# The pin or port that drives a net, seen through buffers and delay cells
+proc spare_source {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return [list none ""] }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+            return [list pin $driver]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list none ""]
+}
+
+# Every spare of the table present with its master, every input still on its
+# tie cell, the flip-flops on a chain behind their group's gate, and
+# dont_touch on the logic and the tie cells.
+proc check_spares {} {
+    global spare_groups spare_cells
+    set block [ord::get_db_block]
+    set problems {}
+    set found 0
+
+    foreach {region groups} $spare_groups {
+        for {set group 0} {$group < $groups} {incr group} {
+            set prefix spare_${region}_$group
+            foreach {kind master count} $spare_cells {
+                for {set i 0} {$i < $count} {incr i} {
+                    set name ${prefix}_${kind}_$i
+                    set inst [$block findInst $name]
+                    if {$inst eq "NULL"} {
+                        lappend problems "$name is missing"
+                        continue
+                    }
+                    incr found
+                    if {[[$inst getMaster] getName] ne $master} {
+                        lappend problems "$name is [[$inst getMaster] getName], not $master"
+                        continue
+                    }
+                    set free [expr {$kind in {flop gate}}]
+                    if {[$inst isDoNotTouch] == $free} {
+                        lappend problems "$name has dont_touch [$inst isDoNotTouch]"
+                    }
+
+                    foreach iterm [$inst getITerms] {
+                        if {![$iterm isInputSignal]} continue
+                        set pin [[$iterm getMTerm] getName]
+                        set net [$iterm getNet]
+                        switch -- $kind/$pin {
+                            flop/RESET_B { set expected tie_high }
+                            flop/SCE - gate/SCE { set expected {port scan_en} }
+                            gate/CLK     { set expected {port clk} }
+                            flop/CLK     { set expected [list pin ${prefix}_gate_0 GCLK] }
+                            gate/GATE    { set expected [list pin ${prefix}_flop_0 Q] }
+                            flop/SCD     { set expected chain }
+                            default      { set expected tie_low }
+                        }
+                        if {$expected in {tie_low tie_high}} {
+                            set tie [expr {$expected eq "tie_low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+                            set driver ""
+                            if {$net ne "NULL"} {
+                                foreach other [$net getITerms] {
+                                    if {[$other isOutputSignal]} { set driver [[$other getInst] getMaster] }
+                                }
+                            }
+                            if {$driver eq "" || [$driver getName] ne $tie || [llength [$net getBTerms]]} {
+                                lappend problems "$name/$pin is not on a $tie net"
+                            }
+                            continue
+                        }
+                        lassign [spare_source $net] source driver
+                        switch -- [lindex $expected 0] {
+                            port {
+                                set ok [expr {$source eq "port" && $driver eq [lindex $expected 1]}]
+                            }
+                            pin {
+                                set ok [expr {$source eq "pin" && [[$driver getInst] getName] eq [lindex $expected 1]
+                                    && [[$driver getMTerm] getName] eq [lindex $expected 2]}]
+                            }
+                            chain {
+                                set ok [expr {($source eq "port" && [string match scan_in* $driver])
+                                    || ($source eq "pin" && [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]])}]
+                            }
+                        }
+                        if {!$ok} {
+                            switch -- [lindex $expected 0] {
+                                port  { set wanted "port [lindex $expected 1]" }
+                                pin   { set wanted [join [lrange $expected 1 2] /] }
+                                chain { set wanted "a scan chain" }
+                            }
+                            lappend problems "$name/$pin is not on $wanted"
+                        }
+                    }
+                }
+            }
+        }
+    }
+
+    set named 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} { incr named }
+    }
+    if {$named != $found} { lappend problems "$named spare cells in the database, $found in the table" }
+
+    if {[llength $problems]} {
+        set more [expr {[llength $problems] > 5 ? ", and [expr {[llength $problems] - 5}] more" : ""}]
+        error "check_spares: [join [lrange $problems 0 4] {; }]$more"
+    }
+    puts "spares: $found spare cells present, inputs tied, flip-flops on their chains and gates"
+}

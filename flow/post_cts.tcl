@@ -23,4 +23,5 @@ estimate_parasitics -placement
 report_slack "post cts:"
 check_constraints
 
+check_spares
 save_stage post_cts
