@@ -213,7 +213,7 @@ HANDOFF_INPUT  = $(FLOW)/final.odb $(wildcard $(FLOW)/final*.spef) flow/handoff.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,sld_slow.lib sld.lef sld.v sld_pg.v sld_func.sdc sld_shift.sdc sld_common.sdc)
 HANDOFF_SDC   := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/sld_$(mode)_$(corner).sdc))
 
-HANDOFF_TABLES := $(addprefix $(HANDOFF)/,sld_pins.csv sld_ring_map.csv)
+HANDOFF_TABLES := $(addprefix $(HANDOFF)/,sld_pins.csv sld_ring_map.csv sld_spares.csv)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) $(HANDOFF)/sld_fast.lib $(HANDOFF_SDC) $(HANDOFF)/sld.gds $(HANDOFF)/sld.spef $(HANDOFF_TABLES)
@@ -253,6 +253,10 @@ $(HANDOFF)/sld.spef: $(FLOW)/final.odb
 $(HANDOFF)/sld_pins.csv: $(FLOW)/final.odb flow/pin_order.tcl flow/sld.pins $(FLOW_COMMON)
 	@mkdir -p $(HANDOFF)
 	$(call run,$(HANDOFF)/pins.log,env PIN_ORDER_DB=$(FLOW)/final.odb PIN_ORDER_CSV=$@ $(OPENROAD) flow/pin_order.tcl)
+
+$(HANDOFF)/sld_spares.csv: $(FLOW)/final.odb flow/spare_list.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF)
+	$(call run,$(HANDOFF)/spares.log,env SPARE_LIST_DB=$(FLOW)/final.odb SPARE_LIST_CSV=$@ $(OPENROAD) flow/spare_list.tcl)
 
 # The testbench reads the ring through the include, so a stale include stops
 # the hand-off.
