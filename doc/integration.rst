@@ -615,6 +615,10 @@ libraries and parasitics loaded. The views are listed below.
      - ``make handoff``
      - Ring map, one row per position (section 6.2).
      -
+   * - ``sld_spares.csv``
+     - ``make handoff``
+     - Spare cells and their tie cells with their places (section 8.1).
+     -
 
 The project reads the views back with ``scripts/handoff_check.sh``, which
 ``make signoff`` runs after the sign-off command and ``make handoff_check``
@@ -648,6 +652,54 @@ The GDS is written without timestamps and each SPEF with a fixed
 ``*DATE`` line, so two builds of one commit give views with the same
 SHA-256. The checksums of the release run's views are listed in the runs
 record of the power recovery, section 9.
+
+8.1 Spare cells
+---------------
+
+The block carries 25 groups of spare cells for a fix in the metal layers
+alone (specification, section 12.6). Each group holds four NAND2, four
+NOR2, two AOI21, two OAI21, four inverters, three buffers, one 2:1
+multiplexer, two scan flip-flops with reset and one clock gate with test
+enable, 23 cells in all, beside five tie-low cells and one tie-high cell.
+The inputs of the spare logic are tied low, and the spare logic and its tie
+cells carry dont_touch. The spare flip-flops are on the ``clk`` scan chains
+and shift with them. In ``func`` they are clocked through their group's gate,
+which passes at most one edge after power-up. The groups by region are
+listed below.
+
+============== ================================================ ====== =========== =========
+Region         Place                                            Groups Spare cells Tie cells
+============== ================================================ ====== =========== =========
+edge unit      four along the north edge, two further south     6      138         36
+code unit      above the upper macro row, middle and east       2      46          12
+column array   two rows across the middle of the die            8      184         48
+back end       one row across the middle to the east edge       5      115         30
+channel        between the two macro rows                       4      92          24
+total                                                           25     575         150
+============== ================================================ ====== =========== =========
+
+A fix connects the inputs of the spares that it uses in place of their tie
+connections. A fix that uses a spare flip-flop also connects its RESET_B to
+the synchronized reset of its domain, and the flip-flop stays on its chain.
+
+``make handoff`` writes the spare list ``build/handoff/sld_spares.csv`` with
+``flow/spare_list.tcl`` from the final routed database. It has one row per
+spare cell and tie cell, 725 rows, by region and group. The script first
+runs the flow's spare check and writes no table when a spare is missing, has
+another cell, or has an input off its tie cell, chain or gate. The columns
+are listed below.
+
+=============== ==============================================================
+Column          Content
+=============== ==============================================================
+``name``        instance name, ``spare_REGION_N_KIND_I`` (``spare_channel_3_mux2_0``)
+``master``      kit cell, ``sg13g2_tielo`` and ``sg13g2_tiehi`` for the tie cells
+``x_um``        lower left corner of the placed cell, from the south-west corner of the die
+``y_um``        lower left corner of the placed cell, from the south-west corner of the die
+``orientation`` placement orientation, ``R0`` or ``MX``
+``region``      ``edge_unit``, ``code_unit``, ``column_array``, ``back_end`` or ``channel``
+``group``       group within its region, from 0
+=============== ==============================================================
 
 9. Not checked at block level
 =============================

@@ -1110,7 +1110,7 @@ unless every spare of the tables above is present with its cell, every tied
 input is still on a tie cell of its polarity, and the flip-flops and gates
 are still on their gate, chain, ``clk`` and ``scan_en`` nets. The spares need
 no entry in the sign-off configuration. ``make handoff`` lists them with
-their places (integration notes, section 8).
+their places (integration notes, section 8.1).
 
 13. Unit boundaries
 ===================
