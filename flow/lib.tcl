@@ -297,45 +297,53 @@ proc route_crosses_macro {x0 y0 x1 y1} {
     return [expr {$low ne "" && min($y0, $y1) < $low && max($y0, $y1) > $high}]
 }
 
-# Each branch root of a clock, a clock gate or a buffer of the free tree that
-# drives registers, whose registers' mean arrival lies more than window from
-# the mean of every register is planned to move its clock input to the inner
-# net of the free tree within span um, on its side of the macros, that
-# brings that mean nearest the register mean. Arrivals are the timer's at
+# Each branch root of a clock, a clock gate or a buffer that drives
+# registers, whose registers' mean arrival lies more than window from the
+# mean of every register is planned to move its clock input to the inner net
+# of its own tree (the free tree, or the tree below the same gate) within
+# span um, on its side of the macros, that brings that mean nearest the
+# register mean. Arrivals are the timer's at
 # the time of the call, and a new wire is estimated at wire_delay ns per um.
 # Nothing is changed here. The result lists each move as the input pin, the
 # net that it joins, the expected change of its arrival and its registers.
 proc plan_clock_branches {clock label window span wire_delay fanout} {
     set block [ord::get_db_block]
 
-    # Free tree, reached from the port through buffers alone
-    set free_nets {}
-    set pending [list [[$block findBTerm $clock] getNet]]
+    # Tree nets by domain: the free tree, reached from the port through
+    # buffers alone, and the tree below each clock gate
+    set domains [dict create]
+    set pending [list [list [[$block findBTerm $clock] getNet] free]]
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net domain
         set pending [lrange $pending 1 end]
-        lappend free_nets $net
+        dict set domains $net $domain
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend pending [[$inst findITerm X] getNet] }
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend pending [list [[$inst findITerm X] getNet] $domain]
+            } elseif {[string match sg13g2_slgcp* $master] && $domain eq "free"} {
+                lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+            }
         }
     }
 
+    # Branch roots: clock gates, and buffers that drive registers
     set roots {}
-    foreach net $free_nets {
+    dict for {net domain} $domains {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match sg13g2_slgcp* $master]} {
-                lappend roots [list $iterm [branch_registers [[$inst findITerm GCLK] getNet]]]
+                lappend roots [list $iterm [branch_registers [[$inst findITerm GCLK] getNet]] $domain]
             } elseif {[string match sg13g2_buf_* $master]} {
                 set direct 0
                 foreach load [[[$inst findITerm X] getNet] getITerms] {
                     if {![$load isOutputSignal] && [is_register [$load getInst]]} { set direct 1 }
                 }
-                if {$direct} { lappend roots [list $iterm [branch_registers [[$inst findITerm X] getNet]]] }
+                if {$direct} { lappend roots [list $iterm [branch_registers [[$inst findITerm X] getNet]] $domain] }
             }
         }
     }
@@ -350,7 +358,7 @@ proc plan_clock_branches {clock label window span wire_delay fanout} {
     # and never below a root that has moved, whose arrivals are no longer
     # those read here.
     set room [dict create]
-    foreach net $free_nets {
+    dict for {net domain} $domains {
         set loads [expr {[llength [$net getITerms]] - 1}]
         if {[llength [$net getBTerms]] || $loads >= $fanout} continue
         set inner 1
@@ -360,30 +368,30 @@ proc plan_clock_branches {clock label window span wire_delay fanout} {
         if {!$inner} continue
         set driver [net_output $net]
         lassign [$driver getAvgXY] found x y
-        dict set room $net [list $loads [get_property [get_pins [$driver getName]] arrival_max_rise] $x $y]
+        dict set room $net [list $loads [get_property [get_pins [$driver getName]] arrival_max_rise] $x $y $domain]
     }
 
     set moves {}
     foreach root $roots {
-        lassign $root input pins
+        lassign $root input pins domain
         if {![llength $pins]} continue
         set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property [get_pins [$pin getName]] arrival_max_rise}]] / [llength $pins]}]
         set shift [expr {$register_mean - $mean}]
-        if {abs($shift) > $window} { lappend moves [list [expr {abs($shift)}] $input $shift $pins] }
+        if {abs($shift) > $window} { lappend moves [list [expr {abs($shift)}] $input $shift $pins $domain] }
     }
 
     set planned {}
     set moved_below {}
     foreach move [lsort -real -decreasing -index 0 $moves] {
-        lassign $move size input shift pins
+        lassign $move size input shift pins domain
         set below [nets_below [$input getInst]]
         set wanted [expr {[get_property [get_pins [$input getName]] arrival_max_rise] + $shift}]
         lassign [$input getAvgXY] found px py
         set best ""
         set best_error [expr {abs($shift)}]
         dict for {net record} $room {
-            lassign $record loads arrival x y
-            if {$net eq [$input getNet] || $net in $below || $net in $moved_below || $loads >= $fanout} continue
+            lassign $record loads arrival x y net_domain
+            if {$net_domain ne $domain || $net eq [$input getNet] || $net in $below || $net in $moved_below || $loads >= $fanout} continue
             set distance [expr {abs($x - $px) + abs($y - $py)}]
             if {$distance > 1000 * $span || [route_crosses_macro $x $y $px $py]} continue
             set error [expr {abs($arrival + $wire_delay * $distance / 1000.0 - $wanted)}]
