@@ -45,6 +45,198 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock branch procedures
+# ----------------------------------------------------------------------------
+proc is_register {inst} {
+    return [expr {![[$inst getMaster] isBlock] && [$inst findITerm RESET_B] ne "NULL"}]
+}
+
+proc net_output {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+
+# Register clock pins below a net, through buffers
+proc branch_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            lappend pins $iterm
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend pins {*}[branch_registers [[$inst findITerm X] getNet]]
+        }
+    }
+    return $pins
+}
+
+# Nets at and below a buffer's output, which its input must never join
+proc nets_below {inst} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return {} }
+    set net [[$inst findITerm X] getNet]
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend found {*}[nets_below [$iterm getInst]] }
+    }
+    return $found
+}
+
+# True when a straight or L-shaped route between two points must cross a
+# macro, or the upper macro row as a whole.
+proc route_crosses_macro {x0 y0 x1 y1} {
+    if {![info exists ::route_macro_boxes]} {
+        set block [ord::get_db_block]
+        set core [$block getCoreArea]
+        set ::route_macro_boxes {}
+        set ::route_band {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend ::route_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box yMin] <= [$core yMin]} continue
+            lassign $::route_band low high
+            if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+            if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
+            set ::route_band [list $low $high]
+        }
+    }
+    foreach box $::route_macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        set spans_x [expr {$bx0 <= min($x0, $x1) && $bx1 >= max($x0, $x1)}]
+        set between_y [expr {$by0 > min($y0, $y1) && $by1 < max($y0, $y1)}]
+        set spans_y [expr {$by0 <= min($y0, $y1) && $by1 >= max($y0, $y1)}]
+        set between_x [expr {$bx0 > min($x0, $x1) && $bx1 < max($x0, $x1)}]
+        if {($spans_x && $between_y) || ($spans_y && $between_x)} { return 1 }
+    }
+    lassign $::route_band low high
+    return [expr {$low ne "" && min($y0, $y1) < $low && max($y0, $y1) > $high}]
+}
+
+# Each branch root of a clock, a clock gate or a buffer that drives
+# registers, whose registers' mean arrival lies more than window from the
+# mean of every register is planned to move its clock input to the inner net
+# of its own tree (the free tree, or the tree below the same gate) within
+# span um of its present driver, on the same side of the macros, that brings
+# that mean nearest the register mean. Arrivals are the timer's at the time
+# of the call. Nothing is changed here. The result lists each move as the input pin, the
+# net that it joins, the expected change of its arrival and its registers.
+proc plan_clock_branches {clock label window span wire_delay fanout} {
+    set block [ord::get_db_block]
+
+    # Tree nets by domain: the free tree, reached from the port through
+    # buffers alone, and the tree below each clock gate
+    set domains [dict create]
+    set pending [list [list [[$block findBTerm $clock] getNet] free]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net domain
+        set pending [lrange $pending 1 end]
+        dict set domains $net $domain
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend pending [list [[$inst findITerm X] getNet] $domain]
+            } elseif {[string match sg13g2_slgcp* $master] && $domain eq "free"} {
+                lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+            }
+        }
+    }
+
+    # Branch roots: clock gates, and buffers that drive registers
+    set roots {}
+    dict for {net domain} $domains {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_slgcp* $master]} {
+                lappend roots [list $iterm [branch_registers [[$inst findITerm GCLK] getNet]] $domain]
+            } elseif {[string match sg13g2_buf_* $master]} {
+                set direct 0
+                foreach load [[[$inst findITerm X] getNet] getITerms] {
+                    if {![$load isOutputSignal] && [is_register [$load getInst]]} { set direct 1 }
+                }
+                if {$direct} { lappend roots [list $iterm [branch_registers [[$inst findITerm X] getNet]] $domain] }
+            }
+        }
+    }
+
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[is_register [[sta::sta_to_db_pin $pin] getInst]]} { lappend arrivals [get_property $pin arrival_max_rise] }
+    }
+    set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    # A root hangs only on an inner net of the tree, with no register on it,
+    # and never below a root that has moved, whose arrivals are no longer
+    # those read here.
+    set room [dict create]
+    dict for {net domain} $domains {
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {[llength [$net getBTerms]] || $loads >= $fanout} continue
+        set inner 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} { set inner 0 }
+        }
+        if {!$inner} continue
+        set driver [net_output $net]
+        lassign [$driver getAvgXY] found x y
+        dict set room $net [list $loads [get_property [get_pins [$driver getName]] arrival_max_rise] $x $y $domain]
+    }
+
+    set moves {}
+    foreach root $roots {
+        lassign $root input pins domain
+        if {![llength $pins]} continue
+        set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property [get_pins [$pin getName]] arrival_max_rise}]] / [llength $pins]}]
+        set shift [expr {$register_mean - $mean}]
+        if {abs($shift) > $window} { lappend moves [list [expr {abs($shift)}] $input $shift $pins $domain] }
+    }
+
+    set planned {}
+    set moved_below {}
+    foreach move [lsort -real -decreasing -index 0 $moves] {
+        lassign $move size input shift pins domain
+        # The new wire is taken as the present one, from the present driver,
+        # lengthened by the distance between the two drivers, so a root whose
+        # wire already crosses a macro row keeps that crossing.
+        set below [nets_below [$input getInst]]
+        set input_arrival [get_property [get_pins [$input getName]] arrival_max_rise]
+        set wanted [expr {$input_arrival + $shift}]
+        set driver [net_output [$input getNet]]
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found dx dy
+        set wire [expr {$input_arrival - [get_property [get_pins [$driver getName]] arrival_max_rise]}]
+        set best ""
+        set best_error [expr {abs($shift)}]
+        dict for {net record} $room {
+            lassign $record loads arrival x y net_domain
+            if {$net_domain ne $domain || $net eq [$input getNet] || $net in $below || $net in $moved_below || $loads >= $fanout} continue
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$distance > 1000 * $span || [route_crosses_macro $x $y $dx $dy]} continue
+            set estimate [expr {$arrival + $wire + $wire_delay * $distance / 1000.0}]
+            set error [expr {abs($estimate - $wanted)}]
+            if {$error < $best_error - 0.04} {
+                set best $net
+                set best_error $error
+                set best_arrival $estimate
+            }
+        }
+        if {$best eq ""} continue
+        set old [$input getNet]
+        set change [expr {$best_arrival - [get_property [get_pins [$input getName]] arrival_max_rise]}]
+        dict set room $best [lreplace [dict get $room $best] 0 0 [expr {[lindex [dict get $room $best] 0] + 1}]]
+        lappend moved_below {*}$below
+        puts [format "%s: %s at %+.3f ns from the register mean moves from %s to %s" $label \
+            [$input getName] [expr {-$shift}] [$old getName] [$best getName]]
+        lappend planned [list $input $best $change $pins]
+    }
+    return $planned
+}
+
+# ----------------------------------------------------------------------------
 # Branch latencies of clk on extracted parasitics
 # ----------------------------------------------------------------------------
 # A clock gate or free leaf whose registers come more than 0.08 ns from the
