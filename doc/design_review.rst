@@ -391,8 +391,13 @@ run that covers it.
        flip-flops on chains.
      - high
      - Each group's spare flip-flops are clocked through a spare clock gate
-       whose functional enable is tied low and whose test enable is
-       ``scan_en``, and they are stitched into their region's chain.
+       whose test enable is ``scan_en``, and they are stitched into their
+       region's chain. The gate's functional enable is not tied low, because
+       the timer then takes the gated clock as constant in ``shift`` too and
+       the chain pins after the spares had no launching clock. It is the Q of
+       the group's first spare flip-flop, whose D is tied low, so the group
+       takes at most one edge after power-up in ``func`` (specification,
+       section 12.6).
      - scan shift check over all flip-flops in the release run
    * - H3
      - A failing drain test kept as a listed miss would fail the bench check
