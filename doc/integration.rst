@@ -159,12 +159,15 @@ block drop, VDD                                 0.0842% (1.01 mV)               
 block drop, VSS                                 0.0705% (0.846 mV)               release run
 block share left, VDD                           11.0 mV                          12 mV - 1.01 mV
 current per rail, workload at typ               20.5 mA (estimate)               release run, 24.6 mW / 1.20 V
+current per rail, forward pass at fast          59.6 mA (estimate)               section 7.1, 78.6 mW / 1.32 V
+current per rail, two instances, forward pass   119.1 mA (estimate)              twice the row above
 mean current per VDD strap                      1.08 mA (estimate)               20.5 mA / 19
 TopMetal1 strap resistance                      5.25 mohm/um                     kit, 0.021 ohm/sq
 drop along a VDD strap fed at its two ends only 0.65 mV (estimate)               I R L / 8
 =============================================== ================================ ================================
 
-The last row shows that a chip grid which crosses each strap at least near
+The chip's grid and pads are sized on the peak current of section 7.1, not
+on the workload's. The last row shows that a chip grid which crosses each strap at least near
 both of its ends keeps the drop along the straps well within what the block's
 share leaves. The estimate spreads the mean current of a strap evenly along
 it, and a strap over the clock roots or the SRAM band can carry more.
@@ -532,11 +535,103 @@ workload length             252.8 us  252.8 us  ``clk`` at 7.27 ns
 Release 1.1 clocks the back end's registers only in the cycles in which
 they can change (specification, section 10.4). The workload's rows hold few
 stripes, so the matcher's registers are clocked in 7.3% of the cycles. A
-workload with 128 stripes in every row keeps the matcher busy in up to 30%
-of the cycles and draws more, which was not measured. The power by unit is
-given in the runs record of the power recovery, section 6.
+workload with 128 stripes in every row keeps the column array clocked in
+136 of the 1,024 cycles of each row and draws 29.0 mW on average, and
+63.7 mW during a forward pass (section 7.1). The power by unit is given in
+the runs record of the power recovery, section 6.
 
 The current per rail that follows from the total is given in section 2.
+
+7.1 Peak current
+----------------
+
+Release 1.1 clocks the matcher, traceback and back-end registers only while
+they work on a row (specification, section 10.4), so the current of the
+block follows the matcher within each row. The busiest input that the
+specification allows is a row of 256 edges that form 128 stripes, in
+every row time, with frames back to back and ``label_ready`` held at 1.
+Each such row is decoded in a forward pass of 128 steps, one per cycle,
+which lasts 0.93 us and comes once per row time of 7.44 us. Decoupling
+cannot bridge a pulse of that length, so the chip's grid and pads must carry
+the current of a forward pass as a steady current.
+
+The peak workload testbench (``tests/sld_peak_tb.sv``) streams such rows
+from the De Bruijn series, as the workload's rows of 128 stripes are built,
+and checks every label against the model. It sets the same-stripe penalty P0
+to 0, so that no row saturates and every column computes a new cost at every
+step. Its run gives two windows. The first holds the 128 steps of the
+forward pass of one row in the steady stream, and the second eight whole
+rows. The forward pass is placed from the ports. With ``label_ready`` at 1,
+the cost registers take the first step of a row of n stripes 2n + 4 edges
+before the edge that loads the row's end-of-row label into the label
+register, and the last step n + 5 edges before it. The window runs from
+half a period before the first step to half a period after the last, so it
+holds exactly n edges. The rule was confirmed on the RTL against the edges
+at which the column registers load.
+
+The power and drop of each window were taken at the typical corner and at
+the fast corner (``make peak_power``, configuration ``signoff/sld_peak.toml``).
+The fast corner gives the highest power that the kit's views allow. The SRAM
+macros have views at 1.08, 1.20 and 1.32 V only, and the cell libraries at
+1.35, 1.50 and 1.65 V lie outside the block's supply. The forward pass drew
+52.2 mW at slow, 63.7 mW at typical and 78.6 mW at fast. Leakage stays
+below 0.05 mW at every corner, so the power follows the supply.
+
+The power of one instance in each window, and the current per rail that
+follows from it, are listed below. The current is the power over the
+corner's supply. All figures are estimates (see below).
+
+======================================= ======== ======== ======== ======== =====================
+Window                                  Power,   Current, Power,   Current, Length
+                                        typ      typ      fast     fast
+======================================= ======== ======== ======== ======== =====================
+sign-off workload, whole run            24.6 mW  20.5 mA  30.2 mW  22.9 mA  252.8 us
+steady 128-stripe rows                  29.0 mW  24.2 mA  35.7 mW  27.0 mA  8 rows, 59.6 us
+forward pass of a 128-stripe row        63.7 mW  53.1 mA  78.6 mW  59.6 mA  128 steps, 0.93 us
+======================================= ======== ======== ======== ======== =====================
+
+The chip's grid and pads are sized on the forward pass at the fast corner,
+with both instances in a forward pass at once, because nothing keeps the
+rows of the two cameras apart. That is 157.2 mW and 119.1 mA per rail for
+the two instances. The sign-off workload clocks the matcher in 7.3% of its
+cycles, and even steady rows of 128 stripes average to less than
+half of the forward pass, so neither is a measure of this current. Outside
+the forward pass a steady row draws about 24 mW at typical, from the energy
+of the row (216 nJ) less that of its forward pass (59 nJ).
+
+The macros drew 16.8 mW of the forward pass at typical, because both pointer
+macros are written and a code bank is read at every step, while the front
+end writes the next row. The kit's macro views give one energy for each
+access (48.4 pJ for a write of a pointer macro at typical). With the
+workload's P0 of 16 every row of this kind saturates, and a forward pass of
+the testbench's second run drew 61.2 mW at typical.
+
+The static drop inside the block at the power of the forward pass is listed
+below. It is computed with ideal supplies over the whole length of every
+TopMetal1 pin (section 2), against the block's share of 12 mV per rail
+(specification, section 12.3).
+
+=========================================== ===================== ===================== ========================
+Quantity                                    Typical, 1.20 V       Fast, 1.32 V          Source
+=========================================== ===================== ===================== ========================
+block drop, VDD                             0.0886% (1.06 mV)     0.0907% (1.20 mV)     drop check, forward pass
+block drop, VSS                             0.0711% (0.853 mV)    0.0701% (0.925 mV)    drop check, forward pass
+mean current per VDD strap                  2.79 mA (estimate)    3.13 mA (estimate)    current per rail / 19
+drop along a VDD strap fed at its two ends  1.68 mV (estimate)    1.88 mV (estimate)    I R L / 8, as in section 2
+=========================================== ===================== ===================== ========================
+
+The worst point of VDD is an input buffer at the west edge, outside the
+first strap, in every window, so the worst drop hardly moves with the
+power. In the column array the worst VDD drop at typical rises from
+0.47 mV in steady rows to 0.83 mV in the forward pass. A chip grid that
+crosses each strap near both of its ends therefore keeps the block within
+its share at the peak as well.
+
+Every figure is an estimate. The activity comes from a simulation without
+cell delays, which leaves out glitch power, and the power of the SRAM
+macros rests on the kit's abstract macro views. The fast SRAM view is
+characterized at -55 C while the fast cells are at -40 C (section 9).
+
 
 8. Hand-off views
 =================
@@ -738,7 +833,9 @@ The items below were not checked at block level, or were checked only in part.
        only to saturated rows, which follow no pointers (design review, R8).
        Labels are checked near saturation, and the pointer itself is not.
    * - Power
-     - An estimate at the typical corner from zero-delay activity (section 7).
+     - An estimate from zero-delay activity, at the typical corner for the
+       workload and at the typical and fast corners for the peak (section
+       7.1).
    * - Ring link between the instances
      - Timed at the chip (section 6.3).
    * - Liberty views inside the chip

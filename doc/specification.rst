@@ -910,11 +910,12 @@ the cells, and the chip's share is 2% (24 mV) per rail, from the pads to the
 block's TopMetal1 pins. The block's measured drop is computed with ideal
 supplies over the whole length of every TopMetal1 pin, so the lateral drop
 along a TopMetal1 strap between the chip's TopMetal2 crossings comes out of
-the block's remaining share. The chip must deliver the workload's current
-per rail, given below at the typical corner from the release run of
-release 1.1 (runs record of the power recovery). The power and current are
-estimates, because the
-activity comes from a simulation without cell delays.
+the block's remaining share. The chip must deliver the peak current per rail given below, the forward
+pass of a 128-stripe row at the fast corner, for both instances at once.
+The workload's figures are given at the typical corner and the peak figures
+at the typical and fast corners (integration notes, section 7.1). The power
+and current are estimates, because the activity comes from a simulation
+without cell delays.
 
 =============================== ============ =====================================
 Quantity                        Value        Source
@@ -924,6 +925,12 @@ chip share of the static drop   2% (24 mV)   per rail, pads to the TopMetal1 pin
 power on the workload           24.6 mW      release run, typ, 1.20 V
 current per rail                20.5 mA      power over 1.20 V
 measured block drop             0.08%        release run, worst of VDD and VSS
+power, steady 128-stripe rows   29.0 mW      peak run, eight rows, typ, 1.20 V
+power, forward pass             63.7 mW      peak run, 128 steps, typ, 1.20 V
+power, forward pass at fast     78.6 mW      peak run, 128 steps, fast, 1.32 V
+peak current per rail           59.6 mA      forward pass at fast, over 1.32 V
+peak current, two instances     119.1 mA     per rail, both in a forward pass
+block drop at the peak          0.091%       peak run, fast, worst rail
 =============================== ============ =====================================
 
 12.4 Clock trees
@@ -962,7 +969,26 @@ own estimate. The trunk repeaters stay 16x, sized for the slew of the
 The tree builder balances gated branches against free ones only coarsely,
 and placement parasitics read the spread of the arrivals about 0.1 ns
 narrower than the routed block. The balance is therefore set in the ECO
-round on the routed database, on extracted parasitics. Every leaf net whose
+round on the routed database, on extracted parasitics.
+
+The round first moves whole branches. A branch root is a clock gate or a
+buffer that drives registers. A root whose registers' mean arrival at slow
+lies more than 0.08 ns from the mean of every register moves its clock
+input to an inner net of its own tree (the free tree for a gate or a free
+leaf, the tree below the same gate for a gated leaf) that has room under the
+fanout limit, lies within 250 um of its present driver on the same side of
+the macros, and brings that mean nearest the register mean. The new arrival
+is taken as the new driver's arrival plus the present wire, lengthened by
+0.4 ps per um between the two drivers. A root that already crosses the
+upper macro row keeps its crossing, so the back-end control registers in the
+south-east corner, which sit behind a buffer across the row, can move to an
+earlier net of their own gate. The same moves made at the tree stage, on
+placement parasitics, widened the routed spread from 0.48 to 0.63 ns
+(runs record of release 1.2). The leaves below are then judged on the
+arrivals that the moves are expected to give, and the moves are made after
+timing repair, like the macro moves below.
+
+Every leaf net whose
 registers all arrive more than 0.20 ns ahead of the latest register at slow
 gets a buffer in front of them, where that keeps them ahead of the latest,
 and an 8x buffer where the leaf is spread over more than 100 um. A leaf more
