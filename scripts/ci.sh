@@ -88,5 +88,9 @@ signoff_verdict build/ci/function.log
 record "signoff --only $function_checks" $?
 grep -E '^ +fail ' build/ci/function.log | head -n 40
 
+signoff run signoff/sld_peak.toml --only design,bench --out build/ci/peak -j 4 > build/ci/peak.log 2>&1
+signoff_verdict build/ci/peak.log
+record "peak workload bench" $?
+
 echo "${passed} passed, ${failed} failed"
 [ $failed -eq 0 ]
