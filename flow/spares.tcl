@@ -85,6 +85,55 @@ proc group_sites {points groups} {
 }
 
 # ----------------------------------------------------------------------------
+# Least crowded place near each site
+# ----------------------------------------------------------------------------
+# Groups placed at the median register pushed aside the add-compare-select
+# logic of the column array, where the first build with spares read 0.24 ns
+# more of setup violation at global route, and its repair then overflowed the
+# route. Each group therefore moves to the 20 um bin of least placed cell
+# area within 100 um of its site, away from the macros and their halos.
+set bin_size    20000
+set site_radius 5
+set core        [$block getCoreArea]
+set cell_area   [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        set halo [expr {round($macro_halo * 1000)}]
+        for {set i [expr {([$box xMin] - $halo - [$core xMin]) / $bin_size}]} {$i <= ([$box xMax] + $halo - [$core xMin]) / $bin_size} {incr i} {
+            for {set j [expr {([$box yMin] - $halo - [$core yMin]) / $bin_size}]} {$j <= ([$box yMax] + $halo - [$core yMin]) / $bin_size} {incr j} {
+                dict set cell_area [list $i $j] [expr {2 * $bin_size * $bin_size}]
+            }
+        }
+        continue
+    }
+    set key [list [expr {([$box xMin] - [$core xMin]) / $bin_size}] [expr {([$box yMin] - [$core yMin]) / $bin_size}]]
+    dict incr cell_area $key [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+proc quiet_site {x y} {
+    global bin_size site_radius core cell_area
+    set centre_i [expr {($x - [$core xMin]) / $bin_size}]
+    set centre_j [expr {($y - [$core yMin]) / $bin_size}]
+    set last_i [expr {([$core xMax] - [$core xMin]) / $bin_size - 1}]
+    set last_j [expr {([$core yMax] - [$core yMin]) / $bin_size - 1}]
+    set best ""
+    for {set i [expr {max(0, $centre_i - $site_radius)}]} {$i <= min($last_i, $centre_i + $site_radius)} {incr i} {
+        for {set j [expr {max(0, $centre_j - $site_radius)}]} {$j <= min($last_j, $centre_j + $site_radius)} {incr j} {
+            set area [expr {[dict exists $cell_area [list $i $j]] ? [dict get $cell_area [list $i $j]] : 0}]
+            set distance [expr {abs($i - $centre_i) + abs($j - $centre_j)}]
+            if {$best eq "" || $area < [lindex $best 0] || ($area == [lindex $best 0] && $distance < [lindex $best 1])} {
+                set best [list $area $distance $i $j]
+            }
+        }
+    }
+    lassign $best area distance i j
+    dict incr cell_area [list $i $j] [expr {$bin_size * $bin_size / 2}]
+    return [list [expr {[$core xMin] + $i * $bin_size + $bin_size / 2}] [expr {[$core yMin] + $j * $bin_size + $bin_size / 2}]]
+}
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 set clock_net  [[$block findBTerm clk] getNet]
@@ -100,7 +149,7 @@ foreach {region groups} $spare_groups {
 
     for {set group 0} {$group < $groups} {incr group} {
         set prefix spare_${region}_$group
-        lassign [lindex $sites $group] site_x site_y
+        lassign [quiet_site {*}[lindex $sites $group]] site_x site_y
         set clock [odb::dbNet_create $block ${prefix}_clock]
 
         # Cells, with the inputs that go to a tie cell
