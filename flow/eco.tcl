@@ -45,6 +45,114 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Late clk branches on extracted parasitics
+# ----------------------------------------------------------------------------
+# The back-end control gate clocks registers in the south-east corner through
+# buffers across the upper macro row, and those registers came 0.10 to
+# 0.14 ns behind every other register of the first 1.2 build, over the
+# insertion limit once the ECO round had delayed the rest to them. A buffer
+# that drives registers more than late_margin behind the 99th percentile of
+# every register's arrival at slow moves its input to the net of the same
+# gate's tree (or of the free tree) within late_span of its present driver,
+# on the same side of the macros, whose 8x or 16x driver brings those
+# registers nearest that percentile. The move is planned here and made after
+# repair, like the macro moves below, and the leaves are judged on the
+# arrivals that it is expected to give.
+set late_margin 0.05
+set late_span   250
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+
+# The clock gate above a clock net, or "free"
+proc clock_domain {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} { return [[$driver getInst] getName] }
+        if {![string match sg13g2_buf_* $master]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return free
+}
+
+set row_low  ""
+set row_high ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] <= [[$block getCoreArea] yMin]} continue
+    if {$row_low eq "" || [$box yMin] < $row_low} { set row_low [$box yMin] }
+    if {$row_high eq "" || [$box yMax] > $row_high} { set row_high [$box yMax] }
+}
+proc crosses_row {y0 y1} {
+    return [expr {min($y0, $y1) < $::row_low && max($y0, $y1) > $::row_high}]
+}
+
+set register_arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    get_property $pin arrival_max_rise
+}]]
+set percentile [lindex $register_arrivals [expr {[llength $register_arrivals] * 99 / 100}]]
+set candidates {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength [$net getITerms]] - 1 >= $clock_cluster_size} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getInst] findITerm RESET_B] ne "NULL"} { set registers 1 }
+    }
+    if {$registers} continue
+    lassign [$driver getAvgXY] found x y
+    lappend candidates [list $net [clock_domain $net] [get_property [get_pins [$driver getName]] arrival_max_rise] $x $y]
+}
+
+set late_moves {}
+set late_change [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" && ![string match clknet_* [$output getName]]} continue
+    set pins {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getInst] findITerm RESET_B] ne "NULL"} { lappend pins [get_pins [$iterm getName]] }
+    }
+    if {![llength $pins]} continue
+    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set worst [tcl::mathfunc::max {*}$values]
+    if {$worst <= $percentile + $late_margin} continue
+
+    set input [$inst findITerm A]
+    set driver [net_driver [$input getNet]]
+    set domain [clock_domain [$input getNet]]
+    lassign [$driver getAvgXY] found dx dy
+    set present [get_property [get_pins [$driver getName]] arrival_max_rise]
+    set best ""
+    set best_worst $worst
+    foreach candidate $candidates {
+        lassign $candidate net net_domain arrival x y
+        if {$net_domain ne $domain || $net eq [$input getNet] || $net eq $output} continue
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > 1000 * $late_span || [crosses_row $y $dy]} continue
+        set change [expr {$arrival - $present + 0.0004 * $distance / 1000.0}]
+        set moved [expr {$worst + $change}]
+        if {$moved < $percentile - $late_margin} continue
+        if {$moved < $best_worst - 0.04} { set best $net; set best_worst $moved; set best_change $change }
+    }
+    if {$best eq ""} continue
+    lappend late_moves $input $best
+    foreach pin $pins { dict set late_change [get_full_name $pin] $best_change }
+    set index [lsearch -index 0 $candidates $best]
+    lset candidates $index 0 NULL
+    puts [format "eco %s: %s, registers up to %.3f ns against %.3f ns at the 99th percentile, moves from %s to %s, %+.3f ns expected" \
+        $to_stage [$inst getName] $worst $percentile [[$input getNet] getName] [$best getName] $best_change]
+}
+
+# ----------------------------------------------------------------------------
 # Early leaves of clk on extracted parasitics
 # ----------------------------------------------------------------------------
 # The tree step judges the arrivals on placement parasitics, which read their
@@ -55,10 +163,13 @@ set skew_window  0.20
 set far_window   0.35
 set wide_leaf    100
 set leaf_delay   0.20
+set launch_margin 0.25
 set far_leaves   0
 set arrivals [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
-    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    set name [get_full_name $pin]
+    set change [expr {[dict exists $late_change $name] ? [dict get $late_change $name] : 0.0}]
+    dict set arrivals $name [expr {[get_property $pin arrival_max_rise] + $change}]
 }
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
@@ -74,6 +185,14 @@ dict for {net_name pins} $leaves {
     set early [tcl::mathfunc::min {*}$values]
     set late  [tcl::mathfunc::max {*}$values]
     if {$early >= $latest - $skew_window || $late + $leaf_delay > $latest} continue
+
+    # A leaf whose registers launch a path with little setup slack is left
+    # early. Delaying one broadcast group's leaf in the first 1.2 build put
+    # 0.42 ns of skew against a column's add-compare-select path.
+    set launch_slack [tcl::mathfunc::min {*}[lmap pin $pins {
+        get_property [get_pins [string map {/CLK /Q} $pin]] slack_max
+    }]]
+    if {$launch_slack < $leaf_delay + $launch_margin} continue
 
     set xs {}
     set ys {}
@@ -210,6 +329,11 @@ repair_timing -setup -skip_buffering -setup_margin $eco_setup_margin -repair_tns
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 set dirty_nets {}
+foreach {input net} $late_moves {
+    lappend dirty_nets [[$input getNet] getName] [$net getName]
+    $input disconnect
+    $input connect $net
+}
 foreach {inst net} $macro_moves {
     lappend dirty_nets [[[$inst findITerm A_CLK] getNet] getName] [$net getName]
     foreach pin {A_CLK A_BIST_CLK} {
