@@ -54,8 +54,8 @@ foreach inst [$block getInsts] {
 # that drives registers more than late_margin behind the 99th percentile of
 # every register's arrival at slow moves its input to the net of the same
 # gate's tree (or of the free tree) within late_span of its present driver,
-# on the same side of the macros, whose 8x or 16x driver brings those
-# registers nearest that percentile. The move is planned here and made after
+# on the same side of the macros, whose 8x or 16x driver brings them
+# earliest without taking them ahead of the median register. The move is planned here and made after
 # repair, like the macro moves below, and the leaves are judged on the
 # arrivals that it is expected to give.
 set late_margin 0.05
@@ -96,6 +96,7 @@ set register_arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pi
     get_property $pin arrival_max_rise
 }]]
 set percentile [lindex $register_arrivals [expr {[llength $register_arrivals] * 99 / 100}]]
+set median     [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 set candidates {}
 foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} continue
@@ -140,7 +141,7 @@ foreach inst [$block getInsts] {
         if {$distance > 1000 * $late_span || [crosses_row $y $dy]} continue
         set change [expr {$arrival - $present + 0.0004 * $distance / 1000.0}]
         set moved [expr {$worst + $change}]
-        if {$moved < $percentile - $late_margin} continue
+        if {$moved < $median} continue
         if {$moved < $best_worst - 0.04} { set best $net; set best_worst $moved; set best_change $change }
     }
     if {$best eq ""} continue
@@ -317,9 +318,14 @@ foreach inst [$block getInsts] {
 # to spare, so loads are repaired to 80% of their limit.
 set cap_margin 20
 
+# The sign-off extraction read a code bank's test address pin 0.4 ps over
+# its 0.595 ns limit where this extraction left the flow's 10% margin, so the
+# round repairs slew with 20% to spare.
+set macro_slew_margin 20
+
 # The flow's own 1 ns slew limit, as at global route
 set_max_transition 1.0 [current_design]
-repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $macro_slew_margin -cap_margin $cap_margin
 
 # Setup repair sizes and swaps but inserts no buffers. Routed nets that the
 # router took around a block carry a long wire in their parasitics, so a
