@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 # buffers across the upper macro row, and those registers came 0.10 to
 # 0.14 ns behind every other register of the first 1.2 build, over the
 # insertion limit once the ECO round had delayed the rest to them. A buffer
-# that drives registers more than late_margin behind the 99th percentile of
+# that drives registers more than late_margin behind the 95th percentile of
 # every register's arrival at slow moves its input to the net of the same
 # gate's tree (or of the free tree) within late_span of its present driver,
 # on the same side of the macros, whose 8x or 16x driver brings them
@@ -95,7 +95,7 @@ set register_arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pi
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     get_property $pin arrival_max_rise
 }]]
-set percentile [lindex $register_arrivals [expr {[llength $register_arrivals] * 99 / 100}]]
+set percentile [lindex $register_arrivals [expr {[llength $register_arrivals] * 95 / 100}]]
 set median     [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 set candidates {}
 foreach net [$block getNets] {
@@ -148,8 +148,8 @@ foreach inst [$block getInsts] {
     lappend late_moves $input $best
     foreach pin $pins { dict set late_change [get_full_name $pin] $best_change }
     set index [lsearch -index 0 $candidates $best]
-    lset candidates $index 0 NULL
-    puts [format "eco %s: %s, registers up to %.3f ns against %.3f ns at the 99th percentile, moves from %s to %s, %+.3f ns expected" \
+    set candidates [lreplace $candidates $index $index]
+    puts [format "eco %s: %s, registers up to %.3f ns against %.3f ns at the 95th percentile, moves from %s to %s, %+.3f ns expected" \
         $to_stage [$inst getName] $worst $percentile [[$input getNet] getName] [$best getName] $best_change]
 }
 
