@@ -174,6 +174,14 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+
+# No leaf is delayed past latest_cap, so that a few late registers that no
+# move could bring earlier do not carry the whole tree over the insertion
+# limit of 2.00 ns. The clock report's arrival, the mean of the early and
+# late derated arrivals, read about 0.12 ns below this late arrival in the
+# builds of 1.1 and 1.2.
+set latest_cap 2.00
+set latest [expr {min($latest, $latest_cap)}]
 set leaves [dict create]
 dict for {name arrival} $arrivals {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
