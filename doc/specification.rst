@@ -971,29 +971,30 @@ and placement parasitics read the spread of the arrivals about 0.1 ns
 narrower than the routed block. The balance is therefore set in the ECO
 round on the routed database, on extracted parasitics.
 
-The round first moves whole branches. A branch root is a clock gate or a
-buffer that drives registers. A root whose registers' mean arrival at slow
-lies more than 0.08 ns from the mean of every register moves its clock
-input to an inner net of its own tree (the free tree for a gate or a free
-leaf, the tree below the same gate for a gated leaf) that has room under the
-fanout limit, lies within 250 um of its present driver on the same side of
-the macros, and brings that mean nearest the register mean. The new arrival
-is taken as the new driver's arrival plus the present wire, lengthened by
-0.4 ps per um between the two drivers. A root that already crosses the
-upper macro row keeps its crossing, so the back-end control registers in the
-south-east corner, which sit behind a buffer across the row, can move to an
-earlier net of their own gate. The same moves made at the tree stage, on
-placement parasitics, widened the routed spread from 0.48 to 0.63 ns
-(runs record of release 1.2). The leaves below are then judged on the
-arrivals that the moves are expected to give, and the moves are made after
-timing repair, like the macro moves below.
+The round first moves late branches. A buffer whose registers come more
+than 0.05 ns behind the 95th percentile of every register's arrival at slow
+moves its input to the net of its own tree (the free tree, or the tree below
+the same clock gate) within 250 um of its present driver, on the same side
+of the upper macro row, whose 8x or 16x driver brings those registers
+earliest without taking them ahead of the median register. The back-end
+control gate clocks registers in the south-east corner through buffers
+across the row, and these came up to 0.14 ns behind the rest, over the
+insertion limit once every other leaf had been delayed to them. Moves of
+every branch towards the register mean, at the tree stage or in this round,
+were tried and widened the routed spread (runs record of release 1.2), so
+only the late branches move. The leaves below are judged on the arrivals
+that the moves are expected to give, and the moves are made after timing
+repair, like the macro moves below.
 
 Every leaf net whose
 registers all arrive more than 0.20 ns ahead of the latest register at slow
-gets a buffer in front of them, where that keeps them ahead of the latest,
-and an 8x buffer where the leaf is spread over more than 100 um. A leaf more
+gets a buffer in front of them, where that keeps them ahead of the latest
+and none of them launches a path with less than 0.45 ns of setup slack at
+slow, and an 8x buffer where the leaf is spread over more than 100 um. A leaf more
 than 0.35 ns ahead gets a second buffer where both keep it ahead of the
-latest. The window is 0.20 ns rather than the 0.25 ns of release 1.0,
+latest. The latest arrival taken for these rules is capped at 2.00 ns at
+slow, so that a few registers that stay late after the branch moves do not
+pull every other leaf past the insertion limit. The window is 0.20 ns rather than the 0.25 ns of release 1.0,
 because a leaf delayed by an 8x buffer gains only about 0.12 ns, and the
 clock gates of release 1.1 left the routed branches up to 0.40 ns apart
 before the ECO round. Register clock pins whose slew at slow exceeds
