@@ -971,20 +971,43 @@ and placement parasitics read the spread of the arrivals about 0.1 ns
 narrower than the routed block. The balance is therefore set in the ECO
 round on the routed database, on extracted parasitics.
 
-The round first moves late branches. A buffer whose registers come more
-than 0.05 ns behind the 95th percentile of every register's arrival at slow
-moves its input to the net of its own tree (the free tree, or the tree below
-the same clock gate) within 250 um of its present driver, on the same side
-of the upper macro row, whose 8x or 16x driver brings those registers
-earliest without taking them ahead of the median register. The back-end
-control gate clocks registers in the south-east corner through buffers
-across the row, and these came up to 0.14 ns behind the rest, over the
-insertion limit once every other leaf had been delayed to them. Moves of
-every branch towards the register mean, at the tree stage or in this round,
-were tried and widened the routed spread (runs record of release 1.2), so
-only the late branches move. The leaves below are judged on the arrivals
-that the moves are expected to give, and the moves are made after timing
-repair, like the macro moves below.
+The round first moves late branches. Each tree buffer is judged on every
+register below it. The highest buffer whose registers all lie within
+0.10 ns of the 95th percentile of every register's arrival at slow, or
+behind it, and whose latest register lies more than 0.05 ns behind it,
+moves its input to the net of its own tree (the free tree, or the tree
+below the same clock gate) within 250 um of its present driver, on the same
+side of the upper macro row, that has room under the fanout limit and whose
+8x or 16x driver brings the latest register nearest 0.05 ns ahead of the
+95th percentile without taking it ahead of the median. Where the highest
+such buffer finds no net, the late buffers below it are judged in its
+place. Two free-tree buffers north of the upper row drive about 65
+registers south of it through the channel, and the back-end control gate
+clocks twelve registers in the south-east corner through buffers across the
+row; these came 0.07 to 0.14 ns behind the 95th percentile and set the
+insertion delay. Moves of every branch towards the register mean, at the
+tree stage or in this round, and moves of single leaves to the earliest
+net, were tried and widened the routed spread or broke hold (runs record of
+release 1.2), so only whole late branches move, and only as far as needed.
+The moves are made after timing repair, like the macro moves below, and the
+gates and leaves below are judged on the arrivals that they are expected to
+give.
+
+Each clock gate's tree is balanced within itself, but the gates' registers
+came 1.61 to 2.02 ns apart at slow before the round, and a column 0.18 ns
+ahead of the broadcast group that launches into it cost the worst
+add-compare-select path its slack. A functional clock gate whose registers'
+mean at slow lies more than half a stage ahead of 1.95 ns gets a chain of
+4x buffers in front of its clock input, one for each 0.13 ns, so that its
+whole tree moves and the paths within it keep their skew. The spare gates
+are left as placed. The broadcast group gates are the exception: their
+penalty registers launch the paths of least setup slack into every
+column's add-compare-select, and with the columns delayed to 1.95 ns those
+paths still saw the group trees 0.10 ns after the column trees, against the
+clock uncertainty and the derating of the branches apart. The group gates
+are never delayed, and a group gate that is not early moves its clock input
+one level up the tree, to the input net of the buffer that drives it, in
+the same step as the late branches.
 
 Every leaf net whose
 registers all arrive more than 0.20 ns ahead of the latest register at slow

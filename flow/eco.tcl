@@ -50,14 +50,12 @@ foreach inst [$block getInsts] {
 # The back-end control gate clocks registers in the south-east corner through
 # buffers across the upper macro row, and those registers came 0.10 to
 # 0.14 ns behind every other register of the first 1.2 build, over the
-# insertion limit once the ECO round had delayed the rest to them. A buffer
-# that drives registers more than late_margin behind the 95th percentile of
-# every register's arrival at slow moves its input to the net of the same
-# gate's tree (or of the free tree) within late_span of its present driver,
-# on the same side of the macros, whose 8x or 16x driver brings them
-# earliest without taking them ahead of the median register. The move is planned here and made after
-# repair, like the macro moves below, and the leaves are judged on the
-# arrivals that it is expected to give.
+# insertion limit once the ECO round had delayed the rest to them. A late
+# branch (chosen below) moves its input to the net of the same gate's tree
+# (or of the free tree) within late_span of its present driver, on the same
+# side of the macros, whose 8x or 16x driver has room. The move is planned
+# here and made after repair, like the macro moves below, and the gates and
+# leaves are judged on the arrivals that it is expected to give.
 set late_margin 0.05
 set late_span   250
 proc net_driver {net} {
@@ -112,46 +110,192 @@ foreach net [$block getNets] {
     lappend candidates [list $net [clock_domain $net] [get_property [get_pins [$driver getName]] arrival_max_rise] $x $y]
 }
 
+# Each tree buffer is judged on every register below it. The highest buffer
+# whose registers all lie behind the 95th percentile less subtree_band, and
+# whose latest lies more than late_margin behind it, moves whole: in the
+# second 1.2 build two buffers north of the upper row drove 67 registers south
+# of it through the channel, all 0.07 to 0.12 ns behind the 95th percentile,
+# and single leaves moved beside them loaded the nets above the rest. A
+# moved buffer takes the candidate that brings its latest register nearest
+# late_target below the 95th percentile, not the earliest, since a move of
+# 0.3 ns in that build broke hold on a path that timing repair had already
+# passed. Candidates are shared while they have room under the fanout limit.
+set subtree_band 0.10
+set late_target  0.05
+set subtree [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set name [$inst getName]
+        if {[dict exists $subtree $name]} {
+            lassign [dict get $subtree $name] low high pins
+            dict set subtree $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [lappend pins [get_full_name $pin]]]
+        } else {
+            dict set subtree $name [list $arrival $arrival [list [get_full_name $pin]]]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+proc late_subtree {name} {
+    if {![dict exists $::subtree $name]} { return 0 }
+    lassign [dict get $::subtree $name] low high
+    return [expr {$low > $::percentile - $::subtree_band && $high > $::percentile + $::late_margin}]
+}
+set room [dict create]
+foreach candidate $candidates {
+    set net [lindex $candidate 0]
+    dict set room [$net getName] [expr {$clock_cluster_size - ([llength [$net getITerms]] - 1)}]
+}
+# Late buffers are taken from the root down. One whose move finds no
+# candidate leaves the choice to the late buffers below it: the back-end
+# control registers south of the row sit two levels below the root of their
+# gate's tree, which has no earlier net of its own.
+set late_buffers {}
+dict for {name record} $subtree {
+    if {![late_subtree $name]} continue
+    set inst [$block findInst $name]
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    lappend late_buffers [list $name [get_property [get_pins [$driver getName]] arrival_max_rise]]
+}
+proc moved_above {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return 0 }
+        set above [$driver getInst]
+        if {[dict exists $::moved_buffers [$above getName]]} { return 1 }
+        if {![string match sg13g2_buf_* [[$above getMaster] getName]]} { return 0 }
+        set net [[$above findITerm A] getNet]
+    }
+    return 0
+}
+set moved_buffers [dict create]
 set late_moves {}
 set late_change [dict create]
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" && ![string match clknet_* [$output getName]]} continue
-    set pins {}
-    foreach iterm [$output getITerms] {
-        if {![$iterm isOutputSignal] && [[$iterm getInst] findITerm RESET_B] ne "NULL"} { lappend pins [get_pins [$iterm getName]] }
-    }
-    if {![llength $pins]} continue
-    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
-    set worst [tcl::mathfunc::max {*}$values]
-    if {$worst <= $percentile + $late_margin} continue
-
+foreach late [lsort -real -index 1 $late_buffers] {
+    set name [lindex $late 0]
+    set record [dict get $subtree $name]
+    set inst [$block findInst $name]
     set input [$inst findITerm A]
     set driver [net_driver [$input getNet]]
+    if {[moved_above $inst]} continue
+    lassign $record low worst pins
+    set output [[$inst findITerm X] getNet]
     set domain [clock_domain [$input getNet]]
     lassign [$driver getAvgXY] found dx dy
     set present [get_property [get_pins [$driver getName]] arrival_max_rise]
+    set target [expr {$percentile - $late_target}]
     set best ""
-    set best_worst $worst
     foreach candidate $candidates {
         lassign $candidate net net_domain arrival x y
         if {$net_domain ne $domain || $net eq [$input getNet] || $net eq $output} continue
+        if {[dict get $room [$net getName]] < 1} continue
         set distance [expr {abs($x - $dx) + abs($y - $dy)}]
         if {$distance > 1000 * $late_span || [crosses_row $y $dy]} continue
         set change [expr {$arrival - $present + 0.0004 * $distance / 1000.0}]
         set moved [expr {$worst + $change}]
-        if {$moved < $median} continue
-        if {$moved < $best_worst - 0.04} { set best $net; set best_worst $moved; set best_change $change }
+        if {$change > -0.04 || $moved < $median} continue
+        if {$best eq "" || abs($moved - $target) < abs($best_worst - $target)} {
+            set best $net; set best_worst $moved; set best_change $change
+        }
     }
     if {$best eq ""} continue
     lappend late_moves $input $best
-    foreach pin $pins { dict set late_change [get_full_name $pin] $best_change }
-    set index [lsearch -index 0 $candidates $best]
-    set candidates [lreplace $candidates $index $index]
-    puts [format "eco %s: %s, registers up to %.3f ns against %.3f ns at the 95th percentile, moves from %s to %s, %+.3f ns expected" \
-        $to_stage [$inst getName] $worst $percentile [[$input getNet] getName] [$best getName] $best_change]
+    dict set moved_buffers $name 1
+    foreach pin $pins { dict set late_change $pin $best_change }
+    dict incr room [$best getName] -1
+    puts [format "eco %s: %s, %d registers at %.3f to %.3f ns against %.3f ns at the 95th percentile, moves from %s to %s, %+.3f ns expected" \
+        $to_stage $name [llength $pins] $low $worst $percentile [[$input getNet] getName] [$best getName] $best_change]
 }
+
+# ----------------------------------------------------------------------------
+# Early clock gates of clk on extracted parasitics
+# ----------------------------------------------------------------------------
+# Each clock gate's tree is balanced within itself, but the gates' registers
+# arrived 1.61 to 2.02 ns apart at slow in the second 1.2 build, and a column
+# 0.18 ns ahead of the broadcast group that launches into it cost the worst
+# add-compare-select path its slack. A gate whose registers' mean lies more
+# than half a stage ahead of gate_target gets a chain of 4x buffers in front
+# of its clock input, about 0.13 ns each at slow, so that its whole tree
+# moves and the paths within it keep their skew. The spare gates stay as
+# placed.
+set gate_target 1.95
+set gate_stage  0.13
+set gate_buffers 0
+set gate_count 0
+set domain_pins [dict create]
+set pin_arrival [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend domain_pins [clock_domain [$iterm getNet]] [get_full_name $pin]
+    dict set pin_arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
+# The broadcast group gates clock the penalty registers, which launch the
+# paths of least setup slack into every column's add-compare-select. Their
+# trees arrived 0.10 ns after the column trees at slow in the third 1.2
+# build, against clock uncertainty and the derating of the branches apart.
+# These gates are never delayed, and a group gate that is not early moves
+# its clock input one tree level up, to the input net of the buffer that
+# drives it, where that net has room. The move is made after repair with the
+# others.
+set launch_gates {*u_broadcast.gen_group*}
+set launch_moves 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || ![string match $launch_gates [$inst getName]]} continue
+    if {![dict exists $domain_pins [$inst getName]]} continue
+    set pins [dict get $domain_pins [$inst getName]]
+    set values [lmap pin $pins {expr {[dict get $pin_arrival $pin] + ([dict exists $late_change $pin] ? [dict get $late_change $pin] : 0.0)}}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$mean < $gate_target - $gate_stage / 2} continue
+    set clock_input [$inst findITerm CLK]
+    set driver [net_driver [$clock_input getNet]]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$upper getITerms]] - 1 >= $clock_cluster_size} continue
+    set upper_driver [net_driver $upper]
+    if {$upper_driver eq ""} continue
+    set change [expr {[get_property [get_pins [$upper_driver getName]] arrival_max_rise] - [get_property [get_pins [$driver getName]] arrival_max_rise]}]
+    lappend late_moves $clock_input $upper
+    foreach pin $pins {
+        dict set late_change $pin [expr {([dict exists $late_change $pin] ? [dict get $late_change $pin] : 0.0) + $change}]
+    }
+    incr launch_moves
+    puts [format "eco %s: %s at %.3f ns moves from %s to %s, %+.3f ns expected" $to_stage [$inst getName] $mean \
+        [[$clock_input getNet] getName] [$upper getName] $change]
+}
+
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    if {[string match $launch_gates [$inst getName]]} continue
+    if {![dict exists $domain_pins [$inst getName]]} continue
+    set pins [dict get $domain_pins [$inst getName]]
+    set values [lmap pin $pins {expr {[dict get $pin_arrival $pin] + ([dict exists $late_change $pin] ? [dict get $late_change $pin] : 0.0)}}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set stages [expr {round(($gate_target - $mean) / $gate_stage)}]
+    if {$stages < 1} continue
+    set clock_pin [get_pins [$inst getName]/CLK]
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name clkbuf_gate_$gate_buffers -net_name clknet_gate_$gate_buffers
+        incr gate_buffers
+    }
+    foreach pin $pins {
+        set change [expr {([dict exists $late_change $pin] ? [dict get $late_change $pin] : 0.0) + $stages * $gate_stage}]
+        dict set late_change $pin $change
+    }
+    incr gate_count
+}
+puts [format "eco %s: %d clock gates delayed towards %.2f ns at slow by %d buffers" $to_stage $gate_count $gate_target $gate_buffers]
 
 # ----------------------------------------------------------------------------
 # Early leaves of clk on extracted parasitics
@@ -170,7 +314,10 @@ set arrivals [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
     set name [get_full_name $pin]
     set change [expr {[dict exists $late_change $name] ? [dict get $late_change $name] : 0.0}]
-    dict set arrivals $name [expr {[get_property $pin arrival_max_rise] + $change}]
+    # Registers keep the arrival read before the gate buffers went in, since
+    # their change already counts the buffers.
+    set arrival [expr {[dict exists $pin_arrival $name] ? [dict get $pin_arrival $name] : [get_property $pin arrival_max_rise]}]
+    dict set arrivals $name [expr {$arrival + $change}]
 }
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
