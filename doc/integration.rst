@@ -19,13 +19,15 @@ a flat IHP SG13G2 layout with six single-port SRAM macros. The depth ASIC
 carries two instances, one per camera, whose rings are chained (section 6).
 
 Behaviour at the ports is defined by the specification and by the interface
-document. The measured figures come from the release run of release 1.1
-(runs record of the power recovery, commit bd113ca), a ``make signoff`` on a
-fresh clone of that commit with an empty build folder. They are given in
-tables, and each table names the run. Release 1.1 replaces release 1.0
-(7986f0c) in place: its outline, pins, pin order, layers, supply pins and
-ring map are those of 1.0, and its power on the workload is 24.6 mW against
-43.6 mW.
+document. The measured figures come from the release run of release 1.2
+(runs record of release 1.2, commit 287f6c7), a ``make signoff`` on a fresh
+clone of that commit with an empty build folder, and the peak figures of
+section 7.1 from ``make peak_power`` on the same database. They are given
+in tables, and each table names the run. Release 1.2 replaces release 1.1
+(bd113ca) and 1.0 (7986f0c) in place: its outline, pins, pin order, layers,
+supply pins and ring map are those of 1.0, its power on the workload is
+24.9 mW against 24.6 mW in 1.1, and it carries 575 spare cells for a change
+in the metal layers alone (section 8.1).
 
 1.1 Outline and pins
 --------------------
@@ -33,7 +35,7 @@ ring map are those of 1.0, and its power on the workload is 24.6 mW against
 The die is a rectangle with the long side north (specification, section
 12.1). Signal pins lie on the north and west edges only. The supply pins are
 the TopMetal1 straps of the block's grid (section 2). The outline and pin
-figures of the release run (commit bd113ca), equal to release 1.0's, are
+figures of the release run (commit 287f6c7), equal to release 1.0's, are
 listed below.
 
 ================================ ============================== ============
@@ -140,7 +142,7 @@ from the pads to those pins. The block's figure is computed with ideal
 supplies over the whole length of every TopMetal1 strap, so the drop along a
 strap between two TopMetal2 crossings is taken from what the block's share
 leaves. The grid, the shares and the figures of the release run (commit
-bd113ca) are listed below. The currents are estimates,
+287f6c7) are listed below. The currents are estimates,
 because the power is computed at the typical corner from the activity of a
 simulation without cell delays (section 7).
 
@@ -155,13 +157,13 @@ strap length, VDD                               915.2 um                        
 static drop limit                               3% per rail                      specification, 12.3
 block share, pins to cells                      1% (12 mV) per rail              specification, 12.3
 chip share, pads to pins                        2% (24 mV) per rail              specification, 12.3
-block drop, VDD                                 0.0842% (1.01 mV)                release run
-block drop, VSS                                 0.0705% (0.846 mV)               release run
-block share left, VDD                           11.0 mV                          12 mV - 1.01 mV
-current per rail, workload at typ               20.5 mA (estimate)               release run, 24.6 mW / 1.20 V
-current per rail, forward pass at fast          59.6 mA (estimate)               section 7.1, 78.6 mW / 1.32 V
-current per rail, two instances, forward pass   119.1 mA (estimate)              twice the row above
-mean current per VDD strap                      1.08 mA (estimate)               20.5 mA / 19
+block drop, VDD                                 0.0913% (1.10 mV)                release run
+block drop, VSS                                 0.0740% (0.888 mV)               release run
+block share left, VDD                           10.9 mV                          12 mV - 1.10 mV
+current per rail, workload at typ               20.7 mA (estimate)               release run, 24.87 mW / 1.20 V
+current per rail, forward pass at fast          58.8 mA (estimate)               section 7.1, 77.6 mW / 1.32 V
+current per rail, two instances, forward pass   117.6 mA (estimate)              twice the row above
+mean current per VDD strap                      1.09 mA (estimate)               20.7 mA / 19
 TopMetal1 strap resistance                      5.25 mohm/um                     kit, 0.021 ohm/sq
 drop along a VDD strap fed at its two ends only 0.65 mV (estimate)               I R L / 8
 =============================================== ================================ ================================
@@ -217,24 +219,27 @@ the latest is the insertion delay that the specification holds to 2.00 ns
 and late derated arrivals at one pin. Both figures count from the clock port
 with the ``sg13g2_buf_4`` driver of the constraints. The last column is the
 sign-off's worst distance of a port register from the mean. The figures of
-the release run (commit bd113ca) are listed below in ns.
+the release run (commit 287f6c7) are listed below in ns.
 
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 Clock        Corner   Sign-off  Earliest Latest   Register Register SRAM clock from  Port
                       mean                        mean     skew     register mean    registers
                                                                                      from mean
 ============ ======== ========= ======== ======== ======== ======== ================ =========
-``clk``      slow     1.743     1.597    1.927    1.742    0.330    -0.135 to -0.012 0.082
-``clk``      typical  1.119                                                          0.061
-``clk``      fast     0.774     0.712    0.912    0.773    0.201    -0.053 to -0.012 0.054
-``ring_clk`` slow     0.866     0.838    0.883    0.866    0.045                     0.027
-``ring_clk`` typical  0.547                                                          0.018
-``ring_clk`` fast     0.369     0.356    0.380    0.369    0.024                     0.013
+``clk``      slow     1.806     1.673    1.913    1.805    0.240    -0.071 to -0.021 0.102
+``clk``      typical  1.159                                                          0.073
+``clk``      fast     0.801     0.736    0.903    0.800    0.166    -0.054 to +0.009 0.049
+``ring_clk`` slow     0.865     0.845    0.887    0.864    0.042                     0.022
+``ring_clk`` typical  0.544                                                          0.016
+``ring_clk`` fast     0.366     0.355    0.378    0.365    0.023                     0.013
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 
-Release 1.0 had a sign-off mean of 1.784 ns at slow and 0.799 ns at fast
-for ``clk``, so the port budgets that count from the mean moved by 0.04 ns
-or less. The Liberty views of 1.1 carry the new arrivals.
+Release 1.1 had a sign-off mean of 1.743 ns at slow and 0.774 ns at fast
+for ``clk``, and release 1.0 1.784 ns and 0.799 ns, so the port budgets
+that count from the mean moved by 0.063 ns or less. The ECO round of 1.2
+delays the early clock gates' trees and moves the late branches
+(specification, section 12.4), which raised the mean by 0.063 ns at slow.
+The Liberty views of 1.2 carry the new arrivals.
 
 The ``shift`` mode gives the same arrivals. The clock report covers only slow
 and fast. The Liberty views carry the clock trees as minimum and maximum
@@ -328,6 +333,12 @@ the core has taken that reload can be refused. After a reset, software
 therefore waits one frame before the first update, or reads the lost-update
 flag after it (section 6).
 
+Inside the block each synchronizer drives its domain through a buffer tree
+of four levels, built after global placement (specification, section 12.5).
+In the release run (commit 287f6c7) the core reset kept +4.377 ns of
+recovery at slow and +0.600 ns of removal at fast, and the ring reset
++48.12 ns and +0.498 ns.
+
 5. Modes and test
 =================
 
@@ -353,22 +364,24 @@ hold ``clk`` registers and chains 8 and 9 hold ``ring_clk`` registers, so no
 chain crosses a domain and no lockup latch is needed. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]`` and moves one position per rising edge of
 its clock (interface, section 6). The chain lengths of the release run
-(commit bd113ca), the same as in 1.0, are listed below.
+(commit 287f6c7) are listed below. The ``clk`` chains hold the 50 spare
+flip-flops of section 8.1 as well, so each is six or seven flip-flops
+longer than in 1.0 and 1.1 (364).
 
 ======= ============== ==========
 Chain   Clock          Flip-flops
 ======= ============== ==========
-0       ``clk``        364
-1       ``clk``        364
-2       ``clk``        364
-3       ``clk``        364
-4       ``clk``        364
-5       ``clk``        364
-6       ``clk``        364
-7       ``clk``        364
+0       ``clk``        370
+1       ``clk``        370
+2       ``clk``        370
+3       ``clk``        371
+4       ``clk``        370
+5       ``clk``        370
+6       ``clk``        370
+7       ``clk``        371
 8       ``ring_clk``   335
 9       ``ring_clk``   336
-total                  3,583
+total                  3,633
 ======= ============== ==========
 
 The specification allows at most 600 flip-flops per chain.
@@ -515,29 +528,39 @@ Power is measured on the sustained workload of the testbench in the ``func``
 mode. Every figure is an estimate, because it is computed at the typical
 corner (1.20 V, 25 C) alone and the activity comes from a simulation without
 cell delays, which leaves out glitch power. The figures of the release runs
-of 1.1 (commit bd113ca) and 1.0 (commit c99b18f) are listed below. The total
-is split once by kind and once by group.
+of 1.2 (commit 287f6c7), 1.1 (commit bd113ca) and 1.0 (commit c99b18f) are
+listed below. The total is split once by kind and once by group; the 1.2
+split is that of ``scripts/power_split.tcl`` on the sign-off record run of
+the same design.
 
-=========================== ========= ========= ===================================
-Quantity                    1.1       1.0       Split
-=========================== ========= ========= ===================================
-total                       24.6 mW   43.6 mW
-internal                    19.1 mW   34.4 mW   by kind
-switching                   5.5 mW    9.2 mW    by kind
-leakage                     0.009 mW  0.009 mW  by kind
-clock network               11.5 mW   24.4 mW   by group
-sequential                  10.3 mW   16.2 mW   by group
-combinational               1.3 mW    1.4 mW    by group
-SRAM macros                 1.5 mW    1.5 mW    by group
-workload length             252.8 us  252.8 us  ``clk`` at 7.27 ns
-=========================== ========= ========= ===================================
+=========================== ========= ========= ========= ===================================
+Quantity                    1.2       1.1       1.0       Split
+=========================== ========= ========= ========= ===================================
+total                       24.9 mW   24.6 mW   43.6 mW
+internal                    19.1 mW   19.1 mW   34.4 mW   by kind
+switching                   5.7 mW    5.5 mW    9.2 mW    by kind
+leakage                     0.009 mW  0.009 mW  0.009 mW  by kind
+clock network               11.7 mW   11.5 mW   24.4 mW   by group
+sequential                  10.4 mW   10.3 mW   16.2 mW   by group
+combinational               1.3 mW    1.3 mW    1.4 mW    by group
+SRAM macros                 1.5 mW    1.5 mW    1.5 mW    by group
+workload length             252.8 us  252.8 us  252.8 us  ``clk`` at 7.27 ns
+=========================== ========= ========= ========= ===================================
+
+Release 1.2 draws 0.26 mW more than 1.1 on the workload, within the 25.1 mW
+that its plan allowed. The clock network takes 0.2 mW of it, and its
+buffers now include the 87 4x buffers that the ECO round puts in front of
+early clock gates (specification, section 12.4). How the difference splits
+between those buffers and the placement changes of the reset trees and
+spare cells was not measured. The spare flip-flops take no clock edge in
+``func``.
 
 Release 1.1 clocks the back end's registers only in the cycles in which
 they can change (specification, section 10.4). The workload's rows hold few
 stripes, so the matcher's registers are clocked in 7.3% of the cycles. A
 workload with 128 stripes in every row keeps the column array clocked in
-136 of the 1,024 cycles of each row and draws 29.0 mW on average, and
-63.7 mW during a forward pass (section 7.1). The power by unit is given in
+136 of the 1,024 cycles of each row and draws 29.2 mW on average, and
+63.0 mW during a forward pass (section 7.1). The power by unit is given in
 the runs record of the power recovery, section 6.
 
 The current per rail that follows from the total is given in section 2.
@@ -545,7 +568,7 @@ The current per rail that follows from the total is given in section 2.
 7.1 Peak current
 ----------------
 
-Release 1.1 clocks the matcher, traceback and back-end registers only while
+Releases 1.1 and 1.2 clock the matcher, traceback and back-end registers only while
 they work on a row (specification, section 10.4), so the current of the
 block follows the matcher within each row. The busiest input that the
 specification allows is a row of 256 edges that form 128 stripes, in
@@ -570,12 +593,15 @@ holds exactly n edges. The rule was confirmed on the RTL against the edges
 at which the column registers load.
 
 The power and drop of each window were taken at the typical corner and at
-the fast corner (``make peak_power``, configuration ``signoff/sld_peak.toml``).
+the fast corner (``make peak_power``, configuration ``signoff/sld_peak.toml``)
+on the final database of release 1.2 (commit 287f6c7).
 The fast corner gives the highest power that the kit's views allow. The SRAM
 macros have views at 1.08, 1.20 and 1.32 V only, and the cell libraries at
 1.35, 1.50 and 1.65 V lie outside the block's supply. The forward pass drew
-52.2 mW at slow, 63.7 mW at typical and 78.6 mW at fast. Leakage stays
-below 0.05 mW at every corner, so the power follows the supply.
+63.0 mW at typical and 77.6 mW at fast. On the database of release 1.1 it
+drew 52.2 mW at slow, 63.7 mW at typical and 78.6 mW at fast, and leakage
+stayed below 0.05 mW at every corner, so the power follows the supply; the
+slow corner was not run on 1.2.
 
 The power of one instance in each window, and the current per rail that
 follows from it, are listed below. The current is the power over the
@@ -585,15 +611,16 @@ corner's supply. All figures are estimates (see below).
 Window                                  Power,   Current, Power,   Current, Length
                                         typ      typ      fast     fast
 ======================================= ======== ======== ======== ======== =====================
-sign-off workload, whole run            24.6 mW  20.5 mA  30.2 mW  22.9 mA  252.8 us
-steady 128-stripe rows                  29.0 mW  24.2 mA  35.7 mW  27.0 mA  8 rows, 59.6 us
-forward pass of a 128-stripe row        63.7 mW  53.1 mA  78.6 mW  59.6 mA  128 steps, 0.93 us
+sign-off workload, whole run            24.9 mW  20.7 mA  not run  not run  252.8 us
+steady 128-stripe rows                  29.2 mW  24.3 mA  35.9 mW  27.2 mA  8 rows, 59.6 us
+forward pass of a 128-stripe row        63.0 mW  52.5 mA  77.6 mW  58.8 mA  128 steps, 0.93 us
 ======================================= ======== ======== ======== ======== =====================
 
 The chip's grid and pads are sized on the forward pass at the fast corner,
 with both instances in a forward pass at once, because nothing keeps the
-rows of the two cameras apart. That is 157.2 mW and 119.1 mA per rail for
-the two instances. The sign-off workload clocks the matcher in 7.3% of its
+rows of the two cameras apart. That is 155.2 mW and 117.6 mA per rail for
+the two instances. (The sign-off workload was run at the fast corner on the
+1.1 database only, where it drew 30.2 mW.) The sign-off workload clocks the matcher in 7.3% of its
 cycles, and even steady rows of 128 stripes average to less than
 half of the forward pass, so neither is a measure of this current. Outside
 the forward pass a steady row draws about 24 mW at typical, from the energy
@@ -614,18 +641,18 @@ TopMetal1 pin (section 2), against the block's share of 12 mV per rail
 =========================================== ===================== ===================== ========================
 Quantity                                    Typical, 1.20 V       Fast, 1.32 V          Source
 =========================================== ===================== ===================== ========================
-block drop, VDD                             0.0886% (1.06 mV)     0.0907% (1.20 mV)     drop check, forward pass
-block drop, VSS                             0.0711% (0.853 mV)    0.0701% (0.925 mV)    drop check, forward pass
-mean current per VDD strap                  2.79 mA (estimate)    3.13 mA (estimate)    current per rail / 19
-drop along a VDD strap fed at its two ends  1.68 mV (estimate)    1.88 mV (estimate)    I R L / 8, as in section 2
+block drop, VDD                             0.1118% (1.34 mV)     0.1170% (1.54 mV)     drop check, forward pass
+block drop, VSS                             0.0761% (0.913 mV)    0.0779% (1.03 mV)     drop check, forward pass
+mean current per VDD strap                  2.76 mA (estimate)    3.09 mA (estimate)    current per rail / 19
+drop along a VDD strap fed at its two ends  1.66 mV (estimate)    1.86 mV (estimate)    I R L / 8, as in section 2
 =========================================== ===================== ===================== ========================
 
-The worst point of VDD is an input buffer at the west edge, outside the
-first strap, in every window, so the worst drop hardly moves with the
-power. In the column array the worst VDD drop at typical rises from
-0.47 mV in steady rows to 0.83 mV in the forward pass. A chip grid that
-crosses each strap near both of its ends therefore keeps the block within
-its share at the peak as well.
+In the forward pass the worst point of VDD is the root buffer of a column's
+clock tree in the north-west of the column array (320, 779 um), and in
+steady rows a back-end control clock buffer or an input buffer at the west
+edge. The worst drop stays within 1.6 mV of the 12 mV share in every
+window, so a chip grid that crosses each strap near both of its ends keeps
+the block within its share at the peak as well.
 
 Every figure is an estimate. The activity comes from a simulation without
 cell delays, which leaves out glitch power, and the power of the SRAM
@@ -731,13 +758,14 @@ stand-alone constraint files is then read back in a session of its own with
 any warning while a file is read, on a register without a clock, and on a port
 without a delay or an endpoint left unconstrained.
 
-In the release run (commit bd113ca), ``flow/handoff.tcl`` moved 428 setup
-and hold values in each Liberty view, by at most +0.282 ns at slow and
-+0.111 ns at fast. The largest difference between a Liberty view and the
-flat timing was -0.075 ns at slow (``ring_so``, latest clock to output) and
-+0.036 ns at fast (``scan_out[4]``, earliest clock to output). The check also
-holds the pin table to release 1.0's, line by line, so that 1.1 drops into
-the chip's floorplan in place of 1.0. It ended with the line below.
+In the release run (commit 287f6c7), ``flow/handoff.tcl`` moved 428 setup
+and hold values in each Liberty view, by at most +0.288 ns at slow and
++0.112 ns at fast. The largest difference between a Liberty view and the
+flat timing was -0.075 ns at slow (``scan_out[9]``, latest clock to output)
+and +0.036 ns at fast (``scan_out[4]``, earliest clock to output). The check
+also holds the pin table to release 1.0's, line by line, so that 1.2 drops
+into the chip's floorplan in place of 1.0 and 1.1. It ended with the line
+below.
 
 ::
 
@@ -746,7 +774,7 @@ the chip's floorplan in place of 1.0. It ended with the line below.
 The GDS is written without timestamps and each SPEF with a fixed
 ``*DATE`` line, so two builds of one commit give views with the same
 SHA-256. The checksums of the release run's views are listed in the runs
-record of the power recovery, section 9.
+record of release 1.2, section 7.
 
 8.1 Spare cells
 ---------------

@@ -922,15 +922,15 @@ Quantity                        Value        Source
 =============================== ============ =====================================
 block share of the static drop  1% (12 mV)   per rail, VDD and VSS
 chip share of the static drop   2% (24 mV)   per rail, pads to the TopMetal1 pins
-power on the workload           24.6 mW      release run, typ, 1.20 V
-current per rail                20.5 mA      power over 1.20 V
-measured block drop             0.08%        release run, worst of VDD and VSS
-power, steady 128-stripe rows   29.0 mW      peak run, eight rows, typ, 1.20 V
-power, forward pass             63.7 mW      peak run, 128 steps, typ, 1.20 V
-power, forward pass at fast     78.6 mW      peak run, 128 steps, fast, 1.32 V
-peak current per rail           59.6 mA      forward pass at fast, over 1.32 V
-peak current, two instances     119.1 mA     per rail, both in a forward pass
-block drop at the peak          0.091%       peak run, fast, worst rail
+power on the workload           24.9 mW      release run of 1.2, typ, 1.20 V
+current per rail                20.7 mA      power over 1.20 V
+measured block drop             0.091%       release run of 1.2, worst of VDD and VSS
+power, steady 128-stripe rows   29.2 mW      peak run, eight rows, typ, 1.20 V
+power, forward pass             63.0 mW      peak run, 128 steps, typ, 1.20 V
+power, forward pass at fast     77.6 mW      peak run, 128 steps, fast, 1.32 V
+peak current per rail           58.8 mA      forward pass at fast, over 1.32 V
+peak current, two instances     117.6 mA     per rail, both in a forward pass
+block drop at the peak          0.117%       peak run, fast, worst rail
 =============================== ============ =====================================
 
 12.4 Clock trees

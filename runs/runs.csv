@@ -24,3 +24,14 @@ power_c2,signoff,34457b5,-0.326,,,0,,573969,,working build with the 1.0 tree; 28
 power_c1_v2,signoff,34457b5,0.002,,,0,,558617,,ECO round of C1 with the far-leaf and slow-pin buffers of 7b54655 but buffered setup repair; clock report passed; clock pin slew met; stopped after the command
 power_c1b,signoff,7b54655,0.030,,0.037,0,0,558195,36966,ECO round of C1 without setup buffering; 24.61 mW; SIGNOFF FAIL on record only; own checks 7 of 8; record run SIGNOFF PASS committed as bd113ca
 release_1_1,signoff,bd113ca,0.030,,0.037,0,0,558195,36966,fresh clone with empty build; SIGNOFF PASS 29 passed incl. record and goals; own checks 8 of 8; 24.61 mW; release 1.1
+rel12_attempt1,route,,,,,0,,,,working copy; tree-stage moves of branch roots on placement parasitics; routed spread before the ECO round 0.631 ns; clock report skew 0.355 slow 0.227 fast and insertion 2.033 failed
+rel12_attempt2,route,,,,,0,,,,working copy; ECO moves within the gated trees as well; clock report skew 1.148 ns at slow (subtree buffers on a 1x gate output) failed
+rel12_attempt3,route,,,,,0,,,,working copy; ECO moves to nets of 8x and 16x drivers only; clock report skew 0.396 slow 0.190 fast failed
+rel12_first_build,signoff,015da35,-0.095,,0.072,0,,,,spare cells and the ECO round of 1.1; skew 0.314 slow 0.201 fast; insertion 2.012 failed; macro pin slew failed; timing clocks and electrical only
+rel12_build5,signoff,b45cc86,-0.074,,-0.131,0,,,,late leaves moved to the earliest net; skew 0.426 and insertion 2.023 failed; setup and hold failed; timing clocks and electrical only
+rel12_build6,route,,,,,0,,,,working copy; whole-branch moves and gate buffers towards 1.90 ns; skew 0.326 insertion 1.996; flow WNS -0.157 on its own extraction; sign-off command not run
+rel12_build7,signoff,,0.062,,0.048,0,,574604,,working copy; late buffers below a branch without a net move in its place; skew 0.235 slow 0.162 fast insertion 1.905; timing clocks and electrical only
+rel12_build8,signoff,,0.081,,0.046,0,,575330,,working copy; gate target 1.95 ns; skew 0.246 slow 0.165 fast; timing clocks and electrical only
+rel12_candidate,signoff,c8f09d6,0.257,,0.042,0,0,575455,37766,record run on the candidate's build; SIGNOFF PASS 29 passed; own checks 8 of 8; 24.87 mW; skew 0.240 slow 0.166 fast; record committed as 287f6c7
+rel12_peak,power,c8f09d6,,,,,,,,make peak_power on the candidate's database; forward pass 62.96 mW typ and 77.62 mW fast (58.80 mA per rail); steady rows 29.22 and 35.87 mW; drop 0.117% at fast
+release_1_2,signoff,287f6c7,0.257,,0.042,0,0,575455,37766,fresh clone with empty build; SIGNOFF PASS 30 passed incl. record and goals; own checks 8 of 8; 24.87 mW; skew 0.240 slow 0.166 fast; views equal to the candidate's; release 1.2

@@ -9,7 +9,21 @@ in IHP SG13G2 at 137.5 MHz with six single-port SRAM macros, and is controlled
 through a chained register ring on its own 20 MHz clock. The chip carries two
 instances, one per camera (integration notes, `doc/integration.rst`).
 
-![Routed design](runs/release_1_1.png)
+![Routed design](runs/release_1_2.png)
+
+Release 1.2 is commit 287f6c7 (its design inputs are those of c8f09d6,
+and 287f6c7 adds only the sign-off record). It is the hand-off base: it
+keeps the function, outline, pins, pin order, pin layers, supply pins and
+ring map of 1.0 and 1.1, and adds a designed reset distribution
+(specification, section 12.5), 575 spare cells for metal-only changes
+(section 12.6), a clock tree balanced by whole branches in the ECO round
+(section 12.4), the chip's peak current (integration notes, section 7.1)
+and a test of truncated rows drained while line starts keep arriving
+(`tests/sld_drain_tb.sv`). Its release run, a `make signoff` on a fresh clone of 287f6c7 with an
+empty build folder, ended in SIGNOFF PASS (30 checks, the record and the
+goals among them) with every own check passing (8 passed, 0 failed), and
+its hand-off views were bit for bit those of the candidate's build. It is
+recorded in the runs record of release 1.2.
 
 Release 1.1 is commit bd113ca. It lowers the power on the sustained
 workload from 43.6 mW to 24.6 mW at the typical corner, with the function,
@@ -47,39 +61,46 @@ puts the pointer requests on a clock gate of their own, for the clock tree
 
 ## Targets and results
 
-The 1.1 column comes from the release run of bd113ca and the 1.0 column from
-release 1.0's release run (c99b18f, whose design 7986f0c carries).
+The 1.2 column comes from the release run of 287f6c7 (runs record of
+release 1.2, section 7). The peak current row comes from `make peak_power` on the
+candidate's build, whose hand-off views are bit for bit the release run's,
+and the reset tree's buffer counts from `scripts/reset_tree.tcl` on that
+build. The 1.1 column comes from the release
+run of bd113ca and the 1.0 column from release 1.0's release run (c99b18f,
+whose design 7986f0c carries).
 
-| Target | Specification | 1.1 | 1.0 | Source |
-|---|---|---|---|---|
-| Throughput | one row per 1,024 cycles at 256 edges | 1,024 cycles per row, fewest edges 256 | same | signoff bench |
-| Labels against the model | bit for bit | 16 of 16 bench items pass, 12 runs | same | signoff bench |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | same | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 caught | same | signoff mutants |
-| Setup at slow, 7.27 ns | slack >= 0 | +0.030 ns | +0.179 ns | signoff slack |
-| Hold at fast | slack >= 0 | +0.037 ns (+0.105 ns at slow) | +0.070 ns (+0.169 ns at slow) | signoff slack |
-| Port skew | 2% of the period or 300 ps (500 ps with macros) | 0.082 ns | 0.074 ns | signoff clocks |
-| Clock pin slew at typical | at most 150 ps | 65 ps | 74 ps | signoff clocks |
-| Slew, load and fanout | Liberty's and the SDC's limits | met | met | signoff electrical |
-| Clock insertion and skew | 2.00 ns and 0.36 ns at each corner | 1.927 ns and 0.330 ns at slow, 0.912 ns and 0.201 ns at fast | 1.924 and 0.232 ns at slow, 0.918 and 0.166 ns at fast | `scripts/clock_report.sh` |
-| SRAM clock against the register mean | -0.30 to +0.15 ns | -0.135 to -0.012 ns at slow | -0.039 to +0.027 ns | `scripts/clock_report.sh` |
-| Cells | about 28,900 logic cells (specification, section 12.1) | 28,963 logic, 36,494 synthesized, 36,966 placed | 28,930, 36,452, 36,741 | signoff size, `scripts/cell_census.tcl` |
-| Outline | 1,500.00 x 937.44 um, frozen | 1,500.00 x 937.44 um | same | signoff goals, `scripts/check_floorplan.tcl` |
-| Utilization | 52% at the start | 51.8% at floorplan, 63.2% routed | 51.8%, 63.7% | `scripts/check_floorplan.tcl` |
-| Pin order and sides | release 1.0's pin table | 65 north, 147 west, every pin equal to 1.0's | committed pin file | `scripts/check_floorplan.tcl`, hand-off check |
-| Scan | 10 chains, one clock each, shift at 25 MHz | 8 x 364 on `clk`, 335 and 336 on `ring_clk`, every bit shifted | same | `scripts/scan_shift.sh` |
-| Reset, four-state | no unknown output after reset | none in 40 cycles (Icarus, RTL) | same | `scripts/reset_xcheck.sh` |
-| Ring crossing under resets | outcome of the specification, section 8.5 | 5,384 of 5,384 cases | same | `scripts/ring_reset.sh` |
-| Hand-off views | agree with flat timing within 0.10 ns | 125 items pass | 124 items pass | `scripts/handoff_check.sh` |
-| Global route | no overflow | 0 | 0 | flow |
-| DRC, LVS, antennas | clean | clean, clean, clean | same | signoff drc, lvs, antenna |
-| Static IR drop | block's share 1% per rail (specification, section 12.3) | 0.08% (1.01 mV) | 0.08% (0.91 mV) | signoff ir |
-| Power on the workload | at most 30.0 mW (goal of 1.1) | 24.6 mW at typ, 20.5 mA per rail (estimate) | 43.6 mW, 36.3 mA | signoff power, goals |
+| Target | Specification | 1.2 | 1.1 | 1.0 | Source |
+|---|---|---|---|---|---|
+| Throughput | one row per 1,024 cycles at 256 edges | 1,024 cycles per row, fewest edges 256 | same | same | signoff bench |
+| Labels against the model | bit for bit | 16 of 16 bench items pass, 12 runs; stall sweep and drain benches 3 seeds each | 16 of 16, stall sweep | 16 of 16 | signoff bench, mutants |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | same | same | signoff coverage |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 caught | same | same | signoff mutants |
+| Setup-side slack at slow, 7.27 ns (setup, recovery, gate enables) | slack >= 0; +0.15 ns for 1.2 | +0.257 ns (setup); recovery +4.377 ns; gate enables +0.735 ns | +0.030 ns | +0.179 ns | signoff slack |
+| Hold and removal at fast | slack >= 0 | hold +0.042 ns (+0.119 ns at slow); removal +0.498 ns | +0.037 ns | +0.070 ns | signoff slack |
+| Port skew | 2% of the period or 300 ps (500 ps with macros) | 0.102 ns | 0.082 ns | 0.074 ns | signoff clocks |
+| Clock pin slew at typical | at most 150 ps | 147.7 ps | 65 ps | 74 ps | signoff clocks |
+| Slew, load and fanout | Liberty's and the SDC's limits | met | met | met | signoff electrical |
+| Clock insertion and skew | 2.00 ns and 0.36 ns at each corner; skew 0.30 ns at slow for 1.2 | 1.913 ns and 0.240 ns at slow, 0.903 ns and 0.166 ns at fast | 1.927 and 0.330 ns at slow, 0.912 and 0.201 ns at fast | 1.924 and 0.232 ns, 0.918 and 0.166 ns | `scripts/clock_report.sh` |
+| SRAM clock against the register mean | -0.30 to +0.15 ns | -0.071 to -0.021 ns at slow | -0.135 to -0.012 ns | -0.039 to +0.027 ns | `scripts/clock_report.sh` |
+| Cells | about 28,900 logic cells (specification, section 12.1) | 28,963 logic, 36,494 synthesized; 575 spare cells and 150 ties | 28,963, 36,494, 36,966 placed | 28,930, 36,452, 36,741 | signoff size |
+| Outline | 1,500.00 x 937.44 um, frozen | 1,500.00 x 937.44 um | same | same | signoff goals, `scripts/check_floorplan.tcl` |
+| Utilization | 52% at the start | 51.8% at floorplan, 64.4% routed | 51.8%, 63.2% | 51.8%, 63.7% | `scripts/check_floorplan.tcl` |
+| Pin order and sides | release 1.0's pin table | 65 north, 147 west, every pin equal to 1.0's | same | committed pin file | `scripts/check_floorplan.tcl`, hand-off check |
+| Scan | 10 chains, one clock each, shift at 25 MHz | 6 x 370 and 2 x 371 on `clk` (spare flip-flops included), 335 and 336 on `ring_clk`, every bit of 3,633 flip-flops shifted | 8 x 364, 335, 336 | same as 1.1 | `scripts/scan_shift.sh` |
+| Reset tree | recovery and removal positive (specification, section 12.5) | 4 buffer levels to every pin; recovery +4.377 ns at slow, removal +0.600 ns (core) and +0.498 ns (ring) at fast | levels 0 to 10 of 1x and 2x buffers | built by repair | signoff slack, `scripts/reset_tree.tcl` |
+| Reset, four-state | no unknown output after reset | none in 40 cycles (Icarus, RTL) | same | same | `scripts/reset_xcheck.sh` |
+| Ring crossing under resets | outcome of the specification, section 8.5 | 5,384 of 5,384 cases | same | same | `scripts/ring_reset.sh` |
+| Hand-off views | agree with flat timing within 0.10 ns | 125 items pass | 125 | 124 | `scripts/handoff_check.sh` |
+| Global route | no overflow | 0 | 0 | 0 | flow |
+| DRC, LVS, antennas | clean | clean, clean, clean | same | same | signoff drc, lvs, antenna |
+| Static IR drop | block's share 1% per rail (specification, section 12.3) | 0.091% (1.10 mV) on the workload; 0.117% (1.54 mV) in the forward pass at fast | 0.08% (1.01 mV) | 0.08% (0.91 mV) | signoff ir |
+| Power on the workload | at most 30.0 mW (goal); 25.1 mW for 1.2 | 24.87 mW at typ, 20.7 mA per rail (estimate) | 24.6 mW, 20.5 mA | 43.6 mW, 36.3 mA | signoff power, goals |
+| Peak current (specification, section 12.3) | chip grid and pads sized on it | forward pass of a 128-stripe row 77.6 mW and 58.8 mA per rail at fast (63.0 mW, 52.5 mA at typ); steady rows 35.9 mW and 27.2 mA at fast; two instances 117.6 mA per rail (estimates) | not measured | not measured | `make peak_power` |
 
-Release 1.0 kept +0.179 ns of setup slack, and 1.1 keeps +0.030 ns. The
-worst paths of 1.1 are six recovery paths from the core reset synchronizer
-through the reset tree into the pointer read data registers. Every data
-path keeps +0.206 ns or more (`runs/power_recovery.rst`, section 7).
+Release 1.2 keeps +0.257 ns of setup slack at slow, on the add-compare-select
+paths between column costs, against +0.030 ns in 1.1, whose worst paths
+were recovery paths of the core reset. The recovery paths now keep
++4.377 ns.
 
 ## Open and unchecked
 
@@ -102,13 +123,30 @@ with its reason.
 - The flow's own timing, on its extraction scaled by 1.12, reads the worst
   setup paths about 0.22 ns more pessimistic than the sign-off command.
 - The pointer difference of design review R8 is not observable at the ports.
-- Setup slack is +0.030 ns, below the +0.179 ns of release 1.0, on six
-  recovery paths of the core reset into the pointer read data registers.
-  Sizing the reset tree's 1x and 2x buffers to 4x in the ECO round gave
-  +0.190 ns on a working build, with timing, clocks and power checked only
-  (`runs/power_recovery.rst`, section 8). It is not in the flow of 1.1.
-- Register skew keeps 0.030 ns of its 0.36 ns limit at slow, against
-  0.128 ns in 1.0, because the gated branches arrive further apart.
+- The gated branches still leave the tree stage 1.61 to 2.02 ns apart at
+  slow on the routed block (late arrivals on the flow's extraction). Skew
+  is brought to 0.240 ns in the ECO round, by whole-branch moves and 4x
+  buffers at 59 clock gates' inputs (214 clock buffers, against 401 in
+  1.1), not at the tree stage as the plan for 1.2 asked. Three attempts at
+  the tree stage or with branch moves towards the mean widened the routed
+  spread (runs record of release 1.2, section 3).
+- The worst clock pin slew at typical is 147.7 ps against the 150 ps
+  limit, at a back-end control register (`forward_valid_pipe[5]`), where
+  1.1 read 65 ps at its worst pin. Its cause was not traced. The ECO round
+  buffers register clock pins only above 0.20 ns at slow.
+- The worst hold at fast, +0.042 ns, is a scan path from a divider stage
+  into the label data register; the flow's own timing reads it 28 ps
+  tighter.
+- The broadcast group gates are moved one tree level up by the ECO round,
+  so paths launched from them carry useful skew. Their worst hold path at
+  fast keeps +0.061 ns in the sign-off command (a scan path into
+  `copy_q`).
+- The spare cells' gate enable is driven by a spare flip-flop whose D is
+  tied low, not by a tie cell (design review H2). A metal-only change that
+  uses a spare flip-flop must reconnect the gate's enable.
+- The peak current is computed from a simulation without cell delays, so
+  glitch power is left out, and the fast corner's views give the highest
+  power that the kit allows (integration notes, section 7.1).
 - The mutant that drops the reset of a broadcast group's penalty register
   survives, in 1.0 and 1.1. The register is loaded from the settings at
   every edge of the matcher's window before its first use, so no output
@@ -117,9 +155,6 @@ with its reason.
   of it depends on earlier rows (specification, section 9.3).
 - The free-running registers of the front end, 8.2 mW in the edge unit,
   are the next part of the power and were left as in 1.0.
-- A stall in which line starts keep coming while the truncated rows drain
-  is not tested against the limit of 2,051 labels (specification, section
-  10.3).
 
 ## Layout of the repository
 
@@ -155,6 +190,8 @@ and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `python3 scripts/worst_paths.py`, `python3 scripts/clock_tree.py` | worst paths from the sign-off reports, stages of the clk tree |
 | `POWER_DIR=build/signoff/sld POWER_SPLIT_OUT=DIR openroad -no_init -exit scripts/power_split.tcl` | the sign-off power split by unit, cell class, clk tree level and clock gate group |
 | `python3 scripts/power_compare.py BEFORE AFTER` | two power splits side by side |
+| `make peak_power` | power, current per rail and static drop of the peak workload (`signoff/sld_peak.toml`) over a forward pass and over steady rows, at typical and fast, under `build/peak/` |
+| `openroad -no_init -exit scripts/reset_tree.tcl` | reset trees by buffer size and level, worst recovery and removal at `RESET_CORNER` |
 
 The GDS and SPEF views carry no write time, so two builds of one commit
 give the same checksums. Stages rerun when the content of their inputs
