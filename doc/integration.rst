@@ -680,8 +680,8 @@ libraries and parasitics loaded. The views are listed below.
      - ``make handoff``
      - Abstract of the outline, the signal pins and the TopMetal1 supply
        straps. Every layer that the block uses, Metal1 to TopMetal1, is
-       blocked over the block except empty strips of 6.995 um along the south
-       edge and 4.655 um along the east edge in the release run.
+       blocked over the block except empty strips of 10.71 um along the south
+       edge and 3.695 um along the east edge in the release run.
      - TopMetal2, which is free for the chip. The cells.
    * - ``sld_slow.lib``, ``sld_fast.lib``
      - ``make handoff``

@@ -102,6 +102,13 @@ paths between column costs, against +0.030 ns in 1.1, whose worst paths
 were recovery paths of the core reset. The recovery paths now keep
 +4.377 ns.
 
+Closed in 1.2: the setup-side margin (+0.257 ns against the +0.15 ns
+target), register skew at slow (0.240 ns against the 0.30 ns target, and
+0.166 ns at fast against 1.1's 0.201 ns), a reset distribution designed
+and built at its own stage, spare cells on every standard-cell region and
+on the scan chains with their hand-off list, the chip's peak current, and
+the stall of 1.0's open items, now run by the drain bench with three seeds.
+
 ## Open and unchecked
 
 Nothing is on the pending list (`signoff/pending`), and the limits are the
