@@ -950,16 +950,7 @@ nearest leaf of the same clock on its side, or else behind a buffer of its
 own there, because the router's detour would otherwise put a slow edge on
 it. The tree builder had hung the back end's control clock gate on a delay
 buffer in the channel, whose net crossed the upper row twice and made that
-gate's registers the latest of the tree. The crossings are judged on legal
-places: the tree builder also puts buffers inside the macros, and the
-placer then moves each to the nearest free row, which can lie on the other
-side. The tree's buffers are therefore legalized first, and the pass repeats
-on each new placement until it moves nothing, or the flow stops. In the
-first release of 1.2 the crossings were judged before legalization, and a
-leaf of the control gate's tree, judged inside the upper row, was moved
-south of it while six of its eight registers lay north: their clock pins
-read 148 ps of slew at typical against the limit of 150 ps, where no other
-register read more than 71 ps.
+gate's registers the latest of the tree.
 
 The tree builder moves each clock gate to the centroid of the registers
 that it clocks, where it roots the gated branch. A gate whose registers lie

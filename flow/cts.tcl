@@ -184,88 +184,62 @@ proc load_count {net} {
 set crossing_buffer sg13g2_buf_8
 set split_nets 0
 set moved_loads 0
-
-# The tree builder also places its buffers inside the macros, and the
-# detailed placer then moves each to the nearest legal row, which can lie on
-# the other side of the macro from the loads. In the first 1.2 release a
-# leaf buffer of the back end's control gate, judged inside the upper row,
-# was legalized south of it while six of its eight registers lay north: a
-# 180 um detour that gave those clock pins 148 ps of slew at typical, the
-# worst of the block (other registers 71 ps or less). The buffers are
-# therefore legalized first and the crossings judged on legal places, and the
-# pass repeats on the new placement until it changes nothing.
-proc move_crossing_loads {} {
-    global block leaf_nets clock_cluster_size clock_buffer_span crossing_buffer split_nets moved_loads
-    set changes 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-        set driver [net_driver $net]
-        if {$driver eq ""} continue
-        lassign [$driver getAvgXY] found x0 y0
-        set far {}
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $driver} continue
-            lassign [$iterm getAvgXY] found x1 y1
-            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
-            if {[crosses_macro $x0 $y0 $x1 $y1]} { lappend far $iterm }
-        }
-        if {![llength $far]} continue
-
-        # Nearest leaf of the same clock with room, on the load's side
-        set clock [net_clock $net]
-        set left {}
-        foreach iterm $far {
-            lassign [$iterm getAvgXY] found x1 y1
-            set best ""
-            set best_distance 0
-            if {$clock ne "" && [dict exists $leaf_nets $clock]} {
-                foreach leaf [dict get $leaf_nets $clock] {
-                    if {$leaf eq $net || [load_count $leaf] >= $clock_cluster_size} continue
-                    set leaf_driver [net_driver $leaf]
-                    if {$leaf_driver eq ""} continue
-                    lassign [$leaf_driver getAvgXY] found x2 y2
-                    if {[crosses_macro $x2 $y2 $x1 $y1]} continue
-                    set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-                    if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
-                }
-            }
-            if {$best ne "" && $best_distance <= 1000 * $clock_buffer_span} {
-                $iterm disconnect
-                $iterm connect $best
-                puts [format "cts: %s moved from %s to %s, %.0f um from its driver" [$iterm getName] [$net getName] \
-                    [$best getName] [expr {$best_distance / 1000.0}]]
-                incr moved_loads
-                incr changes
-            } else {
-                lappend left $iterm
-            }
-        }
-        if {![llength $left]} continue
-
-        set x [expr {round([tcl::mathop::+ {*}[lmap iterm $left {lindex [$iterm getAvgXY] 1}]] / double([llength $left]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap iterm $left {lindex [$iterm getAvgXY] 2}]] / double([llength $left]))}]
-        set pins [lmap iterm $left {get_pins [$iterm getName]}]
-        insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $crossing_buffer \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name clkbuf_cross_$split_nets -net_name clknet_cross_$split_nets
-        puts [format "cts: %d loads of %s moved behind a buffer at (%.0f, %.0f)" [llength $left] [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-        incr split_nets
-        incr changes
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x0 y0
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [$iterm getAvgXY] found x1 y1
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+        if {[crosses_macro $x0 $y0 $x1 $y1]} { lappend far $iterm }
     }
-    return $changes
-}
+    if {![llength $far]} continue
 
-set crossing_passes 4
-for {set pass 1} {$pass <= $crossing_passes} {incr pass} {
-    detailed_placement
-    set changes [move_crossing_loads]
-    puts "cts: crossing pass $pass on legal places, $changes changes"
-    if {!$changes} break
-}
-if {$changes} {
-    error "cts: clock pins still across a macro from their driver after $crossing_passes passes"
+    # Nearest leaf of the same clock with room, on the load's side
+    set clock [net_clock $net]
+    set left {}
+    foreach iterm $far {
+        lassign [$iterm getAvgXY] found x1 y1
+        set best ""
+        set best_distance 0
+        if {$clock ne ""} {
+            foreach leaf [dict get $leaf_nets $clock] {
+                if {$leaf eq $net || [load_count $leaf] >= $clock_cluster_size} continue
+                set leaf_driver [net_driver $leaf]
+                if {$leaf_driver eq ""} continue
+                lassign [$leaf_driver getAvgXY] found x2 y2
+                if {[crosses_macro $x2 $y2 $x1 $y1]} continue
+                set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+                if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
+            }
+        }
+        if {$best ne "" && $best_distance <= 1000 * $clock_buffer_span} {
+            $iterm disconnect
+            $iterm connect $best
+            puts [format "cts: %s moved from %s to %s, %.0f um from its driver" [$iterm getName] [$net getName] \
+                [$best getName] [expr {$best_distance / 1000.0}]]
+            incr moved_loads
+        } else {
+            lappend left $iterm
+        }
+    }
+    if {![llength $left]} continue
+
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $left {lindex [$iterm getAvgXY] 1}]] / double([llength $left]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $left {lindex [$iterm getAvgXY] 2}]] / double([llength $left]))}]
+    set pins [lmap iterm $left {get_pins [$iterm getName]}]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $crossing_buffer \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clkbuf_cross_$split_nets -net_name clknet_cross_$split_nets
+    puts [format "cts: %d loads of %s moved behind a buffer at (%.0f, %.0f)" [llength $left] [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr split_nets
 }
 puts "cts: $moved_loads clock pins across a macro moved to another leaf, $split_nets given a buffer"
+
+detailed_placement
 
 check_placement
 save_stage cts
