@@ -1021,9 +1021,17 @@ pull every other leaf past the insertion limit. The window is 0.20 ns rather tha
 because a leaf delayed by an 8x buffer gains only about 0.12 ns, and the
 clock gates of release 1.1 left the routed branches up to 0.40 ns apart
 before the ECO round. Register clock pins whose slew at slow exceeds
-0.20 ns, where the router took a tree net around a macro, get a buffer of
+0.15 ns, where the router took a tree net around a macro, get a buffer of
 their own at their centroid, so that the clock pin slew stays within 150 ps
-at typical. A macro
+at typical with margin. Slews at slow run about 1.25 times those at
+typical, so the 0.20 ns of release 1.1 let up to about 160 ps pass at
+typical: the first release run of 1.2 read 0.184 ns at slow and 148 ps at
+typical on six back-end control registers, whose leaf buffer the placer had
+put south of the upper macro row while they lay north of it. The tree stage
+judges such crossings before its buffers are legalized (see the
+tree nets across a macro above); judging them on legal places moved those registers to another leaf
+on a working build, and the ECO round then left 0.370 ns of skew, so the
+buffer of this round is the fix of release 1.2. A macro
 clock pin more than 0.08 ns behind the register mean at slow moves in the
 same round to the register-tree leaf within 400 um, on its side of the
 macro, whose driver arrives nearest the mean. The tree step hangs each macro

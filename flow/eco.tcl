@@ -387,8 +387,12 @@ puts [format "eco %s: clk arrivals %.3f to %.3f ns at slow, %d early leaves dela
 # A tree net that the router takes around a macro can leave its register
 # pins with a slew over the 150 ps limit at typical (168 ps on six control
 # registers of the first 1.1 runs). Those pins get a buffer of their own at
-# their centroid, so the long wire ends at one buffer input.
-set pin_slew_limit 0.20
+# their centroid, so the long wire ends at one buffer input. The threshold
+# is set at slow, where slews run about 1.25 times those at typical (six
+# control registers of the first 1.2 release read 0.184 ns at slow and
+# 0.148 ns at typical), so 0.15 ns at slow keeps typical near 120 ps. The
+# 0.20 ns of 1.1 let pins up to about 160 ps at typical pass.
+set pin_slew_limit 0.15
 set slow_nets [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
