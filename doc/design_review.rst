@@ -23,7 +23,8 @@ clock gates added the G cases. A reading of the plan of release 1.2 (reset
 distribution, skew margin, spare cells, the chip's peak current and the
 drain of truncated rows under line starts) against the requirements, the
 as-built specification, the release 1.1 record and the flow added H1 to H5,
-and the bench written for the drain added D1. The specification carries each fix. The
+and the bench written for the drain added D1. The trace of the worst clock
+pin slew of the first release run of 1.2 added K7. The specification carries each fix. The
 testbench runs are named
 by their plusargs (``test=NAME``).
 
@@ -442,3 +443,19 @@ run that covers it.
        when line starts continue during the drain.
      - drain bench (``tests/sld_drain_tb.sv``), three seeds, each label
        against the model
+   * - K7
+     - The tree stage judges clock pins that their net reaches only across a
+       macro before the placer legalizes the tree builder's buffers, and the
+       ECO round buffered register clock pins only above 0.20 ns of slew at
+       slow, about 160 ps at typical. In the first release run of 1.2 a leaf
+       buffer of the back-end control gate was legalized south of the upper
+       macro row while six of its eight registers lay north of it, and their
+       clock pins read 147.7 ps at typical against the 150 ps limit.
+     - medium
+     - The ECO round buffers every register clock pin over 0.15 ns of slew at
+       slow (specification, section 12.4). Judging the crossings on legal
+       places at the tree stage cured the slew too, but left 0.370 ns of
+       register skew after the ECO round and was reverted; it needs the
+       control gate's tree rebalanced with it.
+     - clock pin slew of the sign-off command's ``clocks`` check in the
+       release run, 59.3 ps at typical

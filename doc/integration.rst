@@ -20,14 +20,17 @@ carries two instances, one per camera, whose rings are chained (section 6).
 
 Behaviour at the ports is defined by the specification and by the interface
 document. The measured figures come from the release run of release 1.2
-(runs record of release 1.2, commit 287f6c7), a ``make signoff`` on a fresh
+(runs record of release 1.2, section 8, commit 9bc6a04), a ``make signoff`` on a fresh
 clone of that commit with an empty build folder, and the peak figures of
 section 7.1 from ``make peak_power`` on the same database. They are given
 in tables, and each table names the run. Release 1.2 replaces release 1.1
 (bd113ca) and 1.0 (7986f0c) in place: its outline, pins, pin order, layers,
 supply pins and ring map are those of 1.0, its power on the workload is
 24.9 mW against 24.6 mW in 1.1, and it carries 575 spare cells for a change
-in the metal layers alone (section 8.1).
+in the metal layers alone (section 8.1). Commit 287f6c7 was released as
+1.2 first, with the same outline, pins and function; 9bc6a04 buffers six
+register clock pins that read 147.7 ps of slew there and changes nothing
+else in the design. Only 9bc6a04 is release 1.2.
 
 1.1 Outline and pins
 --------------------
@@ -35,7 +38,7 @@ in the metal layers alone (section 8.1).
 The die is a rectangle with the long side north (specification, section
 12.1). Signal pins lie on the north and west edges only. The supply pins are
 the TopMetal1 straps of the block's grid (section 2). The outline and pin
-figures of the release run (commit 287f6c7), equal to release 1.0's, are
+figures of the release run (commit 9bc6a04), equal to release 1.0's, are
 listed below.
 
 ================================ ============================== ============
@@ -142,7 +145,7 @@ from the pads to those pins. The block's figure is computed with ideal
 supplies over the whole length of every TopMetal1 strap, so the drop along a
 strap between two TopMetal2 crossings is taken from what the block's share
 leaves. The grid, the shares and the figures of the release run (commit
-287f6c7) are listed below. The currents are estimates,
+9bc6a04) are listed below. The currents are estimates,
 because the power is computed at the typical corner from the activity of a
 simulation without cell delays (section 7).
 
@@ -157,10 +160,10 @@ strap length, VDD                               915.2 um                        
 static drop limit                               3% per rail                      specification, 12.3
 block share, pins to cells                      1% (12 mV) per rail              specification, 12.3
 chip share, pads to pins                        2% (24 mV) per rail              specification, 12.3
-block drop, VDD                                 0.0913% (1.10 mV)                release run
-block drop, VSS                                 0.0740% (0.888 mV)               release run
-block share left, VDD                           10.9 mV                          12 mV - 1.10 mV
-current per rail, workload at typ               20.7 mA (estimate)               release run, 24.87 mW / 1.20 V
+block drop, VDD                                 0.0854% (1.03 mV)                release run
+block drop, VSS                                 0.0745% (0.894 mV)               release run
+block share left, VDD                           11.0 mV                          12 mV - 1.03 mV
+current per rail, workload at typ               20.7 mA (estimate)               release run, 24.86 mW / 1.20 V
 current per rail, forward pass at fast          58.8 mA (estimate)               section 7.1, 77.6 mW / 1.32 V
 current per rail, two instances, forward pass   117.6 mA (estimate)              twice the row above
 mean current per VDD strap                      1.09 mA (estimate)               20.7 mA / 19
@@ -219,18 +222,18 @@ the latest is the insertion delay that the specification holds to 2.00 ns
 and late derated arrivals at one pin. Both figures count from the clock port
 with the ``sg13g2_buf_4`` driver of the constraints. The last column is the
 sign-off's worst distance of a port register from the mean. The figures of
-the release run (commit 287f6c7) are listed below in ns.
+the release run (commit 9bc6a04) are listed below in ns.
 
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 Clock        Corner   Sign-off  Earliest Latest   Register Register SRAM clock from  Port
                       mean                        mean     skew     register mean    registers
                                                                                      from mean
 ============ ======== ========= ======== ======== ======== ======== ================ =========
-``clk``      slow     1.806     1.673    1.913    1.805    0.240    -0.071 to -0.021 0.102
-``clk``      typical  1.159                                                          0.073
-``clk``      fast     0.801     0.736    0.903    0.800    0.166    -0.054 to +0.009 0.049
-``ring_clk`` slow     0.865     0.845    0.887    0.864    0.042                     0.022
-``ring_clk`` typical  0.544                                                          0.016
+``clk``      slow     1.806     1.671    1.917    1.805    0.246    -0.069 to -0.011 0.099
+``clk``      typical  1.159                                                          0.071
+``clk``      fast     0.801     0.736    0.901    0.800    0.166    -0.050 to +0.009 0.048
+``ring_clk`` slow     0.865     0.844    0.887    0.864    0.043                     0.022
+``ring_clk`` typical  0.544                                                          0.017
 ``ring_clk`` fast     0.366     0.355    0.378    0.365    0.023                     0.013
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 
@@ -335,8 +338,8 @@ flag after it (section 6).
 
 Inside the block each synchronizer drives its domain through a buffer tree
 of four levels, built after global placement (specification, section 12.5).
-In the release run (commit 287f6c7) the core reset kept +4.377 ns of
-recovery at slow and +0.600 ns of removal at fast, and the ring reset
+In the release run (commit 9bc6a04) the core reset kept +4.357 ns of
+recovery at slow and +0.604 ns of removal at fast, and the ring reset
 +48.12 ns and +0.498 ns.
 
 5. Modes and test
@@ -364,7 +367,7 @@ hold ``clk`` registers and chains 8 and 9 hold ``ring_clk`` registers, so no
 chain crosses a domain and no lockup latch is needed. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]`` and moves one position per rising edge of
 its clock (interface, section 6). The chain lengths of the release run
-(commit 287f6c7) are listed below. The ``clk`` chains hold the 50 spare
+(commit 9bc6a04) are listed below. The ``clk`` chains hold the 50 spare
 flip-flops of section 8.1 as well, so each is six or seven flip-flops
 longer than in 1.0 and 1.1 (364).
 
@@ -528,7 +531,7 @@ Power is measured on the sustained workload of the testbench in the ``func``
 mode. Every figure is an estimate, because it is computed at the typical
 corner (1.20 V, 25 C) alone and the activity comes from a simulation without
 cell delays, which leaves out glitch power. The figures of the release runs
-of 1.2 (commit 287f6c7), 1.1 (commit bd113ca) and 1.0 (commit c99b18f) are
+of 1.2 (commit 9bc6a04), 1.1 (commit bd113ca) and 1.0 (commit c99b18f) are
 listed below. The total is split once by kind and once by group; the 1.2
 split is that of ``scripts/power_split.tcl`` on the sign-off record run of
 the same design.
@@ -547,7 +550,7 @@ SRAM macros                 1.5 mW    1.5 mW    1.5 mW    by group
 workload length             252.8 us  252.8 us  252.8 us  ``clk`` at 7.27 ns
 =========================== ========= ========= ========= ===================================
 
-Release 1.2 draws 0.26 mW more than 1.1 on the workload, within the 25.1 mW
+Release 1.2 draws 0.25 mW more than 1.1 on the workload, within the 25.1 mW
 that its plan allowed. The clock network takes 0.2 mW of it, and its
 buffers now include the 87 4x buffers that the ECO round puts in front of
 early clock gates (specification, section 12.4). How the difference splits
@@ -594,7 +597,8 @@ at which the column registers load.
 
 The power and drop of each window were taken at the typical corner and at
 the fast corner (``make peak_power``, configuration ``signoff/sld_peak.toml``)
-on the final database of release 1.2 (commit 287f6c7).
+on the final database of release 1.2 (the candidate 7d5e3d0, whose
+hand-off views are bit for bit those of the release run of 9bc6a04).
 The fast corner gives the highest power that the kit's views allow. The SRAM
 macros have views at 1.08, 1.20 and 1.32 V only, and the cell libraries at
 1.35, 1.50 and 1.65 V lie outside the block's supply. The forward pass drew
@@ -642,7 +646,7 @@ TopMetal1 pin (section 2), against the block's share of 12 mV per rail
 Quantity                                    Typical, 1.20 V       Fast, 1.32 V          Source
 =========================================== ===================== ===================== ========================
 block drop, VDD                             0.1118% (1.34 mV)     0.1170% (1.54 mV)     drop check, forward pass
-block drop, VSS                             0.0761% (0.913 mV)    0.0779% (1.03 mV)     drop check, forward pass
+block drop, VSS                             0.0753% (0.904 mV)    0.0772% (1.02 mV)     drop check, forward pass
 mean current per VDD strap                  2.76 mA (estimate)    3.09 mA (estimate)    current per rail / 19
 drop along a VDD strap fed at its two ends  1.66 mV (estimate)    1.86 mV (estimate)    I R L / 8, as in section 2
 =========================================== ===================== ===================== ========================
@@ -681,7 +685,7 @@ libraries and parasitics loaded. The views are listed below.
      - Abstract of the outline, the signal pins and the TopMetal1 supply
        straps. Every layer that the block uses, Metal1 to TopMetal1, is
        blocked over the block except empty strips of 10.71 um along the south
-       edge and 3.695 um along the east edge in the release run.
+       edge and 5.135 um along the east edge in the release run.
      - TopMetal2, which is free for the chip. The cells.
    * - ``sld_slow.lib``, ``sld_fast.lib``
      - ``make handoff``
@@ -758,11 +762,11 @@ stand-alone constraint files is then read back in a session of its own with
 any warning while a file is read, on a register without a clock, and on a port
 without a delay or an endpoint left unconstrained.
 
-In the release run (commit 287f6c7), ``flow/handoff.tcl`` moved 428 setup
+In the release run (commit 9bc6a04), ``flow/handoff.tcl`` moved 428 setup
 and hold values in each Liberty view, by at most +0.288 ns at slow and
 +0.112 ns at fast. The largest difference between a Liberty view and the
 flat timing was -0.075 ns at slow (``scan_out[9]``, latest clock to output)
-and +0.036 ns at fast (``scan_out[4]``, earliest clock to output). The check
+and +0.036 ns at fast (``scan_out[2]``, earliest clock to output). The check
 also holds the pin table to release 1.0's, line by line, so that 1.2 drops
 into the chip's floorplan in place of 1.0 and 1.1. It ended with the line
 below.
@@ -774,7 +778,7 @@ below.
 The GDS is written without timestamps and each SPEF with a fixed
 ``*DATE`` line, so two builds of one commit give views with the same
 SHA-256. The checksums of the release run's views are listed in the runs
-record of release 1.2, section 7.
+record of release 1.2, section 8.
 
 8.1 Spare cells
 ---------------

@@ -924,7 +924,7 @@ block share of the static drop  1% (12 mV)   per rail, VDD and VSS
 chip share of the static drop   2% (24 mV)   per rail, pads to the TopMetal1 pins
 power on the workload           24.9 mW      release run of 1.2, typ, 1.20 V
 current per rail                20.7 mA      power over 1.20 V
-measured block drop             0.091%       release run of 1.2, worst of VDD and VSS
+measured block drop             0.085%       release run of 1.2, worst of VDD and VSS
 power, steady 128-stripe rows   29.2 mW      peak run, eight rows, typ, 1.20 V
 power, forward pass             63.0 mW      peak run, 128 steps, typ, 1.20 V
 power, forward pass at fast     77.6 mW      peak run, 128 steps, fast, 1.32 V

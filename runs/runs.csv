@@ -34,4 +34,8 @@ rel12_build7,signoff,,0.062,,0.048,0,,574604,,working copy; late buffers below a
 rel12_build8,signoff,,0.081,,0.046,0,,575330,,working copy; gate target 1.95 ns; skew 0.246 slow 0.165 fast; timing clocks and electrical only
 rel12_candidate,signoff,c8f09d6,0.257,,0.042,0,0,575455,37766,record run on the candidate's build; SIGNOFF PASS 29 passed; own checks 8 of 8; 24.87 mW; skew 0.240 slow 0.166 fast; record committed as 287f6c7
 rel12_peak,power,c8f09d6,,,,,,,,make peak_power on the candidate's database; forward pass 62.96 mW typ and 77.62 mW fast (58.80 mA per rail); steady rows 29.22 and 35.87 mW; drop 0.117% at fast
-release_1_2,signoff,287f6c7,0.257,,0.042,0,0,575455,37766,fresh clone with empty build; SIGNOFF PASS 30 passed incl. record and goals; own checks 8 of 8; 24.87 mW; skew 0.240 slow 0.166 fast; views equal to the candidate's; release 1.2
+release_1_2,signoff,287f6c7,0.257,,0.042,0,0,575455,37766,fresh clone with empty build; SIGNOFF PASS 30 passed incl. record and goals; own checks 8 of 8; 24.87 mW; skew 0.240 slow 0.166 fast; views equal to the candidate's; first release of 1.2, clock pin slew 147.7 ps; made again as release_1_2_second
+rel12_cts_legal,signoff,fba02b1,0.282,,-0.012,0,0,574243,37680,working build from the tree stage; crossings judged on legal places; clock pin slew 74.4 ps; skew 0.370 slow 0.181 fast; SIGNOFF FAIL on hold at fast (edge bank 0 address); reverted in 95d4e94
+rel12_candidate2,signoff,7d5e3d0,0.262,,0.034,0,0,575462,37764,record run on the second candidate's build (ECO from the first candidate's routed database); ECO clock pin slew threshold 0.15 ns at slow; SIGNOFF PASS 29 passed; own checks 8 of 8; 24.86 mW; clock pin slew 59.3 ps; skew 0.246 slow 0.166 fast; record committed as 9bc6a04
+rel12_peak2,power,7d5e3d0,,,,,,,,make peak_power on the second candidate's database; forward pass 62.96 mW typ and 77.62 mW fast (58.80 mA per rail); steady rows 29.21 and 35.86 mW; drop 0.117% at fast
+release_1_2_second,signoff,9bc6a04,0.262,,0.034,0,0,575462,37764,fresh clone with empty build; SIGNOFF PASS 30 passed incl. record and goals; own checks 8 of 8; 24.86 mW; clock pin slew 59.3 ps; skew 0.246 slow 0.166 fast; views equal to the second candidate's; release 1.2

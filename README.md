@@ -11,19 +11,26 @@ instances, one per camera (integration notes, `doc/integration.rst`).
 
 ![Routed design](runs/release_1_2.png)
 
-Release 1.2 is commit 287f6c7 (its design inputs are those of c8f09d6,
-and 287f6c7 adds only the sign-off record). It is the hand-off base: it
+Release 1.2 is commit 9bc6a04 (its design inputs are those of 7d5e3d0,
+and 9bc6a04 adds only the sign-off record). It is the hand-off base: it
 keeps the function, outline, pins, pin order, pin layers, supply pins and
 ring map of 1.0 and 1.1, and adds a designed reset distribution
 (specification, section 12.5), 575 spare cells for metal-only changes
 (section 12.6), a clock tree balanced by whole branches in the ECO round
 (section 12.4), the chip's peak current (integration notes, section 7.1)
 and a test of truncated rows drained while line starts keep arriving
-(`tests/sld_drain_tb.sv`). Its release run, a `make signoff` on a fresh clone of 287f6c7 with an
+(`tests/sld_drain_tb.sv`). Its release run, a `make signoff` on a fresh clone of 9bc6a04 with an
 empty build folder, ended in SIGNOFF PASS (30 checks, the record and the
 goals among them) with every own check passing (8 passed, 0 failed), and
 its hand-off views were bit for bit those of the candidate's build. It is
-recorded in the runs record of release 1.2.
+recorded in the runs record of release 1.2, section 8. 287f6c7 (design
+c8f09d6) was released as 1.2 first and passed the same way, but six
+back-end control registers read 147.7 ps of clock pin slew at typical
+against the 150 ps limit. The cause was traced to a leaf buffer that the
+placer moved south of the upper macro row after the tree stage had judged
+its crossings, and to an ECO threshold too high for the limit; the second
+candidate buffers those pins in the ECO round (59.3 ps) and changes
+nothing else in the design.
 
 Release 1.1 is commit bd113ca. It lowers the power on the sustained
 workload from 43.6 mW to 24.6 mW at the typical corner, with the function,
@@ -61,8 +68,8 @@ puts the pointer requests on a clock gate of their own, for the clock tree
 
 ## Targets and results
 
-The 1.2 column comes from the release run of 287f6c7 (runs record of
-release 1.2, section 7). The peak current row comes from `make peak_power` on the
+The 1.2 column comes from the release run of 9bc6a04 (runs record of
+release 1.2, section 8). The peak current row comes from `make peak_power` on the
 candidate's build, whose hand-off views are bit for bit the release run's,
 and the reset tree's buffer counts from `scripts/reset_tree.tcl` on that
 build. The 1.1 column comes from the release
@@ -75,36 +82,37 @@ whose design 7986f0c carries).
 | Labels against the model | bit for bit | 16 of 16 bench items pass, 12 runs; stall sweep and drain benches 3 seeds each | 16 of 16, stall sweep | 16 of 16 | signoff bench, mutants |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | same | same | signoff coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 caught | same | same | signoff mutants |
-| Setup-side slack at slow, 7.27 ns (setup, recovery, gate enables) | slack >= 0; +0.15 ns for 1.2 | +0.257 ns (setup); recovery +4.377 ns; gate enables +0.735 ns | +0.030 ns | +0.179 ns | signoff slack |
-| Hold and removal at fast | slack >= 0 | hold +0.042 ns (+0.119 ns at slow); removal +0.498 ns | +0.037 ns | +0.070 ns | signoff slack |
-| Port skew | 2% of the period or 300 ps (500 ps with macros) | 0.102 ns | 0.082 ns | 0.074 ns | signoff clocks |
-| Clock pin slew at typical | at most 150 ps | 147.7 ps | 65 ps | 74 ps | signoff clocks |
+| Setup-side slack at slow, 7.27 ns (setup, recovery, gate enables) | slack >= 0; +0.15 ns for 1.2 | +0.262 ns (setup); recovery +4.357 ns; gate enables +0.670 ns | +0.030 ns | +0.179 ns | signoff slack |
+| Hold and removal at fast | slack >= 0 | hold +0.034 ns (+0.093 ns at slow); removal +0.498 ns | +0.037 ns | +0.070 ns | signoff slack |
+| Port skew | 2% of the period or 300 ps (500 ps with macros) | 0.099 ns | 0.082 ns | 0.074 ns | signoff clocks |
+| Clock pin slew at typical | at most 150 ps | 59.3 ps (147.7 ps in the first release run) | 65 ps | 74 ps | signoff clocks |
 | Slew, load and fanout | Liberty's and the SDC's limits | met | met | met | signoff electrical |
-| Clock insertion and skew | 2.00 ns and 0.36 ns at each corner; skew 0.30 ns at slow for 1.2 | 1.913 ns and 0.240 ns at slow, 0.903 ns and 0.166 ns at fast | 1.927 and 0.330 ns at slow, 0.912 and 0.201 ns at fast | 1.924 and 0.232 ns, 0.918 and 0.166 ns | `scripts/clock_report.sh` |
-| SRAM clock against the register mean | -0.30 to +0.15 ns | -0.071 to -0.021 ns at slow | -0.135 to -0.012 ns | -0.039 to +0.027 ns | `scripts/clock_report.sh` |
+| Clock insertion and skew | 2.00 ns and 0.36 ns at each corner; skew 0.30 ns at slow for 1.2 | 1.917 ns and 0.246 ns at slow, 0.901 ns and 0.166 ns at fast | 1.927 and 0.330 ns at slow, 0.912 and 0.201 ns at fast | 1.924 and 0.232 ns, 0.918 and 0.166 ns | `scripts/clock_report.sh` |
+| SRAM clock against the register mean | -0.30 to +0.15 ns | -0.069 to -0.011 ns at slow | -0.135 to -0.012 ns | -0.039 to +0.027 ns | `scripts/clock_report.sh` |
 | Cells | about 28,900 logic cells (specification, section 12.1) | 28,963 logic, 36,494 synthesized; 575 spare cells and 150 ties | 28,963, 36,494, 36,966 placed | 28,930, 36,452, 36,741 | signoff size |
 | Outline | 1,500.00 x 937.44 um, frozen | 1,500.00 x 937.44 um | same | same | signoff goals, `scripts/check_floorplan.tcl` |
 | Utilization | 52% at the start | 51.8% at floorplan, 64.4% routed | 51.8%, 63.2% | 51.8%, 63.7% | `scripts/check_floorplan.tcl` |
 | Pin order and sides | release 1.0's pin table | 65 north, 147 west, every pin equal to 1.0's | same | committed pin file | `scripts/check_floorplan.tcl`, hand-off check |
 | Scan | 10 chains, one clock each, shift at 25 MHz | 6 x 370 and 2 x 371 on `clk` (spare flip-flops included), 335 and 336 on `ring_clk`, every bit of 3,633 flip-flops shifted | 8 x 364, 335, 336 | same as 1.1 | `scripts/scan_shift.sh` |
-| Reset tree | recovery and removal positive (specification, section 12.5) | 4 buffer levels to every pin; recovery +4.377 ns at slow, removal +0.600 ns (core) and +0.498 ns (ring) at fast | levels 0 to 10 of 1x and 2x buffers | built by repair | signoff slack, `scripts/reset_tree.tcl` |
+| Reset tree | recovery and removal positive (specification, section 12.5) | 4 buffer levels to every pin; recovery +4.357 ns at slow, removal +0.604 ns (core) and +0.498 ns (ring) at fast | levels 0 to 10 of 1x and 2x buffers | built by repair | signoff slack, `scripts/reset_tree.tcl` |
 | Reset, four-state | no unknown output after reset | none in 40 cycles (Icarus, RTL) | same | same | `scripts/reset_xcheck.sh` |
 | Ring crossing under resets | outcome of the specification, section 8.5 | 5,384 of 5,384 cases | same | same | `scripts/ring_reset.sh` |
 | Hand-off views | agree with flat timing within 0.10 ns | 125 items pass | 125 | 124 | `scripts/handoff_check.sh` |
 | Global route | no overflow | 0 | 0 | 0 | flow |
 | DRC, LVS, antennas | clean | clean, clean, clean | same | same | signoff drc, lvs, antenna |
-| Static IR drop | block's share 1% per rail (specification, section 12.3) | 0.091% (1.10 mV) on the workload; 0.117% (1.54 mV) in the forward pass at fast | 0.08% (1.01 mV) | 0.08% (0.91 mV) | signoff ir |
-| Power on the workload | at most 30.0 mW (goal); 25.1 mW for 1.2 | 24.87 mW at typ, 20.7 mA per rail (estimate) | 24.6 mW, 20.5 mA | 43.6 mW, 36.3 mA | signoff power, goals |
+| Static IR drop | block's share 1% per rail (specification, section 12.3) | 0.085% (1.03 mV) on the workload; 0.117% (1.54 mV) in the forward pass at fast | 0.08% (1.01 mV) | 0.08% (0.91 mV) | signoff ir |
+| Power on the workload | at most 30.0 mW (goal); 25.1 mW for 1.2 | 24.86 mW at typ, 20.7 mA per rail (estimate) | 24.6 mW, 20.5 mA | 43.6 mW, 36.3 mA | signoff power, goals |
 | Peak current (specification, section 12.3) | chip grid and pads sized on it | forward pass of a 128-stripe row 77.6 mW and 58.8 mA per rail at fast (63.0 mW, 52.5 mA at typ); steady rows 35.9 mW and 27.2 mA at fast; two instances 117.6 mA per rail (estimates) | not measured | not measured | `make peak_power` |
 
-Release 1.2 keeps +0.257 ns of setup slack at slow, on the add-compare-select
+Release 1.2 keeps +0.262 ns of setup slack at slow, on the add-compare-select
 paths between column costs, against +0.030 ns in 1.1, whose worst paths
 were recovery paths of the core reset. The recovery paths now keep
-+4.377 ns.
++4.357 ns.
 
-Closed in 1.2: the setup-side margin (+0.257 ns against the +0.15 ns
-target), register skew at slow (0.240 ns against the 0.30 ns target, and
-0.166 ns at fast against 1.1's 0.201 ns), a reset distribution designed
+Closed in 1.2: the setup-side margin (+0.262 ns against the +0.15 ns
+target), register skew at slow (0.246 ns against the 0.30 ns target, and
+0.166 ns at fast against 1.1's 0.201 ns), the clock pin slew of the first
+release run (59.3 ps), a reset distribution designed
 and built at its own stage, spare cells on every standard-cell region and
 on the scan chains with their hand-off list, the chip's peak current, and
 the stall of 1.0's open items, now run by the drain bench with three seeds.
@@ -132,21 +140,29 @@ with its reason.
 - The pointer difference of design review R8 is not observable at the ports.
 - The gated branches still leave the tree stage 1.61 to 2.02 ns apart at
   slow on the routed block (late arrivals on the flow's extraction). Skew
-  is brought to 0.240 ns in the ECO round, by whole-branch moves and 4x
-  buffers at 59 clock gates' inputs (214 clock buffers, against 401 in
+  is brought to 0.246 ns in the ECO round, by whole-branch moves and 4x
+  buffers at 59 clock gates' inputs (215 clock buffers, against 401 in
   1.1), not at the tree stage as the plan for 1.2 asked. Three attempts at
   the tree stage or with branch moves towards the mean widened the routed
   spread (runs record of release 1.2, section 3).
-- The worst clock pin slew at typical is 147.7 ps against the 150 ps
-  limit, at a back-end control register (`forward_valid_pipe[5]`), where
-  1.1 read 65 ps at its worst pin. Its cause was not traced. The ECO round
-  buffers register clock pins only above 0.20 ns at slow.
-- The worst hold at fast, +0.042 ns, is a scan path from a divider stage
-  into the label data register; the flow's own timing reads it 28 ps
-  tighter.
+- The tree stage judges clock nets across a macro before the placer
+  legalizes the tree's buffers, so a leaf buffer can end up on the other
+  side of the upper macro row from its registers. In 1.2 this left six
+  control registers at 147.7 ps of clock pin slew in the first release
+  run; the ECO round now buffers every register clock pin over 0.15 ns at
+  slow (59.3 ps at typical). The fix at the tree stage, judging on legal
+  places, gave 74 ps but 0.370 ns of skew after the ECO round, because the
+  control gate's registers south of the row stayed late, and was reverted
+  (runs record of release 1.2, section 8). It needs the control gate's
+  tree rebalanced with it.
+- The worst hold at fast is +0.034 ns, on code bank 0's address from its
+  address register (+0.050 ns in the first release run; the cause of the
+  change was not traced), and +0.041 ns on a scan path from a divider
+  stage into the label data register, which the flow's own timing reads
+  about 28 ps tighter. Both include the 50 ps hold uncertainty.
 - The broadcast group gates are moved one tree level up by the ECO round,
   so paths launched from them carry useful skew. Their worst hold path at
-  fast keeps +0.061 ns in the sign-off command (a scan path into
+  fast keeps +0.058 ns in the sign-off command (a scan path into
   `copy_q`).
 - The spare cells' gate enable is driven by a spare flip-flop whose D is
   tied low, not by a tie cell (design review H2). A metal-only change that
