@@ -265,6 +265,152 @@ $(HANDOFF)/sld_ring_map.csv: flow/sld.ring scripts/ring_map.py tb/sld_ring_map.s
 	python3 scripts/ring_map.py --check --csv $@
 
 # ============================================================================
+# Metal-only change of release 1.3
+# ============================================================================
+# The patch in eco/ is applied to a copy of the sources, and the copy is
+# synthesized in build/eco by the flow's own script. The change itself is a
+# script on the base's final database. No base stage reads build/eco, so the
+# base above stays that of release 1.2.
+
+ECO        := build/eco
+ECO_SRC    := $(ECO)/src
+ECO_PATCH  := eco/overflow_confidence.patch
+ECO_COMMON := eco/spare_map.tcl $(FLOW_COMMON) $(TIMING)
+SOURCES     = $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh tests/*.sv)
+
+# eco_stamp NAME, inputs
+define eco_stamp
+	@mkdir -p $(ECO)
+	@sha256sum $(2) | sha256sum > $(ECO)/$(1).hash.new
+	@if cmp -s $(ECO)/$(1).hash.new $(ECO)/$(1).hash; then rm $(ECO)/$(1).hash.new; \
+	 else mv $(ECO)/$(1).hash.new $(ECO)/$(1).hash; fi
+endef
+
+.PHONY: eco_src eco_synth eco_route eco_final eco_gds eco_handoff
+
+eco_src:   $(ECO_SRC)/applied
+eco_synth: $(ECO)/synth.v
+eco_route: $(ECO)/route.odb
+eco_final: $(ECO)/final.odb
+eco_gds:   $(ECO)/final.gds
+
+# ----------------------------------------------------------------------------
+# Patched sources and their synthesis
+# ----------------------------------------------------------------------------
+$(ECO)/src.hash: FORCE
+	$(call eco_stamp,src,$(ECO_PATCH) $(SOURCES) design.json flow/synth.tcl flow/settings.tcl flow/sld_clock_gate.v)
+
+$(ECO_SRC)/applied: $(ECO)/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/flow $(ECO_SRC)/build/flow
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	cp flow/synth.tcl flow/settings.tcl flow/sld_clock_gate.v $(ECO_SRC)/flow/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+$(ECO)/synth.hash: $(ECO_SRC)/applied FORCE
+	$(call eco_stamp,synth,$(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(addprefix $(ECO_SRC)/flow/,synth.tcl settings.tcl sld_clock_gate.v))
+
+# The script writes build/flow/synth.v below its working folder, which is the
+# copy, so the base's netlist is never written over.
+$(ECO)/synth.v: $(ECO)/synth.hash
+	$(call run,$(ECO)/synth.log,bash -c "cd $(ECO_SRC) && SLD_DESIGN=design.json TMPDIR=/tmp yosys -c flow/synth.tcl")
+	cp $(ECO_SRC)/build/flow/synth.v $@
+
+# ----------------------------------------------------------------------------
+# Connections and routing on the base's final database
+# ----------------------------------------------------------------------------
+$(ECO)/route.hash: $(FLOW)/final.odb FORCE
+	$(call eco_stamp,route,$(FLOW)/final.odb $(FLOW)/final.def $(wildcard eco/*.tcl eco/*.py) $(ECO_COMMON))
+
+$(ECO)/route.odb: $(ECO)/route.hash
+	$(call run,$(ECO)/route.log,$(OPENROAD) eco/eco.tcl)
+
+# flow/extract.tcl names its database relative to build/flow.
+$(ECO)/extract.hash: $(ECO)/route.odb FORCE
+	$(call eco_stamp,extract,$< flow/extract.tcl $(FLOW_COMMON))
+
+$(ECO)/route_slow.spef: $(ECO)/extract.hash
+	$(call run,$(ECO)/extract.log,env SLD_STAGE=../eco/route $(OPENROAD) flow/extract.tcl)
+
+$(ECO)/final.hash: $(ECO)/route.odb $(ECO)/route_slow.spef FORCE
+	$(call eco_stamp,final,$< $(ECO)/route_slow.spef $(ECO)/route_fast.spef eco/finish.tcl eco/check_spares.tcl $(ECO_COMMON))
+
+$(ECO)/final.odb: $(ECO)/final.hash
+	$(call run,$(ECO)/final.log,env QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/finish.tcl)
+
+$(ECO)/gds.hash: $(ECO)/final.odb FORCE
+	$(call eco_stamp,gds,$(ECO)/final.def flow/gds.py)
+
+$(ECO)/final.gds: $(ECO)/gds.hash
+	$(call run,$(ECO)/gds.log,klayout -zz -r flow/gds.py -rd def_path=$(ECO)/final.def -rd out=$@ -rd top=sld)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the change
+# ----------------------------------------------------------------------------
+ECO_HANDOFF       := $(ECO)/handoff
+ECO_HANDOFF_INPUT  = $(ECO)/final.odb $(wildcard $(ECO)/final*.spef) flow/handoff.tcl $(FLOW_COMMON) $(TIMING) constraints/sld_shift.sdc
+ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF)/,sld_slow.lib sld.lef sld.v sld_pg.v sld_func.sdc sld_shift.sdc sld_common.sdc)
+ECO_HANDOFF_SDC   := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_HANDOFF)/sld_$(mode)_$(corner).sdc))
+ECO_HANDOFF_ENV    = HANDOFF_DB=$(ECO)/final.odb HANDOFF_DIR=$(ECO_HANDOFF)
+
+eco_handoff: $(ECO_HANDOFF_VIEWS) $(ECO_HANDOFF)/sld_fast.lib $(ECO_HANDOFF_SDC) $(ECO_HANDOFF)/sld.gds \
+             $(ECO_HANDOFF)/sld.spef $(addprefix $(ECO_HANDOFF)/,sld_pins.csv sld_ring_map.csv sld_spares.csv)
+
+$(ECO)/handoff_slow.hash: $(ECO)/final.odb FORCE
+	$(call eco_stamp,handoff_slow,$(ECO_HANDOFF_INPUT))
+
+$(ECO_HANDOFF_VIEWS) &: $(ECO)/handoff_slow.hash
+	@mkdir -p $(ECO_HANDOFF)
+	$(call run,$(ECO_HANDOFF)/slow.log,env HANDOFF_CORNER=slow $(ECO_HANDOFF_ENV) $(OPENROAD) flow/handoff.tcl)
+
+$(ECO)/handoff_fast.hash: $(ECO)/final.odb FORCE
+	$(call eco_stamp,handoff_fast,$(ECO_HANDOFF_INPUT))
+
+$(ECO_HANDOFF)/sld_fast.lib: $(ECO)/handoff_fast.hash
+	@mkdir -p $(ECO_HANDOFF)
+	$(call run,$(ECO_HANDOFF)/fast.log,env HANDOFF_CORNER=fast $(ECO_HANDOFF_ENV) $(OPENROAD) flow/handoff.tcl)
+
+$(ECO)/handoff_sdc.hash: $(ECO)/final.odb FORCE
+	$(call eco_stamp,handoff_sdc,$(ECO)/final.odb $(wildcard $(ECO)/final_*.spef) flow/handoff_sdc.tcl $(FLOW_COMMON) $(TIMING) constraints/sld_shift.sdc)
+
+$(ECO_HANDOFF_SDC): $(ECO_HANDOFF)/sld_%.sdc: $(ECO)/handoff_sdc.hash
+	@mkdir -p $(ECO_HANDOFF)
+	$(call run,$(ECO_HANDOFF)/sdc_$*.log,env HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) $(ECO_HANDOFF_ENV) $(OPENROAD) flow/handoff_sdc.tcl)
+
+$(ECO_HANDOFF)/sld.gds: $(ECO)/final.gds
+	@mkdir -p $(ECO_HANDOFF)
+	cp $< $@
+
+$(ECO_HANDOFF)/sld.spef: $(ECO)/final.odb
+	@mkdir -p $(ECO_HANDOFF)
+	cp $(ECO)/final.spef $@
+
+$(ECO_HANDOFF)/sld_pins.csv: $(ECO)/final.odb flow/pin_order.tcl flow/sld.pins $(FLOW_COMMON)
+	@mkdir -p $(ECO_HANDOFF)
+	$(call run,$(ECO_HANDOFF)/pins.log,env PIN_ORDER_DB=$(ECO)/final.odb PIN_ORDER_CSV=$@ $(OPENROAD) flow/pin_order.tcl)
+
+$(ECO_HANDOFF)/sld_spares.csv: $(ECO)/final.odb eco/spare_list.tcl eco/check_spares.tcl $(ECO_COMMON)
+	@mkdir -p $(ECO_HANDOFF)
+	$(call run,$(ECO_HANDOFF)/spares.log,env SPARE_LIST_DB=$(ECO)/final.odb SPARE_LIST_CSV=$@ $(OPENROAD) eco/spare_list.tcl)
+
+$(ECO_HANDOFF)/sld_ring_map.csv: $(HANDOFF)/sld_ring_map.csv
+	@mkdir -p $(ECO_HANDOFF)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Own checks of the change
+# ----------------------------------------------------------------------------
+# The spare check must fail on a used spare left on its tie cell and on an
+# unused spare taken off its tie cell.
+.PHONY: eco_spare_check_fails
+eco_spare_check_fails: $(ECO)/final.odb
+	@for breakage in used unused; do \
+	    env SPARE_CHECK_BREAK=$$breakage $(OPENROAD) eco/spare_check_fails.tcl 2>&1 | grep -E "^(FAIL|spare check)" ; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	done
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 .PHONY: ci

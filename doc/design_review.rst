@@ -24,7 +24,10 @@ distribution, skew margin, spare cells, the chip's peak current and the
 drain of truncated rows under line starts) against the requirements, the
 as-built specification, the release 1.1 record and the flow added H1 to H5,
 and the bench written for the drain added D1. The trace of the worst clock
-pin slew of the first release run of 1.2 added K7. The specification carries each fix. The
+pin slew of the first release run of 1.2 added K7. A reading of the plan of
+release 1.3 (a metal-only change that gives overflow labels confidence 15)
+against the requirements, the as-built specification, the RTL, the flow, the
+benches and the sign-off command's notes added E1 to E4. The specification carries each fix. The
 testbench runs are named
 by their plusargs (``test=NAME``).
 
@@ -459,3 +462,58 @@ run that covers it.
        control gate's tree rebalanced with it.
      - clock pin slew of the sign-off command's ``clocks`` check in the
        release run, 59.3 ps at typical
+   * - E1
+     - The flow's synthesis script always writes ``build/flow/synth.v``, the
+       base's synthesized netlist, on whose content the floorplan is stamped.
+       Synthesizing the patched copy through it would either rebuild the
+       whole base from the patched netlist on the next ``make signoff``, or
+       let the base write 1.2's netlist back, so that the ECO's equivalence
+       compares against 1.2 and fails on the confidence bits.
+     - high
+     - The patched copy is synthesized in its own folder
+       (``build/eco/src``, where the script's relative output path lands)
+       and its netlist, databases and views are kept under ``build/eco``,
+       which no base stage reads.
+     - the release's record run followed by the clean-clone run, each
+       comparing the base's GDS SHA-256 with 1.2's
+       (``eco/release_1_2.sha256``)
+   * - E2
+     - ``check_spares`` in ``flow/lib.tcl`` fails every spare whose input
+       is off its tie cell. The final step and the spare list writer run it,
+       so the ECO's database would stop both and the used spares could not be
+       listed. Changing ``flow/lib.tcl`` reruns every base stage.
+     - medium
+     - The ECO has its own spare check and list writer
+       (``eco/check_spares.tcl``, ``eco/spare_list.tcl``), which read the
+       flow's group tables and the ECO's table of used spares. Used cells are
+       held to their table's nets, with their other inputs on the ties, and
+       every other spare to the rules of 1.2.
+     - the ECO's final step and spare list, and ``make
+       eco_spare_check_fails``, in which the check fails on a used spare left
+       on its tie cell and on an unused spare taken off its tie cell
+   * - E3
+     - No bench lists a truncated row numbered 2,047. The locked overload test
+       starts its stall at a frame start, so its listed rows are 0 to 3, and
+       the drain bench built listed and counted labels with one function of
+       the row number. A patch that marks every label of row 2,047 would
+       pass every patched bench and then be proved equal to its netlist.
+     - high
+     - The patched drain bench gains a case of 2,047 line starts after a
+       frame start and a stall that truncates more than four rows from row
+       2,047 on, so that the listed row 2,047 carries confidence 0 and the
+       counted rows 15. The counted label comes from a model function of its
+       own.
+     - the directed case in the change's drain bench, and the two faults of
+       ``signoff/sld_eco.toml`` (1.2's RTL and a patch that marks row 2,047),
+       which must fail the patched benches
+   * - E4
+     - The plan put the new text of sections 10.1 and 10.3 both into the
+       specification and into the patch applied to a copy of the tree. The
+       copy already holds those hunks, so ``patch`` would report them as
+       applied, write rejects and stop ``make`` before the ECO stage.
+     - medium
+     - The specification is changed in ``doc/specification.rst`` only. The
+       patch holds the RTL, the model and the tests, and the copy holds no
+       documents.
+     - CI, which applies the patch to a clean copy and runs the patched
+       benches

@@ -607,7 +607,8 @@ Bits    Field          Value
 5:0     stripe index   col[i], or 0 in a saturated row
 22:6    column         centre of stripe i, 11.6 unsigned
 33:23   row            row number (section 5)
-37:34   confidence     sum of the four confidences of window i, 0 to 12
+37:34   confidence     sum of the four confidences of window i, 0 to 12, or 15 on an
+                       overflow label (section 10.3)
 38      unresolved     1 when the row is saturated or the confidence is below U
 39      end of row     1 on the label of stripe 0
 ======= ============== ===================================================================
@@ -653,8 +654,11 @@ list holds up to four rows. Labels of a truncated row that had already left
 stay valid, labels still inside the back end are discarded, and the row then
 sends one label with stripe index 0, column 0, its row number, confidence 0,
 unresolved 1 and end of row 1. A truncated row beyond the four that the list
-holds sends the same label with row number 2,047. Truncated rows send their
-labels before any later row, once ready returns. Each truncation sets the
+holds is counted instead, and each counted row sends an overflow label with
+row number 2,047 and confidence 15, its other fields as above. Confidence 15
+never occurs on another label, because a window's confidence is at most 12.
+Releases 1.0 to 1.2 send the overflow label with confidence 0 (section 14).
+Truncated rows send their labels before any later row, once ready returns. Each truncation sets the
 truncated-rows flag. A long stall therefore never merges rows, and every input
 row still gives exactly one end-of-row label, up to the limit below.
 
@@ -668,10 +672,10 @@ holds 2,047 rows gives no end-of-row label, whether or not the list has
 room, because every truncation goes to the count while it holds rows
 (section 13.2). A stall without line starts while the labels drain
 therefore reports at most 2,051 truncated rows, four with their row numbers
-and 2,047 as row 2,047. When line starts keep arriving during the drain,
+and 2,047 as overflow labels. When line starts keep arriving during the drain,
 each counted label that leaves makes room for one more counted row, so more
 than 2,051 rows can be reported in all. A listed row numbered 2,047
-looks the same as an overflow label. The truncated-rows flag is
+carries confidence 0, so it can be told from an overflow label. The truncated-rows flag is
 1 from the first truncation of the stall, so it is always set when rows went
 unlabelled, and the row numbers of the next decoded rows show how many rows
 were lost. A copy mark that enters the overflow is kept, at saturation too,
@@ -1339,3 +1343,60 @@ same as for the pointer macros. The read data registers of back-end
 reads are gated by ``ready_q`` and by ``code_read_valid`` or
 ``edge_read_valid``, so data arrives two enabled edges after its request
 however long the stall.
+
+14. Releases
+============
+
+The RTL under ``rtl/``, the model and the testbenches are those of release
+1.2. Release 1.3 is a change of 1.2's layout in the lower metal layers
+alone. Its sources are those of 1.2 with ``eco/overflow_confidence.patch``
+applied, which ``make eco_src`` does on a copy in ``build/eco/src``. The
+releases differ at the ports as listed below.
+
+======= ========= ================================================ ==========================================
+Release Commit    Labels                                           Layout
+======= ========= ================================================ ==========================================
+1.0     7986f0c   overflow label with confidence 0                 first layout
+1.1     bd113ca   as 1.0                                           new layout, back-end clock gates
+1.2     9bc6a04   as 1.0                                           new layout, reset tree, spare cells
+1.3     from      overflow label with confidence 15                1.2's cells and upper masks, Metal1 to
+        9bc6a04                                                    Metal3, Via1 and Via2 cut again
+======= ========= ================================================ ==========================================
+
+14.1 Change of release 1.3
+--------------------------
+
+In releases 1.0 to 1.2 an overflow label and the label of a listed row
+numbered 2,047 are the same 40 bits, so the triangulation block cannot tell a
+truncated row 2,047 from rows lost to the overflow count. In release 1.3 the
+label register loads confidence 15 when it pops the overflow count, that is
+on ``pop_request`` with ``list_count`` equal to 0. Every other label, field,
+order and timing is that of 1.2.
+
+The changed logic was synthesized alone with the settings of
+``flow/synth.tcl`` (``eco/confidence_patch.sv`` by ``eco/size_patch.tcl``),
+as a module whose inputs are the 1.2 load value of bits 37:34,
+``pop_request`` and ``list_count``, and whose outputs are the new load value.
+It maps to 12 cells: 9 NAND2, 2 NOR2 and one 4x inverter. On the layout the
+1.2 load value of these bits is 0 at every pop, so the new value is the old
+one ORed with the pop of the count. That takes the 9 spare cells of back-end
+group 4 listed below, which lies beside the list and the pop logic, 190 to
+290 um south of the four label registers. The table is also that of
+``eco/spare_map.tcl``, from which the change is made.
+
+========================== ============================= ================================ ============================
+Spare cell                 Function                      Inputs                           Output
+========================== ============================= ================================ ============================
+``nand2_0``                pop of the count, inverted    ``pop_request``, ``list_count``  ``eco_overflow_pop_n``
+                                                         equal to 0
+``inv_0``, ``inv_1``,      1.2 load value of bits 34 to  load value of the bit            ``eco_confidence_old_n_K``
+``inv_2``, ``inv4_0``      37, inverted
+``nand2_1`` to ``nand2_3`` new load value of bits 34 to  ``eco_confidence_old_n_K``,      ``eco_confidence_K``, to the
+                           36                            ``eco_overflow_pop_n``           register's D
+``aoi21_0``                new load value of bit 37      the same, ``B1`` tied low        ``eco_confidence_37``
+========================== ============================= ================================ ============================
+
+The cells are named ``spare_back_end_4_KIND_I`` (section 12.6). No cell is
+added, removed, moved or resized. The four gates that computed the 1.2 load
+values now drive only the inverters, and the unused inputs of the used
+spares stay on their tie cells.

@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 db=${1:-${CLOCK_DB:-build/flow/final.odb}}
-out=build/clock_report
+out=${CLOCK_OUT:-build/clock_report}
 clocks="clk ring_clk"
 mkdir -p $out
 

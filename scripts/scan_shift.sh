@@ -22,7 +22,7 @@ fi
 # A database (.odb) is written out as a netlist first.
 netlist=${1:-build/flow/final.v}
 chain_file=build/flow/scan_chains.txt
-out=build/scan_shift
+out=${SCAN_SHIFT_OUT:-build/scan_shift}
 mkdir -p $out
 failures=()
 
