@@ -314,14 +314,14 @@ $(ECO)/synth.hash: $(ECO_SRC)/applied FORCE
 # The script writes build/flow/synth.v below its working folder, which is the
 # copy, so the base's netlist is never written over.
 $(ECO)/synth.v: $(ECO)/synth.hash
-	$(call run,$(ECO)/synth.log,bash -c "cd $(ECO_SRC) && SLD_DESIGN=design.json TMPDIR=/tmp yosys -c flow/synth.tcl")
+	$(call run,$(ECO)/synth.log,bash -c 'cd $(ECO_SRC) && SLD_DESIGN=design.json TMPDIR=/tmp yosys -c flow/synth.tcl')
 	cp $(ECO_SRC)/build/flow/synth.v $@
 
 # ----------------------------------------------------------------------------
 # Connections and routing on the base's final database
 # ----------------------------------------------------------------------------
 $(ECO)/route.hash: $(FLOW)/final.odb FORCE
-	$(call eco_stamp,route,$(FLOW)/final.odb $(FLOW)/final.def $(wildcard eco/*.tcl eco/*.py) $(ECO_COMMON))
+	$(call eco_stamp,route,$(FLOW)/final.odb $(FLOW)/final.def eco/eco.tcl eco/route.tcl eco/wires.tcl eco/compare_def.py $(ECO_COMMON))
 
 $(ECO)/route.odb: $(ECO)/route.hash
 	$(call run,$(ECO)/route.log,$(OPENROAD) eco/eco.tcl)

@@ -39,29 +39,39 @@ report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
 check_constraints
 
-# Paths through the nets whose pins changed
-set changed_nets {}
-foreach {name function pins} $eco_spare_map {
-    foreach {pin net} $pins { lappend changed_nets $net }
-}
-set changed_nets [lsort -unique $changed_nets]
+# Paths through the nets whose pins changed, with their slew and load
+set channel [open $flow_dir/route_nets.txt]
+set changed_nets [split [string trim [read $channel]] "\n"]
+close $channel
+
 set channel [open $report_dir/changed_nets.txt w]
-foreach net $changed_nets {
-    foreach {corner delay} {slow max fast min slow min fast max} {
-        sta::redirect_string_begin
-        report_checks -path_delay $delay -scenes $corner -through [get_nets $net] -fields {slew capacitance} -digits 3
-        set text [sta::redirect_string_end]
-        set slack "none"
-        regexp {(-?[0-9.]+)\s+slack} $text -> slack
-        puts $channel [format "%-26s %-4s %-3s slack %s" $net $corner $delay $slack]
-        puts [format "eco changed net %-26s %-4s %-3s slack %s" $net $corner $delay $slack]
+puts $channel [format "%-30s %-6s %-5s %9s" net corner check slack]
+foreach name $changed_nets {
+    if {[llength [get_pins -quiet -of_objects [get_nets $name]]] < 2} continue
+    foreach {corner delay} {slow max fast min} {
+        set paths [find_timing_paths -through [get_nets $name] -path_delay $delay -scenes $corner]
+        set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+        puts $channel [format "%-30s %-6s %-5s %9s" $name $corner $delay $slack]
     }
 }
 close $channel
-foreach net $changed_nets {
-    report_checks -path_delay max -scenes slow -through [get_nets $net] -fields {slew capacitance fanout} -digits 3 >> $report_dir/changed_setup.txt
-    report_checks -path_delay min -scenes fast -through [get_nets $net] -fields {slew capacitance fanout} -digits 3 >> $report_dir/changed_hold.txt
+
+sta::redirect_file_begin $report_dir/changed_paths.txt
+foreach name $changed_nets {
+    if {[llength [get_pins -quiet -of_objects [get_nets $name]]] < 2} continue
+    puts "\n==== $name"
+    report_checks -through [get_nets $name] -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3
+    report_checks -through [get_nets $name] -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 3
 }
+puts "\n==== slew at slow"
+foreach name $changed_nets {
+    foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        puts [format "%-30s %-44s %9.3f" $name [get_full_name $pin] $slew]
+    }
+}
+sta::redirect_file_end
+puts "eco final: paths through [llength $changed_nets] changed nets in $report_dir/changed_nets.txt"
 
 lassign [cell_area_um2] cells_um2 macros_um2
 set core [$block getCoreArea]

@@ -175,16 +175,19 @@ max    = 0
 # ============================================================================
 # The patched benches must fail on the RTL of release 1.2, and on a patch
 # that marks every truncated-row label of row 2,047 instead of the labels
-# from the overflow count.
+# from the overflow count. Only the drain bench lists a row 2,047, and the
+# sign-off command runs it only inside coverage and mutants, where a failing
+# run stops the check rather than failing an item, so its own runner serves.
 [[fault]]
 name  = "release_1_2_rtl"
 build = "cp rtl/sld_back_end.sv build/eco/src/rtl/sld_back_end.sv"
 fails = "bench"
 
 [[fault]]
-name  = "mark_row_2047"
-patch = "eco/faults/mark_row_2047.patch"
-fails = "bench"
+name    = "mark_row_2047"
+patch   = "eco/faults/mark_row_2047.patch"
+command = "bash eco/drain_bench.sh"
+says    = "DRAIN BENCH FAIL"
 
 # ============================================================================
 # Goals
