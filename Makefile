@@ -324,7 +324,7 @@ $(ECO)/route.hash: $(FLOW)/final.odb FORCE
 	$(call eco_stamp,route,$(FLOW)/final.odb $(FLOW)/final.def eco/eco.tcl eco/route.tcl eco/wires.tcl eco/compare_def.py $(ECO_COMMON))
 
 $(ECO)/route.odb: $(ECO)/route.hash
-	$(call run,$(ECO)/route.log,$(OPENROAD) eco/eco.tcl)
+	$(call run,$(ECO)/eco.log,$(OPENROAD) eco/eco.tcl)
 
 # flow/extract.tcl names its database relative to build/flow.
 $(ECO)/extract.hash: $(ECO)/route.odb FORCE

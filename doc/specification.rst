@@ -1377,26 +1377,36 @@ The changed logic was synthesized alone with the settings of
 ``flow/synth.tcl`` (``eco/confidence_patch.sv`` by ``eco/size_patch.tcl``),
 as a module whose inputs are the 1.2 load value of bits 37:34,
 ``pop_request`` and ``list_count``, and whose outputs are the new load value.
-It maps to 12 cells: 9 NAND2, 2 NOR2 and one 4x inverter. On the layout the
-1.2 load value of these bits is 0 at every pop, so the new value is the old
-one ORed with the pop of the count. That takes the 9 spare cells of back-end
-group 4 listed below, which lies beside the list and the pop logic, 190 to
-290 um south of the four label registers. The table is also that of
+It maps to 12 cells: 9 NAND2, 2 NOR2 and one 4x inverter.
+
+On the layout the change takes the 9 spare cells of back-end group 4 listed
+below. The group lies beside the list and the pop logic, 190 to 290 um south
+of the four label registers. The load value of bits 35 to 37 comes from an
+o21ai of 1.2 beside each register, whose output is 1 when its A inputs, the
+register's inverted value and the load, are both 0. These two inputs are
+masked by the pop of the count, so the 1.2 gate itself loads the 1, and no
+new gate lies on the path from the list and the traceback to the register.
+Bit 34's load enters its o21ai on a net that reaches Metal4, so its 1.2 load
+value is ORed with the pop instead and driven back by the group's 4x
+inverter. Every other tie net of the group that reaches Metal4 (those of the
+aoi21 and oai21 cells) is left as it is. The table is also that of
 ``eco/spare_map.tcl``, from which the change is made.
 
-========================== ============================= ================================ ============================
-Spare cell                 Function                      Inputs                           Output
-========================== ============================= ================================ ============================
-``nand2_0``                pop of the count, inverted    ``pop_request``, ``list_count``  ``eco_overflow_pop_n``
-                                                         equal to 0
-``inv_0``, ``inv_1``,      1.2 load value of bits 34 to  load value of the bit            ``eco_confidence_old_n_K``
-``inv_2``, ``inv4_0``      37, inverted
-``nand2_1`` to ``nand2_3`` new load value of bits 34 to  ``eco_confidence_old_n_K``,      ``eco_confidence_K``, to the
-                           36                            ``eco_overflow_pop_n``           register's D
-``aoi21_0``                new load value of bit 37      the same, ``B1`` tied low        ``eco_confidence_37``
-========================== ============================= ================================ ============================
+========================== ================================== ======================================== ==============================
+Spare cell                 Function                           Inputs                                   Output
+========================== ================================== ======================================== ==============================
+``nand2_0``                pop of the count, inverted         ``pop_request``, ``list_count`` equal    ``eco_overflow_pop_n``
+                                                              to 0
+``inv_0``                  pop of the count                   ``eco_overflow_pop_n``                   ``eco_overflow_pop``
+``nand2_3``, ``inv_2``     load masked by the pop             the buffered load of bits 24 to 37,      ``eco_load_masked``, to A2 of
+                                                              ``eco_overflow_pop_n``                   the o21ai of bits 35 to 37
+``nor2_1``, ``nor2_2``,    inverted value of bits 35, 36 and  ``label_data[K]``, ``eco_overflow_pop``  ``eco_value_n_K``, to A1 of
+``nor2_0``                 37, masked by the pop                                                       the o21ai of bit K
+``nor2_3``, ``inv4_0``     load value of bit 34               1.2 load value, ``eco_overflow_pop``     ``eco_confidence_34``, to the
+                                                                                                       register's D
+========================== ================================== ======================================== ==============================
 
 The cells are named ``spare_back_end_4_KIND_I`` (section 12.6). No cell is
-added, removed, moved or resized. The four gates that computed the 1.2 load
-values now drive only the inverters, and the unused inputs of the used
-spares stay on their tie cells.
+added, removed, moved or resized. The three inverters of 1.2 that drove A1
+of the o21ai of bits 35 to 37 now drive nothing, and the unused inputs of
+the used spares stay on their tie cells.

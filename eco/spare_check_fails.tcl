@@ -28,20 +28,26 @@ if {$tie_net eq "" || $tie_net eq "NULL"} {
 
 switch -- $breakage {
     used {
-        set iterm [[$block findInst spare_back_end_4_nand2_0] findITerm A]
-        $iterm disconnect
-        $iterm connect $tie_net
+        set cell spare_back_end_4_nand2_0
+        set net  $tie_net
     }
     unused {
-        set iterm [[$block findInst spare_back_end_4_nor2_3] findITerm A]
-        $iterm disconnect
-        $iterm connect [$block findNet _23324_]
+        set cell spare_back_end_4_buf_0
+        set net  [$block findNet _23324_]
     }
     default {
         puts "FAIL spare check test: SPARE_CHECK_BREAK must be used or unused"
         exit 1
     }
 }
+
+# dont_touch is cleared for the move and set again, so that only the pin is wrong
+set inst [$block findInst $cell]
+$inst setDoNotTouch 0
+set iterm [$inst findITerm A]
+$iterm disconnect
+$iterm connect $net
+$inst setDoNotTouch 1
 
 if {[catch check_eco_spares message]} {
     puts "spare check test, $breakage: fails as it must ($message)"

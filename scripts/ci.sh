@@ -102,6 +102,15 @@ record "signoff --only $function_checks" $?
 grep -E '^ +fail ' build/ci/function.log | head -n 40
 
 if [ $eco_src_status -eq 0 ]; then
+    bash eco/drain_bench.sh > build/ci/eco_drain.log 2>&1
+    eco_drain_status=$?
+    tail -n 1 build/ci/eco_drain.log
+    record "release 1.3 drain bench with the listed row 2,047" $eco_drain_status
+else
+    record "release 1.3 drain bench with the listed row 2,047" 1
+fi
+
+if [ $eco_src_status -eq 0 ]; then
     wait $eco_job
     signoff_verdict build/ci/eco_function.log
     record "release 1.3 signoff --only $eco_checks" $?

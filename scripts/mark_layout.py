@@ -9,7 +9,7 @@ import sys
 
 from thumbnail import read_png, write_png
 
-MARK = (255, 0, 255)
+MARK = (255, 255, 255)
 
 
 def main():
@@ -30,7 +30,7 @@ def main():
             row.append(tuple((source[base + c] * 5 + 127) // 255 * 51 for c in range(3)))
         pixels.append(row)
 
-    # Box outlines, two pixels wide, with y counted from the bottom
+    # Box outlines, three pixels wide, with y counted from the bottom
     scale = 1.0 / (resolution * step)
     for text in sys.argv[5:]:
         x0, y0, x1, y1 = (float(value) for value in text.split(","))
@@ -39,10 +39,10 @@ def main():
         top = max(0, target_height - 1 - int(y1 * scale) - 2)
         bottom = min(target_height - 1, target_height - 1 - int(y0 * scale) + 2)
         for x in range(left, right + 1):
-            for y in (top, top + 1, bottom - 1, bottom):
+            for y in (top, top + 1, top + 2, bottom - 2, bottom - 1, bottom):
                 pixels[y][x] = MARK
         for y in range(top, bottom + 1):
-            for x in (left, left + 1, right - 1, right):
+            for x in (left, left + 1, left + 2, right - 2, right - 1, right):
                 pixels[y][x] = MARK
     write_png(sys.argv[2], target_width, target_height, pixels)
 

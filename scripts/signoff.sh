@@ -82,7 +82,7 @@ tail -n 1 build/checks/handoff_check.log
 # ============================================================================
 # Release 1.3: metal-only change on the base's final database
 # ============================================================================
-make eco_gds eco_handoff > build/checks/eco_flow.log 2>&1
+make eco_synth eco_gds eco_handoff > build/checks/eco_flow.log 2>&1
 eco_status=$?
 grep -E '^(eco|stage)' build/checks/eco_flow.log
 record "change to GDS and hand-off views" $eco_status
