@@ -30,7 +30,10 @@ supply pins and ring map are those of 1.0, its power on the workload is
 in the metal layers alone (section 8.1). Commit 287f6c7 was released as
 1.2 first, with the same outline, pins and function; 9bc6a04 buffers six
 register clock pins that read 147.7 ps of slew there and changes nothing
-else in the design. Only 9bc6a04 is release 1.2.
+else in the design. Only 9bc6a04 is release 1.2. Release 1.3 gives
+overflow labels confidence 15 by a change in Metal1 to Metal3 alone on
+1.2's database (section 10), and every figure of this document holds for it
+unless section 10 gives its own.
 
 1.1 Outline and pins
 --------------------
@@ -873,3 +876,88 @@ The items below were not checked at block level, or were checked only in part.
    * - Liberty views inside the chip
      - The views are compared with flat timing of the block alone (section 8).
        Their timing inside the chip is the chip's.
+
+10. Release 1.3
+===============
+
+Release 1.3 is release 1.2 with a change in the metal layers alone. An
+overflow label, sent for a truncated row from the overflow count with row
+number 2,047, carries confidence 15 (specification, sections 10.1, 10.3 and
+14). A listed truncated row, row 2,047 included, an empty row and every
+decoded label keep their 1.2 values, so a label with confidence 15 always
+stands for rows that lost their own row number, and a label of row 2,047
+with confidence 0 is that row. Confidence 15 never occurs on a decoded label,
+whose confidence is at most 12. Releases 1.0 to 1.2 send the overflow label
+with confidence 0, and a triangulation block that serves both releases can
+treat confidence 15 as a mark on top of the 1.2 meaning. No other field,
+label, order or timing changes, and the ports, pins, pin order, layers,
+supply pins, ring map and LEF are 1.2's.
+
+10.1 Masks and spares
+---------------------
+
+The change uses 1.2's base layers and upper masks. The layers of the GDS
+that differ from 1.2's, found by comparing the two GDS files layer by layer
+(``scripts/gds_layer_diff.py``), are listed below. Via3, Metal4, Via4,
+Metal5, TopVia1, TopMetal1 and every base layer are identical.
+
+========== ========= ============= ================
+Layer      GDS layer Polygons of   Area of the
+                     the change    change (um2)
+========== ========= ============= ================
+Metal1     8/0       7             0.111
+Via1       19/0      80            1.186
+Metal2     10/0      2,753         609.303
+Via2       29/0      454           16.389
+Metal3     30/0      1,115         280.072
+========== ========= ============= ================
+
+The change takes 9 of the 23 spare cells of back-end group 4, beside the
+truncated-row list: ``nand2_0``, ``nand2_3``, ``nor2_0`` to ``nor2_3``,
+``inv_0``, ``inv_2`` and ``inv4_0`` (specification, section 14.1). The
+spares left by region are listed below. ``build/eco/handoff/sld_spares.csv``
+has the columns of section 8.1 and a column ``use``, which names the
+function of each used cell and reads ``free`` for the others.
+
+============== ====== =========== ============
+Region         Groups Spare cells Left in 1.3
+============== ====== =========== ============
+edge unit      6      138         138
+code unit      2      46          46
+column array   8      184         184
+back end       5      115         106
+channel        4      92          92
+total          25     575         566
+============== ====== =========== ============
+
+Group 4 keeps ``nand2_1``, ``nand2_2``, both aoi21, both oai21, ``inv_1``,
+both buffers, ``buf4_0``, the multiplexer, both flip-flops and the gate.
+
+10.2 Figures of release 1.3
+---------------------------
+
+The figures below come from the sign-off run of the change on the
+candidate's build (runs record of release 1.3, section 7), which the release
+run repeated (section 10 of that record). Every other figure of this
+document holds for 1.3 as for 1.2.
+
+================================================ ============================
+Figure                                           Release 1.3
+================================================ ============================
+setup-side slack at slow                         +0.251 ns (1.2: +0.262 ns)
+hold at fast, removal at fast                    +0.034 ns, +0.498 ns
+register skew at slow and fast, port skew        0.246, 0.166, 0.099 ns
+clock pin slew at typical                        59.3 ps
+power on the workload at typical                 24.86 mW (clock 11.70 mW)
+static IR drop                                   0.085% (1.03 mV)
+nets rerouted                                    22
+cells added, removed, resized or moved           0
+================================================ ============================
+
+The hand-off views of 1.3 are built under ``build/eco/handoff/`` by ``make
+eco_handoff`` with the scripts of section 8, from the change's database and
+its own extraction. ``sld.lef`` and ``sld_pins.csv`` are bit for bit 1.2's.
+The netlists, SPEF, Liberty views, GDS, per-corner SDC views and spare list
+are new. The per-corner SDC views count their port delays from another
+reference register than 1.2's, because the register nearest the mean
+arrival moved by a few ps.

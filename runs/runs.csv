@@ -39,3 +39,7 @@ rel12_cts_legal,signoff,fba02b1,0.282,,-0.012,0,0,574243,37680,working build fro
 rel12_candidate2,signoff,7d5e3d0,0.262,,0.034,0,0,575462,37764,record run on the second candidate's build (ECO from the first candidate's routed database); ECO clock pin slew threshold 0.15 ns at slow; SIGNOFF PASS 29 passed; own checks 8 of 8; 24.86 mW; clock pin slew 59.3 ps; skew 0.246 slow 0.166 fast; record committed as 9bc6a04
 rel12_peak2,power,7d5e3d0,,,,,,,,make peak_power on the second candidate's database; forward pass 62.96 mW typ and 77.62 mW fast (58.80 mA per rail); steady rows 29.21 and 35.86 mW; drop 0.117% at fast
 release_1_2_second,signoff,9bc6a04,0.262,,0.034,0,0,575462,37764,fresh clone with empty build; SIGNOFF PASS 30 passed incl. record and goals; own checks 8 of 8; 24.86 mW; clock pin slew 59.3 ps; skew 0.246 slow 0.166 fast; views equal to the second candidate's; release 1.2
+rel13_map1,eco route,,-0.383,-0.572,0.013,,3,575462,37764,release 1.3 mapping 1 on 1.2's database: old label value ORed with the overflow pop in back-end spare group 4 with 1x drivers; flow extraction; worst at label_data[37]; router 3 violations; one tie net hand-edited; not kept; its table and scripts were not committed in this form
+rel13_map2,eco route,,-0.167,-0.221,,,1,575462,37764,mapping 2: the same with 4x drivers back from groups 4 and 3; flow extraction; worst at label_data[36]; one spacing pair with a held tie net; sign-off routing check passed; not kept
+rel13_map3,eco route,bd9ce81,-0.017,-0.017,,,0,575462,37764,mapping 3 kept: o21ai A inputs of label_data[35:37] masked by the pop (+1.04 to +1.07 ns there) and bit 34 ORed with group 4's inv4 (+0.205 ns); flow worst is 1.2's own -0.017 ns at the pointer read gate; two spacing pairs with held nets; sign-off routing check passed
+rel13_candidate,signoff,d0055cf,0.251,,0.034,,0,575462,37764,signoff run signoff/sld_eco.toml --record on the candidate's build; SIGNOFF PASS 31 passed incl. frozen (0 cells added removed resized moved; Via3 to TopMetal2 unchanged; 22 nets rerouted) equiv rtl drc lvs faults goals; 24.857 mW; skew 0.246 slow
