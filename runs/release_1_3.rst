@@ -120,6 +120,30 @@ on a net that reaches Metal4, so it keeps mapping 2's form with group 4's
 4, and the nor2, aoi21 and oai21 ties of group 3) were kept out of the
 mapping, so that hand edits like that of mapping 1 were not needed.
 
+The cells and nets of mapping 3, which ``eco/spare_map.tcl`` holds as the
+ECO's table, are listed below. Every cell is ``spare_back_end_4_KIND_I``.
+
+=========== ===================================== =========================================== ===============================
+Cell        Function                              Inputs                                      Output
+=========== ===================================== =========================================== ===============================
+nand2_0     overflow pop, inverted                ``_23324_`` (pop_request), ``_28023_``      ``eco_overflow_pop_n``
+                                                  (list_count == 0)
+inv_0       overflow pop                          ``eco_overflow_pop_n``                      ``eco_overflow_pop``
+nand2_3     load masked by the pop, inverted      ``net8427`` (load), ``eco_overflow_pop_n``  ``eco_load_masked_n``
+inv_2       load masked by the pop                ``eco_load_masked_n``                       ``eco_load_masked``, to A2 of
+                                                                                              ``_62189_``, ``_62186_``,
+                                                                                              ``_62183_``
+nor2_1      bit 35 inverted value, masked         ``net10982``, ``eco_overflow_pop``          ``eco_value_n_35``, to A1 of
+                                                                                              ``_62189_``
+nor2_2      bit 36 inverted value, masked         ``net10983``, ``eco_overflow_pop``          ``eco_value_n_36``, to A1 of
+                                                                                              ``_62186_``
+nor2_0      bit 37 inverted value, masked         ``net10984``, ``eco_overflow_pop``          ``eco_value_n_37``, to A1 of
+                                                                                              ``_62183_``
+nor2_3      bit 34 next value, inverted           ``_01730_``, ``eco_overflow_pop``           ``eco_confidence_n_34``
+inv4_0      bit 34 next value                     ``eco_confidence_n_34``                     ``eco_confidence_34``, to D of
+                                                                                              label_data[34]
+=========== ===================================== =========================================== ===============================
+
 Each mapping was first proved against the patched synthesis on a database
 with the connections alone (sign-off ``equiv``, 11 to 28 s).
 
@@ -171,22 +195,51 @@ The Metal1 polygons are the via landings on the spare and register pins.
 and ``rtl`` proved it equal to the patched RTL (3,632 of 3,632), both with
 ``scan_en`` and ``test_mode`` at 0.
 
-The worst paths through the changed nets are listed below from the flow's
+The worst path through each changed net is listed below from the flow's
 final timing of the change (``build/eco/reports/changed_nets.txt``), setup at
-slow and hold at fast.
+slow and hold at fast. The two tie nets have no timed path, and the three
+1.2 inverters that lost their loads and the emptied tie net are left out
+because they have one pin.
 
-=================================================== ========= =========
-Nets                                                Setup     Hold
-=================================================== ========= =========
-``_23324_``, ``_28023_``, bit 34 (``_01730_``,      +0.205    +0.399
-``eco_confidence_n_34``, ``eco_confidence_34``)
-``eco_overflow_pop``, ``eco_overflow_pop_n``        +2.227    +0.399
-``eco_load_masked``, ``eco_load_masked_n``,         +1.039    +0.494
-``net8427``
-``eco_value_n_35`` to ``eco_value_n_37``            +2.227    +0.571
-label_data[35] to [37] (``net10982`` to             +3.000    +0.269
-``net10984``)
-=================================================== ========= =========
+::
+
+   net                            corner check     slack
+   _01730_                        slow   max       0.205
+   _01730_                        fast   min       0.582
+   _23324_                        slow   max       0.205
+   _23324_                        fast   min       0.545
+   _28023_                        slow   max       0.205
+   _28023_                        fast   min       0.399
+   eco_confidence_34              slow   max       0.205
+   eco_confidence_34              fast   min       0.399
+   eco_confidence_n_34            slow   max       0.205
+   eco_confidence_n_34            fast   min       0.399
+   eco_load_masked                slow   max       1.039
+   eco_load_masked                fast   min       0.494
+   eco_load_masked_n              slow   max       1.039
+   eco_load_masked_n              fast   min       0.494
+   eco_overflow_pop               slow   max       2.227
+   eco_overflow_pop               fast   min       0.399
+   eco_overflow_pop_n             slow   max       2.227
+   eco_overflow_pop_n             fast   min       0.399
+   eco_value_n_35                 slow   max       2.423
+   eco_value_n_35                 fast   min       0.578
+   eco_value_n_36                 slow   max       2.439
+   eco_value_n_36                 fast   min       0.571
+   eco_value_n_37                 slow   max       2.227
+   eco_value_n_37                 fast   min       0.625
+   net10982                       slow   max        3.06
+   net10982                       fast   min       0.281
+   net10983                       slow   max         3.0
+   net10983                       fast   min        0.28
+   net10984                       slow   max       3.066
+   net10984                       fast   min       0.269
+   net8427                        slow   max       1.039
+   net8427                        fast   min       0.683
+   spare_back_end_4_low0          slow   max        none
+   spare_back_end_4_low0          fast   min        none
+   spare_back_end_4_low3          slow   max        none
+   spare_back_end_4_low3          fast   min        none
 
 The flow's worst setup on the change's database is -0.017 ns at
 ``u_memory.u_pointer_read_gate`` (its SCE pin), as on 1.2's with the same
@@ -253,7 +306,20 @@ keeps 1.2's SHA-256 (``eco/release_1_2.sha256``).
    PASS  faults       2 of 2 items passed
    SIGNOFF PASS sld_eco: 31 passed; not applicable: rebuilt, levels, record
 
-Its figures were committed in ``runs/signoff.csv`` as d0055cf. The stage
+Its figures were committed in ``runs/signoff.csv`` as d0055cf.
+
+A second ``make signoff`` on the same build, with the design and scripts of
+d0055cf, rebuilt nothing. It passed both configurations and every
+own check in 47 min, and the base's GDS kept 1.2's SHA-256 (design review
+E1):
+
+::
+
+   PASS base GDS, LEF and pin table of release 1.2
+   build/flow/final.gds: OK
+   SIGNOFF PASS sld: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sld_eco: 32 passed; not applicable: rebuilt, levels
+   16 passed, 0 failed The stage
 times of the change on that build were 7 min 2 s for the connections and
 routing, 27 s of final timing and views, and 9 min 48 s for the whole
 ``make eco_gds eco_handoff`` with extraction, GDS and hand-off views.

@@ -43,3 +43,4 @@ rel13_map1,eco route,,-0.383,-0.572,0.013,,3,575462,37764,release 1.3 mapping 1 
 rel13_map2,eco route,,-0.167,-0.221,,,1,575462,37764,mapping 2: the same with 4x drivers back from groups 4 and 3; flow extraction; worst at label_data[36]; one spacing pair with a held tie net; sign-off routing check passed; not kept
 rel13_map3,eco route,bd9ce81,-0.017,-0.017,,,0,575462,37764,mapping 3 kept: o21ai A inputs of label_data[35:37] masked by the pop (+1.04 to +1.07 ns there) and bit 34 ORed with group 4's inv4 (+0.205 ns); flow worst is 1.2's own -0.017 ns at the pointer read gate; two spacing pairs with held nets; sign-off routing check passed
 rel13_candidate,signoff,d0055cf,0.251,,0.034,,0,575462,37764,signoff run signoff/sld_eco.toml --record on the candidate's build; SIGNOFF PASS 31 passed incl. frozen (0 cells added removed resized moved; Via3 to TopMetal2 unchanged; 22 nets rerouted) equiv rtl drc lvs faults goals; 24.857 mW; skew 0.246 slow
+rel13_second,signoff,d0055cf,0.251,,0.034,,0,575462,37764,second make signoff on the candidate's build (design of d0055cf); nothing rebuilt; SIGNOFF PASS sld 30 passed and sld_eco 32 passed incl. record; own checks 16 of 16; base GDS SHA-256 equal to 1.2's
