@@ -111,8 +111,8 @@ and the new value on another leg back. The old value comes from a 1x o21ai
 whose output already carries the list's and the traceback's critical path
 (0.83 ns and 1.15 ns of slew on that leg at slow), so each gate and each
 leg added to that path, and 4x drivers on the way back gained only part of
-it. Mapping 3 leaves the 1.2 gate and its output net in place for bits 35 to
-37. The o21ai gives 1 when both A inputs are 0, so its A1 (the register's
+it. Mapping 3 leaves the 1.2 gate and its output net in place for bits 35
+to 37. The o21ai gives 1 when both A inputs are 0, so its A1 (the register's
 inverted value) and A2 (the load) are masked by the pop, and the 1 is loaded
 by the 1.2 gate. The critical path then holds no new gate. Bit 34's A2 comes
 on a net that reaches Metal4, so it keeps mapping 2's form with group 4's
@@ -319,8 +319,9 @@ E1):
    build/flow/final.gds: OK
    SIGNOFF PASS sld: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS sld_eco: 32 passed; not applicable: rebuilt, levels
-   16 passed, 0 failed The stage
-times of the change on that build were 7 min 2 s for the connections and
+   16 passed, 0 failed
+
+The stage times of the change on the candidate's build were 7 min 2 s for the connections and
 routing, 27 s of final timing and views, and 9 min 48 s for the whole
 ``make eco_gds eco_handoff`` with extraction, GDS and hand-off views.
 
@@ -343,8 +344,57 @@ moved it by 14.8 ps. The cause is the ECO round's reroute after one added
 cell, not a change on the path. The ECO round was not run again to see
 whether another route would gain the margin back.
 
-9. Not checked
+9. Release run
 ==============
+
+Release 1.3 is commit d0055cf. ``make signoff`` on a fresh clone of d0055cf
+with an empty build folder took 107 min: 50 min for the base flow to its
+GDS and hand-off views, 18 min for the base's sign-off run, 4 min for its
+own checks, 12 min for the change to its GDS and hand-off views (8 min of
+them in the routing session), 21 min for the change's sign-off run and 3
+min for its own checks. Its verdict lines were:
+
+::
+
+   PASS base GDS, LEF and pin table of release 1.2
+   build/flow/final.gds: OK
+   SIGNOFF PASS sld: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sld_eco: 32 passed; not applicable: rebuilt, levels
+   16 passed, 0 failed
+
+Both record checks passed (17 of 17 items each), and the change's figures
+were those of the record run (setup +0.251 ns, hold +0.0344 ns, 24.857 mW,
+22 nets rerouted, 0 cells added or moved). The fresh base rebuilt 1.2's GDS
+bit for bit, and the change's hand-off views were bit for bit those of the
+candidate's build. They are listed below with their size and SHA-256.
+
+::
+
+   sld.gds                41,991,046  bf563283c1f349f540319dff15a85c9ca7431d50c0608e5442dc504727367845
+   sld.lef                    34,659  73e41a19a158bdeddbca7fb12993f2d648a3f03e350db65e0eb1a55f12367afb
+   sld.spef               35,695,101  bf5ad01934c0318f296ca1179c8a49e2786ff44667cdda3ccf1385d418c6f97f
+   sld.v                   4,627,382  607f77f6ab033b9e87e68ca2458c714bcd2dc829b033eb94df94997ba3c32c48
+   sld_common.sdc              3,331  672073e339fbdd1a617d6f3edd64357a53848afe6f16d6a8b6876b7b5511e09f
+   sld_fast.lib              167,248  29130747df18b554de985d14b36c8c5e4184de7cbdcfc246f3c0e2c82da24288
+   sld_fast.spef          35,708,362  a898b15cad25b7e75a166853d1df9683a145a7f30469f0ed853ff3b4c899c8ab
+   sld_func.sdc                3,868  4b8eff5ad3be27a3f41025b120c3d35d54ab41192d537a588e7283d78305fc1d
+   sld_func_fast.sdc          89,490  f0999f3a6811ed6fb70f6c1647bb3a2bcbc9305e52226e4186b964d81a684a60
+   sld_func_slow.sdc          88,468  8ec7025259dbe78ea2370987a98fbf87398ff1355f3267bef2240db2b77f7023
+   sld_pg.v                8,431,913  0ec63082cefdc36880a85ffcae2e2ea11b7d35e6ad803b46a50a5adfd0e0de65
+   sld_pins.csv               15,451  9cf9970c746fc4c121a4d0d63f2f6a1d556651ebd57605ac802c4b4b73571a3e
+   sld_ring_map.csv           30,613  fca6ff2ec35d316795a8654d352852cf40f3ac918bb6a01c00abb1d3738204ce
+   sld_shift.sdc               3,358  6de3c2dcadf1072ecacbc8fc86352ffdce67bffaa5454190b41c70b550dc2548
+   sld_shift_fast.sdc         89,968  0b88c411fd646b43f8aa1ca79479baa1c6a041602e174ffbcfc0368f36ff9035
+   sld_shift_slow.sdc         88,944  c26cb982dcc3c60fd4041967931b77af1f90f166524ff25d4c1b2210c8b26fda
+   sld_slow.lib              167,191  67342968b97847de9364f230f2dde829cd0e11cc1a4df7bf9c301b2e8a660bd4
+   sld_slow.spef          35,687,350  86d33cf0051a547016a63906d831c593a34d6be1ca1479391590a26116dd9492
+   sld_spares.csv             57,557  b222a812da76af89ad7a5dc0c9bcd922cc43916234c5feef4a478f7d04427a32
+
+``sld.lef``, ``sld_pins.csv``, ``sld_ring_map.csv`` and the three mode SDC
+files are 1.2's. The spare list has the column ``use`` beside 1.2's.
+
+10. Not checked
+===============
 
 - The spacing pairs that the routing session reports against held nets are
   judged by the sign-off routing check and the DRC deck only.

@@ -44,3 +44,4 @@ rel13_map2,eco route,,-0.167,-0.221,,,1,575462,37764,mapping 2: the same with 4x
 rel13_map3,eco route,bd9ce81,-0.017,-0.017,,,0,575462,37764,mapping 3 kept: o21ai A inputs of label_data[35:37] masked by the pop (+1.04 to +1.07 ns there) and bit 34 ORed with group 4's inv4 (+0.205 ns); flow worst is 1.2's own -0.017 ns at the pointer read gate; two spacing pairs with held nets; sign-off routing check passed
 rel13_candidate,signoff,d0055cf,0.251,,0.034,,0,575462,37764,signoff run signoff/sld_eco.toml --record on the candidate's build; SIGNOFF PASS 31 passed incl. frozen (0 cells added removed resized moved; Via3 to TopMetal2 unchanged; 22 nets rerouted) equiv rtl drc lvs faults goals; 24.857 mW; skew 0.246 slow
 rel13_second,signoff,d0055cf,0.251,,0.034,,0,575462,37764,second make signoff on the candidate's build (design of d0055cf); nothing rebuilt; SIGNOFF PASS sld 30 passed and sld_eco 32 passed incl. record; own checks 16 of 16; base GDS SHA-256 equal to 1.2's
+release_1_3,signoff,d0055cf,0.251,,0.034,,0,575462,37764,fresh clone with empty build; base rebuilt to 1.2's GDS SHA-256; SIGNOFF PASS sld 30 passed and sld_eco 32 passed incl. record frozen faults and goals; own checks 16 of 16; 107 min; change's hand-off views equal to the candidate's; release 1.3

@@ -11,7 +11,7 @@ instances, one per camera (integration notes, `doc/integration.rst`).
 
 ![Routed design of release 1.3; the white boxes mark the spare group and the label registers of the change](runs/release_1_3.png)
 
-Release 1.3 is commit @@REL13@@, a change of release 1.2 in the metal layers
+Release 1.3 is commit d0055cf, a change of release 1.2 in the metal layers
 alone. An overflow label, the truncated-row label sent from the overflow
 count with row number 2,047, now carries confidence 15, so that the
 triangulation block can tell it from a listed row numbered 2,047, which
@@ -28,12 +28,17 @@ Via2 and Metal3 are cut again, and Via3 to TopMetal2 are unchanged. It is
 signed off by its own configuration, `signoff/sld_eco.toml`, with the
 specification's limits, a frozen table against 1.2's database, equivalence
 and RTL proofs against the patched sources, and two faults that the patched
-benches must catch (1.2's RTL and a patch that marks row 2,047). @@RELRUN@@ It is
-recorded in `runs/release_1_3.rst`.
+benches must catch (1.2's RTL and a patch that marks row 2,047). Its release run, a `make
+signoff` on a fresh clone of d0055cf with an empty build folder, rebuilt
+1.2's database bit for bit and ended in SIGNOFF PASS for both configurations
+(`sld` 30 checks, `sld_eco` 32, the record and the goals among them) with
+every own check passing (16 passed, 0 failed), and its hand-off views were
+bit for bit those of the candidate's build. It is recorded in
+`runs/release_1_3.rst`.
 
 Release 1.2 is commit 9bc6a04 (its design inputs are those of 7d5e3d0,
-and 9bc6a04 adds only the sign-off record). It is the hand-off base: it
-keeps the function, outline, pins, pin order, pin layers, supply pins and
+and 9bc6a04 adds only the sign-off record). Its cells and upper masks are
+those of 1.3. It keeps the function, outline, pins, pin order, pin layers, supply pins and
 ring map of 1.0 and 1.1, and adds a designed reset distribution
 (specification, section 12.5), 575 spare cells for metal-only changes
 (section 12.6), a clock tree balanced by whole branches in the ECO round
@@ -90,7 +95,7 @@ puts the pointer requests on a clock gate of their own, for the clock tree
 
 The 1.3 column comes from the sign-off run of the change and the project's
 own checks on its database (runs record of release 1.3, sections 6 and 7),
-which the release run of @@REL13@@ repeated (section 10). Its rows are the
+which the release run of d0055cf repeated (section 9). Its rows are the
 change's configuration, `signoff/sld_eco.toml`, and the base's configuration
 passed again on 1.2's database in the same runs. The 1.2 column comes from
 the release run of 9bc6a04 (runs record of release 1.2, section 8). The peak current row comes from `make peak_power` on the
