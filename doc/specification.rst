@@ -1359,8 +1359,8 @@ Release Commit    Labels                                           Layout
 1.0     7986f0c   overflow label with confidence 0                 first layout
 1.1     bd113ca   as 1.0                                           new layout, back-end clock gates
 1.2     9bc6a04   as 1.0                                           new layout, reset tree, spare cells
-1.3     from      overflow label with confidence 15                1.2's cells and upper masks, Metal1 to
-        9bc6a04                                                    Metal3, Via1 and Via2 cut again
+1.3     d0055cf   overflow label with confidence 15                cells and upper masks of 1.2 (9bc6a04),
+                                                                   Metal1 to Metal3, Via1 and Via2 cut again
 ======= ========= ================================================ ==========================================
 
 14.1 Change of release 1.3
