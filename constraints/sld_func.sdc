@@ -5,7 +5,13 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk      -period 7.27 [get_ports clk]
+# The 150 MHz grade sets the clk period through SLD_CLK_PERIOD.
+if {[info exists ::env(SLD_CLK_PERIOD)]} {
+    set clk_period $::env(SLD_CLK_PERIOD)
+} else {
+    set clk_period 7.27
+}
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
 # ----------------------------------------------------------------------------

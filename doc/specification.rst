@@ -657,7 +657,8 @@ unresolved 1 and end of row 1. A truncated row beyond the four that the list
 holds is counted instead, and each counted row sends an overflow label with
 row number 2,047 and confidence 15, its other fields as above. Confidence 15
 never occurs on another label, because a window's confidence is at most 12.
-Releases 1.0 to 1.2 send the overflow label with confidence 0 (section 14).
+Releases 1.0 to 1.2 send the overflow label with confidence 0, and 1.3 and
+2.0 send 15 (section 14).
 Truncated rows send their labels before any later row, once ready returns. Each truncation sets the
 truncated-rows flag. A long stall therefore never merges rows, and every input
 row still gives exactly one end-of-row label, up to the limit below.
@@ -1347,11 +1348,13 @@ however long the stall.
 14. Releases
 ============
 
-The RTL under ``rtl/``, the model and the testbenches are those of release
-1.2. Release 1.3 is a change of 1.2's layout in the lower metal layers
-alone. Its sources are those of 1.2 with ``eco/overflow_confidence.patch``
-applied, which ``make eco_src`` does on a copy in ``build/eco/src``. The
-releases differ at the ports as listed below.
+The RTL under ``rtl/``, the model and the testbenches hold the overflow
+confidence of release 1.3 since release 2.0. Release 1.3 was a change of
+1.2's layout in the lower metal layers alone, made from 1.2's sources with a
+patch applied to a copy, and is rebuilt from its own commit. Release 2.0 is
+a full-layer revision with the change in its RTL, signed off at 137.5 MHz
+and at the 150 MHz grade (section 15). The releases differ at the ports as
+listed below.
 
 ======= ========= ================================================ ==========================================
 Release Commit    Labels                                           Layout
@@ -1361,6 +1364,7 @@ Release Commit    Labels                                           Layout
 1.2     9bc6a04   as 1.0                                           new layout, reset tree, spare cells
 1.3     d0055cf   overflow label with confidence 15                cells and upper masks of 1.2 (9bc6a04),
                                                                    Metal1 to Metal3, Via1 and Via2 cut again
+2.0               as 1.3                                           new layout, 150 MHz grade
 ======= ========= ================================================ ==========================================
 
 14.1 Change of release 1.3

@@ -18,6 +18,9 @@ package sld_model_pkg;
   localparam int ROW_NUMBERS   = 2048;
   localparam int OVERFLOW_ROW  = 2047;
 
+  // Overflow labels carry a code above the window confidences of 0 to 12
+  localparam int OVERFLOW_CONFIDENCE = 15;
+
   // ==========================================================================
   // Settings, in ring order from position 3 upward
   // ==========================================================================
@@ -84,6 +87,17 @@ package sld_model_pkg;
     label_t l;
     l            = '0;
     l.row        = row[10:0];
+    l.unresolved = 1'b1;
+    l.end_of_row = 1'b1;
+    return l;
+  endfunction
+
+  // Truncated-row label sent from the overflow count
+  function automatic label_t overflow_label();
+    label_t l;
+    l            = '0;
+    l.row        = 11'(OVERFLOW_ROW);
+    l.confidence = 4'(OVERFLOW_CONFIDENCE);
     l.unresolved = 1'b1;
     l.end_of_row = 1'b1;
     return l;

@@ -39,18 +39,10 @@ signoff run signoff/sld.toml --only "$function_checks" --out build/ci/function -
     > build/ci/function.log 2>&1 &
 function_job=$!
 
-# The release 1.3 patch applied to a copy of the sources, and its benches
-make eco_src > build/ci/eco_src.log 2>&1
-eco_src_status=$?
-record "release 1.3 patch applies to a copy of the sources" $eco_src_status
-eco_checks=${CI_ECO_CHECKS:-design,bench,mutants,coverage}
-if [ $eco_src_status -eq 0 ]; then
-    signoff run signoff/sld_eco.toml --only "$eco_checks" --out build/ci/eco_function -j 4 \
-        > build/ci/eco_function.log 2>&1 &
-    eco_job=$!
-else
-    tail -n 20 build/ci/eco_src.log
-fi
+# The 150 MHz grade's design file runs the benches at 6.666 ns.
+signoff run signoff/sld_150.toml --only design,bench --out build/ci/function_150 -j 4 \
+    > build/ci/function_150.log 2>&1 &
+function_150_job=$!
 
 # ----------------------------------------------------------------------------
 # Flow through global placement and scan stitching
@@ -101,23 +93,10 @@ signoff_verdict build/ci/function.log
 record "signoff --only $function_checks" $?
 grep -E '^ +fail ' build/ci/function.log | head -n 40
 
-if [ $eco_src_status -eq 0 ]; then
-    bash eco/drain_bench.sh > build/ci/eco_drain.log 2>&1
-    eco_drain_status=$?
-    tail -n 1 build/ci/eco_drain.log
-    record "release 1.3 drain bench with the listed row 2,047" $eco_drain_status
-else
-    record "release 1.3 drain bench with the listed row 2,047" 1
-fi
-
-if [ $eco_src_status -eq 0 ]; then
-    wait $eco_job
-    signoff_verdict build/ci/eco_function.log
-    record "release 1.3 signoff --only $eco_checks" $?
-    grep -E '^ +fail ' build/ci/eco_function.log | head -n 40
-else
-    record "release 1.3 signoff --only $eco_checks" 1
-fi
+wait $function_150_job
+signoff_verdict build/ci/function_150.log
+record "150 MHz grade: signoff --only design,bench" $?
+grep -E '^ +fail ' build/ci/function_150.log | head -n 40
 
 signoff run signoff/sld_peak.toml --only design,bench --out build/ci/peak -j 4 > build/ci/peak.log 2>&1
 signoff_verdict build/ci/peak.log

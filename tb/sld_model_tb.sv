@@ -198,6 +198,17 @@ module sld_model_tb;
     expect_int("dense dropped", row.edges_dropped, 1);
     expect_int("dense found", row.edges_found, 511);
 
+    // ========================================================================
+    // Truncated-row labels
+    // ========================================================================
+
+    // Row 2047 of the list keeps confidence 0, bits 39, 38 and 33:23 set.
+    // The overflow label adds code 15 in bits 37:34.
+    expect_int("listed row 2047", empty_label(2047), 40'hC3_FF80_0000);
+    expect_int("overflow label", overflow_label(), 40'hFF_FF80_0000);
+    expect_int("overflow confidence", overflow_label().confidence, 15);
+    expect_int("overflow row", overflow_label().row, 2047);
+
     if (errors == 0)
       $display("MODEL PASS");
     else

@@ -238,7 +238,7 @@ module sld_tb;
   int        duplicate_labels  = 0;
 
   // Truncated-row labels of one stall: four from the list, then the
-  // saturated overflow count as row 2047, then none
+  // saturated overflow count as overflow labels, then none
   localparam int LIST_ROWS        = 4;
   localparam int TRUNCATION_LIMIT = LIST_ROWS + OVERFLOW_ROW;
 
@@ -434,9 +434,10 @@ module sld_tb;
     rows_started++;
   endfunction
 
+  // A listed row numbered 2047 has confidence 0, so only the full label
+  // tells an overflow label from it
   function automatic bit truncated_form(label_t l, row_record r);
-    return l.stripe == 0 && l.column == 0 && l.confidence == 0 && l.unresolved && l.end_of_row &&
-           (l.row == r.row[10:0] || (r.overflow_allowed && l.row == OVERFLOW_ROW));
+    return l == empty_label(r.row) || (r.overflow_allowed && l == overflow_label());
   endfunction
 
   function automatic void row_done(row_record r, real t, bit truncated, label_t last);
@@ -447,7 +448,7 @@ module sld_tb;
       limit_window_label(r, last);
     if (truncated) begin
       rows_truncated++;
-      if (!r.unlabelled && last.row == OVERFLOW_ROW && r.row != OVERFLOW_ROW)
+      if (!r.unlabelled && last == overflow_label())
         overflow_labels++;
       if (r.relaxed)
         unknown_flag(STATUS_TRUNCATED);
@@ -479,20 +480,22 @@ module sld_tb;
   endfunction
 
   // Rows of a stall label in order, the first four with their own row
-  // number and the next 2047 as row 2047
+  // number and the next 2047 as overflow labels
   function automatic void limit_window_label(row_record r, label_t last);
-    int  index;
-    bit  own;
+    int     index;
+    bit     own;
+    label_t want;
     index = window_own_labels + window_overflow_labels;
-    own   = last.row == r.row[10:0] && index < LIST_ROWS;
+    own   = last == empty_label(r.row) && index < LIST_ROWS;
+    want  = index < LIST_ROWS ? empty_label(r.row) : overflow_label();
     if (own)
       window_own_labels++;
-    else if (last.row == OVERFLOW_ROW)
+    else if (last == overflow_label())
       window_overflow_labels++;
-    if (!window_order_reported && (index < LIST_ROWS ? !own : last.row != OVERFLOW_ROW)) begin
+    if (!window_order_reported && last != want) begin
       window_order_reported = 1;
-      fail($sformatf("overload: truncated-row label %0d of the stall, for row %0d, carries row %0d, expected %0d",
-                     index, r.row, last.row, index < LIST_ROWS ? r.row : OVERFLOW_ROW));
+      fail($sformatf("overload: truncated-row label %0d of the stall, for row %0d, is %s, expected %s",
+                     index, r.row, label_text(last), label_text(want)));
     end
   endfunction
 
@@ -544,8 +547,8 @@ module sld_tb;
     end
 
     if (r.relaxed) begin
-      if (got.row != r.row[10:0] && !(r.overflow_allowed && got.row == OVERFLOW_ROW))
-        fail($sformatf("row %0d (%s, relaxed) label %0d: row field %0d", r.row, r.kind, r.received, got.row));
+      if (got.row != r.row[10:0] && !(r.overflow_allowed && got == overflow_label()))
+        fail($sformatf("row %0d (%s, relaxed) label %0d: %s", r.row, r.kind, r.received, label_text(got)));
       r.received++;
       if (r.received > MAX_STRIPES)
         fail($sformatf("row %0d (%s): more than %0d labels", r.row, r.kind, MAX_STRIPES));
@@ -980,7 +983,7 @@ module sld_tb;
       relaxed   += finished[i].relaxed;
       ambiguous += finished[i].ambiguous;
     end
-    $display("summary: %0d rows (%0d truncated, %0d as row 2047, %0d checked for structure only, %0d with two settings sets), %0d labels",
+    $display("summary: %0d rows (%0d truncated, %0d as overflow labels, %0d checked for structure only, %0d with two settings sets), %0d labels",
              rows_finished, rows_truncated, overflow_labels, relaxed, ambiguous, labels_checked);
     $display("summary: %0d updates accepted, %0d lost, %0d ring bits compared (%0d status), %0d test port reads",
              accepted_updates, lost_updates, ring_bits_read, flag_bits_read, bist_reads);

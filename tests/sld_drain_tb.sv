@@ -133,11 +133,12 @@ module sld_drain_tb;
   localparam int SECTION_LIST     = 2;
   localparam int SECTION_LINES    = 3;
   localparam int SECTION_QUIET    = 4;
-  localparam int SECTION_CLEAR    = 5;
-  localparam int SECTIONS         = 6;
+  localparam int SECTION_LAST_ROW = 5;
+  localparam int SECTION_CLEAR    = 6;
+  localparam int SECTIONS         = 7;
 
   string section_name [SECTIONS] = '{"start", "plain", "overflow drain", "saturated drain",
-                                     "saturated stall", "clear"};
+                                     "saturated stall", "row 2047", "clear"};
 
   // ==========================================================================
   // Errors and the watchdog
@@ -255,6 +256,7 @@ module sld_drain_tb;
   int lost_with_room [SECTIONS];
   int counted_after_full [SECTIONS];
   int labels_checked = 0;
+  int last_row_listed = 0;
 
   // enabled edges up to each edge, for the budget of 2n + 48
   int enabled_at [MAX_RUN_EDGES];
@@ -431,7 +433,7 @@ module sld_drain_tb;
 
     case (r.fate)
       FATE_LISTED:  want = empty_label(r.row);
-      FATE_COUNTED: want = empty_label(OVERFLOW_ROW);
+      FATE_COUNTED: want = overflow_label();
       default: begin
         if (r.received >= r.label.size()) begin
           fail($sformatf("row %0d (line %0d, %s): label after its end of row: %s", r.row, r.index, r.kind,
@@ -468,6 +470,8 @@ module sld_drain_tb;
       FATE_LISTED: begin
         list_count--;
         pops++;
+        if (r.row == OVERFLOW_ROW)
+          last_row_listed++;
         if (r.copy)
           copy_done();
       end
@@ -1020,7 +1024,7 @@ module sld_drain_tb;
     return s;
   endfunction
 
-  localparam int OFFSETS [SECTIONS] = '{0, 0, 3, 7, 11, 0};
+  localparam int OFFSETS [SECTIONS] = '{0, 0, 3, 7, 11, 0, 0};
 
   // ==========================================================================
   // Start and the plain section
@@ -1254,6 +1258,71 @@ module sld_drain_tb;
   endtask
 
   // ==========================================================================
+  // Stall from row 2047
+  // ==========================================================================
+
+  // A frame start and 2046 more short rows bring the row number to 2047.
+  // The stall then lists rows 2047, 0, 1 and 2 and counts the rows after
+  // them. The listed row 2047 keeps confidence 0, and every counted row
+  // leaves as an overflow label, so the two must differ at the output.
+  task automatic last_row_section();
+    drain_row lead [$];
+    drain_row stall [$];
+    drain_row s;
+    row_plan  frame_plan;
+    int       hold;
+    int       listed;
+    int       undecoded;
+
+    begin_section(SECTION_LAST_ROW);
+    wait_ack();
+    listed = last_row_listed;
+    frame_plan             = stimulus::flat_row(BASE_LEVEL);
+    frame_plan.beats       = SHORT_BEATS;
+    frame_plan.frame_start = 1;
+    s = new(frame_plan, "frame", section);
+    lead.push_back(s);
+    for (int i = 1; i < OVERFLOW_ROW; i++) begin
+      s = new(short_plan, "short empty", section);
+      lead.push_back(s);
+    end
+    hold = LIST_ROWS + $urandom_range(2, 6);
+    make_stall(stall, hold + 2, -1);
+    filler_kind = FILL_DRAIN;
+    foreach (lead[i])
+      push(lead[i]);
+    foreach (stall[i])
+      push(stall[i]);
+    start_hold(stall[0]);
+
+    // a row truncated here would leave an entry in the list
+    undecoded = 0;
+    foreach (lead[i])
+      undecoded += int'(rows[lead[i].index].fate != FATE_DECODED);
+    if (undecoded != 0)
+      fail($sformatf("%s section: %0d of the short rows before the stall were not decoded", section_name[section],
+                     undecoded));
+    if (rows[stall[0].index].row != OVERFLOW_ROW)
+      fail($sformatf("%s section: the stall begins at row %0d, expected %0d", section_name[section],
+                     rows[stall[0].index].row, OVERFLOW_ROW));
+
+    wait_guard_end(stall[hold + 1]);
+    set_bursts(12, 8);
+    ready_mode = READY_BURST;
+    $display("%9.1f us  %s section: %0d rows truncated from row %0d, ready returns in bursts",
+             $realtime / 1000.0, section_name[section], truncated_rows[section], rows[stall[0].index].row);
+    wait_drained();
+    decode_after_drain(4, 4);
+
+    check_stall(stall, 0, hold - 1, LIST_ROWS, hold - LIST_ROWS, 0);
+    expect_fate(stall[0], FATE_LISTED, "the list was empty at its truncation");
+    if (last_row_listed == listed)
+      fail($sformatf("%s section: no listed row numbered %0d reached the label output", section_name[section],
+                     OVERFLOW_ROW));
+    section_summary();
+  endtask
+
+  // ==========================================================================
   // Clear the flags and finish
   // ==========================================================================
 
@@ -1295,6 +1364,7 @@ module sld_drain_tb;
     overflow_section();
     saturation_section();
     quiet_section();
+    last_row_section();
     clear_section();
 
     partial  = 0;

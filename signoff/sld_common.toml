@@ -1,23 +1,15 @@
 # ----------------------------------------------------------------------------
-# sld_eco.toml  Sign-off configuration of the release 1.3 change
+# sld_common.toml  Views, crossings and benches shared by both clock grades
 # ----------------------------------------------------------------------------
-
-# The design, the benches and the model are the patched copy that make
-# eco_src writes, and the layout is the metal-only change on the base's final
-# database. Views, macros, modes and crossings repeat those of
-# signoff/sld.toml, which cannot be included because it sets its own design.
-include = "signoff/sld.limits.toml"
-design  = "eco/design.json"
-name    = "sld_eco"
 
 # ============================================================================
 # Views
 # ============================================================================
 
 [files]
-synth = "build/eco/synth.v"
-odb   = "build/eco/final.odb"
-gds   = "build/eco/final.gds"
+synth = "build/flow/synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
 
 # ============================================================================
 # Macros
@@ -31,18 +23,6 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/sld_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/sld_shift.sdc"]
 
 # ============================================================================
 # Scan ports outside the shift mode
@@ -125,8 +105,8 @@ reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the c
 # locked bench.
 [[extra_bench]]
 top       = "sld_stall_tb"
-files     = ["build/eco/src/model/sld_model_pkg.sv", "build/eco/src/tb/sld_tb_pkg.sv", "build/eco/src/tests/sld_stall_tb.sv"]
-inc       = ["build/eco/src/tb"]
+files     = ["model/sld_model_pkg.sv", "tb/sld_tb_pkg.sv", "tests/sld_stall_tb.sv"]
+inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
 
@@ -137,68 +117,7 @@ plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
 # bursts with and without line starts, with settings updates held across.
 [[extra_bench]]
 top       = "sld_drain_tb"
-files     = ["build/eco/src/model/sld_model_pkg.sv", "build/eco/src/tb/sld_tb_pkg.sv", "build/eco/src/tests/sld_drain_tb.sv"]
-inc       = ["build/eco/src/tb"]
+files     = ["model/sld_model_pkg.sv", "tb/sld_tb_pkg.sv", "tests/sld_drain_tb.sv"]
+inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
-
-# ============================================================================
-# Frozen base
-# ============================================================================
-# Every cell of release 1.2 stays in its place with its size, fill included,
-# and the upper masks stay as they are, so that only Metal1 to Metal3 and
-# their vias are cut again.
-[frozen]
-start  = "build/flow/final.odb"
-keep   = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only change on the base layers of release 1.2 with its placed spare cells"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# ============================================================================
-# Faults of the change
-# ============================================================================
-# The patched benches must fail on the RTL of release 1.2, and on a patch
-# that marks every truncated-row label of row 2,047 instead of the labels
-# from the overflow count. Only the drain bench lists a row 2,047, and the
-# sign-off command runs it only inside coverage and mutants, where a failing
-# run stops the check rather than failing an item, so its own runner serves.
-[[fault]]
-name  = "release_1_2_rtl"
-build = "cp rtl/sld_back_end.sv build/eco/src/rtl/sld_back_end.sv"
-fails = "bench"
-
-[[fault]]
-name    = "mark_row_2047"
-patch   = "eco/faults/mark_row_2047.patch"
-command = "bash eco/drain_bench.sh"
-says    = "DRAIN BENCH FAIL"
-
-# ============================================================================
-# Goals
-# ============================================================================
-# Setup-side slack of the change as in release 1.2, and power on the
-# workload within 1% of release 1.2's 24.86 mW.
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.15
-
-[[goal]]
-figure = "power_mw"
-min    = 24.61
-max    = 25.10
