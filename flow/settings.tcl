@@ -34,10 +34,18 @@ set dont_use_cells {
 
 set thread_count    4
 
+# The layout is built for the 150 MHz grade and signed off at both clocks.
+# A session that sets SLD_CLK_PERIOD itself, such as the 137.5 MHz hand-off
+# views, keeps its own.
+set flow_clock_period 6.666
+if {![info exists ::env(SLD_CLK_PERIOD)]} {
+    set ::env(SLD_CLK_PERIOD) $flow_clock_period
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-set synth_period_ps     7270
+set synth_period_ps     6666
 set abc_driver          sg13g2_buf_4
 set abc_load_ff         6.0
 set tie_high            {sg13g2_tiehi L_HI}
