@@ -76,15 +76,27 @@ module sld_matcher_column (
     // ------------------------------------------------------------------------
     // Candidates
     // ------------------------------------------------------------------------
+    // The mismatch cost is the same for every candidate, so it is added to
+    // each before the compare instead of to the winner after it. The sums are
+    // unsaturated, so the order and the ties are those of adding it after.
+    // Penalty and mismatch come from local registers and are summed while the
+    // neighbours' costs are still on their way.
+    logic [8:0]  step_skip2;
+    logic [8:0]  step_skip1;
+    logic [8:0]  step_same;
     logic [10:0] candidate_diagonal;
     logic [10:0] candidate_skip2;
     logic [10:0] candidate_skip1;
     logic [10:0] candidate_same;
 
-    assign candidate_diagonal = {1'b0, cost_diagonal};
-    assign candidate_skip2    = {1'b0, cost_skip2} + {3'b000, penalty_skip2};
-    assign candidate_skip1    = {1'b0, cost_skip1} + {3'b000, penalty_skip1};
-    assign candidate_same     = {1'b0, cost}       + {3'b000, penalty_same};
+    assign step_skip2 = {1'b0, penalty_skip2} + {5'd0, mismatch};
+    assign step_skip1 = {1'b0, penalty_skip1} + {5'd0, mismatch};
+    assign step_same  = {1'b0, penalty_same}  + {5'd0, mismatch};
+
+    assign candidate_diagonal = {1'b0, cost_diagonal} + {7'd0, mismatch};
+    assign candidate_skip2    = {1'b0, cost_skip2}    + {2'b00, step_skip2};
+    assign candidate_skip1    = {1'b0, cost_skip1}    + {2'b00, step_skip1};
+    assign candidate_same     = {1'b0, cost}          + {2'b00, step_same};
 
     // ------------------------------------------------------------------------
     // Compare
@@ -117,10 +129,10 @@ module sld_matcher_column (
     assign select_same     = same_below_diagonal && same_below_skip2 && same_below_skip1;
 
     // ------------------------------------------------------------------------
-    // Select, add and saturate
+    // Select and saturate
     // ------------------------------------------------------------------------
     logic [10:0] winner;
-    logic [10:0] total;
+    logic [9:0]  winner_saturated;
     logic [9:0]  cost_next;
     logic [1:0]  pointer_next;
 
@@ -129,12 +141,8 @@ module sld_matcher_column (
                   | ({11{select_skip1}}    & candidate_skip1)
                   | ({11{select_same}}     & candidate_same);
 
-    assign total = winner + {7'd0, mismatch};
-
-    logic [9:0] total_saturated;
-
-    assign total_saturated = total[10] ? 10'd1023 : total[9:0];
-    assign cost_next       = first ? {6'd0, mismatch} : total_saturated;
+    assign winner_saturated = winner[10] ? 10'd1023 : winner[9:0];
+    assign cost_next        = first ? {6'd0, mismatch} : winner_saturated;
 
     // Pointer is the number of columns stepped back
     assign pointer_next = {select_skip2 | select_skip1, select_skip2 | select_diagonal};
