@@ -555,7 +555,12 @@ then the lowest column index. Then
 
 and the pointer of column j at step i is the number of columns stepped back.
 Adding m after the comparison gives the same result and ties as adding it to
-every candidate first, because m is common to all four. The pointer word of
+every candidate first, because m is common to all four and the sums are not
+saturated before the compare. Since release 2.0 the column adds it first:
+each column forms C[j-1] + m and C[j-k] + (Pk + m), with Pk + m summed from
+the column's own penalty and mismatch registers while the neighbours' costs
+travel, so that no adder follows the select on the one-cycle recursion
+(section 15). The pointer word of
 step i holds 2C bits, the pointer of column j in bits 2j + 1 to 2j. The two
 256x48 pointer macros form one 96-bit word, with columns 0 to C/2 - 1 in the
 west macro and C/2 to C - 1 in the east macro. Unused bits are written as 0.
@@ -588,7 +593,10 @@ The forward pass reads one window per cycle. The window and its confidences are
 broadcast through a central register and one register per group of eight
 columns. Each column registers its mismatch cost one step ahead of the
 add-compare-select, which is the only single-cycle recursion. A pipelined
-argmin follows the last step. The traceback reads one pointer word per cycle at
+argmin of three stages follows the last step. Its first stage takes the
+final costs from across the column array and reduces pairs, and the second
+and third reduce four and up to eight entries, so up to 64 columns are
+covered in the same three cycles. The traceback reads one pointer word per cycle at
 descending addresses, and its only recursion is the C-to-1 selection of a
 2-bit pointer and the subtraction.
 
@@ -847,6 +855,15 @@ channel between the rows           150 um               design review R7
 
 Repair and buffering then raise the utilization to 58.8% at detailed
 placement.
+
+Release 2.0 keeps the frozen outline. Its add-compare-select forms the four
+candidates with the mismatch cost already added (section 9.3), which costs
+about 44 logic cells in each column, and its argmin's first stage reduces
+pairs. Synthesis then gives 30,157 cells besides buffers and ties (28,903 for
+the same sources before the change) and 431,873 um2 of standard cells after
+the scan swap, so the utilization at the floorplan rises from 51.8% to
+53.8%. The floorplan check holds it between 51% and 55%, which keeps the
+routed block within the 70% at which it is checked.
 
 An early estimate of about 31,000 standard cells counted logic alone. The
 corrected estimate is 28,900 logic cells at synthesis and about 36,800 cells

@@ -47,7 +47,9 @@ set die [$block getDieArea]
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $start_file
 set start [utilization [[$start_db getChip] getBlock]]
-verdict start_utilization [expr {abs($start - 52.0) <= 1.0}] [format "%.1f%% at the floorplan, target 52%% +-1" $start]
+# The outline was sized for 52% at RTL freeze. Release 2.0's add-compare-select
+# sums raise the start in the same outline, up to the bound of section 12.1.
+verdict start_utilization [expr {$start >= 51.0 && $start <= 55.0}] [format "%.1f%% at the floorplan, 51%% to 55%%" $start]
 
 set placed [utilization $block]
 verdict placed_utilization [expr {$placed <= 70.0}] [format "%.1f%% placed, at most 70%%" $placed]
