@@ -1431,3 +1431,79 @@ The cells are named ``spare_back_end_4_KIND_I`` (section 12.6). No cell is
 added, removed, moved or resized. The three inverters of 1.2 that drove A1
 of the o21ai of bits 35 to 37 now drive nothing, and the unused inputs of
 the used spares stay on their tie cells.
+
+15. The 150 MHz grade
+=====================
+
+Release 2.0 qualifies the block for a camera mode of 300 Mpixel/s, with
+``clk`` at 150 MHz (6.666 ns). One layout serves both grades. It is built
+with ``clk`` at 6.666 ns in every stage of the flow and is signed off twice:
+at 137.5 MHz by the specification's configuration, and at 150 MHz by the
+grade's own configuration with the same limits. Function, ports, pin order,
+ring map and the throughput in cycles are those of 137.5 MHz.
+
+15.1 Clocks and constraints
+---------------------------
+
+The functional mode's SDC takes the ``clk`` period from the variable
+``SLD_CLK_PERIOD`` and uses 7.27 ns where it is not set. The table below
+gives what differs between the grades. Uncertainty, derates, corners, the
+scan shift mode and every port budget in nanoseconds are the same in both.
+
+=============================== ======================== ========================
+Item                            137.5 MHz                150 MHz
+=============================== ======================== ========================
+``clk`` period                  7.27 ns                  6.666 ns
+sign-off configuration          ``signoff/sld.toml``     ``signoff/sld_150.toml``
+design file of the benches      ``design.json``          ``design_150.json``
+setup slack goal at slow        0 (the limits)           at least +0.10 ns
+power on the workload, typical  at most 26.1 mW          at most 28.5 mW
+``ring_clk``, scan shift        20 MHz, 25 MHz           20 MHz, 25 MHz
+=============================== ======================== ========================
+
+The power bounds allow 5% over release 1.3's 24.86 mW at 137.5 MHz, and the
+same bound scaled with the clock at 150 MHz. Each bound stands in its own
+configuration, because a goal in one configuration binds nothing in the
+other. Every bench of the grade runs at 6.666 ns through its design file,
+and the ring reset sweep runs at both periods (section 8.5).
+
+15.2 Timing budgets at 6.666 ns
+-------------------------------
+
+The budgets below are at the slow corner, after 0.22 ns of setup
+uncertainty and the 5% late derate. They set the structure of the RTL and
+of the memory ports. No path has a timing exception beyond those of the
+137.5 MHz constraints.
+
+=================================== ==================================================================
+Path                                Budget at slow
+=================================== ==================================================================
+SRAM read data to its register      clock to output 5.26 to 5.50 ns (256x48), 5.52 to 5.78 ns with
+                                    the derate, so about 0.37 ns remain for the wire and the clock
+                                    skew after a scan flop's setup of about 0.30 ns
+add-compare-select                  one cycle, since the recursion advances one stripe per cycle
+argmin first stage                  one compare and select after the wires from across the array
+clock-gate enables behind the reset about 0.6 ns less than at 7.27 ns
+=================================== ==================================================================
+
+Read data therefore go straight into registers placed at the macro pins,
+with no logic between. The macro clocks may arrive up to 0.30 ns ahead of
+the register mean and at most 0.15 ns behind it (section 12.4). An early
+macro clock lengthens the read path by its lead and shortens the address,
+data and enable paths into the macro, which keep about 2 ns of setup slack,
+so the window leans early.
+
+The paths that failed on release 1.3's layout timed at 6.666 ns set the RTL
+changes of 2.0. Each change names its class below, and the RTL is
+otherwise that of 1.3.
+
+================== ================= ========================================================
+Class              1.3 at 6.666 ns   Change in 2.0
+================== ================= ========================================================
+add-compare-select 130 misses,       mismatch added before the compare (section 9.3)
+                   -0.342 ns
+argmin             15 misses,        first stage reduces pairs (section 9.5)
+                   -0.224 ns
+fit divider        9 misses,         none in the RTL; repaired by the flow at 6.666 ns
+                   -0.170 ns
+================== ================= ========================================================
