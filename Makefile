@@ -212,11 +212,16 @@ HANDOFF       := build/handoff
 HANDOFF_INPUT  = $(FLOW)/final.odb $(wildcard $(FLOW)/final*.spef) flow/handoff.tcl $(FLOW_COMMON) $(TIMING) constraints/sld_shift.sdc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,sld_slow.lib sld.lef sld.v sld_pg.v sld_func.sdc sld_shift.sdc sld_common.sdc)
 HANDOFF_SDC   := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/sld_$(mode)_$(corner).sdc))
+HANDOFF_150   := $(foreach corner,slow fast,$(HANDOFF)/sld_func_150_$(corner).sdc)
+
+# The views of the specification's grade are written with clk at 7.27 ns, and
+# the 150 MHz grade gets resolved constraints of its own.
+HANDOFF_ENV   := SLD_CLK_PERIOD=7.27
 
 HANDOFF_TABLES := $(addprefix $(HANDOFF)/,sld_pins.csv sld_ring_map.csv sld_spares.csv)
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/sld_fast.lib $(HANDOFF_SDC) $(HANDOFF)/sld.gds $(HANDOFF)/sld.spef $(HANDOFF_TABLES)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/sld_fast.lib $(HANDOFF_SDC) $(HANDOFF_150) $(HANDOFF)/sld.gds $(HANDOFF)/sld.spef $(HANDOFF_TABLES)
 
 $(FLOW)/handoff_slow.hash: $(FLOW)/final.odb FORCE
 	$(call stamp,handoff_slow,$(HANDOFF_INPUT))
@@ -224,14 +229,14 @@ $(FLOW)/handoff_slow.hash: $(FLOW)/final.odb FORCE
 # The slow session also writes the views without a corner.
 $(HANDOFF_VIEWS) &: $(FLOW)/handoff_slow.hash
 	@mkdir -p $(HANDOFF)
-	$(call run,$(HANDOFF)/slow.log,env HANDOFF_CORNER=slow HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(HANDOFF)/slow.log,env $(HANDOFF_ENV) HANDOFF_CORNER=slow HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl)
 
 $(FLOW)/handoff_fast.hash: $(FLOW)/final.odb FORCE
 	$(call stamp,handoff_fast,$(HANDOFF_INPUT))
 
 $(HANDOFF)/sld_fast.lib: $(FLOW)/handoff_fast.hash
 	@mkdir -p $(HANDOFF)
-	$(call run,$(HANDOFF)/fast.log,env HANDOFF_CORNER=fast HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(HANDOFF)/fast.log,env $(HANDOFF_ENV) HANDOFF_CORNER=fast HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl)
 
 $(FLOW)/handoff_sdc.hash: $(FLOW)/final.odb FORCE
 	$(call stamp,handoff_sdc,$(FLOW)/final.odb $(wildcard $(FLOW)/final_*.spef) flow/handoff_sdc.tcl $(FLOW_COMMON) $(TIMING) constraints/sld_shift.sdc)
@@ -240,7 +245,11 @@ $(FLOW)/handoff_sdc.hash: $(FLOW)/final.odb FORCE
 # registers chosen at that corner.
 $(HANDOFF_SDC): $(HANDOFF)/sld_%.sdc: $(FLOW)/handoff_sdc.hash
 	@mkdir -p $(HANDOFF)
-	$(call run,$(HANDOFF)/sdc_$*.log,env HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_sdc.tcl)
+	$(call run,$(HANDOFF)/sdc_$*.log,env $(HANDOFF_ENV) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_sdc.tcl)
+
+$(HANDOFF_150): $(HANDOFF)/sld_func_150_%.sdc: $(FLOW)/handoff_sdc.hash
+	@mkdir -p $(HANDOFF)
+	$(call run,$(HANDOFF)/sdc_func_150_$*.log,env SLD_CLK_PERIOD=6.666 HANDOFF_NAME=func_150 HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_DB=$(FLOW)/final.odb HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff_sdc.tcl)
 
 $(HANDOFF)/sld.gds: $(FLOW)/final.gds
 	@mkdir -p $(HANDOFF)

@@ -10,6 +10,7 @@ set mode    [setting HANDOFF_MODE   ""]
 set corner  [setting HANDOFF_CORNER ""]
 set db_file [setting HANDOFF_DB     $flow_dir/final.odb]
 set handoff [setting HANDOFF_DIR    build/handoff]
+set name    [setting HANDOFF_NAME   $mode]
 
 if {$mode ni {func shift}} { error "handoff sdc: HANDOFF_MODE must be func or shift" }
 if {$corner ni [dict keys $corner_files]} {
@@ -20,7 +21,7 @@ foreach file [list $db_file $spef_file constraints/sld_$mode.sdc] {
     if {![file exists $file]} { error "handoff sdc: $file is missing" }
 }
 file mkdir $handoff
-set sdc_file $handoff/sld_${mode}_$corner.sdc
+set sdc_file $handoff/sld_${name}_$corner.sdc
 file delete $sdc_file
 
 set corner_files [dict filter $corner_files key $corner]
@@ -47,9 +48,10 @@ close $channel
 file delete $sdc_file.written
 
 set header [list \
-    "# sld_${mode}_$corner.sdc  Mode $mode at corner $corner, resolved by write_sdc" \
+    "# sld_${name}_$corner.sdc  Mode $mode at corner $corner, resolved by write_sdc" \
     "#" \
     "# Written by flow/handoff_sdc.tcl from constraints/sld_$mode.sdc on [file tail $db_file]" \
+    "# with clk at [get_property [get_clocks clk] period] ns (SLD_CLK_PERIOD [setting SLD_CLK_PERIOD {not set}])" \
     "# with [file tail $spef_file]. The port delays count from the clock pins of registers" \
     "# that at_mean_arrival chose at this corner, so the file serves this corner with" \
     "# sld.v and sld_$corner.spef only. write_sdc keeps no comments, so the reasons" \

@@ -83,7 +83,7 @@ bash scripts/ring_reset.sh > build/checks/ring_reset.log 2>&1
 record "ring crossing under resets" $?
 tail -n 1 build/checks/ring_reset.log
 
-bash scripts/handoff_check.sh build/handoff > build/checks/handoff_check.log 2>&1
+SLD_CLK_PERIOD=7.27 bash scripts/handoff_check.sh build/handoff > build/checks/handoff_check.log 2>&1
 record "hand-off views against the routed block" $?
 tail -n 1 build/checks/handoff_check.log
 
