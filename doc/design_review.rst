@@ -27,7 +27,12 @@ and the bench written for the drain added D1. The trace of the worst clock
 pin slew of the first release run of 1.2 added K7. A reading of the plan of
 release 1.3 (a metal-only change that gives overflow labels confidence 15)
 against the requirements, the as-built specification, the RTL, the flow, the
-benches and the sign-off command's notes added E1 to E4. The specification carries each fix. The
+benches and the sign-off command's notes added E1 to E4. A reading of the
+plan of release 2.0 (the 1.3 change folded into the sources, one database
+signed off at 137.5 MHz and at 150 MHz, the clock tree balanced at its own
+stage and the flow's timing brought to agree with sign-off) against the
+requirements, the as-built specification and flow, the locked files and the
+sign-off command's notes added F1 to F5. The specification carries each fix. The
 testbench runs are named
 by their plusargs (``test=NAME``).
 
@@ -517,3 +522,67 @@ run that covers it.
        documents.
      - CI, which applies the patch to a clean copy and runs the patched
        benches
+   * - F1
+     - Once the 1.3 change is folded into the sources, CI would still run
+       ``make eco_src``, which applies the change's patch to a copy that
+       already holds it. ``patch`` finds every hunk applied, skips it and
+       exits with status 1, and the change's drain bench and sign-off run
+       fail with it, so the commit of the fold could not pass CI.
+     - high
+     - The fold commit takes the patched copy, its drain bench and its
+       sign-off run out of CI. Release 1.3 is rebuilt from its own commit.
+     - CI on the fold commit
+   * - F2
+     - The sign-off command runs every bench run at the first clock of the
+       design file, with ``+period_ns`` appended last, and no configuration
+       key changes that. The 150 MHz configuration would run its benches and
+       its workload at 7.27 ns, and its power check, which needs a run within
+       1% of the SDC's period, would fail at 9.1% off. Moving
+       ``design.json`` to 6.666 ns would break the 137.5 MHz configuration in
+       the same way.
+     - high
+     - The 150 MHz grade has a design file and a peak design file of its
+       own, with clk at 6.666 ns as period and target. The peak
+       configuration takes its design file and the clk period of its
+       functional SDC as variables.
+     - bench, power and peak runs of ``sld_150`` at 6.666 ns
+   * - F3
+     - The ECO round's clock rules are absolute. A functional gate whose
+       registers average less than 1.95 ns of insertion gets one 4x buffer
+       per 0.13 ns, and a leaf more than 0.20 ns ahead of the latest register
+       gets one. A tree balanced at 1.70 ns by the tree stage would still
+       receive two buffers on each of about 77 gates, some 154 in all
+       against a cap of 20. The tree stage was also allowed 0.30 ns of skew,
+       more than the round's 0.20 ns window.
+     - high
+     - The round takes its targets from the tree stage's own register mean
+       and leaf window, so a balanced tree gets no buffer from it
+       (specification, section 12.4, and ``flow/eco.tcl`` are changed
+       first). The tree stage must leave at most 0.20 ns of register skew at
+       slow.
+     - ECO round's buffer count and the clock report of the 2.0 release run
+   * - F4
+     - The locked ring reset sweep sets clk to 7.27 ns in a constant and reads
+       no period, and its reset phases are placed by that period. At 150 MHz
+       a ring period holds 7.5 clk cycles instead of 6.9, so no sweep would
+       cover every clk cycle of a transfer at the grade's clock, and the
+       locked bench cannot be changed.
+     - medium
+     - The locked sweep stays as it is and runs at 7.27 ns. A copy in
+       ``tests/`` takes the clk period from ``+period_ns`` and runs at
+       6.666 ns, with the core reset at its minimum of four clk periods.
+       ``scripts/ring_reset.sh`` runs both sweeps and counts both in its
+       verdict, and ``make signoff`` and CI call it.
+     - both sweeps in the 2.0 release run
+   * - F5
+     - The plan bounded power at 26.1 mW at 137.5 MHz and 30 mW at 150 MHz
+       but kept the 137.5 MHz configuration's goal at 30 mW. On one database
+       the workload power scales with the clock, so a build drawing 29.5 mW
+       at 150 MHz, about 27.0 mW at 137.5 MHz, would pass both
+       configurations and still break the 26.1 mW bound. The headroom left
+       for fixes that add registers read 2.9 mW where about 1.4 mW remains.
+     - medium
+     - ``signoff/sld.toml`` sets its power goal to 26.1 mW and
+       ``signoff/sld_150.toml`` to 28.5 mW, the same bound scaled with the
+       clock. A goal binds only the configuration that holds it.
+     - power goals of both configurations
