@@ -306,22 +306,30 @@ handoff_check: handoff
 # 128-stripe rows back to back and label_ready at 1: the forward pass of one
 # row and eight steady rows, at the typical corner and at the fast corner,
 # which gives the highest power of the kit's views. The current per rail is
-# the power over the corner's supply.
+# the power over the corner's supply. Each window is taken at clk 7.27 ns and
+# at the 150 MHz grade's 6.666 ns, whose runs carry the suffix _150.
 PEAK         := build/peak
 PEAK_RUN     := signoff run signoff/sld_peak.toml -j 4
+PEAK_150     := -D design_file=design_peak_150.json -D clk_period=6.666
 PEAK_FIGURES := import json, re, sys; \
                 report = json.load(open(sys.argv[2])); figures = report["figures"]; power = figures["power_mw"]; \
                 supply = re.search(r"_(\d)p(\d+)V_", report["name"]); volts = float(supply[1] + "." + supply[2]); \
-                print("%-14s %-34s %7.2f mW %7.2f mA per rail at %.2f V, drop %.4f%% (%.3f mV)" \
+                print("%-16s %-40s %7.2f mW %7.2f mA per rail at %.2f V, drop %.4f%% (%.3f mV)" \
                       % (sys.argv[1], report["name"], power, power / volts, volts, figures["ir_drop_pct"], figures["ir_drop_mv"]))
 
 .PHONY: peak_power
 peak_power:
 	$(PEAK_RUN) --only design,bench --out $(PEAK)/function
+	$(PEAK_RUN) $(PEAK_150) --only design,bench --out $(PEAK)/function_150
 	$(PEAK_RUN) --only power,ir -D window=forward -D corner=typ_1p20V_25C --out $(PEAK)/forward_typ
 	$(PEAK_RUN) --only power,ir -D window=steady -D corner=typ_1p20V_25C --out $(PEAK)/steady_typ
 	$(PEAK_RUN) --only power,ir -D window=forward -D corner=fast_1p32V_m40C --out $(PEAK)/forward_fast
 	$(PEAK_RUN) --only power,ir -D window=steady -D corner=fast_1p32V_m40C --out $(PEAK)/steady_fast
-	@for run in forward_typ steady_typ forward_fast steady_fast; do \
+	$(PEAK_RUN) $(PEAK_150) --only power,ir -D window=forward -D corner=typ_1p20V_25C --out $(PEAK)/forward_typ_150
+	$(PEAK_RUN) $(PEAK_150) --only power,ir -D window=steady -D corner=typ_1p20V_25C --out $(PEAK)/steady_typ_150
+	$(PEAK_RUN) $(PEAK_150) --only power,ir -D window=forward -D corner=fast_1p32V_m40C --out $(PEAK)/forward_fast_150
+	$(PEAK_RUN) $(PEAK_150) --only power,ir -D window=steady -D corner=fast_1p32V_m40C --out $(PEAK)/steady_fast_150
+	@for run in forward_typ steady_typ forward_fast steady_fast \
+	            forward_typ_150 steady_typ_150 forward_fast_150 steady_fast_150; do \
 	    python3 -c '$(PEAK_FIGURES)' $$run $(PEAK)/$$run/report.json; \
 	done

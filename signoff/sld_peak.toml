@@ -6,14 +6,21 @@
 # be included because it sets its own design file. Only the design, bench,
 # power and ir checks are run with this file.
 include = "signoff/sld.limits.toml"
-design  = "design_peak.json"
-name    = "sld_peak-$window-$corner"
+design  = "$design_file"
+name    = "sld_peak-${clk_period}ns-$window-$corner"
 
 # signoff run signoff/sld_peak.toml -D window=steady -D corner=fast_1p32V_m40C
+# 150 MHz grade: -D design_file=design_peak_150.json -D clk_period=6.666
+#
+# The design file sets the clk of the bench runs and clk_period that of the
+# functional SDC. They must name the same clock, otherwise the power check
+# finds no run at the SDC's period and fails.
 [vars]
-window   = "forward"
-corner   = "typ_1p20V_25C"
-workload = "test=peak,seed=1"
+design_file = "design_peak.json"
+clk_period  = "7.27"
+window      = "forward"
+corner      = "typ_1p20V_25C"
+workload    = "test=peak,seed=1"
 
 # ============================================================================
 # Views
@@ -44,6 +51,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc  = ["constraints/sld_func.sdc"]
+vars = { SLD_CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"
