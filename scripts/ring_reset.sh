@@ -7,17 +7,24 @@ cd "$(dirname "$0")/.."
 
 usage() {
     cat <<'EOF'
-usage: scripts/ring_reset.sh [-j JOBS] [--kinds LIST] [--seeds N] [--break NAME]
+usage: scripts/ring_reset.sh [-j JOBS] [--sweeps LIST] [--kinds LIST] [--seeds N] [--break NAME]
 
-Builds tb/sld_ring_reset_tb.sv with Verilator and sweeps a reset of minimum
-length over every clk cycle of one settings transfer, from the ring update to
-the acknowledge back in the ring, for ring_rst_n alone, rst_n alone and both
-together, at four phases of ring_clk against clk. Each run starts from a
-random state (--x-initial unique, +verilator+rand+reset+2) with its own seed.
-Eight short runs of random kinds and offsets add more start states. Work is
-in build/ring_reset/, one log per run under runs/.
+Sweeps a reset of minimum length over every clk cycle of one settings
+transfer, from the ring update to the acknowledge back in the ring, for
+ring_rst_n alone, rst_n alone and both together, at four phases of ring_clk
+against clk. Each run starts from a random state (--x-initial unique,
++verilator+rand+reset+2) with its own seed. Eight short runs of random kinds
+and offsets add more start states. Two sweeps are built with Verilator:
+
+  sld      tb/sld_ring_reset_tb.sv, whose clk is 7.27 ns, the clk period
+           of design.json
+  sld_150  tests/sld_ring_reset_period_tb.sv at the clk period of
+           design_150.json (+period_ns)
+
+Work is in build/ring_reset/, one log per run under runs/SWEEP/.
 
   -j JOBS        simulations at a time (default 4)
+  --sweeps LIST  comma-separated subset of sld,sld_150 (default both)
   --kinds LIST   comma-separated subset of ring,core,both (default all three),
                  also used by the random runs
   --seeds N      seeds per kind and phase (default 2)
@@ -33,18 +40,21 @@ in build/ring_reset/, one log per run under runs/.
                             the core reset, against an acknowledge from
                             before that reset
 
-The last line is "RING RESET PASS: N cases" or "RING RESET FAIL: ...", with a
-non-zero exit on any failing case, compile error, crash or time-out.
+The last line is "RING RESET PASS: N cases (...)", with the cases of each
+sweep in parentheses, or "RING RESET FAIL: ...", with a non-zero exit on any
+failing case, compile error, crash or time-out.
 EOF
 }
 
 jobs=4
+sweeps="sld,sld_150"
 kinds="ring,core,both"
 seeds=2
 fault=""
 while [ $# -gt 0 ]; do
     case "$1" in
         -j)        jobs=$2; shift 2 ;;
+        --sweeps)  sweeps=$2; shift 2 ;;
         --kinds)   kinds=$2; shift 2 ;;
         --seeds)   seeds=$2; shift 2 ;;
         --break)   fault=$2; shift 2 ;;
@@ -62,6 +72,24 @@ mkdir -p $out/runs
 # ============================================================================
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
     || { echo "RING RESET FAIL: design.json not read"; exit 1; }
+
+# clk_period DESIGN_FILE
+clk_period() {
+    python3 -c 'import json, sys
+clocks = [c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"]
+print(clocks[0]["period_ns"])' "$1"
+}
+
+# The locked bench fixes its clk, which must be sld's
+locked_period=$(sed -nE 's/^ *localparam real CLK_PERIOD *= *([0-9.]+);.*/\1/p' tb/sld_ring_reset_tb.sv)
+sld_period=$(clk_period design.json) \
+    || { echo "RING RESET FAIL: clk period of design.json not read"; exit 1; }
+grade_period=$(clk_period design_150.json) \
+    || { echo "RING RESET FAIL: clk period of design_150.json not read"; exit 1; }
+if [ -z "$locked_period" ] || ! python3 -c "import sys; sys.exit(abs($locked_period - $sld_period) > 1e-6)"; then
+    echo "RING RESET FAIL: tb/sld_ring_reset_tb.sv runs clk at '$locked_period' ns, design.json at $sld_period ns"
+    exit 1
+fi
 
 if [ -n "$fault" ]; then
     mkdir -p $out/rtl_broken
@@ -89,55 +117,70 @@ srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # ============================================================================
 # Build
 # ============================================================================
-timeout 600 verilator --binary --timing --timescale 1ns/1ps -O3 --build-jobs "$jobs" \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    -DFUNCTIONAL --x-initial unique --x-assign unique \
-    --Mdir $out/obj --top-module sld_ring_reset_tb -o sim -Itb -Imodel \
-    $srams/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
-    $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-    $srams/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-    $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $files model/sld_model_pkg.sv tb/sld_tb_pkg.sv tb/sld_ring_reset_tb.sv > $out/compile.log 2>&1
-status=$?
-if [ $status -ne 0 ] || [ ! -x $out/obj/sim ]; then
-    grep -E '%Error' $out/compile.log | head -n 20
-    echo "RING RESET FAIL: compile (exit $status), see $out/compile.log"
-    exit 1
-fi
+for sweep in ${sweeps//,/ }; do
+    case "$sweep" in
+        sld)     top=sld_ring_reset_tb;        bench=tb/sld_ring_reset_tb.sv ;;
+        sld_150) top=sld_ring_reset_period_tb; bench=tests/sld_ring_reset_period_tb.sv ;;
+        *)       echo "RING RESET FAIL: unknown sweep $sweep"; exit 2 ;;
+    esac
+    timeout 600 verilator --binary --timing --timescale 1ns/1ps -O3 --build-jobs "$jobs" \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+        -DFUNCTIONAL --x-initial unique --x-assign unique \
+        --Mdir $out/obj_$sweep --top-module $top -o sim -Itb -Imodel \
+        $srams/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+        $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+        $srams/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+        $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $files model/sld_model_pkg.sv tb/sld_tb_pkg.sv $bench > $out/compile_$sweep.log 2>&1
+    status=$?
+    if [ $status -ne 0 ] || [ ! -x $out/obj_$sweep/sim ]; then
+        grep -E '%Error' $out/compile_$sweep.log | head -n 20
+        echo "RING RESET FAIL: compile of $bench (exit $status), see $out/compile_$sweep.log"
+        exit 1
+    fi
+done
 
 # ============================================================================
 # Runs
 # ============================================================================
-# One sweep per kind, phase and seed, then random kinds and offsets
+# Per sweep, one run per kind, phase and seed, then random kinds and offsets.
+# The locked bench reads no period, so only the copy gets +period_ns. No line
+# may end in a blank, which xargs -L takes as a continued line.
 : > $out/runs.list
-for kind in ${kinds//,/ }; do
-    case "$kind" in
-        ring) kind_number=1 ;;
-        core) kind_number=2 ;;
-        both) kind_number=3 ;;
-        *)    echo "RING RESET FAIL: unknown kind $kind"; exit 2 ;;
-    esac
-    for phase in 0 1 2 3; do
-        for n in $(seq 1 "$seeds"); do
-            seed=$((kind_number * 100 + phase * 10 + n))
-            echo "${kind}_phase${phase}_seed${seed} +kind=$kind +phase=$phase +seed=$seed" >> $out/runs.list
+for sweep in ${sweeps//,/ }; do
+    mkdir -p $out/runs/$sweep
+    period_arg=""
+    [ "$sweep" = "sld_150" ] && period_arg=" +period_ns=$grade_period"
+    for kind in ${kinds//,/ }; do
+        case "$kind" in
+            ring) kind_number=1 ;;
+            core) kind_number=2 ;;
+            both) kind_number=3 ;;
+            *)    echo "RING RESET FAIL: unknown kind $kind"; exit 2 ;;
+        esac
+        for phase in 0 1 2 3; do
+            for n in $(seq 1 "$seeds"); do
+                seed=$((kind_number * 100 + phase * 10 + n))
+                echo "$sweep ${kind}_phase${phase}_seed${seed} +kind=$kind +phase=$phase +seed=$seed$period_arg" >> $out/runs.list
+            done
         done
     done
-done
-for n in 1 2 3 4 5 6 7 8; do
-    seed=$((900 + n))
-    echo "random_seed${seed} +kind=random +phase=$((n % 4)) +seed=$seed +cases=6 +kinds=$kinds" >> $out/runs.list
+    for n in 1 2 3 4 5 6 7 8; do
+        seed=$((900 + n))
+        echo "$sweep random_seed${seed} +kind=random +phase=$((n % 4)) +seed=$seed +cases=6 +kinds=$kinds$period_arg" >> $out/runs.list
+    done
 done
 
-# run NAME PLUSARGS...
+# run SWEEP NAME PLUSARGS...
 run() {
-    local name=$1
-    shift
+    local sweep=$1
+    local name=$2
+    shift 2
     local seed
     seed=$(echo "$*" | sed -E 's/.*\+seed=([0-9]+).*/\1/')
-    timeout 240 $out/obj/sim +verilator+seed+"$seed" +verilator+rand+reset+2 "$@" \
-        > $out/runs/$name.log 2>&1
-    echo $? > $out/runs/$name.rc
+    timeout 240 $out/obj_$sweep/sim +verilator+seed+"$seed" +verilator+rand+reset+2 "$@" \
+        > $out/runs/$sweep/$name.log 2>&1
+    echo $? > $out/runs/$sweep/$name.rc
 }
 export -f run
 export out
@@ -149,17 +192,19 @@ seconds=$(( $(date +%s) - start ))
 # ============================================================================
 # Results
 # ============================================================================
+declare -A sweep_cases
 total_cases=0
 failed_cases=0
 bad_runs=0
 : > $out/failures.txt
-while read -r name _; do
-    log=$out/runs/$name.log
-    rc=$(cat $out/runs/$name.rc 2>/dev/null || echo missing)
+while read -r sweep name _; do
+    log=$out/runs/$sweep/$name.log
+    rc=$(cat $out/runs/$sweep/$name.rc 2>/dev/null || echo missing)
     result=$(grep -E '^RESULT (PASS|FAIL)' "$log" 2>/dev/null | tail -n 1)
     cases=$(grep -E '^summary: [0-9]+ cases' "$log" 2>/dev/null | sed -E 's/^summary: ([0-9]+) cases.*/\1/')
     cases=${cases:-0}
     total_cases=$((total_cases + cases))
+    sweep_cases[$sweep]=$(( ${sweep_cases[$sweep]:-0} + cases ))
     if [ "$rc" = "124" ]; then
         verdict="time-out"
     elif [ -z "$result" ]; then
@@ -172,14 +217,14 @@ while read -r name _; do
         verdict=${result#RESULT }
     fi
     if [ "$verdict" = "pass" ]; then
-        printf '%-28s %4d cases  pass\n' "$name" "$cases"
+        printf '%-8s %-28s %4d cases  pass\n' "$sweep" "$name" "$cases"
     else
         bad_runs=$((bad_runs + 1))
-        failed=$(grep -c '^CASE FAIL' "$log")
-        [ "$failed" -eq 0 ] && failed=1
+        failed=$(grep -c '^CASE FAIL' "$log" 2>/dev/null)
+        [ "${failed:-0}" -eq 0 ] && failed=1
         failed_cases=$((failed_cases + failed))
-        printf '%-28s %4d cases  %s\n' "$name" "$cases" "$(echo "$verdict" | cut -c1-70)"
-        grep '^CASE FAIL' "$log" | sed -E "s/^CASE FAIL [0-9]+: /$name: /" >> $out/failures.txt
+        printf '%-8s %-28s %4d cases  %s\n' "$sweep" "$name" "$cases" "$(echo "$verdict" | cut -c1-70)"
+        grep '^CASE FAIL' "$log" | sed -E "s#^CASE FAIL [0-9]+: #$sweep/$name: #" >> $out/failures.txt
     fi
 done < $out/runs.list
 
@@ -191,9 +236,21 @@ if [ -s $out/failures.txt ]; then
         | sort | uniq -c | sort -rn | head -n 20
 fi
 
-if [ $bad_runs -eq 0 ] && [ $total_cases -gt 0 ]; then
-    echo "RING RESET PASS: $total_cases cases"
+# Every sweep asked for must have run cases
+breakdown=""
+empty_sweep=""
+for sweep in ${sweeps//,/ }; do
+    period=$sld_period
+    [ "$sweep" = "sld_150" ] && period=$grade_period
+    [ -n "$breakdown" ] && breakdown="$breakdown, "
+    breakdown="$breakdown$sweep at $period ns: ${sweep_cases[$sweep]:-0}"
+    [ "${sweep_cases[$sweep]:-0}" -gt 0 ] || empty_sweep=$sweep
+done
+
+if [ $bad_runs -eq 0 ] && [ -z "$empty_sweep" ]; then
+    echo "RING RESET PASS: $total_cases cases ($breakdown)"
     exit 0
 fi
-echo "RING RESET FAIL: $failed_cases of $total_cases cases failed in $bad_runs of $(wc -l < $out/runs.list) runs, see $out/failures.txt"
+[ -n "$empty_sweep" ] && echo "sweep $empty_sweep ran no case"
+echo "RING RESET FAIL: $failed_cases of $total_cases cases failed in $bad_runs of $(wc -l < $out/runs.list) runs ($breakdown), see $out/failures.txt"
 exit 1
