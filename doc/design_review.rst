@@ -396,13 +396,17 @@ run that covers it.
      - high
      - Each group's spare flip-flops are clocked through a spare clock gate
        whose test enable is ``scan_en``, and they are stitched into their
-       region's chain. The gate's functional enable is not tied low, because
-       the timer then takes the gated clock as constant in ``shift`` too and
-       the chain pins after the spares had no launching clock. It is the Q of
-       the group's first spare flip-flop, whose D is tied low, so the group
-       takes at most one edge after power-up in ``func`` (specification,
-       section 12.6).
-     - scan shift check over all flip-flops in the release run
+       region's chain. The gate's functional enable is on ``scan_en`` too,
+       so the gate opens in ``shift`` alone, as if that enable were tied low
+       (specification, section 12.6). A tie cell is not used, because the
+       timer takes a clock gate with a constant enable as constant in
+       ``shift`` too, and the chain pins after the spares then have no
+       launching clock. Release 1.2 took the enable from a spare flip-flop
+       whose D is tied low, which can pass one edge after power-up.
+     - scan shift check over all flip-flops in the release run, and the early
+       sign-off runs with the enable on a tie cell (constrained check fails)
+       and on ``scan_en`` (passes) in the run record of the spare clock gate
+       enables
    * - H3
      - A failing drain test kept as a listed miss would fail the bench check
        and stop the mutant count, while the release asks for SIGNOFF PASS

@@ -1143,8 +1143,8 @@ Kind               Cell                  Count Inputs
 ``mux2``           ``sg13g2_mux2_1``     1     tied low
 ``flop``           ``sg13g2_sdfrbpq_1``  2     D low, RESET_B high, CLK from the group's
                                                gate, SCD and SCE on the scan chain
-``gate``           ``sg13g2_slgcp_1``    1     CLK on ``clk``, SCE on ``scan_en``, GATE
-                                               from the first flip-flop's Q
+``gate``           ``sg13g2_slgcp_1``    1     CLK on ``clk``, GATE and SCE on
+                                               ``scan_en``
 ``tie_low``        ``sg13g2_tielo``      5     drives 8 inputs each
 ``tie_high``       ``sg13g2_tiehi``      1     drives the two RESET_B pins
 ================== ===================== ===== ==========================================
@@ -1224,14 +1224,24 @@ a group are clocked through the group's clock gate, whose CLK is on the
 ``clk`` tree like every gate of the block and whose SCE is ``scan_en``.
 ``flow/scan_stitch.tcl`` traces their clock through the gate to ``clk`` and
 stitches them into the chain of their place, so they shift in ``shift`` and
-the eight ``clk`` chains hold 370 or 371 registers. The gate's functional
-enable (GATE) is the Q output of the group's first flip-flop, whose D is tied
-low, so the gate passes at most one edge after power-up, which loads 0, and
-the group takes no further edge in ``func``. GATE is not tied low, because
-the timer then takes the gated clock as constant 0 in every mode, ``shift``
-too, and the chain pins that follow the 50 spare flip-flops had no launching
-clock (50 unconstrained endpoints in the flow's check of the detailed
-placement).
+the eight ``clk`` chains hold 370 or 371 registers.
+
+The gate's functional enable (GATE) is on ``scan_en`` like its SCE. The gate
+opens only while ``scan_en`` is 1, exactly as with GATE tied low, and the
+spare flip-flops take no edge in ``func``, from power-up on. GATE is not
+tied low, because the timer takes the output of the kit's clock gate as
+constant 0 whenever GATE is constant, even with SCE at 1. The spare
+flip-flops then have no clock in ``shift`` either, and the chain pins that
+follow them have no launching clock. With GATE on a tie cell, the flow's
+check of the detailed placement stopped on 50 unconstrained endpoints, and
+the sign-off command's constrained check failed on 46 endpoints in ``func``
+and in ``shift`` (run record of the spare clock gate enables). With GATE on
+``scan_en``, the flip-flops are clocked in ``shift`` and in the flow's
+timing, which leaves ``scan_en`` free, and their chain pins are timed there.
+In ``func`` the timer takes the group as unclocked, which it is. Release 1.2 drove GATE from the Q of the group's
+first flip-flop, whose D is tied low, so that gate could pass one edge after
+power-up. A fix that uses a group's flip-flops connects GATE to its own
+enable.
 
 The spare logic cells and the tie cells carry dont_touch, so that no repair
 step resizes, buffers or removes them. The flip-flops and the gates do not,

@@ -254,10 +254,12 @@ set spare_cells {
 }
 set spare_tie_loads 8
 
-# The pin or port that drives a net, seen through buffers and delay cells
+# The pin or input port that drives a net, seen through buffers and delay cells
 proc spare_source {net} {
     while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+        }
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -273,8 +275,8 @@ proc spare_source {net} {
 }
 
 # Every spare of the table present with its master, every input still on its
-# tie cell, the flip-flops on a chain behind their group's gate, and
-# dont_touch on the logic and the tie cells.
+# tie cell, the flip-flops on a chain behind their group's gate, the gate on
+# clk and scan_en, and dont_touch on the logic and the tie cells.
 proc check_spares {} {
     global spare_groups spare_cells
     set block [ord::get_db_block]
@@ -307,13 +309,12 @@ proc check_spares {} {
                         set pin [[$iterm getMTerm] getName]
                         set net [$iterm getNet]
                         switch -- $kind/$pin {
-                            flop/RESET_B { set expected tie_high }
-                            flop/SCE - gate/SCE { set expected {port scan_en} }
-                            gate/CLK     { set expected {port clk} }
-                            flop/CLK     { set expected [list pin ${prefix}_gate_0 GCLK] }
-                            gate/GATE    { set expected [list pin ${prefix}_flop_0 Q] }
-                            flop/SCD     { set expected chain }
-                            default      { set expected tie_low }
+                            flop/RESET_B                    { set expected tie_high }
+                            flop/SCE - gate/SCE - gate/GATE { set expected {port scan_en} }
+                            gate/CLK                        { set expected {port clk} }
+                            flop/CLK                        { set expected [list pin ${prefix}_gate_0 GCLK] }
+                            flop/SCD                        { set expected chain }
+                            default                         { set expected tie_low }
                         }
                         if {$expected in {tie_low tie_high}} {
                             set tie [expr {$expected eq "tie_low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]

@@ -164,21 +164,18 @@ foreach {region groups} $spare_groups {
                     if {![$iterm isInputSignal]} continue
                     set pin [[$iterm getMTerm] getName]
                     switch -- $kind/$pin {
-                        flop/RESET_B    { lappend high $iterm }
-                        flop/CLK        { $iterm connect $clock }
-                        flop/SCD - flop/SCE {}
-                        gate/CLK        { $iterm connect $clock_net }
-                        gate/GATE       { $iterm connect [$block findNet ${prefix}_q0] }
-                        gate/SCE        { $iterm connect $enable_net }
-                        default         { lappend low $iterm }
+                        flop/RESET_B         { lappend high $iterm }
+                        flop/CLK             { $iterm connect $clock }
+                        flop/SCD - flop/SCE  {}
+                        gate/CLK             { $iterm connect $clock_net }
+                        gate/GATE - gate/SCE { $iterm connect $enable_net }
+                        default              { lappend low $iterm }
                     }
                 }
-                # The chain stitcher carries on from the flip-flop's Q net, and the
-                # first flip-flop also enables the gate. A gate enable tied low
-                # makes the timer take the gated clock as 0 in every mode, shift
-                # too, and the chain pins after the spare flip-flops then have no
-                # launching clock. Driven by a flip-flop whose D is tied low, the
-                # gate passes at most one edge after power-up in func.
+                # GATE goes to scan_en rather than to a tie cell. The gate opens in
+                # shift alone either way, but the timer takes a clock gate with a
+                # constant GATE as constant 0 even with SCE at 1, which left the
+                # spare flip-flops and the chain pins after them unclocked.
                 switch -- $kind {
                     gate { [$inst findITerm GCLK] connect $clock }
                     flop { [$inst findITerm Q] connect [odb::dbNet_create $block ${prefix}_q$i] }
