@@ -265,6 +265,52 @@ $(HANDOFF)/sld_ring_map.csv: flow/sld.ring scripts/ring_map.py tb/sld_ring_map.s
 	python3 scripts/ring_map.py --check --csv $@
 
 # ============================================================================
+# Metal-only changes
+# ============================================================================
+# A change connects spare cells on a final database (ECO_DB) as its change
+# map says (ECO_MAP, specification section 14.2). An empty map stands for no
+# change, and "example" for a small map chosen from the database. No target
+# depends on the flow's stages, so none of them rebuilds the database.
+ECO_DB   ?= $(FLOW)/final.odb
+ECO_MAP  ?=
+ECO_DIR  ?= build/eco
+ECO_ENV   = ECO_DB=$(ECO_DB) ECO_MAP=$(ECO_MAP) SLD_ECO_DIR=$(ECO_DIR) $(if $(ECO_THREADS),ECO_THREADS=$(ECO_THREADS))
+ECO_GDS  := klayout -zz -r flow/gds.py -rd top=sld
+
+.PHONY: eco_spare_check eco_spare_check_fails eco_route eco_layers eco_final
+
+# Spare check and spare list of the database under its map
+eco_spare_check:
+	@mkdir -p $(ECO_DIR)
+	$(call run,$(ECO_DIR)/spare_check.log,env $(ECO_ENV) SPARE_LIST_CSV=$(ECO_DIR)/sld_spares.csv $(OPENROAD) eco/spare_list.tcl)
+
+# The check must fail on a used spare left on its tie cell and on an unused
+# spare taken off its tie cell.
+eco_spare_check_fails:
+	@for breakage in used unused; do \
+	    env $(ECO_ENV) ECO_MAP=$(or $(ECO_MAP),example) SPARE_CHECK_BREAK=$$breakage \
+	        $(OPENROAD) eco/spare_check_fails.tcl 2>&1 | grep -E "^(FAIL|spare check)"; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	done
+
+# Connections, and the route of the changed nets with every other wire held
+eco_route:
+	@mkdir -p $(ECO_DIR)
+	$(call run,$(ECO_DIR)/eco.log,env $(ECO_ENV) $(OPENROAD) eco/eco.tcl)
+
+# Layers on which the change's GDS differs from the base's
+eco_layers:
+	$(call run,$(ECO_DIR)/gds_base.log,$(ECO_GDS) -rd def_path=$(ECO_DIR)/base.def -rd out=$(ECO_DIR)/base.gds)
+	$(call run,$(ECO_DIR)/gds_route.log,$(ECO_GDS) -rd def_path=$(ECO_DIR)/route.def -rd out=$(ECO_DIR)/route.gds)
+	set -o pipefail; klayout -b -r scripts/gds_layer_diff.py -rd old=$(ECO_DIR)/base.gds -rd new=$(ECO_DIR)/route.gds \
+	    -rd top=sld | tee $(ECO_DIR)/layers.txt
+
+# Parasitics, timing through the changed nets and the views of the change
+eco_final:
+	$(call run,$(ECO_DIR)/extract.log,env SLD_STAGE=../../$(ECO_DIR)/route $(OPENROAD) flow/extract.tcl)
+	$(call run,$(ECO_DIR)/final.log,env $(ECO_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/finish.tcl)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 .PHONY: ci

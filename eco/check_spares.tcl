@@ -1,23 +1,13 @@
 # ----------------------------------------------------------------------------
-# check_spares.tcl  Spare cell check of the release 1.3 database
+# check_spares.tcl  Spare cell check of a changed database
 # ----------------------------------------------------------------------------
-# Needs flow/lib.tcl (group tables, spare_source) and eco/spare_map.tcl.
-
-# The tie cell of a polarity on a net, or its absence
-proc eco_on_tie {net tie} {
-    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [expr {[[[$iterm getInst] getMaster] getName] eq $tie}]
-        }
-    }
-    return 0
-}
+# Needs flow/lib.tcl (group tables and pin rules) and a loaded change map.
 
 # Every spare of the flow's tables present with its cell and dont_touch. A
-# cell of the ECO's table has each named pin on its net and every other input
-# still on its tie cell. Every other spare keeps the rules of the base: inputs
-# on their tie cells, flip-flops on their chain behind their group's gate.
+# cell of the map has each named pin on its net and every other input still
+# on its tie cell. Every other spare keeps the flow's rules, except that the
+# gates of a 1.2 database take GATE from their group's first flip-flop. All
+# unused gates must follow one of the two.
 proc check_eco_spares {} {
     global spare_groups spare_cells eco_spare_map eco_moved_pins
     set block [ord::get_db_block]
@@ -28,6 +18,22 @@ proc check_eco_spares {} {
     set table [dict create]
     foreach {name function pins} $eco_spare_map {
         dict set table $name $pins
+    }
+
+    # Gate enable of the database, from its first unused gate
+    set gate_enable ""
+    foreach {region groups} $spare_groups {
+        for {set group 0} {$group < $groups && $gate_enable eq ""} {incr group} {
+            set prefix spare_${region}_$group
+            set gate [$block findInst ${prefix}_gate_0]
+            if {$gate eq "NULL" || [dict exists $table ${prefix}_gate_0]} continue
+            set iterm [$gate findITerm GATE]
+            if {[spare_pin_problem ${prefix}_gate_0 $iterm [list pin ${prefix}_flop_0 Q]] eq ""} {
+                set gate_enable flop
+            } else {
+                set gate_enable scan_en
+            }
+        }
     }
 
     foreach {region groups} $spare_groups {
@@ -51,7 +57,7 @@ proc check_eco_spares {} {
                         lappend problems "$name has dont_touch [$inst isDoNotTouch]"
                     }
 
-                    # Used cell: named pins on their nets, the rest tied
+                    # Used cell: named pins on their nets, the other inputs tied
                     if {[dict exists $table $name]} {
                         incr used
                         set pins [dict get $table $name]
@@ -64,8 +70,9 @@ proc check_eco_spares {} {
                                     set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
                                     lappend problems "$name/$pin is on $actual, not $wanted"
                                 }
-                            } elseif {[$iterm isInputSignal] && ![eco_on_tie $net sg13g2_tielo]} {
-                                lappend problems "$name/$pin is unused and not on a sg13g2_tielo net"
+                            } elseif {[$iterm isInputSignal]} {
+                                set problem [spare_pin_problem $name $iterm tie_low]
+                                if {$problem ne ""} { lappend problems "$problem, and unused" }
                             }
                         }
                         continue
@@ -75,54 +82,26 @@ proc check_eco_spares {} {
                     foreach iterm [$inst getITerms] {
                         if {![$iterm isInputSignal]} continue
                         set pin [[$iterm getMTerm] getName]
-                        set net [$iterm getNet]
-                        switch -- $kind/$pin {
-                            flop/RESET_B { set expected tie_high }
-                            flop/SCE - gate/SCE { set expected {port scan_en} }
-                            gate/CLK     { set expected {port clk} }
-                            flop/CLK     { set expected [list pin ${prefix}_gate_0 GCLK] }
-                            gate/GATE    { set expected [list pin ${prefix}_flop_0 Q] }
-                            flop/SCD     { set expected chain }
-                            default      { set expected tie_low }
+                        set rule [spare_pin_rule $prefix $kind $pin]
+                        if {"$kind/$pin" eq "gate/GATE" && $gate_enable eq "flop"} {
+                            set rule [list pin ${prefix}_flop_0 Q]
                         }
-                        if {$expected in {tie_low tie_high}} {
-                            set tie [expr {$expected eq "tie_low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
-                            if {![eco_on_tie $net $tie]} {
-                                lappend problems "$name/$pin is not on a $tie net"
-                            }
-                            continue
-                        }
-                        lassign [spare_source $net] source driver
-                        switch -- [lindex $expected 0] {
-                            port {
-                                set ok [expr {$source eq "port" && $driver eq [lindex $expected 1]}]
-                            }
-                            pin {
-                                set ok [expr {$source eq "pin" && [[$driver getInst] getName] eq [lindex $expected 1]
-                                    && [[$driver getMTerm] getName] eq [lindex $expected 2]}]
-                            }
-                            chain {
-                                set ok [expr {($source eq "port" && [string match scan_in* $driver])
-                                    || ($source eq "pin" && [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]])}]
-                            }
-                        }
-                        if {!$ok} {
-                            lappend problems "$name/$pin is not on [lrange $expected 0 end]"
-                        }
+                        set problem [spare_pin_problem $name $iterm $rule]
+                        if {$problem ne ""} { lappend problems $problem }
                     }
                 }
             }
         }
     }
 
-    # Every cell of the table is a spare of the flow's tables
+    # Every cell of the map is a spare of the flow's tables
     foreach name [dict keys $table] {
         if {![regexp {^spare_[a-z_]+_[0-9]+_[a-z0-9]+_[0-9]+$} $name] || [$block findInst $name] eq "NULL"} {
-            lappend problems "$name of the ECO's table is not a spare cell"
+            lappend problems "$name of the change map is not a spare cell"
         }
     }
     if {$used != [dict size $table]} {
-        lappend problems "$used used spares found, [dict size $table] in the ECO's table"
+        lappend problems "$used used spares found, [dict size $table] in the change map"
     }
 
     # Moved pins of the base's cells
@@ -148,5 +127,6 @@ proc check_eco_spares {} {
         set more [expr {[llength $problems] > 5 ? ", and [expr {[llength $problems] - 5}] more" : ""}]
         error "check_eco_spares: [join [lrange $problems 0 4] {; }]$more"
     }
-    puts "eco spares: $found spare cells present, $used connected as the ECO's table, the others tied and on their chains and gates"
+    set enable [expr {$gate_enable eq "flop" ? "their first flip-flop (1.2)" : "scan_en"}]
+    puts "eco spares: $found spare cells present, $used connected as the change map, the others tied and on their chains, gates enabled by $enable"
 }

@@ -1,58 +1,38 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Metal-only change of release 1.3 on spare cells
+# eco.tcl  Metal-only change on spare cells
 # ----------------------------------------------------------------------------
 source flow/lib.tcl
-source eco/spare_map.tcl
 source eco/wires.tcl
+source eco/spare_map.tcl
 
-set eco_dir [expr {[info exists ::env(SLD_ECO_DIR)] ? $::env(SLD_ECO_DIR) : "build/eco"}]
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set db_file [setting ECO_DB build/flow/final.odb]
+set eco_dir [setting SLD_ECO_DIR build/eco]
+set thread_count [setting ECO_THREADS $thread_count]
+if {[setting ECO_MAP ""] eq ""} { error "ECO_MAP names no change map" }
+
 file mkdir $eco_dir
 read_kit
-read_db $flow_dir/final.odb
+read_db $db_file
 set block [ord::get_db_block]
+
+# The base is written by the same writer as the change, so that the two DEF
+# files differ only where the change does.
+write_def $eco_dir/base.def
 
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
-# New nets are named eco_*. Any other net of the table must exist in 1.2.
-proc eco_net {name} {
-    set block [ord::get_db_block]
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { return $net }
-    if {![string match eco_* $name]} { error "net $name is not in the base database" }
-    return [odb::dbNet_create $block $name]
-}
+puts "eco: $db_file, change map [eco_map_load]"
+set changed_nets [eco_apply_map]
 
-proc move_pin {inst pin name} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
-    set changed {}
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        lappend changed [$old getName]
-        $iterm disconnect
-    }
-    $iterm connect [eco_net $name]
-    lappend changed $name
-    return $changed
-}
-
-set changed_nets {}
-foreach {cell function pins} $eco_spare_map {
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} { error "spare $cell is missing" }
-    $inst setDoNotTouch 0
-    foreach {pin name} $pins {
-        lappend changed_nets {*}[move_pin $inst $pin $name]
-    }
-    $inst setDoNotTouch 1
-}
-foreach {cell pin name} $eco_moved_pins {
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} { error "cell $cell is missing" }
-    lappend changed_nets {*}[move_pin $inst $pin $name]
-}
-set changed_nets [lsort -unique $changed_nets]
+# The map as connected, for the final step and the spare list
+set channel [open $eco_dir/change_map.tcl w]
+puts $channel [list set eco_spare_map $eco_spare_map]
+puts $channel [list set eco_moved_pins $eco_moved_pins]
+close $channel
 
 # Every spare logic cell keeps dont_touch, used or not.
 foreach inst [$block getInsts] {
@@ -167,7 +147,7 @@ lappend report "" "detailed route violations: $drc_count, and [llength $drc_held
 foreach pair $drc_held { lappend report "  held pair: $pair" }
 lappend report "check_antennas: $antenna_nets nets violating ($eco_dir/antennas.rpt)"
 
-set compare_failed [catch {exec $::env(PYTHON_EXE) eco/compare_def.py $flow_dir/final.def $eco_dir/route.def \
+set compare_failed [catch {exec $::env(PYTHON_EXE) eco/compare_def.py $eco_dir/base.def $eco_dir/route.def \
     --changed {*}$changed_nets} compare]
 lappend report "" $compare
 set channel [open $eco_dir/route_report.txt w]

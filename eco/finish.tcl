@@ -1,12 +1,16 @@
 # ----------------------------------------------------------------------------
-# finish.tcl  Timing, checks and views of the release 1.3 database
+# finish.tcl  Timing, checks and views of a changed database
 # ----------------------------------------------------------------------------
 source flow/lib.tcl
+source eco/wires.tcl
 source eco/spare_map.tcl
 source eco/check_spares.tcl
 
-set flow_dir build/eco
+set flow_dir [expr {[info exists ::env(SLD_ECO_DIR)] ? $::env(SLD_ECO_DIR) : "build/eco"}]
+if {[info exists ::env(ECO_THREADS)]} { set thread_count $::env(ECO_THREADS) }
 open_stage route
+set ::env(ECO_MAP) $flow_dir/change_map.tcl
+puts "eco final: change map [eco_map_load]"
 read_timing 1
 set report_dir $flow_dir/reports
 file mkdir $report_dir

@@ -6,7 +6,7 @@ source eco/wires.tcl
 
 set eco_dir $::env(SLD_ECO_DIR)
 read_kit
-set_thread_count $route_thread_count
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $route_thread_count}]
 read_def $eco_dir/connected.def
 set block [ord::get_db_block]
 

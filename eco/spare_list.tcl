@@ -1,15 +1,16 @@
 # ----------------------------------------------------------------------------
-# spare_list.tcl  Spare cell table of the release 1.3 database
+# spare_list.tcl  Spare cell table of a changed database
 # ----------------------------------------------------------------------------
 source flow/lib.tcl
+source eco/wires.tcl
 source eco/spare_map.tcl
 source eco/check_spares.tcl
 
 proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
-set db_file  [setting SPARE_LIST_DB  build/eco/final.odb]
-set csv_file [setting SPARE_LIST_CSV build/eco/handoff/sld_spares.csv]
+set db_file  [setting ECO_DB build/flow/final.odb]
+set csv_file [setting SPARE_LIST_CSV build/eco/sld_spares.csv]
 
 # A failed run must not leave an older table behind that looks current.
 file delete $csv_file
@@ -19,6 +20,11 @@ if {![file exists $db_file]} {
 }
 
 read_db $db_file
+if {[catch eco_map_load map_name]} {
+    puts "eco spares: FAIL, $map_name"
+    exit 1
+}
+puts "eco spares: $db_file, change map: $map_name"
 if {[catch check_eco_spares message]} {
     puts "eco spares: FAIL, $message"
     exit 1
@@ -29,10 +35,10 @@ set units [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
-# The columns of release 1.2, and the use of each cell that the change took
+# The columns of the flow's list, and the use of each cell that a change took
 set uses [dict create]
 foreach {name function pins} $eco_spare_map {
-    dict set uses $name "1.3: $function"
+    dict set uses $name $function
 }
 
 set rows [list "name,master,x_um,y_um,orientation,region,group,use"]

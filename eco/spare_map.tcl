@@ -1,43 +1,144 @@
 # ----------------------------------------------------------------------------
-# spare_map.tcl  Spare cells and pins that release 1.3 connects
+# spare_map.tcl  Change map of a metal-only change, and its use
 # ----------------------------------------------------------------------------
-# Each of label_data[37:34] loads 1 on a pop of the overflow count, and its
-# 1.2 value otherwise. The pop is decoded in back-end group 4, beside the
-# list logic. Bits 35 to 37 keep their 1.2 next-state gate, an o21ai whose
-# output is 1 when both A inputs are 0: its A1 (the register's inverted
-# value) and A2 (the load) are masked by the pop, so no new gate lies on the
-# register's critical path. Bit 34's A2 comes on a net that reaches Metal4,
-# so its next value is ORed with the pop and driven back by the group's 4x
-# inverter. Tie nets that reach Metal4 (aoi21 and oai21 of group 4) are left
-# alone, so that no upper mask changes.
+# Needs flow/lib.tcl and eco/wires.tcl.
 
-# Base nets, named as in 1.2's final database
-#   _23324_   pop_request, a pop of the truncated-row list or the count
-#   _28023_   list_count == 0, so a pop takes the overflow count
-#   net8427   the label register's load, buffered, at bits 24 to 37
-#   net10982  label_data[35], and net10983, net10984 for bits 36 and 37
-#   _01730_   label_data[34] next value of 1.2
-
-# Used spare cells: cell, function, pins and their nets
-set eco_spare_map {
-    spare_back_end_4_nand2_0  "overflow pop, inverted"            {A _23324_  B _28023_  Y eco_overflow_pop_n}
-    spare_back_end_4_inv_0    "overflow pop"                      {A eco_overflow_pop_n  Y eco_overflow_pop}
-    spare_back_end_4_nand2_3  "load masked by the pop, inverted"  {A net8427  B eco_overflow_pop_n  Y eco_load_masked_n}
-    spare_back_end_4_inv_2    "load masked by the pop"            {A eco_load_masked_n  Y eco_load_masked}
-    spare_back_end_4_nor2_1   "bit 35 inverted value, masked"     {A net10982  B eco_overflow_pop  Y eco_value_n_35}
-    spare_back_end_4_nor2_2   "bit 36 inverted value, masked"     {A net10983  B eco_overflow_pop  Y eco_value_n_36}
-    spare_back_end_4_nor2_0   "bit 37 inverted value, masked"     {A net10984  B eco_overflow_pop  Y eco_value_n_37}
-    spare_back_end_4_nor2_3   "bit 34 next value, inverted"       {A _01730_  B eco_overflow_pop  Y eco_confidence_n_34}
-    spare_back_end_4_inv4_0   "bit 34 next value"                 {A eco_confidence_n_34  Y eco_confidence_34}
+# ----------------------------------------------------------------------------
+# Map
+# ----------------------------------------------------------------------------
+# A change's map is a Tcl file that sets two lists:
+#   eco_spare_map   CELL FUNCTION {PIN NET ...} for each spare that is used
+#   eco_moved_pins  INSTANCE PIN NET for each pin of a base cell that moves
+# New nets are named eco_*, and every other net must be in the database.
+# ECO_MAP names the file. "example" builds the map below from the open
+# database, and an empty name stands for no change.
+proc eco_map_load {} {
+    global eco_spare_map eco_moved_pins
+    set eco_spare_map {}
+    set eco_moved_pins {}
+    set source [expr {[info exists ::env(ECO_MAP)] ? $::env(ECO_MAP) : ""}]
+    switch -- $source {
+        ""      { return "no change" }
+        example { eco_example_map }
+        default {
+            if {![file exists $source]} { error "change map $source is missing" }
+            source $source
+        }
+    }
+    return $source
 }
 
-# Pins of 1.2's cells moved to new nets: instance, pin, net
-set eco_moved_pins {
-    _62189_                 A1  eco_value_n_35
-    _62189_                 A2  eco_load_masked
-    _62186_                 A1  eco_value_n_36
-    _62186_                 A2  eco_load_masked
-    _62183_                 A1  eco_value_n_37
-    _62183_                 A2  eco_load_masked
-    {label_data\[34\]_reg}  D   eco_confidence_34
+# ----------------------------------------------------------------------------
+# Example map
+# ----------------------------------------------------------------------------
+# The first group, in table order, whose inv_0 and buf_0 sit on tie nets
+# below Via3 takes the base net nearest to its inverter that is driven by a
+# logic cell, reaches at most four pins and has no wire above Metal3. The
+# inverter reads that net and drives the buffer on a new net, so that the
+# router has a new net, a base net and the tie nets to cut again.
+proc eco_lower_only {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    foreach layer [dict keys [path_lengths [wire_paths $wire]]] {
+        if {$layer ni {Metal1 Metal2 Metal3 Via1 Via2}} { return 0 }
+    }
+    return 1
+}
+
+proc eco_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_example_map {} {
+    global spare_groups eco_spare_map eco_moved_pins
+    set block [ord::get_db_block]
+    set reach 50000
+
+    foreach {region groups} $spare_groups {
+        for {set group 0} {$group < $groups} {incr group} {
+            set prefix spare_${region}_$group
+            set inverter [$block findInst ${prefix}_inv_0]
+            set buffer   [$block findInst ${prefix}_buf_0]
+            if {$inverter eq "NULL" || $buffer eq "NULL"} continue
+            set ties [list [[$inverter findITerm A] getNet] [[$buffer findITerm A] getNet]]
+            if {"NULL" in $ties} continue
+            if {![eco_lower_only [lindex $ties 0]] || ![eco_lower_only [lindex $ties 1]]} continue
+
+            lassign [eco_centre $inverter] x y
+            set best ""
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+                if {[string match spare_* [$net getName]] || [llength [$net getITerms]] > 4} continue
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                }
+                if {$driver eq "" || [string match spare_* [$driver getName]]} continue
+                if {![regexp {^sg13g2_(nand|nor|a2|o2|inv|xor|xnor|and|or|mux)} [[$driver getMaster] getName]]} continue
+                lassign [eco_centre $driver] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$distance > $reach || ($best ne "" && $distance >= [lindex $best 0])} continue
+                if {![eco_lower_only $net]} continue
+                set best [list $distance [$net getName]]
+            }
+            if {$best eq ""} continue
+
+            set base [lindex $best 1]
+            set eco_spare_map [list \
+                ${prefix}_inv_0 "example, inverted $base" [list A $base Y eco_example] \
+                ${prefix}_buf_0 "example, load of the inverter" {A eco_example}]
+            set eco_moved_pins {}
+            return
+        }
+    }
+    error "no spare group with a base net for the example map"
+}
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+proc eco_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { return $net }
+    if {![string match eco_* $name]} { error "net $name is not in the base database" }
+    return [odb::dbNet_create $block $name]
+}
+
+proc eco_move_pin {inst pin name} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+    set changed {}
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend changed [$old getName]
+        $iterm disconnect
+    }
+    $iterm connect [eco_net $name]
+    lappend changed $name
+    return $changed
+}
+
+# Connects the map on the open database and returns the nets whose pins changed
+proc eco_apply_map {} {
+    global eco_spare_map eco_moved_pins
+    set block [ord::get_db_block]
+    set changed_nets {}
+    foreach {cell function pins} $eco_spare_map {
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} { error "spare $cell is missing" }
+        set touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        foreach {pin name} $pins {
+            lappend changed_nets {*}[eco_move_pin $inst $pin $name]
+        }
+        $inst setDoNotTouch $touch
+    }
+    foreach {cell pin name} $eco_moved_pins {
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} { error "cell $cell is missing" }
+        lappend changed_nets {*}[eco_move_pin $inst $pin $name]
+    }
+    return [lsort -unique $changed_nets]
 }

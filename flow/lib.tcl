@@ -274,6 +274,58 @@ proc spare_source {net} {
     return [list none ""]
 }
 
+# Connection of an unused spare's input: tie_low, tie_high, {port NAME},
+# {pin INSTANCE PIN} or chain
+proc spare_pin_rule {prefix kind pin} {
+    switch -- $kind/$pin {
+        flop/RESET_B                    { return tie_high }
+        flop/SCE - gate/SCE - gate/GATE { return {port scan_en} }
+        gate/CLK                        { return {port clk} }
+        flop/CLK                        { return [list pin ${prefix}_gate_0 GCLK] }
+        flop/SCD                        { return chain }
+        default                         { return tie_low }
+    }
+}
+
+# A spare input held to its rule: a problem, or "" when it follows it
+proc spare_pin_problem {name iterm rule} {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+
+    if {$rule in {tie_low tie_high}} {
+        set tie [expr {$rule eq "tie_low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [[$other getInst] getMaster] }
+            }
+        }
+        if {$driver eq "" || [$driver getName] ne $tie || [llength [$net getBTerms]]} {
+            return "$name/$pin is not on a $tie net"
+        }
+        return ""
+    }
+
+    lassign [spare_source $net] source driver
+    switch -- [lindex $rule 0] {
+        port {
+            set ok [expr {$source eq "port" && $driver eq [lindex $rule 1]}]
+            set wanted "port [lindex $rule 1]"
+        }
+        pin {
+            set ok [expr {$source eq "pin" && [[$driver getInst] getName] eq [lindex $rule 1]
+                && [[$driver getMTerm] getName] eq [lindex $rule 2]}]
+            set wanted [join [lrange $rule 1 2] /]
+        }
+        chain {
+            set ok [expr {($source eq "port" && [string match scan_in* $driver])
+                || ($source eq "pin" && [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]])}]
+            set wanted "a scan chain"
+        }
+    }
+    return [expr {$ok ? "" : "$name/$pin is not on $wanted"}]
+}
+
 # Every spare of the table present with its master, every input still on its
 # tie cell, the flip-flops on a chain behind their group's gate, the gate on
 # clk and scan_en, and dont_touch on the logic and the tie cells.
@@ -306,51 +358,9 @@ proc check_spares {} {
 
                     foreach iterm [$inst getITerms] {
                         if {![$iterm isInputSignal]} continue
-                        set pin [[$iterm getMTerm] getName]
-                        set net [$iterm getNet]
-                        switch -- $kind/$pin {
-                            flop/RESET_B                    { set expected tie_high }
-                            flop/SCE - gate/SCE - gate/GATE { set expected {port scan_en} }
-                            gate/CLK                        { set expected {port clk} }
-                            flop/CLK                        { set expected [list pin ${prefix}_gate_0 GCLK] }
-                            flop/SCD                        { set expected chain }
-                            default                         { set expected tie_low }
-                        }
-                        if {$expected in {tie_low tie_high}} {
-                            set tie [expr {$expected eq "tie_low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
-                            set driver ""
-                            if {$net ne "NULL"} {
-                                foreach other [$net getITerms] {
-                                    if {[$other isOutputSignal]} { set driver [[$other getInst] getMaster] }
-                                }
-                            }
-                            if {$driver eq "" || [$driver getName] ne $tie || [llength [$net getBTerms]]} {
-                                lappend problems "$name/$pin is not on a $tie net"
-                            }
-                            continue
-                        }
-                        lassign [spare_source $net] source driver
-                        switch -- [lindex $expected 0] {
-                            port {
-                                set ok [expr {$source eq "port" && $driver eq [lindex $expected 1]}]
-                            }
-                            pin {
-                                set ok [expr {$source eq "pin" && [[$driver getInst] getName] eq [lindex $expected 1]
-                                    && [[$driver getMTerm] getName] eq [lindex $expected 2]}]
-                            }
-                            chain {
-                                set ok [expr {($source eq "port" && [string match scan_in* $driver])
-                                    || ($source eq "pin" && [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]])}]
-                            }
-                        }
-                        if {!$ok} {
-                            switch -- [lindex $expected 0] {
-                                port  { set wanted "port [lindex $expected 1]" }
-                                pin   { set wanted [join [lrange $expected 1 2] /] }
-                                chain { set wanted "a scan chain" }
-                            }
-                            lappend problems "$name/$pin is not on $wanted"
-                        }
+                        set rule [spare_pin_rule $prefix $kind [[$iterm getMTerm] getName]]
+                        set problem [spare_pin_problem $name $iterm $rule]
+                        if {$problem ne ""} { lappend problems $problem }
                     }
                 }
             }
