@@ -494,7 +494,10 @@ run that covers it.
        every other spare to the rules of 1.2.
      - the ECO's final step and spare list, and ``make
        eco_spare_check_fails``, in which the check fails on a used spare left
-       on its tie cell and on an unused spare taken off its tie cell
+       on its tie cell and on an unused spare taken off its tie cell. Since
+       release 2.0 the target runs on the database and change map that it is
+       given, and before a change exists on an example map chosen from the
+       database (specification, section 14.2)
    * - E3
      - No bench lists a truncated row numbered 2,047. The locked overload test
        starts its stall at a frame start, so its listed rows are 0 to 3, and

@@ -1388,7 +1388,8 @@ on ``pop_request`` with ``list_count`` equal to 0. Every other label, field,
 order and timing is that of 1.2.
 
 The changed logic was synthesized alone with the settings of
-``flow/synth.tcl`` (``eco/confidence_patch.sv`` by ``eco/size_patch.tcl``),
+``flow/synth.tcl`` (``eco/confidence_patch.sv`` by ``eco/size_patch.tcl`` of
+commit d0055cf),
 as a module whose inputs are the 1.2 load value of bits 37:34,
 ``pop_request`` and ``list_count``, and whose outputs are the new load value.
 It maps to 12 cells: 9 NAND2, 2 NOR2 and one 4x inverter.
@@ -1403,8 +1404,8 @@ new gate lies on the path from the list and the traceback to the register.
 Bit 34's load enters its o21ai on a net that reaches Metal4, so its 1.2 load
 value is ORed with the pop instead and driven back by the group's 4x
 inverter. Every other tie net of the group that reaches Metal4 (those of the
-aoi21 and oai21 cells) is left as it is. The table is also that of
-``eco/spare_map.tcl``, from which the change is made.
+aoi21 and oai21 cells) is left as it is. The table is also the change map of
+commit d0055cf (``eco/spare_map.tcl`` there), from which the change is made.
 
 ========================== ================================== ======================================== ==============================
 Spare cell                 Function                           Inputs                                   Output
@@ -1424,3 +1425,76 @@ The cells are named ``spare_back_end_4_KIND_I`` (section 12.6). No cell is
 added, removed, moved or resized. The three inverters of 1.2 that drove A1
 of the o21ai of bits 35 to 37 now drive nothing, and the unused inputs of
 the used spares stay on their tie cells.
+
+14.2 Metal-only changes
+-----------------------
+
+A later change of a released layout in the metal layers alone connects
+spare cells (section 12.6) on the release's final database. The scripts of
+``eco/`` read the database and a change map that they are given, and every
+other part of the change (an RTL patch applied to a copy of the sources, its
+synthesis and benches, and a sign-off configuration with a ``[frozen]``
+table against the release) is set up with it, as for release 1.3 at commit
+d0055cf. The Makefile passes the settings below to every step.
+
+=============== ========================= ===================================================
+Setting         Default                   Meaning
+=============== ========================= ===================================================
+``ECO_DB``      ``build/flow/final.odb``  final database of the release
+``ECO_MAP``     empty                     change map file, ``example`` for the example map,
+                                          empty for no change
+``ECO_DIR``     ``build/eco``             folder of the change's files, below the checkout
+``ECO_THREADS`` the flow's                threads of each session
+=============== ========================= ===================================================
+
+A change map is a Tcl file that sets two lists. ``eco_spare_map`` holds, for
+each spare that the change uses, its name, its function and its pins with
+their nets, naming every input that does not stay on its tie-low cell.
+``eco_moved_pins`` holds, for each pin of a base cell that moves, the
+instance, the pin and the new net. New nets are named ``eco_*``, and every
+other net must be in the database.
+
+The example map stands in for a change before one exists, so that the
+checks and the route can be tried on a new database. It takes the first
+group, in the order of the tables of section 12.6, whose ``inv_0`` and
+``buf_0`` are on tie nets with no wire above Metal3. The group's ``inv_0``
+reads the nearest net within 50 um that a logic cell drives, that reaches at
+most four pins and that has no wire above Metal3, and drives ``buf_0`` on
+the new net ``eco_example``.
+
+The steps are listed below.
+
+========================= ================================= ===================================================
+Target                    Scripts                           Work, and what stops it
+========================= ================================= ===================================================
+``eco_spare_check``       ``eco/spare_list.tcl``,           checks every spare and writes the spare list with
+                          ``eco/check_spares.tcl``          each cell's use to ``ECO_DIR/sld_spares.csv``.
+                                                            Stops on a missing spare, a lost dont_touch, a used
+                                                            pin off the map's net, or an unused spare off the
+                                                            rules of section 12.6
+``eco_spare_check_fails`` ``eco/spare_check_fails.tcl``     connects the map (the example map if none is
+                                                            given) in memory, where the check must pass, then
+                                                            puts a used spare's input back on its tie cell or
+                                                            takes an unused spare's input off its tie cell.
+                                                            Stops unless the check fails on both
+``eco_route``             ``eco/eco.tcl``,                  connects the map, then routes every net whose pins
+                          ``eco/route.tcl``,                changed on Metal2 and Metal3, with Metal1 for pin
+                          ``eco/wires.tcl``,                access, while every other net is held as fixed
+                          ``eco/compare_def.py``            wiring. Stops on an unrouted net, an antenna, a
+                                                            route violation other than a spacing pair with a
+                                                            held net at a shared pin, or a DEF difference from
+                                                            the base outside the changed nets or on Via3 and
+                                                            above
+``eco_layers``            ``flow/gds.py``,                  streams the base and the change and lists the GDS
+                          ``scripts/gds_layer_diff.py``     layers that differ, for the mask list
+``eco_final``             ``flow/extract.tcl``,             parasitics, the spare check against the map that
+                          ``eco/finish.tcl``                ``eco_route`` connected, timing through the changed
+                                                            nets, and the final database, DEF and netlists
+========================= ================================= ===================================================
+
+The spare check holds every unused gate to GATE on ``scan_en``, or, on a
+database of releases 1.2 and 1.3, to the Q of its group's first flip-flop,
+and every unused gate of the database must follow the same one.
+``eco_route`` writes the base's DEF with the same writer as the change's, so
+that the two differ only where the change does, and keeps the map that it
+connected in ``ECO_DIR/change_map.tcl``.

@@ -122,11 +122,65 @@ allow it). Both failed, and the undamaged database passed:
    spare check failed: check_spares: spare_back_end_2_gate_0/GATE is not on port scan_en
    spare check failed: check_spares: spare_column_array_3_nand2_1 has dont_touch 0; spare_column_array_3_nand2_1/A is not on a sg13g2_tielo net
 
-5. Not run
+5. Tools of metal-only changes
+==============================
+
+The scripts of ``eco/`` were written for release 1.3 with its map and 1.2's
+net names built in. They now read a database and a change map that they are
+given (specification, section 14.2), and the seen-to-fail cases of the
+spare check use an example map that the scripts choose from the database.
+Every target of the Makefile's eco section was run on the final database of
+the build (1.2's, with GATE on the first flip-flop's Q), with two threads.
+On it the example map took ``spare_edge_unit_2_inv_0`` and the net
+``_23847_``:
+
+::
+
+   eco spares: 575 spare cells present, 0 connected as the change map, the others tied and on their chains, gates enabled by their first flip-flop (1.2)
+   spare check test, used: fails as it must (check_eco_spares: spare_edge_unit_2_inv_0/A is on spare_edge_unit_2_low2, not _23847_)
+   spare check test, unused: fails as it must (check_eco_spares: spare_edge_unit_2_nand2_0/A is not on a sg13g2_tielo net)
+
+The example change, routed by ``make eco_route ECO_MAP=example``, gave:
+
+::
+
+   net                      pins   Metal1   Metal2   Metal3  Via1  Via2  above
+   _23847_                     3     0.00     8.48    15.28     3     3  -
+   eco_example                 2     0.00     6.72     6.24     2     2  -
+   spare_edge_unit_2_low3      8     0.00     8.64    10.02     8     6  -
+   spare_edge_unit_2_low4      8     0.00    22.86    37.38     8     6  -
+   detailed route violations: 0, and 0 between a routed and a held net
+   compare_def: 37697 of 37700 base nets identical, 4 changed (1 new), upper layers of changed nets kept
+   compare_def: PASS
+   layers that differ: Metal1 (8/0), Metal2 (10/0), Via1 (19/0), Via2 (29/0), Metal3 (30/0)
+
+The base's GDS streamed from the DEF that ``eco_route`` writes was bit for
+bit the build's ``final.gds``. The results of every target are listed
+below.
+
+================================================= ============ ======================================================
+Target                                            Time         Result
+================================================= ============ ======================================================
+``eco_spare_check``, no map                       2 s          pass, 0 used, list of 725 cells
+``eco_spare_check ECO_MAP=example``               2 s          fails, the map is not connected in the database
+``eco_spare_check_fails``                         4 s          fails on both broken cases, as it must
+``eco_route ECO_MAP=example``                     49 s         4 nets routed, 0 violations, compare_def PASS
+``eco_layers``                                    62 s         Metal1, Via1, Metal2, Via2 and Metal3 differ
+``eco_final``                                     47 s         spare check passes, paths through the 4 nets reported
+``eco_spare_check`` on the change, its map        2 s          pass, 2 used
+``eco_spare_check_fails`` on the change, its map  2 s          fails on both broken cases, as it must
+``eco_spare_check`` on the stitched 2.0-style     1 s          pass, gates enabled by ``scan_en``
+database of section 3
+================================================= ============ ======================================================
+
+6. Not run
 ==========
 
-The clock tree, routing, ECO round and final stage were not run on these
-databases, nor the sign-off command beyond its early run, so the
-equivalence, gate-level, clock and slack checks of the change are left to
-the first full build of 2.0. The scan shift simulation was not run with
-GATE on a tie cell, since that layout already failed its constraint checks.
+The clock tree, routing, ECO round and final stage were not run on the
+databases of section 3, nor the sign-off command beyond its early run, so
+the equivalence, gate-level, clock and slack checks of the new spare gates
+are left to the first full build of 2.0. The scan shift simulation was not
+run with GATE on a tie cell, since that layout already failed its
+constraint checks. The eco targets were run on 1.2's database alone, and the
+example change was not signed off. They must run again on 2.0's final
+database.
