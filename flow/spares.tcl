@@ -160,6 +160,10 @@ foreach {region groups} $spare_groups {
             for {set i 0} {$i < $count} {incr i} {
                 set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${kind}_$i]
                 lappend members $inst
+                # GATE goes to scan_en rather than to a tie cell. The gate opens in
+                # shift alone either way, but the timer takes a clock gate with a
+                # constant GATE as constant 0 even with SCE at 1, which left the
+                # spare flip-flops and the chain pins after them unclocked.
                 foreach iterm [$inst getITerms] {
                     if {![$iterm isInputSignal]} continue
                     set pin [[$iterm getMTerm] getName]
@@ -172,10 +176,7 @@ foreach {region groups} $spare_groups {
                         default              { lappend low $iterm }
                     }
                 }
-                # GATE goes to scan_en rather than to a tie cell. The gate opens in
-                # shift alone either way, but the timer takes a clock gate with a
-                # constant GATE as constant 0 even with SCE at 1, which left the
-                # spare flip-flops and the chain pins after them unclocked.
+                # Gated clock, and a Q net for the chain stitcher
                 switch -- $kind {
                     gate { [$inst findITerm GCLK] connect $clock }
                     flop { [$inst findITerm Q] connect [odb::dbNet_create $block ${prefix}_q$i] }
