@@ -401,13 +401,17 @@ run that covers it.
      - high
      - Each group's spare flip-flops are clocked through a spare clock gate
        whose test enable is ``scan_en``, and they are stitched into their
-       region's chain. The gate's functional enable is not tied low, because
-       the timer then takes the gated clock as constant in ``shift`` too and
-       the chain pins after the spares had no launching clock. It is the Q of
-       the group's first spare flip-flop, whose D is tied low, so the group
-       takes at most one edge after power-up in ``func`` (specification,
-       section 12.6).
-     - scan shift check over all flip-flops in the release run
+       region's chain. The gate's functional enable is on ``scan_en`` too,
+       so the gate opens in ``shift`` alone, as if that enable were tied low
+       (specification, section 12.6). A tie cell is not used, because the
+       timer takes a clock gate with a constant enable as constant in
+       ``shift`` too, and the chain pins after the spares then have no
+       launching clock. Release 1.2 took the enable from a spare flip-flop
+       whose D is tied low, which can pass one edge after power-up.
+     - scan shift check over all flip-flops in the release run, and the early
+       sign-off runs with the enable on a tie cell (constrained check fails)
+       and on ``scan_en`` (passes) in the run record of the spare clock gate
+       enables
    * - H3
      - A failing drain test kept as a listed miss would fail the bench check
        and stop the mutant count, while the release asks for SIGNOFF PASS
@@ -495,7 +499,10 @@ run that covers it.
        every other spare to the rules of 1.2.
      - the ECO's final step and spare list, and ``make
        eco_spare_check_fails``, in which the check fails on a used spare left
-       on its tie cell and on an unused spare taken off its tie cell
+       on its tie cell and on an unused spare taken off its tie cell. Since
+       release 2.0 the target runs on the database and change map that it is
+       given, and before a change exists on an example map chosen from the
+       database (specification, section 14.2)
    * - E3
      - No bench lists a truncated row numbered 2,047. The locked overload test
        starts its stall at a frame start, so its listed rows are 0 to 3, and
