@@ -121,3 +121,16 @@ files     = ["model/sld_model_pkg.sv", "tb/sld_tb_pkg.sv", "tests/sld_drain_tb.s
 inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
+
+# ============================================================================
+# Add-compare-select ties
+# ============================================================================
+# Rows whose decision at one column turns on bit 0 of one predecessor cost,
+# for each move into every column, rows whose final cost lies at 1021 to
+# 1024, and the pointer words read back through the test port.
+[[extra_bench]]
+top       = "sld_recursion_tb"
+files     = ["model/sld_model_pkg.sv", "tb/sld_tb_pkg.sv", "tests/sld_recursion_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
