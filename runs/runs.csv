@@ -45,3 +45,4 @@ rel13_map3,eco route,bd9ce81,-0.017,-0.017,,,0,575462,37764,mapping 3 kept: o21a
 rel13_candidate,signoff,d0055cf,0.251,,0.034,,0,575462,37764,signoff run signoff/sld_eco.toml --record on the candidate's build; SIGNOFF PASS 31 passed incl. frozen (0 cells added removed resized moved; Via3 to TopMetal2 unchanged; 22 nets rerouted) equiv rtl drc lvs faults goals; 24.857 mW; skew 0.246 slow
 rel13_second,signoff,d0055cf,0.251,,0.034,,0,575462,37764,second make signoff on the candidate's build (design of d0055cf); nothing rebuilt; SIGNOFF PASS sld 30 passed and sld_eco 32 passed incl. record; own checks 16 of 16; base GDS SHA-256 equal to 1.2's
 release_1_3,signoff,d0055cf,0.251,,0.034,,0,575462,37764,fresh clone with empty build; base rebuilt to 1.2's GDS SHA-256; SIGNOFF PASS sld 30 passed and sld_eco 32 passed incl. record frozen faults and goals; own checks 16 of 16; 107 min; change's hand-off views equal to the candidate's; release 1.3
+recursion_bench,mutants,f6a6f55,,,,,,,,signoff run --only design bench coverage mutants with the recursion bench as extra bench; mutants 29 of 30 with all benches (93.3% locked bench alone); control 20 of 20; lines 100% branches 99.6%
