@@ -9,14 +9,22 @@ set stage_start [clock seconds]
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
+# The cells are timed with the Liberty that the sign-off command reads, the
+# platform's copy of kit release 0.1.3. The kit's own 0.1.4 files give every
+# input pin a capacitance range of about 7% either side of the same nominal
+# value, which the timer takes as late and early loads. With them the flow
+# read the worst setup paths 0.21 to 0.24 ns worse than sign-off and the worst
+# hold paths up to 29 ps tighter, on the same parasitics.
+set cell_liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
 proc read_kit {} {
-    global kit_cells kit_srams tech_lef cell_lef macro_masters corner_files thread_count
+    global cell_liberty_dir kit_srams tech_lef cell_lef macro_masters corner_files thread_count
 
     set_thread_count $thread_count
     define_corners {*}[dict keys $corner_files]
     dict for {corner names} $corner_files {
         lassign $names cell_lib macro_suffix
-        read_liberty -corner $corner $kit_cells/lib/$cell_lib
+        read_liberty -corner $corner $cell_liberty_dir/$cell_lib
         foreach master $macro_masters {
             read_liberty -corner $corner $kit_srams/lib/${master}_${macro_suffix}.lib
         }
