@@ -7,7 +7,6 @@ source flow/lib.tcl
 set from_stage $::env(SLD_ECO_FROM)
 set to_stage   $::env(SLD_ECO_TO)
 open_stage $from_stage
-read_timing 1
 set_thread_count $route_thread_count
 set report_dir $flow_dir/reports
 set block [ord::get_db_block]
@@ -19,12 +18,11 @@ set block [ord::get_db_block]
 # leaves the estimator inconsistent with annotated nets (EST-0104). Placement
 # estimates are set ahead of the SPEF, so that the nets that repair changes
 # are estimated again rather than taken from a wire load model.
+set_layers_and_cells
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/${from_stage}_$corner.spef
-}
+read_routed_timing $from_stage
 report_slack "routed $from_stage:"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${from_stage}_electrical.txt
 

@@ -4,7 +4,6 @@
 source flow/lib.tcl
 
 open_stage eco
-read_timing 1
 set report_dir $flow_dir/reports
 set block [ord::get_db_block]
 
@@ -22,8 +21,8 @@ check_macros_and_supplies
 file copy -force $flow_dir/eco.spef $flow_dir/final.spef
 foreach corner {slow fast} {
     file copy -force $flow_dir/eco_$corner.spef $flow_dir/final_$corner.spef
-    read_spef -corner $corner $flow_dir/final_$corner.spef
 }
+read_routed_timing final
 
 # ----------------------------------------------------------------------------
 # Timing

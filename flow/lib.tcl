@@ -53,7 +53,6 @@ proc save_stage {name} {
 # Timing
 # ----------------------------------------------------------------------------
 proc read_timing {{tree_built 0}} {
-    global routing_layers dont_use_cells
     set ::clock_tree_built $tree_built
 
     # A query in the constraints that matches nothing stops the flow.
@@ -73,10 +72,27 @@ proc read_timing {{tree_built 0}} {
         rename ::sld_$query ::$query
     }
     if {$failed} { error $message }
+    set_layers_and_cells
+}
 
+proc set_layers_and_cells {} {
+    global routing_layers dont_use_cells
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     set_routing_layers -signal $routing_layers
     set_dont_use $dont_use_cells
+}
+
+# The port delays take their reference register from the clock arrivals at
+# the time the constraints are read, so a routed stage reads its SPEF before
+# them, as sign-off does. Read after them, the flow chose another register
+# and timed the ports up to 25 ps apart from sign-off. The SPEF is read once
+# more, because a load that the constraints set reaches an annotated net only
+# then.
+proc read_routed_timing {stage} {
+    global flow_dir
+    foreach corner {slow fast} { read_spef -corner $corner $flow_dir/${stage}_$corner.spef }
+    read_timing 1
+    foreach corner {slow fast} { read_spef -corner $corner $flow_dir/${stage}_$corner.spef }
 }
 
 proc report_slack {label} {

@@ -65,13 +65,11 @@ proc signoff_endpoints {corner side} {
 # ----------------------------------------------------------------------------
 # Flow session
 # ----------------------------------------------------------------------------
-open_stage $stage
-read_timing 1
 foreach corner {slow fast} {
-    set spef_file $flow_dir/${stage}_$corner.spef
-    if {![file exists $spef_file]} { fail "$spef_file is missing" }
-    read_spef -corner $corner $spef_file
+    if {![file exists $flow_dir/${stage}_$corner.spef]} { fail "$flow_dir/${stage}_$corner.spef is missing" }
 }
+open_stage $stage
+read_routed_timing $stage
 set_cmd_units -time ns -capacitance fF -resistance kohm
 
 set flow_period [get_property [get_clocks clk] period]
@@ -139,6 +137,11 @@ foreach {corner side title} {slow max setup fast min hold} {
     if {$verdict eq "FAIL"} { set failed 1 }
     puts [format "%s %s: flow - sign-off mean %+.4f ns, largest %.4f ns, limit %.3f ns: %s" \
         $title $corner $mean $largest $limit $verdict]
+
+    # The flow also times scan_en, which sign-off holds at 0 in this mode.
+    set own [lindex [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+    puts [format "%s %s: the flow's own worst %+.3f ns at %s, the sign-off run's %+.3f ns" $title $corner \
+        [sta::time_sta_ui [$own slack]] [get_full_name [$own pin]] [lindex [signoff_endpoints $corner $side] 0 0]]
 }
 
 puts ""
