@@ -88,6 +88,15 @@ Setup uncertainty is 0.22 ns and hold uncertainty 50 ps. Timing is signed off
 at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners
 for hold, with 5% on-chip variation.
 
+The flow times the block on the sign-off command's views, so that it repairs
+the paths that sign-off finds. It reads the platform's copy of the cell
+Liberty (kit release 0.1.3) and the kit's SRAM views, extracts with the kit's
+rules with capacitance scaled by 1.12 at slow and 0.88 at fast, and reads the
+constraints after the parasitics. On release 1.3's routed database at
+6.666 ns, its slack on the 20 worst setup endpoints at slow and the 20 worst
+hold endpoints at fast lay within 0.1 ps of the sign-off command's (run
+record "flow timing against sign-off").
+
 3.2 Modes
 ---------
 
