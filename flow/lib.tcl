@@ -9,12 +9,9 @@ set stage_start [clock seconds]
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
-# The cells are timed with the Liberty that the sign-off command reads, the
-# platform's copy of kit release 0.1.3. The kit's own 0.1.4 files give every
-# input pin a capacitance range of about 7% either side of the same nominal
-# value, which the timer takes as late and early loads. With them the flow
-# read the worst setup paths 0.21 to 0.24 ns worse than sign-off and the worst
-# hold paths up to 29 ps tighter, on the same parasitics.
+# Cells are timed on sign-off's Liberty, the platform's copy of kit release
+# 0.1.3. The kit's own 0.1.4 files add pin capacitance ranges, which the timer
+# takes as late and early loads, and read setup about 0.22 ns worse.
 set cell_liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 proc read_kit {} {
@@ -82,12 +79,9 @@ proc set_layers_and_cells {} {
     set_dont_use $dont_use_cells
 }
 
-# The port delays take their reference register from the clock arrivals at
-# the time the constraints are read, so a routed stage reads its SPEF before
-# them, as sign-off does. Read after them, the flow chose another register
-# and timed the ports up to 25 ps apart from sign-off. The SPEF is read once
-# more, because a load that the constraints set reaches an annotated net only
-# then.
+# Port delays refer to the register nearest the mean clock arrival when the
+# constraints are read, so the SPEF comes first, as in sign-off. It is read
+# again because a load set by the constraints reaches an annotated net only then.
 proc read_routed_timing {stage} {
     global flow_dir
     foreach corner {slow fast} { read_spef -corner $corner $flow_dir/${stage}_$corner.spef }

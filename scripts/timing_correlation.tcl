@@ -33,6 +33,7 @@ proc read_file {path} {
 set report [read_file $signoff_dir/report.json]
 set hashes [regexp -all -inline {"[^"]*\.odb": "([0-9a-f]{64})"} $report]
 if {[llength $hashes] != 2} { fail "$signoff_dir/report.json names [expr {[llength $hashes] / 2}] databases, expected 1" }
+if {![file exists $db_file]} { fail "$db_file is missing" }
 set db_hash [lindex [exec sha256sum $db_file] 0]
 if {[lindex $hashes 1] ne $db_hash} { fail "the sign-off run timed another database than $db_file" }
 if {![regexp {"period_clk_ns": ([0-9.]+)} $report -> signoff_period]} { fail "report.json has no period_clk_ns" }
@@ -77,8 +78,8 @@ if {abs($flow_period - $signoff_period) > 1e-4} {
     fail "the flow times clk at $flow_period ns and the sign-off run at $signoff_period ns"
 }
 
-# Every driver with a load carries extracted parasitics. Spare cells and a
-# clock buffer left without loads are driven nets with no wire.
+# Every driver with a load carries extracted parasitics. The outputs of the
+# spare cells drive nets with no load and no wire.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -122,7 +123,8 @@ foreach {corner side title} {slow max setup fast min hold} {
     puts [format "%4s  %9s  %9s  %9s  %s" rank sign-off flow diff endpoint]
     set rank 0
     set differences {}
-    foreach row [lrange [signoff_endpoints $corner $side] 0 $path_count-1] {
+    set rows [signoff_endpoints $corner $side]
+    foreach row [lrange $rows 0 $path_count-1] {
         lassign $row signoff check endpoint startpoint
         set flow [flow_slack $corner $side $check $endpoint]
         set difference [expr {$flow - $signoff}]
@@ -141,7 +143,7 @@ foreach {corner side title} {slow max setup fast min hold} {
     # The flow also times scan_en, which sign-off holds at 0 in this mode.
     set own [lindex [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
     puts [format "%s %s: the flow's own worst %+.3f ns at %s, the sign-off run's %+.3f ns" $title $corner \
-        [sta::time_sta_ui [$own slack]] [get_full_name [$own pin]] [lindex [signoff_endpoints $corner $side] 0 0]]
+        [sta::time_sta_ui [$own slack]] [get_full_name [$own pin]] [lindex $rows 0 0]]
 }
 
 puts ""
