@@ -9,14 +9,19 @@ set stage_start [clock seconds]
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
+# Cells are timed on sign-off's Liberty, the platform's copy of kit release
+# 0.1.3. The kit's own 0.1.4 files add pin capacitance ranges, which the timer
+# takes as late and early loads, and read setup about 0.22 ns worse.
+set cell_liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
 proc read_kit {} {
-    global kit_cells kit_srams tech_lef cell_lef macro_masters corner_files thread_count
+    global cell_liberty_dir kit_srams tech_lef cell_lef macro_masters corner_files thread_count
 
     set_thread_count $thread_count
     define_corners {*}[dict keys $corner_files]
     dict for {corner names} $corner_files {
         lassign $names cell_lib macro_suffix
-        read_liberty -corner $corner $kit_cells/lib/$cell_lib
+        read_liberty -corner $corner $cell_liberty_dir/$cell_lib
         foreach master $macro_masters {
             read_liberty -corner $corner $kit_srams/lib/${master}_${macro_suffix}.lib
         }
@@ -45,7 +50,6 @@ proc save_stage {name} {
 # Timing
 # ----------------------------------------------------------------------------
 proc read_timing {{tree_built 0}} {
-    global routing_layers dont_use_cells
     set ::clock_tree_built $tree_built
 
     # A query in the constraints that matches nothing stops the flow.
@@ -65,10 +69,24 @@ proc read_timing {{tree_built 0}} {
         rename ::sld_$query ::$query
     }
     if {$failed} { error $message }
+    set_layers_and_cells
+}
 
+proc set_layers_and_cells {} {
+    global routing_layers dont_use_cells
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     set_routing_layers -signal $routing_layers
     set_dont_use $dont_use_cells
+}
+
+# Port delays refer to the register nearest the mean clock arrival when the
+# constraints are read, so the SPEF comes first, as in sign-off. It is read
+# again because a load set by the constraints reaches an annotated net only then.
+proc read_routed_timing {stage} {
+    global flow_dir
+    foreach corner {slow fast} { read_spef -corner $corner $flow_dir/${stage}_$corner.spef }
+    read_timing 1
+    foreach corner {slow fast} { read_spef -corner $corner $flow_dir/${stage}_$corner.spef }
 }
 
 proc report_slack {label} {
