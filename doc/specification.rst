@@ -950,12 +950,23 @@ at most 200 um apart, and a 16x buffer beside the ``clk`` pin drives the
 trunk to the tree's roots in the middle of the die.
 
 A register, clock gate or macro clock pin that its tree net reaches only
-across a macro, or across the upper macro row as a whole, moves to the
-nearest leaf of the same clock on its side, or else behind a buffer of its
-own there, because the router's detour would otherwise put a slow edge on
-it. The tree builder had hung the back end's control clock gate on a delay
-buffer in the channel, whose net crossed the upper row twice and made that
-gate's registers the latest of the tree.
+across a macro moves to the nearest leaf of the same clock on its side, or
+else behind a buffer of its own there, because the router's detour would
+otherwise put a slow edge on it. The upper macro row is crossed only
+straight through one of its three gaps, which means that one end of every
+tree net across the row must stand over a gap. A tree buffer whose loads
+all lie across the row moves to the mouth of the gap on their side, and
+the other loads across the row, buffer inputs included, get a buffer at
+that mouth. A detour around a macro is then routed as placement
+parasitics read it. In release 1.3 the tree's nets across the row came
+0.2 to 0.3 ns slower routed than placement parasitics had read them, and
+the back-end control gate's registers south of the row were the latest of
+the tree. The crossings are judged after the placer has legalized the
+tree's buffers, and again after every change, because a buffer that the
+tree builder puts inside a macro is moved to the nearest free row, which
+can lie on the far side. In the first release of 1.2 a leaf buffer of the
+control gate's tree was legalized south of the row while six of its eight
+registers lay north, and their clock pins read 148 ps of slew at typical.
 
 The tree builder moves each clock gate to the centroid of the registers
 that it clocks, where it roots the gated branch. A gate whose registers lie
@@ -971,10 +982,27 @@ tree. The builder's dummy loads are left out, since they only balance its
 own estimate. The trunk repeaters stay 16x, sized for the slew of the
 200 um spans and not used as delay.
 
-The tree builder balances gated branches against free ones only coarsely,
-and placement parasitics read the spread of the arrivals about 0.1 ns
-narrower than the routed block. The balance is therefore set in the ECO
-round on the routed database, on extracted parasitics.
+The tree builder balances the clock gates' branches against the free tree
+on its own delay model only. On the placement of release 1.3 its registers
+spread over 0.33 ns at slow, and over 0.54 ns once routed. The tree stage
+therefore balances every branch on the timer's arrivals at slow with
+placement parasitics. A branch is the highest tree buffer or clock gate
+whose registers all lie on one side of the target and whose mean lies
+outside the balance window of 0.12 ns around it, or the registers that
+hang straight on a net that also drives tree cells. An early branch gets a
+4x buffer at its input. In the first four passes, whose target is the
+register mean, a late branch moves its input to an earlier net of its own
+tree that an 8x or 16x buffer drives within 400 um, not across a macro.
+Where its tree has no such net, its clock gate moves instead, and the
+gate's other branches are delayed to it in the passes that follow. This is
+how the back-end control gate is balanced, whose registers in the
+south-east corner are reached from the nearest gap over 400 um of channel.
+Moves are inexact, so the later passes only add buffers, towards a target
+half the window under the 98th percentile of the arrivals. The stage must
+leave a register skew of at most 0.20 ns at slow on placement parasitics.
+No branch is given useful skew. The broadcast groups, whose penalty
+registers launch into every column, are balanced to the same target as
+the columns.
 
 The round first moves late branches. Each tree buffer is judged on every
 register below it. The highest buffer whose registers all lie within
@@ -1033,10 +1061,8 @@ typical, so the 0.20 ns of release 1.1 let up to about 160 ps pass at
 typical: the first release run of 1.2 read 0.184 ns at slow and 148 ps at
 typical on six back-end control registers, whose leaf buffer the placer had
 put south of the upper macro row while they lay north of it. The tree stage
-judges such crossings before its buffers are legalized (see the
-tree nets across a macro above); judging them on legal places moved those registers to another leaf
-on a working build, and the ECO round then left 0.370 ns of skew, so the
-buffer of this round is the fix of release 1.2. A macro
+now judges such crossings on legal places, and this buffer stays for what
+routing alone does to a clock net. A macro
 clock pin more than 0.08 ns behind the register mean at slow moves in the
 same round to the register-tree leaf within 400 um, on its side of the
 macro, whose driver arrives nearest the mean. The tree step hangs each macro

@@ -14,6 +14,8 @@ def kind(name, master):
         return "early"
     if name.startswith("clkbuf_eco_"):
         return "eco"
+    if name.startswith("clkbuf_balance_"):
+        return "balance"
     if name.startswith("clkbuf_cross_"):
         return "cross"
     if "gcp" in master:
@@ -42,9 +44,22 @@ def main(path):
 
     levels = collections.Counter(len(stages) for _, _, stages in pins)
     print("stages per pin: " + ", ".join(f"{n}: {levels[n]}" for n in sorted(levels)))
-    for label in ("delay", "early", "eco", "cross", "gate"):
+    for label in ("delay", "early", "eco", "balance", "cross", "gate"):
         counts = collections.Counter(sum(kind(s[0], s[1]) == label for s in stages) for _, _, stages in pins)
         print(f"{label} stages per pin: " + ", ".join(f"{n}: {counts[n]}" for n in sorted(counts)))
+
+    # Registers by the clock gate above them, or the free tree
+    groups = collections.defaultdict(list)
+    for name, arrival, stages in pins:
+        if ".u_macro/" in name:
+            continue
+        gates = [stage[0] for stage in stages if kind(stage[0], stage[1]) == "gate"]
+        groups[gates[-1].replace("\\", "") if gates else "free"].append(arrival)
+    registers = [arrival for values in groups.values() for arrival in values]
+    mean = statistics.mean(registers)
+    print(f"registers {len(registers)}, mean {mean:.3f} ns; groups by clock gate, offset of their mean from it:")
+    for group, values in sorted(groups.items(), key=lambda item: statistics.mean(item[1])):
+        print(f"  {statistics.mean(values) - mean:+.3f}  {len(values):5d}  {min(values):.3f} to {max(values):.3f}  {group}")
 
     for title, chosen in (("latest", max(pins, key=lambda p: p[1])), ("earliest", min(pins, key=lambda p: p[1]))):
         name, arrival, stages = chosen
