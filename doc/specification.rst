@@ -1004,83 +1004,75 @@ No branch is given useful skew. The broadcast groups, whose penalty
 registers launch into every column, are balanced to the same target as
 the columns.
 
-The round first moves late branches. Each tree buffer is judged on every
-register below it. The highest buffer whose registers all lie within
-0.10 ns of the 95th percentile of every register's arrival at slow, or
-behind it, and whose latest register lies more than 0.05 ns behind it,
-moves its input to the net of its own tree (the free tree, or the tree
-below the same clock gate) within 250 um of its present driver, on the same
-side of the upper macro row, that has room under the fanout limit and whose
-8x or 16x driver brings the latest register nearest 0.05 ns ahead of the
-95th percentile without taking it ahead of the median. Where the highest
-such buffer finds no net, the late buffers below it are judged in its
-place. Two free-tree buffers north of the upper row drive about 65
-registers south of it through the channel, and the back-end control gate
-clocks twelve registers in the south-east corner through buffers across the
-row; these came 0.07 to 0.14 ns behind the 95th percentile and set the
-insertion delay. Moves of every branch towards the register mean, at the
-tree stage or in this round, and moves of single leaves to the earliest
-net, were tried and widened the routed spread or broke hold (runs record of
-release 1.2), so only whole late branches move, and only as far as needed.
+The ECO round then corrects the branches on the routed database, with
+extracted parasitics, on the late arrivals at slow. Its targets are the
+tree's own register mean M and the balance window, so that a tree that
+stays within the window once routed gets no buffer from it. The rules are
+these.
+
+- A late branch is the highest tree buffer whose registers all lie more
+  than half the window behind M and whose latest register lies more than
+  the window behind it. It moves its input to the net of its own tree (the
+  free tree, or the tree below the same clock gate) within 250 um of its
+  present driver, on the same side of the upper macro row, that has room
+  under the fanout limit and whose 8x or 16x driver brings its latest
+  register nearest half the window behind M without taking it ahead of M.
+  Where the highest such buffer finds no net, the late buffers below it
+  are judged in its place.
+- A functional clock gate whose registers' mean lies more than half the
+  window and half a stage ahead of M gets a chain of 4x buffers at its
+  clock input, one for each 0.13 ns of the rest, so that its whole tree
+  moves and the paths within it keep their skew. The spare gates are left
+  as placed.
+- A leaf net whose registers all arrive more than the window ahead of M
+  gets a buffer in front of them, where that keeps them ahead of the latest
+  register and none of them launches a path with less than 0.45 ns of setup
+  slack at slow. The buffer is 8x where the leaf is spread over more than
+  100 um, else 4x. The latest arrival taken for this rule is capped at
+  2.00 ns at slow.
+
 The moves are made after timing repair, like the macro moves below, and the
-gates and leaves below are judged on the arrivals that they are expected to
-give.
+gates and leaves are judged on the arrivals that the moves are expected to
+give. The round adds at most 20 clock buffers, those for slew included. It
+prints how many it added and stops with an error where its plan needs more,
+because that shows a tree that was not balanced at its stage. The rules of
+release 1.3 were absolute (gates towards 1.95 ns, leaves within 0.20 ns of
+the latest register). They added 215 buffers to 1.3's tree, and would give
+a tree balanced at 1.70 ns two buffers on each of about 77 gates.
 
-Each clock gate's tree is balanced within itself, but the gates' registers
-came 1.61 to 2.02 ns apart at slow before the round, and a column 0.18 ns
-ahead of the broadcast group that launches into it cost the worst
-add-compare-select path its slack. A functional clock gate whose registers'
-mean at slow lies more than half a stage ahead of 1.95 ns gets a chain of
-4x buffers in front of its clock input, one for each 0.13 ns, so that its
-whole tree moves and the paths within it keep their skew. The spare gates
-are left as placed. The broadcast group gates are the exception: their
-penalty registers launch the paths of least setup slack into every
-column's add-compare-select, and with the columns delayed to 1.95 ns those
-paths still saw the group trees 0.10 ns after the column trees, against the
-clock uncertainty and the derating of the branches apart. The group gates
-are never delayed, and a group gate that is not early moves its clock input
-one level up the tree, to the input net of the buffer that drives it, in
-the same step as the late branches.
+Register clock pins whose slew at slow exceeds 0.15 ns, where the router
+took a tree net around a macro, get a buffer of their own at their
+centroid, so that the clock pin slew stays under 120 ps at typical. Slews
+at slow run about 1.25 times those at typical. In the first release run of
+1.2, six back-end control registers read 0.184 ns at slow and 148 ps at
+typical, because the placer had put their leaf buffer south of the upper
+macro row while they lay north of it. The tree stage now judges such
+crossings on legal places, and this buffer stays for what routing alone
+does to a clock net. A macro clock pin more than 0.08 ns behind the
+register mean at slow moves in the same round to the register-tree leaf
+within 400 um, on its side of the macro, whose driver arrives nearest the
+mean. The tree step hangs each macro on a leaf near its pin, and one code
+bank came 0.16 ns behind the mean that way.
 
-Every leaf net whose
-registers all arrive more than 0.20 ns ahead of the latest register at slow
-gets a buffer in front of them, where that keeps them ahead of the latest
-and none of them launches a path with less than 0.45 ns of setup slack at
-slow, and an 8x buffer where the leaf is spread over more than 100 um. A leaf more
-than 0.35 ns ahead gets a second buffer where both keep it ahead of the
-latest. The latest arrival taken for these rules is capped at 2.00 ns at
-slow, so that a few registers that stay late after the branch moves do not
-pull every other leaf past the insertion limit. The window is 0.20 ns rather than the 0.25 ns of release 1.0,
-because a leaf delayed by an 8x buffer gains only about 0.12 ns, and the
-clock gates of release 1.1 left the routed branches up to 0.40 ns apart
-before the ECO round. Register clock pins whose slew at slow exceeds
-0.15 ns, where the router took a tree net around a macro, get a buffer of
-their own at their centroid, so that the clock pin slew stays within 150 ps
-at typical with margin. Slews at slow run about 1.25 times those at
-typical, so the 0.20 ns of release 1.1 let up to about 160 ps pass at
-typical: the first release run of 1.2 read 0.184 ns at slow and 148 ps at
-typical on six back-end control registers, whose leaf buffer the placer had
-put south of the upper macro row while they lay north of it. The tree stage
-now judges such crossings on legal places, and this buffer stays for what
-routing alone does to a clock net. A macro
-clock pin more than 0.08 ns behind the register mean at slow moves in the
-same round to the register-tree leaf within 400 um, on its side of the
-macro, whose driver arrives nearest the mean. The tree step hangs each macro
-on a leaf near its pin, and one code bank came 0.16 ns behind the mean that
-way.
-
-The trees are held to the targets in the table below at both corners, with
-extracted parasitics. Arrivals are the mean of the early and late derated
+The routed trees are held to the targets in the table below, with
+extracted parasitics, and the tree stage to its own skew target on
+placement parasitics. Arrivals are the mean of the early and late derated
 arrivals at the clock pins, counted from the clock port with its driver.
 
-=========================================== ==================== ========================
+=========================================== ==================== ==========================
 Target                                      Value                Reason
-=========================================== ==================== ========================
-insertion delay, any register or macro      at most 2.00 ns      about 27% of the period
-register skew, each clock                   at most 0.36 ns      5% of the ``clk`` period
+=========================================== ==================== ==========================
+insertion delay, any register or macro      at most 2.00 ns      30% of the 150 MHz period
+register skew at the tree stage, slow       at most 0.20 ns      room for the routed spread
+register skew routed, slow                  at most 0.25 ns      3.75% of the 150 MHz
+                                                                 period
+register skew routed, fast                  at most 0.20 ns      hold margin at fast
+clock pin slew at typical, every register   at most 120 ps       30 ps under the sign-off
+and macro                                                        limit of 150 ps
 macro clock pins against the register mean  -0.30 to +0.15 ns    a late macro clock cuts
                                                                  the read path
-=========================================== ==================== ========================
+ECO round clock buffers                     at most 20           a balanced tree needs none
+=========================================== ==================== ==========================
 
 12.5 Reset distribution
 -----------------------
