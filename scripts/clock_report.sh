@@ -15,12 +15,13 @@ if [ ! -f "$db" ]; then
     exit 1
 fi
 
-# spef_for CORNER: the corner's own SPEF beside the database, else one for both
+# spef_for CORNER: the corner's own SPEF beside the database, else the nominal
+# one, which typical reads
 spef_for() {
     local given="CLOCK_SPEF_${1^^}"
     if [ -n "${!given:-}" ]; then
         echo "${!given}"
-    elif [ -f "${db%.odb}_$1.spef" ]; then
+    elif [ "$1" != typ ] && [ -f "${db%.odb}_$1.spef" ]; then
         echo "${db%.odb}_$1.spef"
     elif [ -f "${db%.odb}.spef" ]; then
         echo "${db%.odb}.spef"
@@ -33,7 +34,7 @@ spef_for() {
 failures=()
 rows=()
 notes=()
-for corner in slow fast; do
+for corner in slow fast typ; do
     result=$out/$corner.txt
     log=$out/$corner.log
     rm -f "$result"
@@ -48,7 +49,12 @@ for corner in slow fast; do
     fi
 
     verdict=$(grep -E "^corner $corner: (PASS|FAIL)" "$result")
+    if [ $corner = typ ]; then
+        slew_row=$(grep -E "^slew +typ " "$result")
+        [ -n "$slew_row" ] || [ "$verdict" != "corner typ: PASS" ] || failures+=("typ result holds no slew row")
+    fi
     for clock in $clocks; do
+        [ $corner = typ ] && break
         row=$(grep -E "^$clock +$corner " "$result")
         if [ "$(printf '%s\n' "$row" | grep -c .)" -eq 1 ]; then
             rows+=("$row")
@@ -77,6 +83,8 @@ printf "%-9s %-6s %9s %6s %8s %8s %8s %8s %8s %8s %8s\n" \
 for row in "${rows[@]}"; do echo "$row"; done
 for note in "${notes[@]}"; do echo "$note"; done
 echo "SRAM min and max count from the register mean."
+echo "Clock pin slew at typical, over every register and macro clock pin of both clocks:"
+echo "${slew_row:-none read}"
 
 if [ ${#failures[@]} -eq 0 ]; then
     echo "CLOCK REPORT PASS"

@@ -10,14 +10,16 @@ proc setting {name default} {
 # ----------------------------------------------------------------------------
 # Targets, in ns at every corner
 # ----------------------------------------------------------------------------
-# The register skew is 5% of the clk period. It holds for ring_clk too,
-# because the ring shifts from register to register. A late SRAM clock eats
-# into the read path behind the 5.3 ns clock to output and into the hold of the
-# macro inputs, so the SRAM window is narrower on the late side.
+# The register skew holds for ring_clk too, because the ring shifts from
+# register to register. A late SRAM clock eats into the read path behind the
+# 5.3 ns clock to output and into the hold of the macro inputs, so the SRAM
+# window is narrower on the late side. Clock pin slew is judged at typical,
+# where the sign-off limit of 150 ps applies.
 set insertion_limit     [setting CLOCK_INSERTION_NS  2.00]
-set register_skew_limit [setting CLOCK_SKEW_NS       0.36]
+set skew_limits         [dict create slow [setting CLOCK_SKEW_SLOW_NS 0.25] fast [setting CLOCK_SKEW_FAST_NS 0.20]]
 set sram_early_limit    [setting CLOCK_SRAM_EARLY_NS 0.30]
 set sram_late_limit     [setting CLOCK_SRAM_LATE_NS  0.15]
+set slew_limit          [setting CLOCK_SLEW_PS       120]
 
 set clocks {clk ring_clk}
 
@@ -41,6 +43,9 @@ proc finish {lines failures} {
     puts [join $lines "\n"]
     exit [expr {[llength $failures] > 0}]
 }
+
+# Typical views, for the clock pin slew
+dict set corner_files typ {sg13g2_stdcell_typ_1p20V_25C.lib typ_1p20V_25C}
 
 file delete $result_file
 if {$corner ni [dict keys $corner_files]} {
@@ -104,8 +109,33 @@ proc mean {values} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock pin slew at typical
+# ----------------------------------------------------------------------------
+if {$corner eq "typ"} {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    foreach clock $clocks {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set slew [expr {1000.0 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            incr count
+            if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+        }
+    }
+    if {!$count} { finish {} [list "typ: no clock pin found"] }
+    set lines [list [format "parasitics %s: %s" $corner $parasitics] \
+        [format "targets %s: clock pin slew at most %.0f ps" $corner $slew_limit] \
+        [format "slew      typ    %9d %6s %8.1f ps at %s" $count - $worst $worst_pin]]
+    if {$worst > $slew_limit} {
+        lappend failures [format "typ clock pin slew %.1f ps at %s over %.0f ps" $worst $worst_pin $slew_limit]
+    }
+    finish $lines $failures
+}
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
+set register_skew_limit [dict get $skew_limits $corner]
 set rows {}
 foreach clock $clocks {
     set registers {}
