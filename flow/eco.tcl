@@ -47,17 +47,17 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Late clk branches on extracted parasitics
 # ----------------------------------------------------------------------------
-# The back-end control gate clocks registers in the south-east corner through
-# buffers across the upper macro row, and those registers came 0.10 to
-# 0.14 ns behind every other register of the first 1.2 build, over the
-# insertion limit once the ECO round had delayed the rest to them. A late
-# branch (chosen below) moves its input to the net of the same gate's tree
-# (or of the free tree) within late_span of its present driver, on the same
-# side of the macros, whose 8x or 16x driver has room. The move is planned
-# here and made after repair, like the macro moves below, and the gates and
-# leaves are judged on the arrivals that it is expected to give.
-set late_margin 0.05
-set late_span   250
+# The targets are the tree's own register mean at slow and the window that
+# the tree stage balances to, so a tree that routing left inside the window
+# gets nothing from this round. A late branch (chosen below) moves its input
+# to the net of the same gate's tree (or of the free tree) within late_span
+# of its present driver, on the same side of the macros, whose 8x or 16x
+# driver has room. The move is planned here and made after repair, like the
+# macro moves below, and the gates and leaves are judged on the arrivals that
+# it is expected to give.
+set window    $clock_balance_window
+set half      [expr {$window / 2}]
+set late_span 250
 proc net_driver {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
     return ""
@@ -89,18 +89,19 @@ proc crosses_row {y0 y1} {
     return [expr {min($y0, $y1) < $::row_low && max($y0, $y1) > $::row_high}]
 }
 
-set register_arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pins] {
+set register_arrivals [lmap pin [all_registers -clock clk -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     get_property $pin arrival_max_rise
-}]]
-set percentile [lindex $register_arrivals [expr {[llength $register_arrivals] * 95 / 100}]]
-set median     [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+}]
+set tree_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "eco %s: clk registers %.3f to %.3f ns at slow, mean %.3f ns, window %.2f ns" $to_stage \
+    [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals] $tree_mean $window]
 set candidates {}
 foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]]} continue
     set driver [net_driver $net]
     if {$driver eq "" || ![regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]} continue
-    if {[llength [$net getITerms]] - 1 >= $clock_cluster_size} continue
+    if {[llength [$net getITerms]] - 1 >= $clock_cluster_size || [clock_port $net] ne "clk"} continue
     set registers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal] && [[$iterm getInst] findITerm RESET_B] ne "NULL"} { set registers 1 }
@@ -111,17 +112,14 @@ foreach net [$block getNets] {
 }
 
 # Each tree buffer is judged on every register below it. The highest buffer
-# whose registers all lie behind the 95th percentile less subtree_band, and
-# whose latest lies more than late_margin behind it, moves whole: in the
-# second 1.2 build two buffers north of the upper row drove 67 registers south
-# of it through the channel, all 0.07 to 0.12 ns behind the 95th percentile,
-# and single leaves moved beside them loaded the nets above the rest. A
-# moved buffer takes the candidate that brings its latest register nearest
-# late_target below the 95th percentile, not the earliest, since a move of
-# 0.3 ns in that build broke hold on a path that timing repair had already
-# passed. Candidates are shared while they have room under the fanout limit.
-set subtree_band 0.10
-set late_target  0.05
+# whose registers all lie more than half the window behind the mean, and
+# whose latest lies more than the window behind it, moves whole, because
+# single leaves moved beside a late branch in the second 1.2 build loaded the
+# nets above the rest. A moved buffer takes the candidate that brings its
+# latest register nearest half the window behind the mean, not the earliest,
+# since a move of 0.3 ns in that build broke hold on a path that timing
+# repair had already passed. Candidates are shared while they have room
+# under the fanout limit.
 set subtree [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -146,7 +144,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
 proc late_subtree {name} {
     if {![dict exists $::subtree $name]} { return 0 }
     lassign [dict get $::subtree $name] low high
-    return [expr {$low > $::percentile - $::subtree_band && $high > $::percentile + $::late_margin}]
+    return [expr {$low > $::tree_mean + $::half && $high > $::tree_mean + $::window}]
 }
 set room [dict create]
 foreach candidate $candidates {
@@ -191,7 +189,7 @@ foreach late [lsort -real -index 1 $late_buffers] {
     set domain [clock_domain [$input getNet]]
     lassign [$driver getAvgXY] found dx dy
     set present [get_property [get_pins [$driver getName]] arrival_max_rise]
-    set target [expr {$percentile - $late_target}]
+    set target [expr {$tree_mean + $half}]
     set best ""
     foreach candidate $candidates {
         lassign $candidate net net_domain arrival x y
@@ -201,7 +199,7 @@ foreach late [lsort -real -index 1 $late_buffers] {
         if {$distance > 1000 * $late_span || [crosses_row $y $dy]} continue
         set change [expr {$arrival - $present + 0.0004 * $distance / 1000.0}]
         set moved [expr {$worst + $change}]
-        if {$change > -0.04 || $moved < $median} continue
+        if {$change > -0.04 || $moved < $tree_mean} continue
         if {$best eq "" || abs($moved - $target) < abs($best_worst - $target)} {
             set best $net; set best_worst $moved; set best_change $change
         }
@@ -211,25 +209,20 @@ foreach late [lsort -real -index 1 $late_buffers] {
     dict set moved_buffers $name 1
     foreach pin $pins { dict set late_change $pin $best_change }
     dict incr room [$best getName] -1
-    puts [format "eco %s: %s, %d registers at %.3f to %.3f ns against %.3f ns at the 95th percentile, moves from %s to %s, %+.3f ns expected" \
-        $to_stage $name [llength $pins] $low $worst $percentile [[$input getNet] getName] [$best getName] $best_change]
+    puts [format "eco %s: %s, %d registers at %.3f to %.3f ns against the mean of %.3f ns, moves from %s to %s, %+.3f ns expected" \
+        $to_stage $name [llength $pins] $low $worst $tree_mean [[$input getNet] getName] [$best getName] $best_change]
 }
 
 # ----------------------------------------------------------------------------
 # Early clock gates of clk on extracted parasitics
 # ----------------------------------------------------------------------------
-# Each clock gate's tree is balanced within itself, but the gates' registers
-# arrived 1.61 to 2.02 ns apart at slow in the second 1.2 build, and a column
-# 0.18 ns ahead of the broadcast group that launches into it cost the worst
-# add-compare-select path its slack. A gate whose registers' mean lies more
-# than half a stage ahead of gate_target gets a chain of 4x buffers in front
-# of its clock input, about 0.13 ns each at slow, so that its whole tree
-# moves and the paths within it keep their skew. The spare gates stay as
-# placed.
-set gate_target 1.95
-set gate_stage  0.13
+# A gate whose registers' mean lies more than half the window and half a
+# stage ahead of the mean gets a chain of 4x buffers in front of its clock
+# input, about 0.13 ns each at slow, so that its whole tree moves and the
+# paths within it keep their skew. The spare gates stay as placed.
+set gate_stage   0.13
 set gate_buffers 0
-set gate_count 0
+set gate_count   0
 set domain_pins [dict create]
 set pin_arrival [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -238,48 +231,14 @@ foreach pin [all_registers -clock clk -clock_pins] {
     dict lappend domain_pins [clock_domain [$iterm getNet]] [get_full_name $pin]
     dict set pin_arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
 }
-# The broadcast group gates clock the penalty registers, which launch the
-# paths of least setup slack into every column's add-compare-select. Their
-# trees arrived 0.10 ns after the column trees at slow in the third 1.2
-# build, against clock uncertainty and the derating of the branches apart.
-# These gates are never delayed, and a group gate that is not early moves
-# its clock input one tree level up, to the input net of the buffer that
-# drives it, where that net has room. The move is made after repair with the
-# others.
-set launch_gates {*u_broadcast.gen_group*}
-set launch_moves 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || ![string match $launch_gates [$inst getName]]} continue
-    if {![dict exists $domain_pins [$inst getName]]} continue
-    set pins [dict get $domain_pins [$inst getName]]
-    set values [lmap pin $pins {expr {[dict get $pin_arrival $pin] + ([dict exists $late_change $pin] ? [dict get $late_change $pin] : 0.0)}}]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {$mean < $gate_target - $gate_stage / 2} continue
-    set clock_input [$inst findITerm CLK]
-    set driver [net_driver [$clock_input getNet]]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    set upper [[[$driver getInst] findITerm A] getNet]
-    if {[llength [$upper getITerms]] - 1 >= $clock_cluster_size} continue
-    set upper_driver [net_driver $upper]
-    if {$upper_driver eq ""} continue
-    set change [expr {[get_property [get_pins [$upper_driver getName]] arrival_max_rise] - [get_property [get_pins [$driver getName]] arrival_max_rise]}]
-    lappend late_moves $clock_input $upper
-    foreach pin $pins {
-        dict set late_change $pin [expr {([dict exists $late_change $pin] ? [dict get $late_change $pin] : 0.0) + $change}]
-    }
-    incr launch_moves
-    puts [format "eco %s: %s at %.3f ns moves from %s to %s, %+.3f ns expected" $to_stage [$inst getName] $mean \
-        [[$clock_input getNet] getName] [$upper getName] $change]
-}
 
 foreach inst [$block getInsts] {
     if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-    if {[string match $launch_gates [$inst getName]]} continue
     if {![dict exists $domain_pins [$inst getName]]} continue
     set pins [dict get $domain_pins [$inst getName]]
     set values [lmap pin $pins {expr {[dict get $pin_arrival $pin] + ([dict exists $late_change $pin] ? [dict get $late_change $pin] : 0.0)}}]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set stages [expr {round(($gate_target - $mean) / $gate_stage)}]
+    set stages [expr {round(($tree_mean - $half - $mean) / $gate_stage)}]
     if {$stages < 1} continue
     set clock_pin [get_pins [$inst getName]/CLK]
     lassign [[$inst findITerm CLK] getAvgXY] found x y
@@ -293,23 +252,21 @@ foreach inst [$block getInsts] {
         set change [expr {([dict exists $late_change $pin] ? [dict get $late_change $pin] : 0.0) + $stages * $gate_stage}]
         dict set late_change $pin $change
     }
+    puts [format "eco %s: %s at %+.3f ns from the mean delayed by %d buffers" $to_stage [$inst getName] \
+        [expr {$mean - $tree_mean}] $stages]
     incr gate_count
 }
-puts [format "eco %s: %d clock gates delayed towards %.2f ns at slow by %d buffers" $to_stage $gate_count $gate_target $gate_buffers]
+puts [format "eco %s: %d clock gates delayed towards the mean by %d buffers" $to_stage $gate_count $gate_buffers]
 
 # ----------------------------------------------------------------------------
 # Early leaves of clk on extracted parasitics
 # ----------------------------------------------------------------------------
-# The tree step judges the arrivals on placement parasitics, which read their
-# spread about 0.1 ns narrower than the routed block. Here every leaf net
-# whose registers all come more than skew_window ahead of the latest at slow
-# gets a buffer in front of them, when that keeps them ahead of the latest.
-set skew_window  0.20
-set far_window   0.35
+# Every leaf net whose registers all come more than the window ahead of the
+# mean at slow gets a buffer in front of them, when that keeps them ahead of
+# the latest.
 set wide_leaf    100
 set leaf_delay   0.20
 set launch_margin 0.25
-set far_leaves   0
 set arrivals [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
     set name [get_full_name $pin]
@@ -337,10 +294,8 @@ dict for {name arrival} $arrivals {
 }
 set early_leaves 0
 dict for {net_name pins} $leaves {
-    set values [lmap pin $pins {dict get $arrivals $pin}]
-    set early [tcl::mathfunc::min {*}$values]
-    set late  [tcl::mathfunc::max {*}$values]
-    if {$early >= $latest - $skew_window || $late + $leaf_delay > $latest} continue
+    set late [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals $pin}]]
+    if {$late >= $tree_mean - $window || $late + $leaf_delay > $latest} continue
 
     # A leaf whose registers launch a path with little setup slack is left
     # early. Delaying one broadcast group's leaf in the first 1.2 build put
@@ -366,20 +321,11 @@ dict for {net_name pins} $leaves {
     set leaf_buffer [expr {$spread > $wide_leaf ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] -buffer_cell $leaf_buffer \
         -location [list $x $y] -buffer_name clkbuf_eco_$early_leaves -net_name clknet_eco_$early_leaves
-
-    # A leaf far ahead gets a second buffer, because one 8x buffer moved the
-    # earliest leaves of the first 1.1 runs by only 0.12 ns.
-    if {$early < $latest - $far_window && $late + 2 * $leaf_delay <= $latest} {
-        set leaf_net [get_nets -of_objects [get_pins [lindex $pins 0]]]
-        insert_buffer -net $leaf_net -load_pins [get_pins $pins] -buffer_cell $leaf_buffer \
-            -location [list $x $y] -buffer_name clkbuf_eco_far_$early_leaves -net_name clknet_eco_far_$early_leaves
-        incr far_leaves
-    }
     incr early_leaves
 }
 
-puts [format "eco %s: clk arrivals %.3f to %.3f ns at slow, %d early leaves delayed, %d of them twice" \
-    $to_stage $earliest $latest $early_leaves $far_leaves]
+puts [format "eco %s: clk arrivals %.3f to %.3f ns at slow, %d early leaves delayed" \
+    $to_stage $earliest $latest $early_leaves]
 
 # ----------------------------------------------------------------------------
 # Slow clock pins
@@ -415,6 +361,13 @@ dict for {net_name pins} $slow_nets {
     incr slow_buffers
 }
 puts "eco $to_stage: $slow_buffers buffers for clock pins over $pin_slew_limit ns of slew at slow"
+
+# A tree that needs more buffers than this was not balanced at its stage.
+set clock_buffers [expr {$gate_buffers + $early_leaves + $slow_buffers}]
+puts "eco $to_stage: $clock_buffers clock buffers added ($gate_buffers at gates, $early_leaves at leaves, $slow_buffers for slew), at most $clock_eco_buffers"
+if {$clock_buffers > $clock_eco_buffers} {
+    error "eco $to_stage: $clock_buffers clock buffers needed, more than $clock_eco_buffers"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on extracted parasitics

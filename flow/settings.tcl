@@ -123,8 +123,10 @@ set clock_cluster_span  60
 # With buffers every 100 um the trunk had runs of single-load buffers, each
 # about 0.11 ns at slow. A 16x buffer drives 200 um with a slew under 60 ps.
 set clock_buffer_span   200
-# The tree stage balances every branch of clk into this window at slow.
+# The tree stage balances every branch of clk into this window at slow, and
+# the ECO round leaves the branches inside it alone.
 set clock_balance_window 0.12
+set clock_eco_buffers    20
 
 # ----------------------------------------------------------------------------
 # Routing
