@@ -243,6 +243,9 @@ proc move_crossing_loads {} {
         set far {}
         foreach iterm [$net getITerms] {
             if {$iterm eq $driver} continue
+            # A buffer of this pass stands beside its loads on purpose, and
+            # buffering it again only starts a chain.
+            if {[string match clkbuf_cross_* [[$iterm getInst] getName]]} continue
             lassign [$iterm getAvgXY] found x1 y1
             if {[crosses_macro $x0 $y0 $x1 $y1]} { lappend far $iterm }
         }
