@@ -957,16 +957,20 @@ straight through one of its three gaps, which means that one end of every
 tree net across the row must stand over a gap. A tree buffer whose loads
 all lie across the row moves to the mouth of the gap on their side, and
 the other loads across the row, buffer inputs included, get a buffer at
-that mouth. A detour around a macro is then routed as placement
-parasitics read it. In release 1.3 the tree's nets across the row came
-0.2 to 0.3 ns slower routed than placement parasitics had read them, and
-the back-end control gate's registers south of the row were the latest of
-the tree. The crossings are judged after the placer has legalized the
-tree's buffers, and again after every change, because a buffer that the
-tree builder puts inside a macro is moved to the nearest free row, which
-can lie on the far side. In the first release of 1.2 a leaf buffer of the
-control gate's tree was legalized south of the row while six of its eight
-registers lay north, and their clock pins read 148 ps of slew at typical.
+that mouth. A detour around a macro is then routed as placement parasitics
+read it. A gap chosen for a crossing counts each tree net already sent
+through it as 100 um of extra path, because the ten clock nets that a
+first 2.0 build sent through the east gap came 0.10 to 0.15 ns later
+routed than placement parasitics read them, where the six through the west
+gap matched. In release 1.3 the tree's nets across the row came 0.2 to 0.3
+ns slower routed than placement parasitics had read them, and the back-end
+control gate's registers south of the row were the latest of the tree. The
+crossings are judged after the placer has legalized the tree's buffers,
+and again after every change, because a buffer that the tree builder puts
+inside a macro is moved to the nearest free row, which can lie on the far
+side. In the first release of 1.2 a leaf buffer of the control gate's tree
+was legalized south of the row while six of its eight registers lay north,
+and their clock pins read 148 ps of slew at typical.
 
 The tree builder moves each clock gate to the centroid of the registers
 that it clocks, where it roots the gated branch. A gate whose registers lie
@@ -986,23 +990,30 @@ The tree builder balances the clock gates' branches against the free tree
 on its own delay model only. On the placement of release 1.3 its registers
 spread over 0.33 ns at slow, and over 0.54 ns once routed. The tree stage
 therefore balances every branch on the timer's arrivals at slow with
-placement parasitics. A branch is the highest tree buffer or clock gate
-whose registers all lie on one side of the target and whose mean lies
-outside the balance window of 0.12 ns around it, or the registers that
-hang straight on a net that also drives tree cells. An early branch gets a
-4x buffer at its input. In the first four passes, whose target is the
-register mean, a late branch moves its input to an earlier net of its own
-tree that an 8x or 16x buffer drives within 400 um, not across a macro.
-Where its tree has no such net, its clock gate moves instead, and the
-gate's other branches are delayed to it in the passes that follow. This is
-how the back-end control gate is balanced, whose registers in the
-south-east corner are reached from the nearest gap over 400 um of channel.
-Moves are inexact, so the later passes only add buffers, towards a target
-half the window under the 98th percentile of the arrivals. The stage must
-leave a register skew of at most 0.20 ns at slow on placement parasitics.
+placement parasitics, in which clock nets take the resistance and
+capacitance of Metal4. With the platform's clock wire values the routed
+arrivals of a first 2.0 tree differed from the placement estimate by 0.06
+ns (standard deviation), and long nets were read up to 0.33 ns slow. With
+Metal4's values the difference was 0.04 ns. A branch is the highest tree
+buffer or clock gate whose registers all lie on one side of the target and
+whose mean lies outside the balance window of 0.12 ns around it, or the
+registers that hang straight on a net that also drives tree cells. An
+early branch gets a 2x buffer at its input, about 0.13 ns at slow. In the
+first four passes, whose target is the register mean, a late branch moves
+its input to an earlier net of its own tree that an 8x or 16x buffer
+drives within 400 um, not across a macro. Where its tree has no such net,
+its clock gate moves instead, and the gate's other branches are delayed to
+it in the passes that follow. This is how the back-end control gate is
+balanced, whose registers in the south-east corner are reached from the
+nearest gap over 400 um of channel. Moves of large branches are inexact
+and shift the nets that they join, so the later passes move only branches
+of at most 16 registers, towards a target half the window under the 98th
+percentile of the arrivals. The stage must leave a register skew of at
+most 0.20 ns at slow on placement parasitics.
+
 No branch is given useful skew. The broadcast groups, whose penalty
-registers launch into every column, are balanced to the same target as
-the columns.
+registers launch into every column, are balanced to the same target as the
+columns.
 
 The ECO round then corrects the branches on the routed database, with
 extracted parasitics, on the late arrivals at slow. Its targets are the

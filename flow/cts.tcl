@@ -164,15 +164,23 @@ proc crosses_macro {x0 y0 x1 y1} {
     return 0
 }
 
-# Mouth of the gap on the shortest path from x0 to x1, on the side of y
+# Mouth of the gap on the shortest path from x0 to x1, on the side of y. Each
+# tree net already sent through a gap counts as gap_crowding of extra path,
+# because the ten clock nets that the first 2.0 build sent through the east
+# gap came 0.10 to 0.15 ns slower routed than placement parasitics read them,
+# where the six through the west gap matched.
+set gap_crowding 100000
+set gap_use [dict create]
 proc gap_mouth {x0 x1 y} {
     set best ""
     foreach gap $::gaps {
         lassign $gap low high
         set x [expr {($low + $high) / 2}]
-        set length [expr {abs($x0 - $x) + abs($x1 - $x)}]
+        set used [expr {[dict exists $::gap_use $x] ? [dict get $::gap_use $x] : 0}]
+        set length [expr {abs($x0 - $x) + abs($x1 - $x) + $::gap_crowding * $used}]
         if {$best eq "" || $length < $best_length} { set best $x; set best_length $length }
     }
+    dict incr ::gap_use $best
     set mouth_y [expr {$y < $::band_low ? $::band_low - $::mouth_offset : $::band_high + $::mouth_offset}]
     return [list $best $mouth_y]
 }
@@ -337,20 +345,24 @@ puts "cts: $moved_loads clock pins across a macro moved to another leaf, $moved_
 # is judged here on the timer's arrivals at slow. A branch is the highest
 # tree cell (buffer or clock gate) whose registers all lie on one side of the
 # target and whose mean lies outside the window around it, or the registers
-# hung straight on a net that also drives tree cells. Early branches get a 4x
-# buffer at their input. In the first passes a late branch moves its input to
-# an earlier net of its own tree, driven by an 8x or 16x buffer within
+# hung straight on a net that also drives tree cells. Early branches get a 2x
+# buffer at their input, the cell of least delay that drives a branch root
+# (about 0.13 ns at slow). In the first passes a late branch moves its input
+# to an earlier net of its own tree, driven by an 8x or 16x buffer within
 # balance_span, and where its tree has no such net its clock gate moves
 # instead, so that the gate's other branches are then delayed to it (the
-# back-end control gate's registers in the south-east corner). Moves are
-# inexact, so the later passes only delay, towards a target just under the
-# latest registers.
+# back-end control gate's registers in the south-east corner). Moves of large
+# branches are inexact and shift the nets that they join, so the later passes
+# move branches of at most small_branch registers only, towards a target just
+# under the latest registers.
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
 set balance_passes 12
 set move_passes    4
+set small_branch   16
 set balance_span   [expr {2000 * $clock_buffer_span}]
 set wire_delay     0.0001
-set delay_buffer   sg13g2_buf_4
+set delay_buffer   sg13g2_buf_2
 set half           [expr {$clock_balance_window / 2}]
 set balance_buffers 0
 set balance_moves   0
@@ -453,7 +465,7 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     if {$spread <= $clock_balance_window} break
 
     # Branches off the target, the farthest first
-    set reach [expr {$moving ? max($half, 0.15 - 0.03 * ($pass - 1)) : $half}]
+    set reach [expr {$moving ? max(0.09, 0.15 - 0.03 * ($pass - 1)) : $half}]
     set early [dict create]
     set late [dict create]
     dict for {name values} $below {
@@ -462,7 +474,10 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
         if {[tcl::mathfunc::min {*}$values] > $target - $half / 2 && $value > $target + $reach} { dict set late $name $value }
     }
     set early [highest $early]
-    set late [expr {$moving ? [highest $late] : {}}]
+    set late [highest $late]
+    if {!$moving} {
+        set late [dict filter $late script {name value} {expr {[llength [dict get $below $name]] <= $small_branch}}]
+    }
     set changes 0
 
     # Early branches

@@ -126,6 +126,11 @@ set clock_buffer_span   200
 # The tree stage balances every branch of clk into this window at slow, and
 # the ECO round leaves the branches inside it alone.
 set clock_balance_window 0.12
+# Placement parasitics of clock nets take Metal4's resistance and capacitance.
+# With the platform's clock wire values the routed arrivals of the first 2.0
+# tree differed from them by 0.06 ns (standard deviation, long nets read up to
+# 0.33 ns slow), with Metal4's by 0.04 ns.
+set clock_wire_layer    Metal4
 set clock_eco_buffers    20
 
 # ----------------------------------------------------------------------------

@@ -66,6 +66,7 @@ if {$spef_file ne ""} {
     read_spef $spef_file
     set parasitics "SPEF $spef_file"
 } else {
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
     set parasitics "none read, so every figure is an estimate from placement"
 }

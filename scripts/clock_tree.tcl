@@ -19,6 +19,7 @@ read_kit
 read_db $db_file
 read_timing 1
 if {$spef_file eq "placement"} {
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
 } else {
     read_spef $spef_file
