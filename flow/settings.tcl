@@ -88,10 +88,12 @@ set top_strap_pitch     75.60
 set place_density       0.60
 set routing_layers      Metal2-Metal5
 set layer_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-set hold_margin         0.05
-# The flow's timing now reads as sign-off does, so the margins are the
-# guard band of the 150 MHz grade's +0.10 ns setup goal against routing.
-set setup_margin        0.10
+# The flow's timing reads as sign-off does since release 2.0, so these
+# margins are the whole guard band against routing and the ECO round's
+# reroute: run B of release 2.0 left 2 setup endpoints at -0.098 ns and one
+# hold endpoint at -0.025 ns with 0.10, 0.15 and 0.05 ns.
+set hold_margin         0.08
+set setup_margin        0.20
 
 # ----------------------------------------------------------------------------
 # Reset trees
@@ -143,6 +145,6 @@ set antenna_margin      30
 set antenna_diode       sg13g2_antennanp
 set antenna_rounds      3
 set rcx_rules           $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set eco_setup_margin    0.15
+set eco_setup_margin    0.25
 set eco_slew_margin     10
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
