@@ -18,7 +18,7 @@ RTL_FILES  = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 
 FLOW_COMMON := flow/lib.tcl flow/settings.tcl
 TIMING      := constraints/sld_func.sdc constraints/sld_common.sdc
-RESULTS     := ^(synth|floorplan|scan|stage|reset tree|spares|constraints|global placement|global route|after|detailed placement|placed|cts|post cts|routed|eco|extract|final|gds|handoff)
+RESULTS     := ^(synth|floorplan|scan|stage|reset tree|spares|constraints|global placement|global route|after|detailed placement|placed|cts|post cts|routed|eco|clos|extract|final|gds|handoff)
 
 # stamp NAME, inputs
 define stamp
@@ -35,7 +35,7 @@ define run
 	@grep -E "$(RESULTS)" $(1) || true
 endef
 
-.PHONY: synth floorplan scan pdn global_place reset_tree spares scan_stitch detail_place cts post_cts global_route detail_route eco final gds report check_floorplan flow_clean
+.PHONY: synth floorplan scan pdn global_place reset_tree spares scan_stitch detail_place cts post_cts global_route detail_route eco close final gds report check_floorplan flow_clean
 
 synth:        $(FLOW)/synth.v
 floorplan:    $(FLOW)/floorplan.odb
@@ -51,6 +51,7 @@ post_cts:     $(FLOW)/post_cts.odb
 global_route: $(FLOW)/global_route.odb
 detail_route: $(FLOW)/detail_route.odb
 eco:          $(FLOW)/eco.odb
+close:        $(FLOW)/close.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
 report:       $(FLOW)/reports/placed.png
@@ -178,8 +179,22 @@ $(FLOW)/extract_eco.hash: $(FLOW)/eco.odb FORCE
 $(FLOW)/eco_slow.spef: $(FLOW)/extract_eco.hash
 	$(call extract,eco)
 
-$(FLOW)/final.hash: $(FLOW)/eco.odb $(FLOW)/eco_slow.spef FORCE
-	$(call stamp,final,$< $(FLOW)/eco_slow.spef flow/finish.tcl $(FLOW_COMMON) $(TIMING))
+# A closing round repairs the few endpoints that the ECO round's own clock
+# moves and reroute leave, with only the cells on their paths changed.
+$(FLOW)/close.hash: $(FLOW)/eco.odb $(FLOW)/eco_slow.spef FORCE
+	$(call stamp,close,$< $(FLOW)/eco_slow.spef flow/close.tcl $(FLOW_COMMON) $(TIMING))
+
+$(FLOW)/close.odb: $(FLOW)/close.hash
+	$(call run,$(FLOW)/close.log,$(OPENROAD) flow/close.tcl)
+
+$(FLOW)/extract_close.hash: $(FLOW)/close.odb FORCE
+	$(call stamp,extract_close,$< flow/extract.tcl $(FLOW_COMMON))
+
+$(FLOW)/close_slow.spef: $(FLOW)/extract_close.hash
+	$(call extract,close)
+
+$(FLOW)/final.hash: $(FLOW)/close.odb $(FLOW)/close_slow.spef FORCE
+	$(call stamp,final,$< $(FLOW)/close_slow.spef flow/finish.tcl $(FLOW_COMMON) $(TIMING))
 
 $(FLOW)/final.odb: $(FLOW)/final.hash
 	$(call run,$(FLOW)/final.log,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/lib.tcl
 
-open_stage eco
+open_stage close
 set report_dir $flow_dir/reports
 set block [ord::get_db_block]
 
@@ -18,9 +18,9 @@ check_macros_and_supplies
 # ----------------------------------------------------------------------------
 # Sign-off extracts again. These files serve the flow's own report and the
 # hand-off views.
-file copy -force $flow_dir/eco.spef $flow_dir/final.spef
+file copy -force $flow_dir/close.spef $flow_dir/final.spef
 foreach corner {slow fast} {
-    file copy -force $flow_dir/eco_$corner.spef $flow_dir/final_$corner.spef
+    file copy -force $flow_dir/close_$corner.spef $flow_dir/final_$corner.spef
 }
 read_routed_timing final
 
