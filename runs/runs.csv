@@ -46,3 +46,6 @@ rel13_candidate,signoff,d0055cf,0.251,,0.034,,0,575462,37764,signoff run signoff
 rel13_second,signoff,d0055cf,0.251,,0.034,,0,575462,37764,second make signoff on the candidate's build (design of d0055cf); nothing rebuilt; SIGNOFF PASS sld 30 passed and sld_eco 32 passed incl. record; own checks 16 of 16; base GDS SHA-256 equal to 1.2's
 release_1_3,signoff,d0055cf,0.251,,0.034,,0,575462,37764,fresh clone with empty build; base rebuilt to 1.2's GDS SHA-256; SIGNOFF PASS sld 30 passed and sld_eco 32 passed incl. record frozen faults and goals; own checks 16 of 16; 107 min; change's hand-off views equal to the candidate's; release 1.3
 recursion_bench,mutants,f6a6f55,,,,,,,,signoff run --only design bench coverage mutants with the recursion bench as extra bench; mutants 29 of 30 with all benches (93.3% locked bench alone); control 20 of 20; lines 100% branches 99.6%
+grade150_base13,signoff timing,bbac3d5,-0.342,-17.76,0.034,,,,,1.3's base database timed at 6.666 ns by signoff --only timing; 154 endpoints miss (add-compare-select 130 argmin 15 fit divider 9)
+run_a_150,signoff,ca3fa33,0.348,,0.030,0,0,588294,37723,first 2.0 layout: new add-compare-select and argmin; 1.3 tree and ECO rules; flow Liberty of the kit; sld_150 setup +0.348 ns 27.05 mW; sld +0.952 ns 24.92 mW; electrical fails on one BIST input slew of code bank 0 (0.758 ns against 0.595 ns)
+run_b_150,signoff,2a0c94f,-0.098,-0.166,-0.025,0,0,585126,37723,tree balanced at its stage (100 balance buffers) and ECO round on the tree's own mean (11 clock buffers); flow times with sign-off's Liberty; margins 0.10 and 0.15 ns; 2 setup endpoints and one hold endpoint miss; sld_150 28.27 mW and sld 26.03 mW; register skew 0.337 ns at slow
