@@ -102,5 +102,10 @@ signoff run signoff/sld_peak.toml --only design,bench --out build/ci/peak -j 4 >
 signoff_verdict build/ci/peak.log
 record "peak workload bench" $?
 
+signoff run signoff/sld_peak.toml -D design_file=design_peak_150.json -D clk_period=6.666 \
+    --only design,bench --out build/ci/peak_150 -j 4 > build/ci/peak_150.log 2>&1
+signoff_verdict build/ci/peak_150.log
+record "peak workload bench at 6.666 ns" $?
+
 echo "${passed} passed, ${failed} failed"
 [ $failed -eq 0 ]
