@@ -117,6 +117,7 @@ second tree, after the ECO round             0.309 ns   0.129 ns   1.891 ns    2
 kept tree, tree stage                        0.163 ns   0.100 ns   1.825 ns
 kept tree, routed before ECO                 0.312 ns   0.150 ns   1.936 ns               74.6 ps
 kept tree, after the ECO round               0.277 ns   0.149 ns   1.875 ns    0          84.4 ps
+kept tree, ECO round with the early guard    0.300 ns   0.152 ns   1.879 ns    0          84.3 ps
 ============================================ ========== ========== =========== ========== ==========
 
 The first balanced tree is the tree stage on the platform's clock wire
@@ -148,12 +149,15 @@ clock buffer, against 215 in release 1.3. Its moves overshot: the earliest
 registers after the round (1.70 ns on the flow's late arrivals) are those
 below ``clkbuf_cross_911856`` and ``clkbuf_3_5_0_clk_regs``, which moved by
 0.16 ns for their latest register while their earliest lay only 0.08 to
-0.13 ns behind the mean. The round now rejects a move that takes a
-branch's earliest register more than half the window ahead of the mean
-(97da0ca). On the same routed
-database its plan then moves ``clkbuf_5_21_0_clk_regs`` and
-``clkbuf_5_22_0_clk_regs`` in place of ``clkbuf_3_5_0_clk_regs``, and still
-adds no buffer. The SRAM clocks stay within +0.004 to +0.052 ns of the
+0.13 ns behind the mean. A guard that rejected a move taking a branch's
+earliest register more than half the window ahead of the mean (97da0ca) was
+run on the same routed database. It moved ``clkbuf_5_21_0_clk_regs`` and
+``clkbuf_5_22_0_clk_regs`` in place of ``clkbuf_3_5_0_clk_regs``, onto the
+gate-tree leaf ``clknet_leaf_20_clk``, whose column gates 21 and 23 then came
+0.15 to 0.16 ns behind the mean, and the skew at slow rose to 0.300 ns. The
+guard was taken back (48b90b2). A candidate net that also drives clock
+gates should be refused as one with registers is, but that is not built or
+run. The SRAM clocks stay within +0.004 to +0.052 ns of the
 register mean, and no clock pin reads more than 84.4 ps at typical.
 
 Routed, before the round, the latest registers of the kept tree were the
@@ -180,8 +184,7 @@ routed setup slack (-2.56 ns before the ECO round) says nothing about the
 tree, and their ECO round resized about 1,600 cells. The clock arrivals are
 those of the same tree and routing.
 
-Not run: the ECO round with the earliest-register rule of 97da0ca to its
-routed end, the final step, the sign-off command's timing and clocks checks
+Not run: the final step, the sign-off command's timing and clocks checks
 (setup, hold and its own clock pin slew figure), and the workload power of
 the new tree (70 balance buffers and 33 moves at the tree stage, no ECO
 buffer, against 215 ECO buffers in release 1.3). The routed skew at slow of
