@@ -33,6 +33,33 @@ foreach inst [$block getInsts] {
 
 set close_setup_margin 0.15
 set close_hold_margin  0.05
+
+# Setup repair sizes but does not buffer, so a long wire from a small gate to
+# a single load stays on the path. Such a wire on a path under the margin gets
+# an 8x buffer halfway. Run C of release 2.0 left a NAND2 in the north driving
+# 317 fF into the edge bank's data register in the channel, 1.2 ns of its path.
+set long_wire_um 200
+set long_wires {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -slack_max $close_setup_margin] {
+    if {[string match */RESET_B [get_full_name [$path_end pin]]]} continue
+    foreach pin [[$path_end path] pins] {
+        if {[sta::is_clock $pin] || [sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        if {[llength $loads] != 1 || [get_property $net name] in $long_wires} continue
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x0 y0
+        lassign [[sta::sta_to_db_pin $loads] getAvgXY] found x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) < 1000 * $long_wire_um} continue
+        set name [get_property $net name]
+        lappend long_wires $name
+        insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
+            -buffer_name closebuf_[llength $long_wires] -net_name closenet_[llength $long_wires]
+        puts [format "close: %s buffered halfway, %.0f um from its driver to its load" $name \
+            [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]]
+    }
+}
+
 repair_timing -setup -skip_buffering -setup_margin $close_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $close_hold_margin -max_buffer_percent 2
 

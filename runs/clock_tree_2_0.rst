@@ -77,8 +77,8 @@ The tree stage (``flow/cts.tcl``, specification section 12.4):
   crossing fix lacked.
 
 The ECO round (``flow/eco.tcl``) takes the tree's own register mean at slow
-and the balance window of 0.12 ns as targets for late branches (now also
-whole clock gates), early gates and early leaves, keeps the slew repair at
+and the balance window of 0.12 ns as targets for late branches, early gates and
+early leaves, keeps the slew repair at
 0.15 ns and the macro moves, and prints its clock buffers and stops above
 20. The clock report holds the routed tree to 0.25 ns at slow, 0.20 ns at
 fast and 120 ps of clock pin slew at typical.
@@ -191,3 +191,14 @@ buffer, against 215 ECO buffers in release 1.3). The routed skew at slow of
 the kept tree after the ECO round, 0.277 ns, misses the 0.25 ns target.
 The mispredicted crossings of the east gap are open: the tree stage reads
 them on placement parasitics, which do not see the router's detour there.
+
+6. What release 2.0 takes
+=========================
+
+Release 2.0 takes the tree stage of 1ed6489 and the ECO round of c88764f.
+The later ECO step that moves a whole clock gate as a late branch
+(df55d3a) is not in 2.0: on 2.0's own layout (run C of the release record)
+the tree stage gave 0.192 ns at slow on placement parasitics, the ECO round
+added no clock buffer, and the routed block read 0.212 ns at slow and
+0.126 ns at fast, within the targets.
+
