@@ -379,7 +379,7 @@ handoff_check: handoff
 # the power over the corner's supply. Each window is taken at clk 7.27 ns and
 # at the 150 MHz grade's 6.666 ns, whose runs carry the suffix _150.
 PEAK         := build/peak
-PEAK_RUN     := signoff run signoff/sld_peak.toml -j 4
+PEAK_RUN     := signoff run signoff/sld_peak.toml -j 3
 PEAK_150     := -D design_file=design_peak_150.json -D clk_period=6.666
 PEAK_FIGURES := import json, re, sys; \
                 report = json.load(open(sys.argv[2])); figures = report["figures"]; power = figures["power_mw"]; \
