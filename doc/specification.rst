@@ -1629,3 +1629,26 @@ argmin             15 misses,        first stage reduces pairs (section 9.5)
 fit divider        9 misses,         none in the RTL; repaired by the flow at 6.666 ns
                    -0.170 ns
 ================== ================= ========================================================
+
+15.3 Repair margins
+-------------------
+
+The flow times the block as the sign-off command does (section 3.1), so its
+repair margins are the whole guard band of the grade's +0.10 ns setup goal
+against routing and the ECO round's reroute. The table below gives them.
+
+======================================== ============ ============
+Step                                     Setup margin Hold margin
+======================================== ============ ============
+placement, tree stage, global route      0.20 ns      0.08 ns
+ECO round                                0.25 ns      0.08 ns
+closing round                            0.15 ns      0.05 ns
+======================================== ============ ============
+
+The closing round follows the ECO round on the routed database and repairs
+only the endpoints that the round's clock moves and reroute leave under its
+margin. Setup repair in the routed rounds sizes cells and does not buffer,
+because a net that the router took around a macro carries a long wire in its
+parasitics and was once given a chain of small buffers. A single-load wire
+over 200 um on a data path under the margin gets one 8x buffer halfway
+instead. Only the touched nets are routed again.
