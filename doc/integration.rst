@@ -18,22 +18,40 @@ register ring on ``ring_clk``, which is asynchronous to ``clk``. The block is
 a flat IHP SG13G2 layout with six single-port SRAM macros. The depth ASIC
 carries two instances, one per camera, whose rings are chained (section 6).
 
+Release 2.0 serves two grades of ``clk`` with one layout: the specification's
+137.5 MHz (7.27 ns) and 150 MHz (6.666 ns), which a camera mode of
+300 Mpixel/s needs. The layout is built with ``clk`` at 6.666 ns in every
+stage of the flow and is signed off twice with the same limits, at
+137.5 MHz by ``signoff/sld.toml`` and at 150 MHz by ``signoff/sld_150.toml``
+(specification, section 15). Function, ports, throughput in cycles, port
+budgets in ns and every hand-off view except the constraints are the same in
+both grades. The clock period, the power and the peak current differ, and
+the sections below give both.
+
 Behaviour at the ports is defined by the specification and by the interface
-document. The measured figures come from the release run of release 1.2
-(runs record of release 1.2, section 8, commit 9bc6a04), a ``make signoff`` on a fresh
-clone of that commit with an empty build folder, and the peak figures of
-section 7.1 from ``make peak_power`` on the same database. They are given
-in tables, and each table names the run. Release 1.2 replaces release 1.1
-(bd113ca) and 1.0 (7986f0c) in place: its outline, pins, pin order, layers,
-supply pins and ring map are those of 1.0, its power on the workload is
-24.9 mW against 24.6 mW in 1.1, and it carries 575 spare cells for a change
-in the metal layers alone (section 8.1). Commit 287f6c7 was released as
-1.2 first, with the same outline, pins and function; 9bc6a04 buffers six
-register clock pins that read 147.7 ps of slew there and changes nothing
-else in the design. Only 9bc6a04 is release 1.2. Release 1.3 gives
-overflow labels confidence 15 by a change in Metal1 to Metal3 alone on
-1.2's database (section 10), and every figure of this document holds for it
-unless section 10 gives its own.
+document. The measured figures come from the candidate database of release
+2.0 (runs record of release 2.0) and from the runs on it that are listed
+below. Each table names the run that gave its figures.
+
+====================== ===============================================================
+Run                    Command on the candidate database
+====================== ===============================================================
+sign-off at 137.5 MHz  ``signoff run signoff/sld.toml``
+sign-off at 150 MHz    ``signoff run signoff/sld_150.toml``
+clock report           ``make clock_report`` (``scripts/clock_report.sh``)
+scan shift             ``make scan_shift`` (``scripts/scan_shift.sh``)
+floorplan check        ``make check_floorplan`` (``scripts/check_floorplan.tcl``)
+hand-off build         ``make handoff``
+peak run               ``make peak_power``, at 7.27 ns and at 6.666 ns
+====================== ===============================================================
+
+Release 2.0 replaces release 1.3 (d0055cf) in the chip's floorplan. Its
+outline, pins, pin order, pin layers, supply pins and ring map are those of
+releases 1.0 to 1.3, and every mask layer is new. Its labels are those of
+1.3 (section 10). The add-compare-select and the argmin are restructured for
+the faster clock, with no change at the ports (specification, sections 9.3
+and 9.5). Releases 1.0 (7986f0c), 1.1 (bd113ca), 1.2 (9bc6a04) and 1.3 were
+built for 137.5 MHz alone, and their figures stand in their runs records.
 
 1.1 Outline and pins
 --------------------
@@ -41,19 +59,20 @@ unless section 10 gives its own.
 The die is a rectangle with the long side north (specification, section
 12.1). Signal pins lie on the north and west edges only. The supply pins are
 the TopMetal1 straps of the block's grid (section 2). The outline and pin
-figures of the release run (commit 9bc6a04), equal to release 1.0's, are
-listed below.
+figures of the candidate database are listed below. They equal release
+1.0's, and the hand-off build's pin order file equals release 1.0's line by
+line.
 
-================================ ============================== ============
+================================ ============================== =======================
 Quantity                         Value                          Source
-================================ ============================== ============
-die                              1,500.00 x 937.44 um           release run
-core                             1,479.84 x 914.76 um           release run
-north edge pins                  65, on Metal4                  release run
-west edge pins                   147, on Metal3                 release run
-north pin shape                  0.20 um wide, 1.00 um deep     release run
-west pin shape                   1.00 um deep, 0.20 um wide     release run
-================================ ============================== ============
+================================ ============================== =======================
+die                              1,500.00 x 937.44 um           floorplan check
+core                             1,479.84 x 914.76 um           sign-off at 137.5 MHz
+north edge pins                  65, on Metal4                  floorplan check
+west edge pins                   147, on Metal3                 floorplan check
+north pin shape                  0.20 um wide, 1.00 um deep     hand-off build
+west pin shape                   1.00 um deep, 0.20 um wide     hand-off build
+================================ ============================== =======================
 
 The pins are placed in groups, each spread evenly over a span of its edge
 (``flow/sld.pins``). North spans are fractions of the edge from the west end,
@@ -147,38 +166,47 @@ block's share runs from its TopMetal1 pins to the cells, and the chip's share
 from the pads to those pins. The block's figure is computed with ideal
 supplies over the whole length of every TopMetal1 strap, so the drop along a
 strap between two TopMetal2 crossings is taken from what the block's share
-leaves. The grid, the shares and the figures of the release run (commit
-9bc6a04) are listed below. The currents are estimates,
-because the power is computed at the typical corner from the activity of a
-simulation without cell delays (section 7).
+leaves. The grid and the shares are listed below, with the straps as the
+hand-off build's pin order file gives them.
 
-=============================================== ================================ ================================
-Quantity                                        Value                            Source
-=============================================== ================================ ================================
-TopMetal1 strap width                           4.00 um                          ``flow/settings.tcl``
-strap pitch, each net                           75.60 um                         ``flow/settings.tcl``
-VSS straps                                      20, first centre at x = 28.98 um release run
-VDD straps                                      19, first centre at x = 66.78 um release run
-strap length, VDD                               915.2 um                         release run
-static drop limit                               3% per rail                      specification, 12.3
-block share, pins to cells                      1% (12 mV) per rail              specification, 12.3
-chip share, pads to pins                        2% (24 mV) per rail              specification, 12.3
-block drop, VDD                                 0.0854% (1.03 mV)                release run
-block drop, VSS                                 0.0745% (0.894 mV)               release run
-block share left, VDD                           11.0 mV                          12 mV - 1.03 mV
-current per rail, workload at typ               20.7 mA (estimate)               release run, 24.86 mW / 1.20 V
-current per rail, forward pass at fast          58.8 mA (estimate)               section 7.1, 77.6 mW / 1.32 V
-current per rail, two instances, forward pass   117.6 mA (estimate)              twice the row above
-mean current per VDD strap                      1.09 mA (estimate)               20.7 mA / 19
-TopMetal1 strap resistance                      5.25 mohm/um                     kit, 0.021 ohm/sq
-drop along a VDD strap fed at its two ends only 0.65 mV (estimate)               I R L / 8
-=============================================== ================================ ================================
+=============================== ================================ ====================
+Quantity                        Value                            Source
+=============================== ================================ ====================
+TopMetal1 strap width           4.00 um                          ``flow/settings.tcl``
+strap pitch, each net           75.60 um                         ``flow/settings.tcl``
+VSS straps                      20, first centre at x = 28.98 um hand-off build
+VDD straps                      19, first centre at x = 66.78 um hand-off build
+strap length, VDD               915.2 um                         hand-off build
+TopMetal1 strap resistance      5.25 mohm/um                     kit, 0.021 ohm/sq
+static drop limit               3% per rail                      specification, 12.3
+block share, pins to cells      1% (12 mV) per rail              specification, 12.3
+chip share, pads to pins        2% (24 mV) per rail              specification, 12.3
+=============================== ================================ ====================
 
-The chip's grid and pads are sized on the peak current of section 7.1, not
-on the workload's. The last row shows that a chip grid which crosses each strap at least near
-both of its ends keeps the drop along the straps well within what the block's
-share leaves. The estimate spreads the mean current of a strap evenly along
-it, and a strap over the clock roots or the SRAM band can carry more.
+The drop and the currents at each clock are listed below. The drop is that
+of the sign-off run at the same clock, on the workload at typical. The
+currents are estimates, because the power is computed from the activity of
+a simulation without cell delays (section 7).
+
+=============================================== =================== =================== ==============================
+Quantity                                        137.5 MHz           150 MHz             Source
+=============================================== =================== =================== ==============================
+block drop, VDD                                 0.0544% (0.653 mV)  0.0594% (0.713 mV)  sign-off run at that clock
+block drop, VSS                                 0.0700% (0.840 mV)  0.0763% (0.916 mV)  sign-off run at that clock
+block share left, worst rail                    11.2 mV             11.1 mV             12 mV less the VSS drop
+current per rail, workload at typ               21.5 mA (estimate)  23.4 mA (estimate)  power over 1.20 V, section 7
+current per rail, forward pass at fast          60.9 mA (estimate)  66.3 mA (estimate)  power over 1.32 V, section 7.1
+current per rail, two instances, forward pass   121.8 mA (estimate) 132.6 mA (estimate) twice the row above
+mean current per VDD strap, workload            1.13 mA (estimate)  1.23 mA (estimate)  workload current over 19
+drop along a VDD strap fed at its two ends only 0.68 mV (estimate)  0.74 mV (estimate)  I R L / 8
+=============================================== =================== =================== ==============================
+
+The chip's grid and pads are sized on the peak current of section 7.1 at
+150 MHz, not on the workload's. The last row shows that a chip grid which
+crosses each strap at least near both of its ends keeps the drop along the
+straps well within what the block's share leaves. The estimate spreads the
+mean current of a strap evenly along it, and a strap over the clock roots or
+the SRAM band can carry more.
 
 3. Clocks and port timing
 =========================
@@ -189,15 +217,39 @@ it, and a strap over the clock roots or the SRAM band can carry more.
 The two clocks are asynchronous to each other. Inside the block every path
 between them ends in a synchronizer or in a register held by the ring
 handshake (specification, sections 8.5 and 8.6). Their periods in each
-sign-off mode are listed below. Setup uncertainty is 0.22 ns, hold
-uncertainty 50 ps, and on-chip variation 5% early and late on cells and nets.
+sign-off mode and grade are listed below. Setup uncertainty is 0.22 ns, hold
+uncertainty 50 ps, and on-chip variation 5% early and late on cells and
+nets, in both grades.
 
-============ ============== ============ ============ =====================================
-Clock        Port           ``func``     ``shift``    Domain
-============ ============== ============ ============ =====================================
-``clk``      ``clk``        7.27 ns      40 ns        datapath, memories, labels, test port
-``ring_clk`` ``ring_clk``   50 ns        40 ns        control ring
-============ ============== ============ ============ =====================================
+============ ============== ================ ============== ============ =====================================
+Clock        Port           ``func``,        ``func``,      ``shift``    Domain
+                            137.5 MHz        150 MHz
+============ ============== ================ ============== ============ =====================================
+``clk``      ``clk``        7.27 ns          6.666 ns       40 ns        datapath, memories, labels, test port
+``ring_clk`` ``ring_clk``   50 ns            50 ns          40 ns        control ring
+============ ============== ================ ============== ============ =====================================
+
+The ``func`` mode file reads the ``clk`` period from the environment
+variable ``SLD_CLK_PERIOD`` and uses 7.27 ns when it is not set. The
+constraint files and the sign-off configuration of each grade are listed
+below (section 8). The ``shift`` mode files serve both grades.
+
+=============================== =========================================== ===========================================
+Use                             137.5 MHz                                   150 MHz
+=============================== =========================================== ===========================================
+sign-off configuration          ``signoff/sld.toml``                        ``signoff/sld_150.toml``
+``func`` mode file              ``sld_func.sdc``, ``SLD_CLK_PERIOD`` unset  ``sld_func.sdc``, ``SLD_CLK_PERIOD=6.666``
+stand-alone ``func``, slow      ``sld_func_slow.sdc``                       ``sld_func_150_slow.sdc``
+stand-alone ``func``, fast      ``sld_func_fast.sdc``                       ``sld_func_150_fast.sdc``
+``shift`` mode                  ``sld_shift.sdc``, ``sld_shift_slow.sdc``,  the same files
+                                ``sld_shift_fast.sdc``
+=============================== =========================================== ===========================================
+
+The stand-alone files of the two grades count their port delays from the
+same reference registers. Compared line by line in the hand-off build, they
+differ only in the ``clk`` period and in the three bounds that the mode file
+sets to one ``clk`` period: the paths from ``clk`` to ``ring_clk``, from
+``ring_clk`` to ``clk``, and from ``rst_n``.
 
 The corners of sign-off and of the hand-off views are listed below
 (``flow/settings.tcl``).
@@ -224,28 +276,35 @@ the latest is the insertion delay that the specification holds to 2.00 ns
 (specification, section 12.4). Each of its arrivals is the mean of the early
 and late derated arrivals at one pin. Both figures count from the clock port
 with the ``sg13g2_buf_4`` driver of the constraints. The last column is the
-sign-off's worst distance of a port register from the mean. The figures of
-the release run (commit 9bc6a04) are listed below in ns.
+sign-off's worst distance of a port register from the mean. Both grades
+have the same trees, and the sign-off at 150 MHz read the same arrivals and
+port register distances. The figures of the sign-off at 137.5 MHz and of
+the clock report are listed below in ns.
 
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 Clock        Corner   Sign-off  Earliest Latest   Register Register SRAM clock from  Port
                       mean                        mean     skew     register mean    registers
                                                                                      from mean
 ============ ======== ========= ======== ======== ======== ======== ================ =========
-``clk``      slow     1.806     1.671    1.917    1.805    0.246    -0.069 to -0.011 0.099
-``clk``      typical  1.159                                                          0.071
-``clk``      fast     0.801     0.736    0.901    0.800    0.166    -0.050 to +0.009 0.048
-``ring_clk`` slow     0.865     0.844    0.887    0.864    0.043                     0.022
-``ring_clk`` typical  0.544                                                          0.017
-``ring_clk`` fast     0.366     0.355    0.378    0.365    0.023                     0.013
+``clk``      slow     1.723     1.627    1.840    1.723    0.212    +0.011 to +0.058 0.112
+``clk``      typical  1.109                                                          0.074
+``clk``      fast     0.767     0.712    0.839    0.767    0.126    -0.004 to +0.033 0.045
+``ring_clk`` slow     0.857     0.828    0.881    0.857    0.053                     0.029
+``ring_clk`` typical  0.541                                                          0.020
+``ring_clk`` fast     0.365     0.350    0.380    0.365    0.030                     0.015
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 
-Release 1.1 had a sign-off mean of 1.743 ns at slow and 0.774 ns at fast
-for ``clk``, and release 1.0 1.784 ns and 0.799 ns, so the port budgets
-that count from the mean moved by 0.063 ns or less. The ECO round of 1.2
-delays the early clock gates' trees and moves the late branches
-(specification, section 12.4), which raised the mean by 0.063 ns at slow.
-The Liberty views of 1.2 carry the new arrivals.
+The clock report passed against the specification's targets
+(specification, section 12.4). Its highest clock pin slew at typical was 73.4 ps, at the clock pin
+of the east pointer macro, and the sign-off's slew check over the registers
+read 50.1 ps. The tree stage of the candidate's flow balanced the registers
+within 0.192 ns at slow on placement parasitics, and the ECO round added no
+clock buffer.
+
+Releases 1.2 and 1.3 had a sign-off mean of 1.806 ns at slow and 0.801 ns
+at fast for ``clk`` (runs record of release 1.2). The 2.0 tree arrives
+0.083 ns and 0.034 ns earlier, and the port budgets, which count from the
+mean, move by as much. The Liberty views of 2.0 carry the new arrivals.
 
 The ``shift`` mode gives the same arrivals. The clock report covers only slow
 and fast. The Liberty views carry the clock trees as minimum and maximum
@@ -269,8 +328,10 @@ setup budget and the hold margin by the same amount. The budgets
 hold with a ``sg13g2_buf_4`` driving each input and 20 fF on each output
 (interface, section 1).
 
-The budgets of the ``func`` mode (``constraints/sld_func.sdc``) are listed
-below in ns, as maximum and minimum.
+The budgets of the ``func`` mode (``constraints/sld_func.sdc``) are the same
+in ns in both grades, so at 150 MHz the chip keeps the same time outside the
+pin in a shorter period. They are listed below in ns, as maximum and
+minimum.
 
 ================================================================================================ ============ ========== ==========
 Ports                                                                                            Clock        Input      Output
@@ -291,9 +352,36 @@ the first and last register of each chain is a functional register. In
 ``shift`` all ports have 16 ns in and out against a 40 ns period
 (``constraints/sld_shift.sdc``). ``test_mode`` and ``scan_en`` are static in
 each mode. ``rst_n`` and ``ring_rst_n`` have no budget. Inside the block each
-is bounded to one period of its clock, and the Liberty views carry setup arcs
-from each reset against both clocks. The chip times both as asynchronous
-resets (section 4).
+is bounded to one period of its clock (6.666 ns for ``rst_n`` at 150 MHz),
+and the Liberty views carry setup arcs from each reset against both clocks.
+The chip times both as asynchronous resets (section 4).
+
+3.4 Sign-off timing
+-------------------
+
+Both sign-off runs time the same database with the sign-off command's own
+extraction at the slow, typical and fast corners. Their figures in the
+``func`` mode are listed below. Both ended in SIGNOFF PASS with 29 checks
+passed, the goals of each configuration among them.
+
+==================================== ======================= =======================
+Figure                               137.5 MHz               150 MHz
+==================================== ======================= =======================
+setup slack at slow                  +0.886 ns               +0.282 ns
+hold slack at fast                   +0.051 ns               +0.051 ns
+hold slack at slow                   +0.144 ns               +0.144 ns
+output setup slack at slow           +2.447 ns               +1.843 ns
+port skew of ``clk`` at slow         0.112 ns                0.112 ns
+clock pin slew at typical, registers 50.1 ps                 50.1 ps
+timing exceptions                    11, on 1,352 endpoints  11, on 1,352 endpoints
+==================================== ======================= =======================
+
+The worst setup path is the same in both runs, from the edge bank read data
+register ``edge_bank_0_data[4]_reg`` to the code unit's queue. Hold does not
+depend on the period, so both runs read the same hold slack. The worst hold
+path at fast ends at the BIST enable of the west pointer macro, whose check
+comes from the kit's fast SRAM view at -55 C, so +0.051 ns is an estimate
+for the fast corner's -40 C (section 9).
 
 4. Resets
 =========
@@ -313,7 +401,7 @@ clears and how long it must be held are listed below.
      - Clears
      - After the release
    * - ``rst_n``
-     - 29.1 ns, four ``clk`` periods
+     - 29.1 ns in both grades, four ``clk`` periods at 137.5 MHz
      - Every ``clk`` register: pixel input, edge and code units, bank states,
        back end, label output, settings copies (to the reset values of the
        specification, section 8.3), sticky flags, acknowledge, test port.
@@ -341,9 +429,16 @@ flag after it (section 6).
 
 Inside the block each synchronizer drives its domain through a buffer tree
 of four levels, built after global placement (specification, section 12.5).
-In the release run (commit 9bc6a04) the core reset kept +4.357 ns of
-recovery at slow and +0.604 ns of removal at fast, and the ring reset
-+48.12 ns and +0.498 ns.
+The worst recovery slack at slow and removal slack at fast of each tree in
+the two sign-off runs are listed below.
+
+=========== ================== ================== ================== ==================
+Reset       Recovery, slow,    Removal, fast,     Recovery, slow,    Removal, fast,
+            137.5 MHz          137.5 MHz          150 MHz            150 MHz
+=========== ================== ================== ================== ==================
+core        +4.669 ns          +0.506 ns          +4.065 ns          +0.506 ns
+ring        +48.11 ns          +0.511 ns          +48.11 ns          +0.511 ns
+=========== ================== ================== ================== ==================
 
 5. Modes and test
 =================
@@ -369,25 +464,28 @@ Every flip-flop is on one of ten chains stitched by placement. Chains 0 to 7
 hold ``clk`` registers and chains 8 and 9 hold ``ring_clk`` registers, so no
 chain crosses a domain and no lockup latch is needed. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]`` and moves one position per rising edge of
-its clock (interface, section 6). The chain lengths of the release run
-(commit 9bc6a04) are listed below. The ``clk`` chains hold the 50 spare
-flip-flops of section 8.1 as well, so each is six or seven flip-flops
-longer than in 1.0 and 1.1 (364).
+its clock (interface, section 6). The chain lengths of the candidate
+database are listed below, as the scan shift run traced them through the
+final netlist. That run shifted every chain without a mismatch or an unknown
+value and ended in SCAN SHIFT PASS, and the floorplan check found one clock
+domain on each chain. The ``clk`` chains hold the 50 spare flip-flops of
+section 8.1 as well. They are 13 or 14 flip-flops longer than in releases
+1.2 and 1.3 (370 or 371).
 
 ======= ============== ==========
 Chain   Clock          Flip-flops
 ======= ============== ==========
-0       ``clk``        370
-1       ``clk``        370
-2       ``clk``        370
-3       ``clk``        371
-4       ``clk``        370
-5       ``clk``        370
-6       ``clk``        370
-7       ``clk``        371
+0       ``clk``        383
+1       ``clk``        383
+2       ``clk``        383
+3       ``clk``        384
+4       ``clk``        383
+5       ``clk``        383
+6       ``clk``        383
+7       ``clk``        384
 8       ``ring_clk``   335
 9       ``ring_clk``   336
-total                  3,633
+total                  3,737
 ======= ============== ==========
 
 The specification allows at most 600 flip-flops per chain.
@@ -531,58 +629,81 @@ delivered Liberty views and the ``ring_clk`` arrival at each instance.
 ========
 
 Power is measured on the sustained workload of the testbench in the ``func``
-mode. Every figure is an estimate, because it is computed at the typical
-corner (1.20 V, 25 C) alone and the activity comes from a simulation without
-cell delays, which leaves out glitch power. The figures of the release runs
-of 1.2 (commit 9bc6a04), 1.1 (commit bd113ca) and 1.0 (commit c99b18f) are
-listed below. The total is split once by kind and once by group; the 1.2
-split is that of ``scripts/power_split.tcl`` on the sign-off record run of
-the same design.
+mode, with the workload simulated at the ``clk`` period of each grade. Every
+figure is an estimate, because it is computed at the typical corner
+(1.20 V, 25 C) alone and the activity comes from a simulation without cell
+delays, which leaves out glitch power. The figures of the two sign-off runs
+are listed below, split once by kind and once by group, with the goal of
+each configuration (specification, section 15.1).
 
-=========================== ========= ========= ========= ===================================
-Quantity                    1.2       1.1       1.0       Split
-=========================== ========= ========= ========= ===================================
-total                       24.9 mW   24.6 mW   43.6 mW
-internal                    19.1 mW   19.1 mW   34.4 mW   by kind
-switching                   5.7 mW    5.5 mW    9.2 mW    by kind
-leakage                     0.009 mW  0.009 mW  0.009 mW  by kind
-clock network               11.7 mW   11.5 mW   24.4 mW   by group
-sequential                  10.4 mW   10.3 mW   16.2 mW   by group
-combinational               1.3 mW    1.3 mW    1.4 mW    by group
-SRAM macros                 1.5 mW    1.5 mW    1.5 mW    by group
-workload length             252.8 us  252.8 us  252.8 us  ``clk`` at 7.27 ns
-=========================== ========= ========= ========= ===================================
+=========================== ================ ================ ==========
+Quantity                    137.5 MHz        150 MHz          Split
+=========================== ================ ================ ==========
+total                       25.83 mW         28.05 mW
+goal                        at most 26.1 mW  at most 28.5 mW
+internal                    19.82 mW         21.52 mW         by kind
+switching                   6.00 mW          6.52 mW          by kind
+leakage                     0.009 mW         0.009 mW         by kind
+clock network               12.44 mW         13.53 mW         by group
+sequential                  10.45 mW         11.34 mW         by group
+combinational               1.45 mW          1.57 mW          by group
+SRAM macros                 1.49 mW          1.61 mW          by group
+workload length             252.8 us         233.2 us
+workload energy             6,530 nJ         6,542 nJ
+=========================== ================ ================ ==========
 
-Release 1.2 draws 0.25 mW more than 1.1 on the workload, within the 25.1 mW
-that its plan allowed. The clock network takes 0.2 mW of it, and its
-buffers now include the 87 4x buffers that the ECO round puts in front of
-early clock gates (specification, section 12.4). How the difference splits
-between those buffers and the placement changes of the reset trees and
-spare cells was not measured. The spare flip-flops take no clock edge in
-``func``.
+The workload takes about the same energy at both clocks, so its power grows
+with the clock. Release 1.3 drew 24.86 mW at 137.5 MHz, 11.70 mW of it in
+the clock network (runs record of release 1.3). Release 2.0 draws 0.97 mW
+more at the same clock, and 0.74 mW of that is in the clock network. How the
+rest splits between the restructured add-compare-select and argmin and the
+new placement was not measured.
 
-Release 1.1 clocks the back end's registers only in the cycles in which
-they can change (specification, section 10.4). The workload's rows hold few
-stripes, so the matcher's registers are clocked in 7.3% of the cycles. A
-workload with 128 stripes in every row keeps the column array clocked in
-136 of the 1,024 cycles of each row and draws 29.2 mW on average, and
-63.0 mW during a forward pass (section 7.1). The power by unit is given in
-the runs record of the power recovery, section 6.
+The power at 137.5 MHz is split by unit below, by ``scripts/power_split.tcl``
+on the sign-off run at 137.5 MHz. Clock cells count to the unit of the
+registers below them, and other cells to the unit of most of the registers
+that they feed.
+
+===================================== ========= ==================
+Unit                                  Total     Of it, clock cells
+===================================== ========= ==================
+edge unit                             8.69 mW   3.21 mW
+code unit                             2.39 mW   0.87 mW
+memory and banks, macros included     4.45 mW   1.34 mW
+column array                          2.50 mW   1.55 mW
+broadcast, argmin and traceback       0.28 mW   0.10 mW
+back-end control and label output     1.72 mW   0.81 mW
+ring and settings                     0.77 mW   0.37 mW
+test port                             1.33 mW   0.58 mW
+reset synchronizers                   0.04 mW   0.01 mW
+clock root and trunk                  3.66 mW   3.66 mW
+total                                 25.83 mW  12.49 mW
+===================================== ========= ==================
+
+The split's clock cells sum to 12.49 mW, against 12.44 mW for the
+sign-off's clock network group.
+
+Since release 1.1 the back end's registers are clocked only in the cycles in
+which they can change (specification, section 10.4). The workload's rows
+hold few stripes, so the column gates pass 7.3% of the ``clk`` edges (power
+split at 137.5 MHz). Rows of 128 stripes back to back draw 30.3 mW on
+average at 137.5 MHz, and 65.3 mW during a forward pass (section 7.1).
 
 The current per rail that follows from the total is given in section 2.
 
 7.1 Peak current
 ----------------
 
-Releases 1.1 and 1.2 clock the matcher, traceback and back-end registers only while
-they work on a row (specification, section 10.4), so the current of the
-block follows the matcher within each row. The busiest input that the
-specification allows is a row of 256 edges that form 128 stripes, in
-every row time, with frames back to back and ``label_ready`` held at 1.
-Each such row is decoded in a forward pass of 128 steps, one per cycle,
-which lasts 0.93 us and comes once per row time of 7.44 us. Decoupling
-cannot bridge a pulse of that length, so the chip's grid and pads must carry
-the current of a forward pass as a steady current.
+Since release 1.1 the matcher, traceback and back-end registers are clocked
+only while they work on a row (specification, section 10.4), so the current
+of the block follows the matcher within each row. The busiest input that the
+specification allows is a row of 256 edges that form 128 stripes, in every
+row time, with frames back to back and ``label_ready`` held at 1. Each such
+row is decoded in a forward pass of 128 steps, one per cycle, which lasts
+0.93 us at 137.5 MHz and 0.85 us at 150 MHz and comes once per row time of
+7.44 us and 6.83 us. Decoupling cannot bridge a pulse of that length, so the
+chip's grid and pads must carry the current of a forward pass as a steady
+current.
 
 The peak workload testbench (``tests/sld_peak_tb.sv``) streams such rows
 from the De Bruijn series, as the workload's rows of 128 stripes are built,
@@ -595,77 +716,82 @@ the cost registers take the first step of a row of n stripes 2n + 4 edges
 before the edge that loads the row's end-of-row label into the label
 register, and the last step n + 5 edges before it. The window runs from
 half a period before the first step to half a period after the last, so it
-holds exactly n edges. The rule was confirmed on the RTL against the edges
-at which the column registers load.
+holds exactly n edges. The rule was confirmed on the RTL of release 1.2
+against the edges at which the column registers load. On 2.0's RTL the
+bench checks the label burst against it, and the column registers were not
+compared again.
 
-The power and drop of each window were taken at the typical corner and at
-the fast corner (``make peak_power``, configuration ``signoff/sld_peak.toml``)
-on the final database of release 1.2 (the candidate 7d5e3d0, whose
-hand-off views are bit for bit those of the release run of 9bc6a04).
-The fast corner gives the highest power that the kit's views allow. The SRAM
-macros have views at 1.08, 1.20 and 1.32 V only, and the cell libraries at
-1.35, 1.50 and 1.65 V lie outside the block's supply. The forward pass drew
-63.0 mW at typical and 77.6 mW at fast. On the database of release 1.1 it
-drew 52.2 mW at slow, 63.7 mW at typical and 78.6 mW at fast, and leakage
-stayed below 0.05 mW at every corner, so the power follows the supply; the
-slow corner was not run on 1.2.
+The power and drop of each window were taken at the typical and the fast
+corner at both clocks on the candidate database of release 2.0 (the peak
+run, configuration ``signoff/sld_peak.toml``, with the design file
+``design_peak_150.json`` and ``clk_period`` 6.666 at 150 MHz). The bench of
+each clock runs at that clock. The fast corner gives the highest power that
+the kit's views allow. The SRAM macros have views at 1.08, 1.20 and 1.32 V
+only, and the cell libraries at 1.35, 1.50 and 1.65 V lie outside the
+block's supply. The slow corner was not run. On the database of release 1.1
+the forward pass drew less at slow than at typical, and leakage stayed below
+0.05 mW at every corner, so the power follows the supply.
 
 The power of one instance in each window, and the current per rail that
 follows from it, are listed below. The current is the power over the
 corner's supply. All figures are estimates (see below).
 
-======================================= ======== ======== ======== ======== =====================
-Window                                  Power,   Current, Power,   Current, Length
-                                        typ      typ      fast     fast
-======================================= ======== ======== ======== ======== =====================
-sign-off workload, whole run            24.9 mW  20.7 mA  not run  not run  252.8 us
-steady 128-stripe rows                  29.2 mW  24.3 mA  35.9 mW  27.2 mA  8 rows, 59.6 us
-forward pass of a 128-stripe row        63.0 mW  52.5 mA  77.6 mW  58.8 mA  128 steps, 0.93 us
-======================================= ======== ======== ======== ======== =====================
+========================================= ========= ======== ======== ======== ======== ====================
+Window                                    Clock     Power,   Current, Power,   Current, Length
+                                                    typ      typ      fast     fast
+========================================= ========= ======== ======== ======== ======== ====================
+sign-off workload, whole run              137.5 MHz 25.83 mW 21.5 mA  not run  not run  252.8 us
+sign-off workload, whole run              150 MHz   28.05 mW 23.4 mA  not run  not run  233.2 us
+steady 128-stripe rows                    137.5 MHz 30.29 mW 25.2 mA  37.13 mW 28.1 mA  8 rows, 59.6 us
+steady 128-stripe rows                    150 MHz   32.95 mW 27.5 mA  40.39 mW 30.6 mA  8 rows, 54.6 us
+forward pass of a 128-stripe row          137.5 MHz 65.26 mW 54.4 mA  80.36 mW 60.9 mA  128 steps, 0.93 us
+forward pass of a 128-stripe row          150 MHz   71.06 mW 59.2 mA  87.50 mW 66.3 mA  128 steps, 0.85 us
+========================================= ========= ======== ======== ======== ======== ====================
 
 The chip's grid and pads are sized on the forward pass at the fast corner,
 with both instances in a forward pass at once, because nothing keeps the
-rows of the two cameras apart. That is 155.2 mW and 117.6 mA per rail for
-the two instances. (The sign-off workload was run at the fast corner on the
-1.1 database only, where it drew 30.2 mW.) The sign-off workload clocks the matcher in 7.3% of its
-cycles, and even steady rows of 128 stripes average to less than
-half of the forward pass, so neither is a measure of this current. Outside
-the forward pass a steady row draws about 24 mW at typical, from the energy
-of the row (216 nJ) less that of its forward pass (59 nJ).
+rows of the two cameras apart. For the two instances that is 175.0 mW and
+132.6 mA per rail at 150 MHz, and 160.7 mW and 121.8 mA per rail at
+137.5 MHz. The sign-off workload clocks the matcher in 7.3% of its cycles,
+and even steady rows of 128 stripes average to less than half of the
+forward pass, so neither is a measure of this current. Outside the forward
+pass a steady row draws about 25 mW at typical at 137.5 MHz, from the energy
+of the row (226 nJ) less that of its forward pass (61 nJ), and about 28 mW
+at 150 MHz.
 
-The macros drew 16.8 mW of the forward pass at typical, because both pointer
-macros are written and a code bank is read at every step, while the front
-end writes the next row. The kit's macro views give one energy for each
-access (48.4 pJ for a write of a pointer macro at typical). With the
-workload's P0 of 16 every row of this kind saturates, and a forward pass of
-the testbench's second run drew 61.2 mW at typical.
+The macros drew 16.8 mW of the forward pass at typical at 137.5 MHz and
+18.3 mW at 150 MHz, because both pointer macros are written and a code bank
+is read at every step, while the front end writes the next row. The kit's
+macro views give one energy for each access (48.4 pJ for a write of a
+pointer macro at typical).
 
 The static drop inside the block at the power of the forward pass is listed
 below. It is computed with ideal supplies over the whole length of every
 TopMetal1 pin (section 2), against the block's share of 12 mV per rail
 (specification, section 12.3).
 
-=========================================== ===================== ===================== ========================
-Quantity                                    Typical, 1.20 V       Fast, 1.32 V          Source
-=========================================== ===================== ===================== ========================
-block drop, VDD                             0.1118% (1.34 mV)     0.1170% (1.54 mV)     drop check, forward pass
-block drop, VSS                             0.0753% (0.904 mV)    0.0772% (1.02 mV)     drop check, forward pass
-mean current per VDD strap                  2.76 mA (estimate)    3.09 mA (estimate)    current per rail / 19
-drop along a VDD strap fed at its two ends  1.66 mV (estimate)    1.86 mV (estimate)    I R L / 8, as in section 2
-=========================================== ===================== ===================== ========================
+=========================================== ================== ================== ================== ==================
+Quantity                                    137.5 MHz, typ     137.5 MHz, fast    150 MHz, typ       150 MHz, fast
+=========================================== ================== ================== ================== ==================
+block drop, VDD                             0.0676% (0.811 mV) 0.0682% (0.900 mV) 0.0738% (0.885 mV) 0.0743% (0.981 mV)
+block drop, VSS                             0.0713% (0.856 mV) 0.0713% (0.941 mV) 0.0778% (0.933 mV) 0.0778% (1.027 mV)
+mean current per VDD strap (estimate)       2.86 mA            3.20 mA            3.12 mA            3.49 mA
+drop along a strap fed at both ends (est.)  1.72 mV            1.92 mV            1.87 mV            2.10 mV
+=========================================== ================== ================== ================== ==================
 
-In the forward pass the worst point of VDD is the root buffer of a column's
-clock tree in the north-west of the column array (320, 779 um), and in
-steady rows a back-end control clock buffer or an input buffer at the west
-edge. The worst drop stays within 1.6 mV of the 12 mV share in every
-window, so a chip grid that crosses each strap near both of its ends keeps
-the block within its share at the peak as well.
+The strap figures follow section 2, the current per rail over 19 straps and
+I R L / 8. In the forward pass the worst point of VDD is a delay buffer of
+the ``clk`` tree (``delaybuf_14_clk`` at 1161, 598 um). The worst point of
+VSS is the clock root of broadcast group 2 at fast (881, 601 um) and a wire
+repair buffer at typical (441, 268 um). The worst drop stays below 1.1 mV in
+every window, well within the 12 mV share, so a chip grid that crosses each
+strap near both of its ends keeps the block within its share at the peak as
+well.
 
 Every figure is an estimate. The activity comes from a simulation without
 cell delays, which leaves out glitch power, and the power of the SRAM
 macros rests on the kit's abstract macro views. The fast SRAM view is
 characterized at -55 C while the fast cells are at -40 C (section 9).
-
 
 8. Hand-off views
 =================
@@ -688,7 +814,9 @@ libraries and parasitics loaded. The views are listed below.
      - Abstract of the outline, the signal pins and the TopMetal1 supply
        straps. Every layer that the block uses, Metal1 to TopMetal1, is
        blocked over the block except empty strips of 10.71 um along the south
-       edge and 5.135 um along the east edge in the release run.
+       edge and 4.655 um along the east edge. The east strip is 0.48 um
+       narrower than in release 1.3 (5.135 um), so chip wiring placed in
+       1.3's strip must be checked against the new abstract.
      - TopMetal2, which is free for the chip. The cells.
    * - ``sld_slow.lib``, ``sld_fast.lib``
      - ``make handoff``
@@ -697,7 +825,8 @@ libraries and parasitics loaded. The views are listed below.
        inputs, clock-to-output arcs of the outputs. The input setup and hold
        values carry the block's own derates of
        ``constraints/sld_common.sdc``, which ``flow/handoff.tcl`` adds to
-       the timing model, because the chip's derates never reach them.
+       the timing model, because the chip's derates never reach them. The
+       views hold no clock period and serve both grades.
      - The port drivers, so that the chip's timer adds its own. The typical
        corner.
    * - ``sld.v``
@@ -720,8 +849,9 @@ libraries and parasitics loaded. The views are listed below.
      - Metal fill and density (section 9).
    * - ``sld_func.sdc``, ``sld_shift.sdc``, ``sld_common.sdc``
      - ``make handoff``
-     - The block's constraints as signed off. The mode files read
-       ``constraints/sld_common.sdc`` and the sign-off command's port
+     - The block's constraints as signed off. ``sld_func.sdc`` takes the
+       ``clk`` period from ``SLD_CLK_PERIOD`` (section 3.1). The mode files
+       read ``constraints/sld_common.sdc`` and the sign-off command's port
        reference, so they are read from a folder whose ``constraints/``
        holds the three files.
      - Chip constraints.
@@ -735,6 +865,11 @@ libraries and parasitics loaded. The views are listed below.
        serves only its corner, with ``sld.v`` and that corner's SPEF.
      - The reasons for the exceptions, which stand in the mode files. Chip
        constraints.
+   * - ``sld_func_150_slow.sdc``, ``sld_func_150_fast.sdc``
+     - ``make handoff``
+     - The same for the ``func`` mode at 150 MHz, written with
+       ``SLD_CLK_PERIOD`` at 6.666 (section 3.1).
+     - As above.
    * - ``sld_pins.csv``
      - ``make handoff``
      - Pin order with the position and size of each pin and strap
@@ -763,25 +898,22 @@ The resets are bounded by path delays and are not compared. Each of the four
 stand-alone constraint files is then read back in a session of its own with
 ``sld.v``, the kit's libraries and the SPEF of its corner. The check fails on
 any warning while a file is read, on a register without a clock, and on a port
-without a delay or an endpoint left unconstrained.
+without a delay or an endpoint left unconstrained. The two files of 150 MHz
+are not read back (section 9).
 
-In the release run (commit 9bc6a04), ``flow/handoff.tcl`` moved 428 setup
-and hold values in each Liberty view, by at most +0.288 ns at slow and
-+0.112 ns at fast. The largest difference between a Liberty view and the
-flat timing was -0.075 ns at slow (``scan_out[9]``, latest clock to output)
-and +0.036 ns at fast (``scan_out[2]``, earliest clock to output). The check
-also holds the pin table to release 1.0's, line by line, so that 1.2 drops
-into the chip's floorplan in place of 1.0 and 1.1. It ended with the line
-below.
-
-::
-
-   handoff check: 125 passed, 0 failed, 29 of 29 named items judged
+In the hand-off build of the candidate database, ``flow/handoff.tcl`` moved
+428 setup and hold values in each Liberty view, by at most +0.270 ns at slow
+and +0.104 ns at fast. The check also holds the pin table to release 1.0's,
+line by line, so that 2.0 drops into the chip's floorplan in place of 1.0 to
+1.3. It was not run on the candidate's build. ``make signoff`` runs it in
+the release run of 2.0, whose record holds its verdict line. The
+candidate's pin order file was compared with release 1.0's outside the check
+and is equal to it.
 
 The GDS is written without timestamps and each SPEF with a fixed
 ``*DATE`` line, so two builds of one commit give views with the same
-SHA-256. The checksums of the release run's views are listed in the runs
-record of release 1.2, section 8.
+SHA-256. The size and SHA-256 of each view of release 2.0 are given in the
+release record (runs record of release 2.0).
 
 8.1 Spare cells
 ---------------
@@ -793,24 +925,30 @@ multiplexer, two scan flip-flops with reset and one clock gate with test
 enable, 23 cells in all, beside five tie-low cells and one tie-high cell.
 The inputs of the spare logic are tied low, and the spare logic and its tie
 cells carry dont_touch. The spare flip-flops are on the ``clk`` scan chains
-and shift with them. In ``func`` they are clocked through their group's gate,
-which passes at most one edge after power-up. The groups by region are
-listed below.
+and shift with them. They are clocked through their group's gate, whose
+GATE and SCE are both on ``scan_en``, so the gate opens only in scan shift
+and the spare flip-flops take no edge in ``func``, from power-up on.
+Releases 1.2 and 1.3 drove GATE from the Q of the group's first flip-flop,
+which let the gate pass one edge after power-up. No spare is used in 2.0.
+The groups lie among the registers of their region, and the spare list gives
+their places. They are listed by region below, as the spare list of the
+hand-off build counts them.
 
-============== ================================================ ====== =========== =========
-Region         Place                                            Groups Spare cells Tie cells
-============== ================================================ ====== =========== =========
-edge unit      four along the north edge, two further south     6      138         36
-code unit      above the upper macro row, middle and east       2      46          12
-column array   two rows across the middle of the die            8      184         48
-back end       one row across the middle to the east edge       5      115         30
-channel        between the two macro rows                       4      92          24
-total                                                           25     575         150
-============== ================================================ ====== =========== =========
+============== ====== =========== =========
+Region         Groups Spare cells Tie cells
+============== ====== =========== =========
+edge unit      6      138         36
+code unit      2      46          12
+column array   8      184         48
+back end       5      115         30
+channel        4      92          24
+total          25     575         150
+============== ====== =========== =========
 
 A fix connects the inputs of the spares that it uses in place of their tie
 connections. A fix that uses a spare flip-flop also connects its RESET_B to
-the synchronized reset of its domain, and the flip-flop stays on its chain.
+the synchronized reset of its domain and its group's GATE to its own enable,
+and the flip-flop stays on its chain.
 
 ``make handoff`` writes the spare list ``build/handoff/sld_spares.csv`` with
 ``flow/spare_list.tcl`` from the final routed database. It has one row per
@@ -841,7 +979,7 @@ The items below were not checked at block level, or were checked only in part.
    :widths: 40 60
 
    * - Item
-     - What it leaves to the chip
+     - What was left out
    * - Density and metal fill
      - The DRC deck was run without density rules, and the GDS holds no metal
        fill. Fill and density over the block are left to the chip.
@@ -849,7 +987,7 @@ The items below were not checked at block level, or were checked only in part.
      - The three macro types are black boxes in DRC and LVS. Their layout is
        the kit's.
    * - Temperature of the fast SRAM view
-     - The kit's fast SRAM views are characterised at -55 C, while the fast
+     - The kit's fast SRAM views are characterized at -55 C, while the fast
        cells are at -40 C (``sg13g2_stdcell_fast_1p32V_m40C.lib`` against
        ``*_fast_1p32V_m55C.lib``), and the kit has no SRAM view at -40 C. Fast
        hold at sign-off and ``sld_fast.lib`` mix the two.
@@ -863,14 +1001,21 @@ The items below were not checked at block level, or were checked only in part.
        capture mode (``test_mode`` 1, ``scan_en`` 0) is timed, and
        equivalence was proved with ``scan_en`` and ``test_mode`` at 0 only.
    * - Tie near saturation
-     - The pointer that an add-before-compare order would change near
+     - Release 2.0 adds the mismatch cost to each candidate before the
+       compare, as unsaturated sums, which keeps the ties of the
+       specification (specification, section 9.3). A pointer near
        saturation cannot be seen at the ports, because such a cell leads
        only to saturated rows, which follow no pointers (design review, R8).
        Labels are checked near saturation, and the pointer itself is not.
    * - Power
      - An estimate from zero-delay activity, at the typical corner for the
-       workload and at the typical and fast corners for the peak (section
-       7.1).
+       workload and at the typical and fast corners for the peak, at both
+       clocks (section 7). The slow corner was not run.
+   * - Constraints of 150 MHz
+     - The hand-off check reads back the four stand-alone constraint files
+       of 137.5 MHz alone. The two files of 150 MHz were compared with those
+       of 137.5 MHz line by line (section 3.1) and not read back in a
+       session of their own.
    * - Ring link between the instances
      - Timed at the chip (section 6.3).
    * - Liberty views inside the chip
@@ -880,84 +1025,13 @@ The items below were not checked at block level, or were checked only in part.
 10. Release 1.3
 ===============
 
-Release 1.3 is release 1.2 with a change in the metal layers alone. An
-overflow label, sent for a truncated row from the overflow count with row
-number 2,047, carries confidence 15 (specification, sections 10.1, 10.3 and
-14). A listed truncated row, row 2,047 included, an empty row and every
-decoded label keep their 1.2 values, so a label with confidence 15 always
-stands for rows that lost their own row number, and a label of row 2,047
-with confidence 0 is that row. Confidence 15 never occurs on a decoded label,
-whose confidence is at most 12. Releases 1.0 to 1.2 send the overflow label
-with confidence 0, and a triangulation block that serves both releases can
-treat confidence 15 as a mark on top of the 1.2 meaning. No other field,
-label, order or timing changes, and the ports, pins, pin order, layers,
-supply pins, ring map and LEF are 1.2's.
-
-10.1 Masks and spares
----------------------
-
-The change uses 1.2's base layers and upper masks. The layers of the GDS
-that differ from 1.2's, found by comparing the two GDS files layer by layer
-(``scripts/gds_layer_diff.py``), are listed below. Via3, Metal4, Via4,
-Metal5, TopVia1, TopMetal1 and every base layer are identical.
-
-========== ========= ============= ================
-Layer      GDS layer Polygons of   Area of the
-                     the change    change (um2)
-========== ========= ============= ================
-Metal1     8/0       7             0.111
-Via1       19/0      80            1.186
-Metal2     10/0      2,753         609.303
-Via2       29/0      454           16.389
-Metal3     30/0      1,115         280.072
-========== ========= ============= ================
-
-The change takes 9 of the 23 spare cells of back-end group 4, beside the
-truncated-row list: ``nand2_0``, ``nand2_3``, ``nor2_0`` to ``nor2_3``,
-``inv_0``, ``inv_2`` and ``inv4_0`` (specification, section 14.1). The
-spares left by region are listed below. ``build/eco/handoff/sld_spares.csv``
-has the columns of section 8.1 and a column ``use``, which names the
-function of each used cell and reads ``free`` for the others.
-
-============== ====== =========== ============
-Region         Groups Spare cells Left in 1.3
-============== ====== =========== ============
-edge unit      6      138         138
-code unit      2      46          46
-column array   8      184         184
-back end       5      115         106
-channel        4      92          92
-total          25     575         566
-============== ====== =========== ============
-
-Group 4 keeps ``nand2_1``, ``nand2_2``, both aoi21, both oai21, ``inv_1``,
-both buffers, ``buf4_0``, the multiplexer, both flip-flops and the gate.
-
-10.2 Figures of release 1.3
----------------------------
-
-The figures below come from the sign-off run of the change on the
-candidate's build (runs record of release 1.3, section 7), which the release
-run repeated (section 10 of that record). Every other figure of this
-document holds for 1.3 as for 1.2.
-
-================================================ ============================
-Figure                                           Release 1.3
-================================================ ============================
-setup-side slack at slow                         +0.251 ns (1.2: +0.262 ns)
-hold at fast, removal at fast                    +0.034 ns, +0.498 ns
-register skew at slow and fast, port skew        0.246, 0.166, 0.099 ns
-clock pin slew at typical                        59.3 ps
-power on the workload at typical                 24.86 mW (clock 11.70 mW)
-static IR drop                                   0.085% (1.03 mV)
-nets rerouted                                    22
-cells added, removed, resized or moved           0
-================================================ ============================
-
-The hand-off views of 1.3 are built under ``build/eco/handoff/`` by ``make
-eco_handoff`` with the scripts of section 8, from the change's database and
-its own extraction. ``sld.lef`` and ``sld_pins.csv`` are bit for bit 1.2's.
-The netlists, SPEF, Liberty views, GDS, per-corner SDC views and spare list
-are new. The per-corner SDC views count their port delays from another
-reference register than 1.2's, because the register nearest the mean
-arrival moved by a few ps.
+Release 1.3 (d0055cf) changed 1.2's layout in Metal1 to Metal3 alone, so
+that an overflow label, sent for a truncated row from the overflow count
+with row number 2,047, carries confidence 15 (specification, sections 10.1,
+10.3 and 14). Release 2.0 holds that change in its RTL and in its own
+layout, with no spare cell used for it, so its labels are those of 1.3. A
+listed truncated row numbered 2,047 keeps confidence 0, and a decoded label
+carries at most 12. Releases 1.0 to 1.2 send the overflow label with
+confidence 0, so a triangulation block that serves them as well can treat
+confidence 15 as a mark on top of their meaning. The masks, spare use and
+figures of release 1.3 are in the runs record of release 1.3.
