@@ -905,10 +905,14 @@ In the hand-off build of the candidate database, ``flow/handoff.tcl`` moved
 428 setup and hold values in each Liberty view, by at most +0.270 ns at slow
 and +0.104 ns at fast. The check also holds the pin table to release 1.0's,
 line by line, so that 2.0 drops into the chip's floorplan in place of 1.0 to
-1.3. It was not run on the candidate's build. ``make signoff`` runs it in
-the release run of 2.0, whose record holds its verdict line. The
-candidate's pin order file was compared with release 1.0's outside the check
-and is equal to it.
+1.3. On the candidate's build it passed 123 items and failed 2, both the
+same miss at slow and at fast: the functional constraints leave 50 scan data
+pins unconstrained, those that follow the spare flip-flops on the chains.
+The spare clock gates take their enable from ``scan_en``, which the
+functional constraints hold at 0, so the spare flip-flops get no clock in
+that mode. The data on those pins is constant in ``func``, and the sign-off
+command's constrained check passes, but an integrator's timer will report
+them. The miss is open (README, open items).
 
 The GDS is written without timestamps and each SPEF with a fixed
 ``*DATE`` line, so two builds of one commit give views with the same
