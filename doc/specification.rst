@@ -953,15 +953,16 @@ Quantity                        Value        Source
 =============================== ============ =====================================
 block share of the static drop  1% (12 mV)   per rail, VDD and VSS
 chip share of the static drop   2% (24 mV)   per rail, pads to the TopMetal1 pins
-power on the workload           24.9 mW      release run of 1.2, typ, 1.20 V
-current per rail                20.7 mA      power over 1.20 V
-measured block drop             0.085%       release run of 1.2, worst of VDD and VSS
-power, steady 128-stripe rows   29.2 mW      peak run, eight rows, typ, 1.20 V
-power, forward pass             63.0 mW      peak run, 128 steps, typ, 1.20 V
-power, forward pass at fast     77.6 mW      peak run, 128 steps, fast, 1.32 V
-peak current per rail           58.8 mA      forward pass at fast, over 1.32 V
-peak current, two instances     117.6 mA     per rail, both in a forward pass
-block drop at the peak          0.117%       peak run, fast, worst rail
+power on the workload           25.8 mW      2.0 candidate, 137.5 MHz, typ, 1.20 V
+power on the workload, 150 MHz  28.0 mW      2.0 candidate, 150 MHz, typ, 1.20 V
+current per rail                23.4 mA      150 MHz, power over 1.20 V
+measured block drop             0.076%       2.0 candidate, 150 MHz, worst rail
+power, steady 128-stripe rows   33.0 mW      peak run, 150 MHz, eight rows, typ
+power, forward pass             71.1 mW      peak run, 150 MHz, 128 steps, typ
+power, forward pass at fast     87.5 mW      peak run, 150 MHz, 128 steps, fast, 1.32 V
+peak current per rail           66.3 mA      forward pass at fast, over 1.32 V
+peak current, two instances     132.6 mA     per rail, both in a forward pass
+block drop at the peak          0.078%       peak run, 150 MHz, fast, worst rail
 =============================== ============ =====================================
 
 12.4 Clock trees
