@@ -21,7 +21,8 @@ image position.
 
 The block is hardened flat in IHP SG13G2 at 137.5 MHz (7.27 ns) with about
 28,900 logic cells (36,800 cells routed, section 12.1) and six single-port
-SRAM macros. The depth ASIC carries
+SRAM macros. Since release 2.0 the same layout also serves a 150 MHz grade
+(section 15), and its RTL holds 30,155 logic cells. The depth ASIC carries
 two instances, one per camera, whose control rings are chained.
 
 Two clocks are used. ``clk`` runs the datapath, the memories and the label
