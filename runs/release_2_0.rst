@@ -196,7 +196,23 @@ connection returns in the next layout. The miss stands in
 The pin table is bit for bit 1.2's (``sld_pins.csv``, SHA-256 9cf9970c...),
 and the 214 pin blocks of the LEF, supply pins among them, equal 1.2's.
 
-8. Not run or not checked
+8. Metal-only change tools on 2.0's database
+============================================
+
+The tools of ``eco/`` were run on the candidate's final database with no
+change map and with the example map, which the database itself supplies::
+
+   eco spares: 575 spare cells present, 0 connected as the change map, the others tied and on their chains, gates enabled by scan_en
+   spare check test, used: fails as it must (check_eco_spares: spare_edge_unit_0_inv_0/A is on spare_edge_unit_0_low0, not _32619_)
+   spare check test, unused: fails as it must (check_eco_spares: spare_edge_unit_0_nand2_0/A is not on a sg13g2_tielo net)
+   eco: 4 nets changed, saved in 619 s
+   layers that differ: Metal1 (8/0), Metal2 (10/0), Via1 (19/0), Via2 (29/0), Metal3 (30/0)
+
+The example change (a spare inverter of edge unit group 0 reading a nearby
+net) routed on Metal1 to Metal3 with every other wire held, and only those
+masks changed.
+
+9. Not run or not checked
 =========================
 
 The hand-off views were read back only against the 137.5 MHz constraints.
