@@ -212,8 +212,60 @@ The example change (a spare inverter of edge unit group 0 reading a nearby
 net) routed on Metal1 to Metal3 with every other wire held, and only those
 masks changed.
 
-9. Not run or not checked
-=========================
+9. Release run
+==============
+
+Release 2.0 is commit 3cd14b6. ``make signoff`` on a fresh clone of it with
+an empty build folder took 64 min on this machine: 30 min for the flow to
+its GDS and hand-off views (detailed routing 16 min, ECO round 10 min,
+closing round 4 min), 20 min for both sign-off runs side by side, and
+14 min for the project's own checks. It ended::
+
+   SIGNOFF PASS sld: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS sld_150: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   handoff check: 123 passed, 2 failed, 29 of 29 named items judged
+   8 passed, 1 failed
+
+Both runs' record checks passed against the candidate's figures, and the
+figures are the candidate's to the last digit. The lock check is not
+applicable in a clone outside the workplace that holds the locked files; the
+candidate's runs passed it. The failed own check is the hand-off check of
+section 7. The GDS, LEF, netlists, Liberty views, SPEF and spare list are
+bit for bit those of the candidate's build. The table below gives each
+hand-off view of the release run.
+
+======================== ============ ================================================================
+View                     Bytes        SHA-256
+======================== ============ ================================================================
+sld.gds                  42,327,482   3da50699d2eb2500e0541ae263dfa143d099d3e43be46c590c08bdc853f0b5b2
+sld.lef                  34,659       dc342d4a8f3072e931d1a69192bb7ca945cb2e39dae2daa9b8c7c4a2813f1f4e
+sld.v                    4,631,366    bf65f0f549faa4c2eebd98891bf5635f2221bf1302ad71e1cdfaf1650d3c4233
+sld_pg.v                 8,333,693    77959b707e701ee60dac06a990a28eb7389516cfc291a63c95b233280f491ec2
+sld.spef                 36,114,402   b556adb12d0deb79f9d0975054271598ac0a44f80d4771e71d8344957918d07d
+sld_slow.spef            36,105,884   0f5a4d8c77da29586c4ba6e870e226e68b70c22f5cf220d07bf683cf8ba1a482
+sld_fast.spef            36,128,083   4bef247b078e1ddd25c810e0b597c7432f1d504b0012624a5e40e6bb0ceeb753
+sld_slow.lib             167,174      c0e579978cd5009f3d46042f28fd4dbb09227f012a05e0dfb81242c4f14f1836
+sld_fast.lib             167,249      6cb1606abeb53833cd92783cd86adc08ef83754ded0f69e6e831b04941684377
+sld_func.sdc             4,059        6fa3c1fee4be9b32e4d90a2e9da1238837a8431509e50a708ed81cb8fbfbc172
+sld_common.sdc           3,331        672073e339fbdd1a617d6f3edd64357a53848afe6f16d6a8b6876b7b5511e09f
+sld_shift.sdc            3,358        6de3c2dcadf1072ecacbc8fc86352ffdce67bffaa5454190b41c70b550dc2548
+sld_func_slow.sdc        85,983       2cec8ec28a77f00ae6728d4915ca685cf0924e77a6859f5f54f1c35053b862c9
+sld_func_fast.sdc        95,839       09b4509ed3cbc4c42e226ec49b3bcd118309b68869e8414cc6fedd74e5f7829d
+sld_func_150_slow.sdc    85,988       eaff7a86b709552d3fa821f2cb8b58ab537fd3efa72ae894b0f0eac19e97ac0e
+sld_func_150_fast.sdc    95,844       adccd01fecd93fab12608a10ae883198433d8b2e5e040ed3a2adad9e58824d01
+sld_shift_slow.sdc       83,268       361487b704f11b0efec4d446da95afcba7a2f9884701a11e7f142cdad695dea6
+sld_shift_fast.sdc       87,219       1f5e2b0b6b72c583d280321ba0912d181e2849ec33debf64fea87454cf07eb8c
+sld_pins.csv             15,451       9cf9970c746fc4c121a4d0d63f2f6a1d556651ebd57605ac802c4b4b73571a3e
+sld_ring_map.csv         30,613       fca6ff2ec35d316795a8654d352852cf40f3ac918bb6a01c00abb1d3738204ce
+sld_spares.csv           52,268       d36e830f5fde1e0762751dca75cf1f8fb8ea67ffb1572223d2537de1d2f5b237
+======================== ============ ================================================================
+
+CI (``.ci/run``) on a clean clone of 2d9dabd, which differs from 3cd14b6 in
+documents only, ended ``11 passed, 0 failed`` in 307 s while the release
+run shared the machine.
+
+10. Not run or not checked
+==========================
 
 The hand-off views were read back only against the 137.5 MHz constraints.
 Workload power was measured at typical only, as the sign-off command does.
