@@ -29,9 +29,11 @@ both grades. The clock period, the power and the peak current differ, and
 the sections below give both.
 
 Behaviour at the ports is defined by the specification and by the interface
-document. The measured figures come from the candidate database of release
-2.0 (runs record of release 2.0) and from the runs on it that are listed
-below. Each table names the run that gave its figures.
+document. Release 2.0 is commit 3cd14b6, and its release run on a fresh
+clone rebuilt the candidate's views bit for bit (runs record of release 2.0,
+section 9, with the size and SHA-256 of every view). The measured figures
+come from the candidate database of release 2.0 and from the runs on it that
+are listed below. Each table names the run that gave its figures.
 
 ====================== ===============================================================
 Run                    Command on the candidate database

@@ -20,10 +20,12 @@ tree at its own stage, and times the flow as the sign-off command does
 
 ## Targets and results
 
-The figures below come from the sign-off runs with `--record` on the
-candidate's build of commit 3cd14b6 (`signoff/sld.toml` and
-`signoff/sld_150.toml`), and from the project's own checks on the same
-database.
+Release 2.0 is commit 3cd14b6. Its release run, `make signoff` on a fresh
+clone with an empty build folder, took 64 min and ended in SIGNOFF PASS for
+`signoff/sld.toml` and `signoff/sld_150.toml`, with 8 of the project's 9 own
+checks passing (the hand-off check is open, below). Its views are bit for bit
+those of the candidate's build, whose sign-off runs with `--record` gave the
+figures below (runs record of release 2.0, sections 7 and 9).
 
 | Target | Specification | 137.5 MHz (7.27 ns) | 150 MHz (6.666 ns) | Source |
 |---|---|---|---|---|
