@@ -150,12 +150,12 @@ registers after the round (1.70 ns on the flow's late arrivals) are those
 below ``clkbuf_cross_911856`` and ``clkbuf_3_5_0_clk_regs``, which moved by
 0.16 ns for their latest register while their earliest lay only 0.08 to
 0.13 ns behind the mean. A guard that rejected a move taking a branch's
-earliest register more than half the window ahead of the mean (97da0ca) was
+earliest register more than half the window ahead of the mean was
 run on the same routed database. It moved ``clkbuf_5_21_0_clk_regs`` and
 ``clkbuf_5_22_0_clk_regs`` in place of ``clkbuf_3_5_0_clk_regs``, onto the
 gate-tree leaf ``clknet_leaf_20_clk``, whose column gates 21 and 23 then came
 0.15 to 0.16 ns behind the mean, and the skew at slow rose to 0.300 ns. The
-guard was taken back (48b90b2). A candidate net that also drives clock
+guard was taken back and is not in the repository. A candidate net that also drives clock
 gates should be refused as one with registers is, but that is not built or
 run. The SRAM clocks stay within +0.004 to +0.052 ns of the
 register mean, and no clock pin reads more than 84.4 ps at typical.
@@ -197,7 +197,7 @@ them on placement parasitics, which do not see the router's detour there.
 
 Release 2.0 takes the tree stage of 1ed6489 and the ECO round of c88764f.
 The later ECO step that moves a whole clock gate as a late branch
-(df55d3a) is not in 2.0: on 2.0's own layout (run C of the release record)
+was tried and is not in 2.0: on 2.0's own layout (run C of the release record)
 the tree stage gave 0.192 ns at slow on placement parasitics, the ECO round
 added no clock buffer, and the routed block read 0.212 ns at slow and
 0.126 ns at fast, within the targets.
