@@ -184,3 +184,22 @@ run with GATE on a tie cell, since that layout already failed its
 constraint checks. The eco targets were run on 1.2's database alone, and the
 example change was not signed off. They must run again on 2.0's final
 database.
+
+7. On 2.0's full build
+======================
+
+The candidate of release 2.0 was built with GATE on ``scan_en``. Both
+sign-off runs passed, equivalence, gate-level simulation, clocks and the
+constrained check among them, and the eco targets passed on its final
+database (runs record of release 2.0, section 8). The hand-off check then
+failed in both functional corners::
+
+   FAIL func_slow  delays   Warning: There are 50 unconstrained endpoints. (bist_dout[3]_reg/SCD pointer_east_data[11]_reg/SCD ...)
+
+In ``func`` the hand-off constraints hold ``scan_en`` at 0, so the timer
+takes every spare gate as closed, exactly as it took a tied GATE in
+``shift``, and the scan data pins that follow the 50 spare flip-flops have
+no launching clock. The early sign-off run of section 3 could not show it,
+because the check belongs to the hand-off views. Release 1.2's connection,
+GATE on the group's first spare flip-flop, passed the same check and returns
+in the next layout.
