@@ -353,7 +353,7 @@ signoff:
 # ============================================================================
 # Own checks
 # ============================================================================
-.PHONY: xcheck scan_shift clock_report ring_reset handoff_check
+.PHONY: xcheck scan_shift clock_report ring_reset ring_decision handoff_check
 xcheck:
 	bash scripts/reset_xcheck.sh
 
@@ -366,8 +366,11 @@ clock_report: $(FLOW)/final.odb
 ring_reset:
 	bash scripts/ring_reset.sh
 
+ring_decision: $(FLOW)/synth.v
+	bash scripts/ring_decision_check.sh $(FLOW)/synth.v
+
 handoff_check: handoff
-	bash scripts/handoff_check.sh $(HANDOFF)
+	SLD_CLK_PERIOD=7.27 bash scripts/handoff_check.sh $(HANDOFF)
 
 # ============================================================================
 # Peak power

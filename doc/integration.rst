@@ -403,7 +403,7 @@ clears and how long it must be held are listed below.
      - Clears
      - After the release
    * - ``rst_n``
-     - 29.1 ns in both grades, four ``clk`` periods at 137.5 MHz
+     - 60 ns in both grades, more than one ``ring_clk`` period
      - Every ``clk`` register: pixel input, edge and code units, bank states,
        back end, label output, settings copies (to the reset values of the
        specification, section 8.3), sticky flags, acknowledge, test port.
@@ -412,7 +412,9 @@ clears and how long it must be held are listed below.
        The core decodes with the reset values until it reloads the ring's
        settings at the first frame start. A ``ring_update`` while ``rst_n`` is
        low or at the first two ``ring_clk`` edges after it rises is ignored
-       and sets the lost-update flag.
+       and sets the lost-update flag, except at the first ``ring_clk`` edge
+       after ``rst_n`` falls, where it is decided as if the core were
+       running.
    * - ``ring_rst_n``
      - 200 ns, four ``ring_clk`` periods
      - Every ``ring_clk`` register: shift and update stages (to the reset

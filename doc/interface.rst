@@ -167,7 +167,10 @@ register or macro is given below.
        ``ring_clk`` edge after it rises
      - Ignored, the update stages keep their values, and the lost-update flag
        is set. This holds whatever acknowledge the ring still sees from before
-       the reset (section 8.5 of the specification).
+       the reset. The exception is the first ``ring_clk`` edge after
+       ``rst_n`` falls, at which the update is decided as if the core were
+       running (section 8.5 of the specification). Either way the update is
+       loaded whole or not at all.
    * - Functional access while ``bist_en`` is 1 or has just fallen
      - Blocked while any of the three ``bist_en`` registers is 1. Rows that
        lose writes or reads this way are decoded from whatever the banks hold

@@ -132,8 +132,10 @@ core takes no copy and keeps its current settings. It reloads the ring's reset
 values at the first frame start after the ring reset ends, or after the end of
 a copy that the ring reset aborted (section 8.5).
 
-Each reset must be held low for at least four periods of its own clock with
-both clocks running: 29.1 ns for ``rst_n`` and 200 ns for ``ring_rst_n``. The
+Each reset must be held low with both clocks running: ``rst_n`` for at least
+60 ns, more than one ``ring_clk`` period, so that the ring registers every core
+reset at one of its edges (section 8.5), and ``ring_rst_n`` for at least 200 ns,
+four periods of its own clock. The
 inputs of a domain are ignored while its synchronized reset is asserted, which
 includes the first two rising edges of its clock after the reset pin rises. No
 port accepts a transfer while the logic behind it is in reset, and
@@ -434,7 +436,12 @@ synchronized request and the acknowledge differ.
 
 The ring toggles the request for three events: an accepted ``ring_update``, the
 release of the ring reset, and the release of the core reset as seen through a
-two-stage synchronizer of ``rst_n`` on ``ring_clk``. Reset releases are held
+two-stage synchronizer of ``rst_n`` on ``ring_clk``. The first stage of that
+synchronizer is cleared asynchronously by ``rst_n``, and the second stage
+follows it at each ``ring_clk`` edge. The second stage is the one register
+from which the update stages, the request and the lost-update flag learn of a
+core reset, so each update is either loaded whole with one toggle of the
+request, or ignored whole with the lost-update flag set. Reset releases are held
 until no request is outstanding and are then served by one toggle, together
 with an update accepted at the same edge. A ring reset also counts as a release
 of the core reset, since the ring cannot tell whether the core was reset while
@@ -465,16 +472,21 @@ after it.
 
 A core reset clears the core's acknowledge, and the ring sees that through its
 acknowledge synchronizer only some ``ring_clk`` edges later. The ring therefore
-toggles no request while ``rst_n`` is low and at the first two ``ring_clk``
-edges after it rises, which is how long its own two-stage synchronizer of
-``rst_n`` holds the reset, and a ``ring_update`` at those edges is ignored and
-sets the lost-update flag. By the third edge the acknowledge synchronizer has
-caught the cleared acknowledge, so the reload toggle and an update at that
-edge, accepted when no request is outstanding, see the core as it is. Without
-this rule an update at the first ``ring_clk`` edge after a short core reset met
-the acknowledge from before the reset, was accepted, and left the request and
-the acknowledge out of step, so the core decoded a frame with mixed settings
-and then took no further copy.
+toggles no request while its synchronizer of ``rst_n`` shows the reset, and a
+``ring_update`` at those edges is ignored and sets the lost-update flag. The
+synchronizer shows the reset from the first ``ring_clk`` edge after ``rst_n``
+falls until the second edge after it rises. A fall of ``rst_n`` more than
+0.5 ns before a ``ring_clk`` edge is registered at that edge, one within 0.5 ns
+of it at that edge or the next. An update at the edge that registers the fall
+is decided as if the core were running. Because ``rst_n`` is held for more
+than one ``ring_clk`` period (section 3.3), that edge falls inside the core
+reset, while the core's request synchronizer is held, so the core sees either
+outcome only after its release. By the third edge after ``rst_n`` rises the
+acknowledge synchronizer has caught the cleared acknowledge, so the reload
+toggle and an update at that edge, accepted when no request is outstanding,
+see the core as it is. An update accepted against the acknowledge from before
+a core reset would leave the request and the acknowledge out of step, so that
+the core decoded a frame with mixed settings and then took no further copy.
 
 After a reset release the request toggles within six ``ring_clk`` periods,
 unless a request is still outstanding. A frame start sampled by ``clk`` at

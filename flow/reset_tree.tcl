@@ -48,31 +48,31 @@ proc collect_loads {net} {
     return [list $loads $buffers]
 }
 
-# The synchronizer that a reset net comes from, as "core" or "ring"
-proc source_name {net} {
+# The synchronizer that a reset net comes from, as "core" or "ring", found
+# within four cells back from the net's driver (the test_mode bypass gate,
+# an inverter and placement buffers)
+proc source_name {net {depth 4}} {
     set driver [net_driver $net]
-    foreach iterm [[$driver getInst] getITerms] {
+    if {$driver eq "" || $depth == 0} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {^u_(\w+)_reset\.sync_stage2_reg$} [$inst getName] -> name]} { return $name }
+    foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach other [[$iterm getNet] getITerms] {
-            if {[regexp {^u_(\w+)_reset\.sync_stage2_reg$} [[$other getInst] getName] -> name]} { return $name }
-        }
-        set inner [net_driver [$iterm getNet]]
-        if {$inner eq ""} continue
-        foreach deeper [[$inner getInst] getITerms] {
-            if {![$deeper isInputSignal] || [$deeper getNet] eq "NULL"} continue
-            foreach other [[$deeper getNet] getITerms] {
-                if {[regexp {^u_(\w+)_reset\.sync_stage2_reg$} [[$other getInst] getName] -> name]} { return $name }
-            }
-        }
+        set name [source_name [$iterm getNet] [expr {$depth - 1}]]
+        if {$name ne ""} { return $name }
     }
     return ""
 }
 
+# A register without a reset has RESET_B on a tie cell, which needs no tree.
 set roots [dict create]
 foreach inst [$block getInsts] {
     set pin [$inst findITerm RESET_B]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-    dict incr roots [[trace_root [$pin getNet]] getName]
+    set root [trace_root [$pin getNet]]
+    set driver [net_driver $root]
+    if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    dict incr roots [$root getName]
 }
 
 # ----------------------------------------------------------------------------

@@ -76,8 +76,13 @@ module sld #(
         .rst_n_out (ring_rst_n_core)
     );
 
-    // Core reset as seen by the ring, whose release raises a request
-    sld_reset_sync u_core_reset_ring (
+    // Core reset as seen by the ring, whose release raises a request. The
+    // ring decides on each update from this output, so it follows the
+    // assertion only at ring_clk edges, and the update stages, the request
+    // and the lost-update flag all see one decision.
+    sld_reset_sync #(
+        .CLEAR_OUTPUT (1'b0)
+    ) u_core_reset_ring (
         .clk       (ring_clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),

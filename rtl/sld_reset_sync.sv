@@ -2,7 +2,9 @@
 // sld_reset_sync.sv  Reset synchronizer with test bypass
 // ----------------------------------------------------------------------------
 
-module sld_reset_sync (
+module sld_reset_sync #(
+    parameter bit CLEAR_OUTPUT = 1'b1
+) (
     input  logic clk,
     input  logic rst_n_in,
     input  logic test_mode,
@@ -19,9 +21,24 @@ module sld_reset_sync (
     always_ff @(posedge clk or negedge reset_async_n) begin
         if (!reset_async_n) begin
             sync_stage1 <= 1'b0;
-            sync_stage2 <= 1'b0;
         end else begin
             sync_stage1 <= 1'b1;
+        end
+    end
+
+    // Without CLEAR_OUTPUT the second stage takes the assertion from the
+    // first one at the next edge, so that the output changes only at clock
+    // edges and many registers can use it as data and agree.
+    if (CLEAR_OUTPUT) begin : g_clear_output
+        always_ff @(posedge clk or negedge reset_async_n) begin
+            if (!reset_async_n) begin
+                sync_stage2 <= 1'b0;
+            end else begin
+                sync_stage2 <= sync_stage1;
+            end
+        end
+    end else begin : g_edge_output
+        always_ff @(posedge clk) begin
             sync_stage2 <= sync_stage1;
         end
     end

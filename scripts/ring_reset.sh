@@ -14,17 +14,19 @@ transfer, from the ring update to the acknowledge back in the ring, for
 ring_rst_n alone, rst_n alone and both together, at four phases of ring_clk
 against clk. Each run starts from a random state (--x-initial unique,
 +verilator+rand+reset+2) with its own seed. Eight short runs of random kinds
-and offsets add more start states. Two sweeps are built with Verilator:
+and offsets add more start states. Three sweeps are built with Verilator:
 
-  sld      tb/sld_ring_reset_tb.sv, whose clk is 7.27 ns, the clk period
-           of design.json
-  sld_150  tests/sld_ring_reset_period_tb.sv at the clk period of
-           design_150.json (+period_ns)
+  sld         tb/sld_ring_reset_tb.sv, whose clk is 7.27 ns, the clk period
+              of design.json, with a core reset of 29.1 ns
+  sld_period  tests/sld_ring_reset_period_tb.sv at the clk period of
+              design.json (+period_ns), with a core reset of 60 ns
+  sld_150     tests/sld_ring_reset_period_tb.sv at the clk period of
+              design_150.json (+period_ns), with a core reset of 60 ns
 
 Work is in build/ring_reset/, one log per run under runs/SWEEP/.
 
   -j JOBS        simulations at a time (default 4)
-  --sweeps LIST  comma-separated subset of sld,sld_150 (default both)
+  --sweeps LIST  comma-separated subset of sld,sld_period,sld_150 (default all)
   --kinds LIST   comma-separated subset of ring,core,both (default all three),
                  also used by the random runs
   --seeds N      seeds per kind and phase (default 2)
@@ -47,7 +49,7 @@ EOF
 }
 
 jobs=4
-sweeps="sld,sld_150"
+sweeps="sld,sld_period,sld_150"
 kinds="ring,core,both"
 seeds=2
 fault=""
@@ -63,7 +65,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 
-out=build/ring_reset
+out=${RING_RESET_OUT:-build/ring_reset}
 rm -rf $out/runs $out/rtl_broken
 mkdir -p $out/runs
 
@@ -120,7 +122,7 @@ srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for sweep in ${sweeps//,/ }; do
     case "$sweep" in
         sld)     top=sld_ring_reset_tb;        bench=tb/sld_ring_reset_tb.sv ;;
-        sld_150) top=sld_ring_reset_period_tb; bench=tests/sld_ring_reset_period_tb.sv ;;
+        sld_period|sld_150) top=sld_ring_reset_period_tb; bench=tests/sld_ring_reset_period_tb.sv ;;
         *)       echo "RING RESET FAIL: unknown sweep $sweep"; exit 2 ;;
     esac
     timeout 600 verilator --binary --timing --timescale 1ns/1ps -O3 --build-jobs "$jobs" \
@@ -150,6 +152,7 @@ done
 for sweep in ${sweeps//,/ }; do
     mkdir -p $out/runs/$sweep
     period_arg=""
+    [ "$sweep" = "sld_period" ] && period_arg=" +period_ns=$sld_period"
     [ "$sweep" = "sld_150" ] && period_arg=" +period_ns=$grade_period"
     for kind in ${kinds//,/ }; do
         case "$kind" in

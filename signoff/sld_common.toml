@@ -68,14 +68,16 @@ from   = ["request_reg", "acknowledge_reg", "dropped_flag_reg", "truncated_flag_
 reason = "single-bit toggles and sticky flags, each held until the far side has seen it"
 
 # Both resets are asserted asynchronously and released through a two-stage
-# synchronizer in each domain that they clear.
+# synchronizer in each domain that they clear. The ring's synchronizer of the
+# core reset clears only its first stage, and its second stage registers the
+# assertion too, because the ring decides on its updates from it.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "ring_rst_n"]
 to     = ["u_core_reset.sync_stage*_reg", "u_core_reset_ring.sync_stage*_reg",
           "u_ring_reset.sync_stage*_reg", "u_ring_reset_core.sync_stage*_reg"]
-reason = "asynchronous assertion, release through a synchronizer in each domain"
+reason = "asynchronous assertion, release through a synchronizer in each domain; the ring registers the core reset's assertion in the second stage of its synchronizer"
 
 # The core copies the ring's settings only at a frame start after the
 # synchronized request shows a new set, while the ring holds it until the

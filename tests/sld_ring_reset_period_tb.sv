@@ -452,19 +452,20 @@ module sld_ring_reset_period_tb;
     return reset_settings();
   endfunction
 
-  // Core reset as the ring sees it, through two stages cleared by rst_n
+  // Core reset as the ring sees it: a first stage cleared by rst_n, and a
+  // second stage that follows it at each ring edge
   bit core_seen_1 = 0;
   bit core_seen_2 = 0;
 
   always @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       core_seen_1 <= 1'b0;
-      core_seen_2 <= 1'b0;
-    end else begin
+    else
       core_seen_1 <= 1'b1;
-      core_seen_2 <= core_seen_1;
-    end
   end
+
+  always @(posedge ring_clk)
+    core_seen_2 <= core_seen_1;
 
   function automatic void ring_model_edge(bit capture, bit shift, bit update, bit si);
     ring_t previous;
@@ -1273,8 +1274,8 @@ module sld_ring_reset_period_tb;
     end
     clk_first = 1.0 + clk_period / 2.0;
 
-    // Core reset at its minimum, four clk periods
-    core_reset_length = 4.0 * clk_period;
+    // Core reset at its minimum length
+    core_reset_length = 60.0;
 
     void'($urandom(seed));
     ring_phase = 3.0 + $urandom_range(0, 400) / 10.0;
