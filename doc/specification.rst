@@ -822,8 +822,10 @@ start. The code unit tracks at most two rows, so a row start that finds a third
 aborts the oldest row in the code unit, which is reported as truncated. A
 truncation decided at the edge at which the back end takes the row counts as
 truncating the row that the back end holds, and a row whose last word is
-captured at the edge of its deadline is not truncated. A pointer write and read
-in one cycle act as a write. The read
+captured at the edge of its deadline is not truncated. When both banks hold
+finished rows, the back end takes the one in the bank that did not take the
+latest row start, which is the older row. A pointer write and read in one
+cycle act as a write. The read
 data register of an edge bank is free-running while the front end owns the
 bank or no row holds it. The read data register of a code bank is clocked
 only for the back end and the test port. While the back end owns a bank, its

@@ -143,11 +143,14 @@ module sld_memory #(
         end
     end
 
+    // Banks are claimed in turn, so the bank that did not take the latest
+    // row start holds the older row. Following the row starts keeps the
+    // choice right after a waiting row is truncated or a row is aborted.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             older_bank_q <= 1'b0;
-        end else if (code_finish & !bank_waiting[!code_bank]) begin
-            older_bank_q <= code_bank;
+        end else if (edge_row_start) begin
+            older_bank_q <= !edge_row_bank;
         end
     end
 
