@@ -1297,22 +1297,19 @@ a group are clocked through the group's clock gate, whose CLK is on the
 stitches them into the chain of their place, so they shift in ``shift`` and
 the eight ``clk`` chains hold 370 or 371 registers.
 
-The gate's functional enable (GATE) is on ``scan_en`` like its SCE. The gate
-opens only while ``scan_en`` is 1, exactly as with GATE tied low, and the
-spare flip-flops take no edge in ``func``, from power-up on. GATE is not
-tied low, because the timer takes the output of the kit's clock gate as
-constant 0 whenever GATE is constant, even with SCE at 1. The spare
-flip-flops then have no clock in ``shift`` either, and the chain pins that
-follow them have no launching clock. With GATE on a tie cell, the flow's
-check of the detailed placement stopped on 50 unconstrained endpoints, and
-the sign-off command's constrained check failed on 46 endpoints in ``func``
-and in ``shift`` (run record of the spare clock gate enables). With GATE on
-``scan_en``, the flip-flops are clocked in ``shift`` and in the flow's
-timing, which leaves ``scan_en`` free, and their chain pins are timed there.
-In ``func`` the timer takes the group as unclocked, which it is. Release 1.2 drove GATE from the Q of the group's
-first flip-flop, whose D is tied low, so that gate could pass one edge after
-power-up. A fix that uses a group's flip-flops connects GATE to its own
-enable.
+The gate's functional enable (GATE) is the Q of the group's first spare
+flip-flop, whose D is tied low. The gate therefore passes at most one edge
+after power-up, which clears that flip-flop, and then stays closed in
+``func``, while SCE opens it in ``shift``. GATE is not tied low, because the
+timer takes the output of the kit's clock gate as constant 0 whenever GATE is
+constant, even with SCE at 1, and the chain pins after the spare flip-flops
+then have no launching clock. GATE is not on ``scan_en`` either, because
+``func`` holds ``scan_en`` at 0, which again leaves those chain pins
+unconstrained in the functional hand-off constraints (run record of the spare
+clock gate enables). With GATE
+on the flip-flop, the spare flip-flops are clocked in every mode and their
+chain pins are timed. A fix that uses a group's flip-flops connects GATE to
+its own enable.
 
 The spare logic cells and the tie cells carry dont_touch, so that no repair
 step resizes, buffers or removes them. The flip-flops and the gates do not,
@@ -1563,9 +1560,9 @@ Target                    Scripts                           Work, and what stops
                                                             nets, and the final database, DEF and netlists
 ========================= ================================= ===================================================
 
-The spare check holds every unused gate to GATE on ``scan_en``, or, on a
-database of releases 1.2 and 1.3, to the Q of its group's first flip-flop,
-and every unused gate of the database must follow the same one.
+The spare check holds every unused gate to GATE on the Q of its group's
+first flip-flop, or, on release 2.0's database, to ``scan_en``, and every
+unused gate of the database must follow the same one.
 ``eco_route`` writes the base's DEF with the same writer as the change's, so
 that the two differ only where the change does, and keeps the map that it
 connected in ``ECO_DIR/change_map.tcl``.

@@ -6,8 +6,8 @@
 # Every spare of the flow's tables present with its cell and dont_touch. A
 # cell of the map has each named pin on its net and every other input still
 # on its tie cell. Every other spare keeps the flow's rules, except that the
-# gates of a 1.2 database take GATE from their group's first flip-flop. All
-# unused gates must follow one of the two.
+# gates of release 2.0's database take GATE from scan_en. All unused gates
+# must follow one of the two.
 proc check_eco_spares {} {
     global spare_groups spare_cells eco_spare_map eco_moved_pins
     set block [ord::get_db_block]
@@ -28,10 +28,10 @@ proc check_eco_spares {} {
             set gate [$block findInst ${prefix}_gate_0]
             if {$gate eq "NULL" || [dict exists $table ${prefix}_gate_0]} continue
             set iterm [$gate findITerm GATE]
-            if {[spare_pin_problem ${prefix}_gate_0 $iterm [list pin ${prefix}_flop_0 Q]] eq ""} {
-                set gate_enable flop
-            } else {
+            if {[spare_pin_problem ${prefix}_gate_0 $iterm {port scan_en}] eq ""} {
                 set gate_enable scan_en
+            } else {
+                set gate_enable flop
             }
         }
     }
@@ -83,8 +83,8 @@ proc check_eco_spares {} {
                         if {![$iterm isInputSignal]} continue
                         set pin [[$iterm getMTerm] getName]
                         set rule [spare_pin_rule $prefix $kind $pin]
-                        if {"$kind/$pin" eq "gate/GATE" && $gate_enable eq "flop"} {
-                            set rule [list pin ${prefix}_flop_0 Q]
+                        if {"$kind/$pin" eq "gate/GATE" && $gate_enable eq "scan_en"} {
+                            set rule {port scan_en}
                         }
                         set problem [spare_pin_problem $name $iterm $rule]
                         if {$problem ne ""} { lappend problems $problem }
@@ -127,6 +127,6 @@ proc check_eco_spares {} {
         set more [expr {[llength $problems] > 5 ? ", and [expr {[llength $problems] - 5}] more" : ""}]
         error "check_eco_spares: [join [lrange $problems 0 4] {; }]$more"
     }
-    set enable [expr {$gate_enable eq "flop" ? "their first flip-flop (1.2)" : "scan_en"}]
+    set enable [expr {$gate_enable eq "flop" ? "their first flip-flop" : "scan_en (2.0)"}]
     puts "eco spares: $found spare cells present, $used connected as the change map, the others tied and on their chains, gates enabled by $enable"
 }

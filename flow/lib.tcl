@@ -297,7 +297,8 @@ proc spare_source {net} {
 proc spare_pin_rule {prefix kind pin} {
     switch -- $kind/$pin {
         flop/RESET_B                    { return tie_high }
-        flop/SCE - gate/SCE - gate/GATE { return {port scan_en} }
+        flop/SCE - gate/SCE             { return {port scan_en} }
+        gate/GATE                       { return [list pin ${prefix}_flop_0 Q] }
         gate/CLK                        { return {port clk} }
         flop/CLK                        { return [list pin ${prefix}_gate_0 GCLK] }
         flop/SCD                        { return chain }

@@ -136,6 +136,12 @@ proc quiet_site {x y} {
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
+proc spare_q_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+    return $net
+}
+
 set clock_net  [[$block findBTerm clk] getNet]
 set enable_net [[$block findBTerm scan_en] getNet]
 set row_height [[$db findMaster sg13g2_inv_1] getHeight]
@@ -160,26 +166,29 @@ foreach {region groups} $spare_groups {
             for {set i 0} {$i < $count} {incr i} {
                 set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${kind}_$i]
                 lappend members $inst
-                # GATE goes to scan_en rather than to a tie cell. The gate opens in
-                # shift alone either way, but the timer takes a clock gate with a
-                # constant GATE as constant 0 even with SCE at 1, which left the
-                # spare flip-flops and the chain pins after them unclocked.
+                # GATE takes the Q of the group's first flip-flop, whose D is tied
+                # low, so the gate passes at most one edge after power-up. A
+                # constant GATE makes the timer take the gate's output as
+                # constant 0 even with SCE at 1, and GATE on scan_en leaves the
+                # flip-flops unclocked in func, where their chain pins then go
+                # unconstrained in the hand-off views.
                 foreach iterm [$inst getITerms] {
                     if {![$iterm isInputSignal]} continue
                     set pin [[$iterm getMTerm] getName]
                     switch -- $kind/$pin {
-                        flop/RESET_B         { lappend high $iterm }
-                        flop/CLK             { $iterm connect $clock }
-                        flop/SCD - flop/SCE  {}
-                        gate/CLK             { $iterm connect $clock_net }
-                        gate/GATE - gate/SCE { $iterm connect $enable_net }
-                        default              { lappend low $iterm }
+                        flop/RESET_B        { lappend high $iterm }
+                        flop/CLK            { $iterm connect $clock }
+                        flop/SCD - flop/SCE {}
+                        gate/CLK            { $iterm connect $clock_net }
+                        gate/GATE           { $iterm connect [spare_q_net $block ${prefix}_q0] }
+                        gate/SCE            { $iterm connect $enable_net }
+                        default             { lappend low $iterm }
                     }
                 }
                 # Gated clock, and a Q net for the chain stitcher
                 switch -- $kind {
                     gate { [$inst findITerm GCLK] connect $clock }
-                    flop { [$inst findITerm Q] connect [odb::dbNet_create $block ${prefix}_q$i] }
+                    flop { [$inst findITerm Q] connect [spare_q_net $block ${prefix}_q$i] }
                 }
             }
         }
