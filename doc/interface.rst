@@ -82,7 +82,7 @@ controls held for one rising edge of ``ring_clk`` each.
    stages.
 
 A read is a capture followed by L shifts, with ``ring_so`` giving position 0
-before the first shift edge and position p after shift edge p. The ring map and
+after the capture and position k after k shift edges. The ring map and
 the reset values are in section 8 of the specification. In a chain of two
 instances the ring of the second one is shifted first out of ``ring_so``, and a
 write shifts 2L positions.
@@ -106,7 +106,9 @@ and at the two edges before it, or the access is dropped. Read
 data for a read sampled at edge t is on ``bist_dout`` after edge t + 3, with
 ``bist_sel`` sampled at edge t, and stays there until the next test read
 returns. Bits above the width of the selected macro read 0, and a macro
-narrower than 48 bits takes the low bits of ``bist_din``.
+narrower than 48 bits takes the low bits of ``bist_din``. A read whose
+``bist_sel`` names a macro that ``bist_men`` does not select returns an
+undefined word.
 
 6. Scan
 =======
@@ -150,7 +152,9 @@ register or macro is given below.
    * - ``ring_capture`` and ``ring_shift`` at one edge
      - Capture is made and the shift is not.
    * - ``ring_update`` with ``ring_shift`` or ``ring_capture`` at one edge
-     - The update stages take the shift stages as they were before the edge.
+     - The update stages take the shift stages as they were before the edge,
+       and a capture loads the shift stages with the update stages as they
+       were before it.
    * - Ring reset while a copy travels through the core
      - The copy is aborted and returns no acknowledge. Stages that had copied
        keep the new values, and the others keep their old values after the

@@ -85,6 +85,12 @@ Clock           ``func`` period     ``shift`` period Domain
 ``ring_clk``    50 ns               40 ns            ring shift and update stages
 =============== =================== ================ ===================================
 
+``ring_clk`` may stop between ring accesses, and the core goes on decoding.
+It must run during a reset and for six periods after its release (section
+8.5). After a restart a capture shows the present status flags from the third
+``ring_clk`` edge on, because they reach the ring through two-stage
+synchronizers (section 8.6).
+
 Setup uncertainty is 0.22 ns and hold uncertainty 50 ps. Timing is signed off
 at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners
 for hold, with 5% on-chip variation.
@@ -173,11 +179,18 @@ that follows the next one, when the edge unit takes its bank again. A row that
 has not finished by then is truncated (section 10.3).
 
 Edge writes hold the edge bank's port, so the code unit's reads and stripe
-writes wait for free cycles. With all 256 edges in the last 256 beats of a row
-the code unit finishes about 400 cycles after the row's last beat (403 in the
-unit simulation of the front end). The 128 stripes of such a row then need 304
-enabled cycles of the remaining 620 before the deadline. The back-pressure that
-loses no row is stated in section 10.3.
+writes wait for free cycles. The code unit finishes a row of K kept edges and S
+stripes at most 24 + K + S cycles after the row ends, counted from its 1,024th
+beat or from the line start that ends it short. Of these cycles, 13 bring the
+row's last edge from the pixel pins to the edge bank's port, and by then the
+previous row has left the code unit, finished or aborted (section 11.2). The
+code unit then takes one bank cycle for each edge read and each stripe write.
+Its last stripe finishes 12 cycles after its read (read latency, pairing,
+classification, window flush and window write), and its own stripe write falls
+within those 12. With all 256 edges in the last 256 beats of a row the bound is
+408 cycles, and the 128 stripes then need 304 enabled cycles of the 617 before
+the line start after next. The back-pressure that loses no row is stated in
+section 10.3.
 
 5. Pixel input
 ==============
@@ -341,7 +354,9 @@ Control at a rising edge     Action
 ============================ =========================================================
 
 Capture takes priority over shift at the same edge. An update at the same edge
-as a shift or capture copies the shift stages as they were before that edge.
+as a shift or capture copies the shift stages as they were before that edge,
+and a capture at that edge loads the shift stages with the update stages as
+they were before it.
 ``ring_so`` is the shift stage of position 0, so after a capture the first bit
 out is position 0. The shift stages reset to the values of their update stages, and the status
 positions to 0. The ring length is L = 74 + 8C, 330 positions for C = 32
@@ -403,7 +418,8 @@ copy mark is set.
 ============== ===================== ===================================================
 Stage          Settings              Copied
 ============== ===================== ===================================================
-edge unit      T, clear status       at the frame start beat, when a request is pending
+edge unit      T, clear status       at the ``clk`` edge after the frame start beat,
+                                     when a request is pending
 code unit      W1, W2, M             when it starts a row that carries the copy mark
 back end       P0, P1, P2, U,        when it starts a row that carries the copy mark,
                projected windows     or sends the label of a truncated row that carries it
@@ -585,7 +601,8 @@ travel, so that no adder follows the select on the one-cycle recursion
 (section 15). The pointer word of
 step i holds 2C bits, the pointer of column j in bits 2j + 1 to 2j. The two
 256x48 pointer macros form one 96-bit word, with columns 0 to C/2 - 1 in the
-west macro and C/2 to C - 1 in the east macro. Unused bits are written as 0.
+west macro and C/2 to C - 1 in the east macro. The pointer word of step i is
+written to word i of both pointer macros. Unused bits are written as 0.
 The pointer word of step 0 is written like the others but holds no defined
 value, because the traceback never reads the pointers of the first step. A
 test port read of it returns a value that depends on earlier rows.
@@ -843,7 +860,9 @@ accesses reach a macro only while all three are 1 and its bit of ``bist_men``
 is set. So no access of either kind falls in the cycle before or after a change
 of ``A_BIST_EN``, which the macro forbids. ``bist_dout`` returns the read data of
 the macro that ``bist_sel`` names (indices of section 11.1, zero-extended, 0 for
-indices 6 and 7), registered. ``bist_sel`` is sampled with the read. For a read sampled on the
+indices 6 and 7), registered. ``bist_sel`` is sampled with the read. A read
+whose ``bist_sel`` names a macro that ``bist_men`` does not select returns an
+undefined word. For a read sampled on the
 test pins at edge t, the macro reads at edge t + 1, the bank's read data
 register takes the word at edge t + 2, and ``bist_dout`` holds it from edge
 t + 3 until the next test read returns. ``bist_dout`` is 0 after reset. The
@@ -1409,7 +1428,10 @@ asserts ``copy_done`` at the enabled edge after it takes a copy-marked row or
 sends a copy-marked truncated-row label. While ``copy_abort`` is 1 at either
 edge it asserts ``copy_done`` without copying. A truncation enters the four-entry list
 only while the list has room and no overflow is counted. Otherwise the
-saturating 11-bit overflow count takes it, with its copy mark. The columns
+saturating 11-bit overflow count takes it, with its copy mark. An entry leaves
+the list, and a row the overflow count, at the enabled edge that loads its
+label into the label register. A truncation at that edge finds the list and
+the count as they were before the edge. The columns
 compute only while the matcher is busy (section 10.4), and only the pointer
 words of real steps are written. The column count is a multiple of 8 from 32
 to 48.
