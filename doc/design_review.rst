@@ -32,7 +32,10 @@ plan of release 2.0 (the 1.3 change folded into the sources, one database
 signed off at 137.5 MHz and at 150 MHz, the clock tree balanced at its own
 stage and the flow's timing brought to agree with sign-off) against the
 requirements, the as-built specification and flow, the locked files and the
-sign-off command's notes added F1 to F5. The specification carries each fix. The
+sign-off command's notes added F1 to F5. Two faults of release 2.0's RTL,
+shown by cases worked through the RTL after that release, added B1 and B2,
+and the locked ring reset sweep's model of the earlier rule added B3. The
+specification carries each fix. The
 testbench runs are named
 by their plusargs (``test=NAME``).
 
@@ -582,7 +585,8 @@ run that covers it.
      - medium
      - The locked sweep stays as it is and runs at 7.27 ns. A copy in
        ``tests/`` takes the clk period from ``+period_ns`` and runs at
-       6.666 ns, with the core reset at its minimum of four clk periods.
+       6.666 ns, and since release 2.1 at 7.27 ns as well, with the core
+       reset at its minimum of 60 ns.
        ``scripts/ring_reset.sh`` runs both sweeps and counts both in its
        verdict, and ``make signoff`` and CI call it.
      - both sweeps in the 2.0 release run
@@ -598,3 +602,45 @@ run that covers it.
        ``signoff/sld_150.toml`` to 28.5 mW, the same bound scaled with the
        clock. A goal binds only the configuration that holds it.
      - power goals of both configurations
+   * - B1
+     - ``label_ready`` falls early in row A and stays low. Row B finishes the
+       code unit while A still waits, and row C's row start truncates A. The
+       register that names the older waiting bank still names A's bank, so
+       when C finishes in that bank the back end takes C before B. Labels
+       leave as A's truncated-row label, C, then B, and a copy mark on B is
+       taken after C has been decoded with the old settings.
+     - high
+     - The older bank is the one that did not take the latest row start,
+       since banks are claimed in turn (specification, section 11.2). The
+       register follows every row start and cannot go stale after a
+       truncation or an abort.
+     - order bench (``tests/sld_order_tb.sv``), which fails on 2.0's RTL
+   * - B2
+     - Software ends a ring write with ``ring_update`` at a ``ring_clk`` edge,
+       and ``rst_n`` falls within a fraction of a nanosecond of that edge. The
+       ring's synchronizer of ``rst_n`` asserts its output asynchronously, and
+       each of the 327 update stages, the request and the lost-update flag
+       samples the falling accept alone through a buffer tree, so part of the
+       update can be loaded, the flag can record it as accepted, and the
+       request may or may not toggle. A simulation without delays cannot
+       show it.
+     - high
+     - The second stage of that synchronizer is no longer cleared by
+       ``rst_n`` and follows the first at each edge, so one register decides
+       every update. The edge that registers a fall decides its update as if
+       the core ran, and ``rst_n`` is held for at least 60 ns so that this
+       edge lies inside the core reset (specification, sections 3.3 and 8.5).
+     - ``scripts/ring_decision_check.sh`` on the synthesized netlist (fails
+       on 2.0's RTL), and the ring reset sweeps of the present rule
+   * - B3
+     - The locked ring reset sweep models the earlier rule, under which an
+       update at the edge after which ``rst_n`` fell is ignored. No register
+       that decides at that edge can know of the fall, so its model and the
+       block differ on updates 1 to 14 ns after a fall, and its lost-update
+       flag then differs in every later case of the run.
+     - medium
+     - The locked sweep stays in and runs as a listed miss
+       (``signoff/pending``). Its copy models the present rule and sweeps it
+       at both clocks with the 60 ns core reset.
+     - ``scripts/ring_reset.sh``: the sweeps ``sld_period`` and ``sld_150``
+       pass, the locked sweep ``sld`` fails as listed

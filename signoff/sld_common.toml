@@ -136,3 +136,15 @@ files     = ["model/sld_model_pkg.sv", "tb/sld_tb_pkg.sv", "tests/sld_recursion_
 inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
+
+# ============================================================================
+# Row order around truncated rows
+# ============================================================================
+# Rows that wait behind a truncated row, with and without blanking, empty
+# rows and frame copies, and random stalls checked against the model.
+[[extra_bench]]
+top       = "sld_order_tb"
+files     = ["model/sld_model_pkg.sv", "tb/sld_tb_pkg.sv", "tests/sld_order_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
