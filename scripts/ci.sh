@@ -92,6 +92,11 @@ fi
 python3 scripts/ring_map.py --check
 record "ring map include up to date" $?
 
+bash scripts/ring_decision_check.sh build/flow/synth.v > build/ci/ring_decision.log 2>&1
+ring_decision_status=$?
+tail -n 1 build/ci/ring_decision.log
+record "core reset into the ring through one register" $ring_decision_status
+
 bash scripts/reset_xcheck.sh
 record "four-state reset check" $?
 
