@@ -18,7 +18,7 @@ register ring on ``ring_clk``, which is asynchronous to ``clk``. The block is
 a flat IHP SG13G2 layout with six single-port SRAM macros. The depth ASIC
 carries two instances, one per camera, whose rings are chained (section 6).
 
-Release 2.0 serves two grades of ``clk`` with one layout: the specification's
+Release 2.1 serves two grades of ``clk`` with one layout: the specification's
 137.5 MHz (7.27 ns) and 150 MHz (6.666 ns), which a camera mode of
 300 Mpixel/s needs. The layout is built with ``clk`` at 6.666 ns in every
 stage of the flow and is signed off twice with the same limits, at
@@ -29,11 +29,9 @@ both grades. The clock period, the power and the peak current differ, and
 the sections below give both.
 
 Behaviour at the ports is defined by the specification and by the interface
-document. Release 2.0 is commit 3cd14b6, and its release run on a fresh
-clone rebuilt the candidate's views bit for bit (runs record of release 2.0,
-section 9, with the size and SHA-256 of every view). The measured figures
-come from the candidate database of release 2.0 and from the runs on it that
-are listed below. Each table names the run that gave its figures.
+document. The measured figures come from the candidate database of release
+2.1 (commit 99b8ae3) and from the runs on it that are listed below. Each
+table names the run that gave its figures.
 
 ====================== ===============================================================
 Run                    Command on the candidate database
@@ -47,13 +45,15 @@ hand-off build         ``make handoff``
 peak run               ``make peak_power``, at 7.27 ns and at 6.666 ns
 ====================== ===============================================================
 
-Release 2.0 replaces release 1.3 (d0055cf) in the chip's floorplan. Its
+Release 2.1 replaces release 2.0 (3cd14b6) in the chip's floorplan. Its
 outline, pins, pin order, pin layers, supply pins and ring map are those of
-releases 1.0 to 1.3, and every mask layer is new. Its labels are those of
-1.3 (section 10). The add-compare-select and the argmin are restructured for
-the faster clock, with no change at the ports (specification, sections 9.3
-and 9.5). Releases 1.0 (7986f0c), 1.1 (bd113ca), 1.2 (9bc6a04) and 1.3 were
-built for 137.5 MHz alone, and their figures stand in their runs records.
+releases 1.0 to 2.0, and every mask layer is new. Its overflow labels are
+those of 1.3 (section 10). It differs from 2.0 at the ports in the order of
+rows that wait behind a truncated row (specification, section 11.2), and in
+the minimum length of ``rst_n`` and the ring's update rule during a core
+reset (section 4). Releases 1.0 (7986f0c), 1.1 (bd113ca), 1.2 (9bc6a04) and
+1.3 (d0055cf) were built for 137.5 MHz alone. Their figures, and those of
+2.0, stand in their runs records.
 
 1.1 Outline and pins
 --------------------
@@ -193,14 +193,14 @@ a simulation without cell delays (section 7).
 =============================================== =================== =================== ==============================
 Quantity                                        137.5 MHz           150 MHz             Source
 =============================================== =================== =================== ==============================
-block drop, VDD                                 0.0544% (0.653 mV)  0.0594% (0.713 mV)  sign-off run at that clock
-block drop, VSS                                 0.0700% (0.840 mV)  0.0763% (0.916 mV)  sign-off run at that clock
-block share left, worst rail                    11.2 mV             11.1 mV             12 mV less the VSS drop
-current per rail, workload at typ               21.5 mA (estimate)  23.4 mA (estimate)  power over 1.20 V, section 7
-current per rail, forward pass at fast          60.9 mA (estimate)  66.3 mA (estimate)  power over 1.32 V, section 7.1
-current per rail, two instances, forward pass   121.8 mA (estimate) 132.6 mA (estimate) twice the row above
-mean current per VDD strap, workload            1.13 mA (estimate)  1.23 mA (estimate)  workload current over 19
-drop along a VDD strap fed at its two ends only 0.68 mV (estimate)  0.74 mV (estimate)  I R L / 8
+block drop, VDD                                 0.1302% (1.562 mV)  0.1420% (1.704 mV)  sign-off run at that clock
+block drop, VSS                                 0.0929% (1.115 mV)  0.1013% (1.216 mV)  sign-off run at that clock
+block share left, worst rail                    10.4 mV             10.3 mV             12 mV less the VDD drop
+current per rail, workload at typ               20.1 mA (estimate)  21.8 mA (estimate)  power over 1.20 V, section 7
+current per rail, forward pass at fast          59.4 mA (estimate)  64.7 mA (estimate)  power over 1.32 V, section 7.1
+current per rail, two instances, forward pass   118.8 mA (estimate) 129.4 mA (estimate) twice the row above
+mean current per VDD strap, workload            1.06 mA (estimate)  1.15 mA (estimate)  workload current over 19
+drop along a VDD strap fed at its two ends only 0.64 mV (estimate)  0.69 mV (estimate)  I R L / 8
 =============================================== =================== =================== ==============================
 
 The chip's grid and pads are sized on the peak current of section 7.1 at
@@ -288,25 +288,25 @@ Clock        Corner   Sign-off  Earliest Latest   Register Register SRAM clock f
                       mean                        mean     skew     register mean    registers
                                                                                      from mean
 ============ ======== ========= ======== ======== ======== ======== ================ =========
-``clk``      slow     1.723     1.627    1.840    1.723    0.212    +0.011 to +0.058 0.112
-``clk``      typical  1.109                                                          0.074
-``clk``      fast     0.767     0.712    0.839    0.767    0.126    -0.004 to +0.033 0.045
-``ring_clk`` slow     0.857     0.828    0.881    0.857    0.053                     0.029
-``ring_clk`` typical  0.541                                                          0.020
-``ring_clk`` fast     0.365     0.350    0.380    0.365    0.030                     0.015
+``clk``      slow     1.742     1.660    1.864    1.742    0.205    -0.008 to +0.103 0.088
+``clk``      typical  1.121                                                          0.058
+``clk``      fast     0.773     0.732    0.828    0.773    0.096    -0.007 to +0.027 0.044
+``ring_clk`` slow     0.850     0.707    0.874    0.850    0.167                     0.143
+``ring_clk`` typical  0.536                                                          0.091
+``ring_clk`` fast     0.359     0.298    0.370    0.359    0.072                     0.062
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 
 The clock report passed against the specification's targets
-(specification, section 12.4). Its highest clock pin slew at typical was 73.4 ps, at the clock pin
-of the east pointer macro, and the sign-off's slew check over the registers
-read 50.1 ps. The tree stage of the candidate's flow balanced the registers
-within 0.192 ns at slow on placement parasitics, and the ECO round added no
-clock buffer.
+(specification, section 12.4). Its highest clock pin slew at typical was
+93.2 ps, at the clock pin of code bank 0, and the sign-off's slew check over
+the registers read 63.4 ps. The tree stage of the candidate's flow balanced
+the registers within 0.190 ns at slow on placement parasitics, and the ECO
+round added no clock buffer.
 
-Releases 1.2 and 1.3 had a sign-off mean of 1.806 ns at slow and 0.801 ns
-at fast for ``clk`` (runs record of release 1.2). The 2.0 tree arrives
-0.083 ns and 0.034 ns earlier, and the port budgets, which count from the
-mean, move by as much. The Liberty views of 2.0 carry the new arrivals.
+Release 2.0 had a sign-off mean of 1.723 ns at slow and 0.767 ns at fast
+for ``clk``. The 2.1 tree arrives 0.019 ns and 0.006 ns later, and the port
+budgets, which count from the mean, move by as much. The Liberty views of
+2.1 carry the new arrivals.
 
 The ``shift`` mode gives the same arrivals. The clock report covers only slow
 and fast. The Liberty views carry the clock trees as minimum and maximum
@@ -369,20 +369,20 @@ passed, the goals of each configuration among them.
 ==================================== ======================= =======================
 Figure                               137.5 MHz               150 MHz
 ==================================== ======================= =======================
-setup slack at slow                  +0.886 ns               +0.282 ns
-hold slack at fast                   +0.051 ns               +0.051 ns
-hold slack at slow                   +0.144 ns               +0.144 ns
-output setup slack at slow           +2.447 ns               +1.843 ns
-port skew of ``clk`` at slow         0.112 ns                0.112 ns
-clock pin slew at typical, registers 50.1 ps                 50.1 ps
-timing exceptions                    11, on 1,352 endpoints  11, on 1,352 endpoints
+setup slack at slow                  +0.793 ns               +0.189 ns
+hold slack at fast                   +0.052 ns               +0.052 ns
+hold slack at slow                   +0.076 ns               +0.076 ns
+output setup slack at slow           +2.802 ns               +2.198 ns
+port skew of ``clk`` at slow         0.088 ns                0.088 ns
+clock pin slew at typical, registers 63.4 ps                 63.4 ps
+timing exceptions                    11, on 1,348 endpoints  11, on 1,348 endpoints
 ==================================== ======================= =======================
 
 The worst setup path is the same in both runs, from the edge bank read data
-register ``edge_bank_0_data[4]_reg`` to the code unit's queue. Hold does not
+register ``edge_bank_0_data[5]_reg`` to the code unit's queue. Hold does not
 depend on the period, so both runs read the same hold slack. The worst hold
-path at fast ends at the BIST enable of the west pointer macro, whose check
-comes from the kit's fast SRAM view at -55 C, so +0.051 ns is an estimate
+path at fast ends at a BIST data input of the west pointer macro, whose check
+comes from the kit's fast SRAM view at -55 C, so +0.052 ns is an estimate
 for the fast corner's -40 C (section 9).
 
 4. Resets
@@ -391,8 +391,9 @@ for the fast corner's -40 C (section 9).
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its domain (specification, section 3.3). A reset of one
 domain leaves the other running. Both clocks must run during a reset, and
-``test_mode`` at 1 holds both synchronized resets released. What each reset
-clears and how long it must be held are listed below.
+``ring_clk`` for six of its periods after each release (specification,
+section 3.1). ``test_mode`` at 1 holds both synchronized resets released.
+What each reset clears and how long it must be held are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -412,9 +413,9 @@ clears and how long it must be held are listed below.
        The core decodes with the reset values until it reloads the ring's
        settings at the first frame start. A ``ring_update`` while ``rst_n`` is
        low or at the first two ``ring_clk`` edges after it rises is ignored
-       and sets the lost-update flag, except at the first ``ring_clk`` edge
-       after ``rst_n`` falls, where it is decided as if the core were
-       running.
+       and sets the lost-update flag, except at the ``ring_clk`` edge that
+       registers the fall of ``rst_n`` (specification, section 8.5), where
+       it is decided as if the core were running.
    * - ``ring_rst_n``
      - 200 ns, four ``ring_clk`` periods
      - Every ``ring_clk`` register: shift and update stages (to the reset
@@ -440,8 +441,8 @@ the two sign-off runs are listed below.
 Reset       Recovery, slow,    Removal, fast,     Recovery, slow,    Removal, fast,
             137.5 MHz          137.5 MHz          150 MHz            150 MHz
 =========== ================== ================== ================== ==================
-core        +4.669 ns          +0.506 ns          +4.065 ns          +0.506 ns
-ring        +48.11 ns          +0.511 ns          +48.11 ns          +0.511 ns
+core        +4.329 ns          +0.625 ns          +3.725 ns          +0.625 ns
+ring        +48.03 ns          +0.508 ns          +48.03 ns          +0.508 ns
 =========== ================== ================== ================== ==================
 
 5. Modes and test
@@ -643,25 +644,22 @@ each configuration (specification, section 15.1).
 =========================== ================ ================ ==========
 Quantity                    137.5 MHz        150 MHz          Split
 =========================== ================ ================ ==========
-total                       25.83 mW         28.05 mW
+total                       24.13 mW         26.19 mW
 goal                        at most 26.1 mW  at most 28.5 mW
-internal                    19.82 mW         21.52 mW         by kind
-switching                   6.00 mW          6.52 mW          by kind
+internal                    18.54 mW         20.13 mW         by kind
+switching                   5.57 mW          6.05 mW          by kind
 leakage                     0.009 mW         0.009 mW         by kind
-clock network               12.44 mW         13.53 mW         by group
+clock network               10.74 mW         11.67 mW         by group
 sequential                  10.45 mW         11.34 mW         by group
 combinational               1.45 mW          1.57 mW          by group
 SRAM macros                 1.49 mW          1.61 mW          by group
 workload length             252.8 us         233.2 us
-workload energy             6,530 nJ         6,542 nJ
+workload energy             6,099 nJ         6,109 nJ
 =========================== ================ ================ ==========
 
 The workload takes about the same energy at both clocks, so its power grows
-with the clock. Release 1.3 drew 24.86 mW at 137.5 MHz, 11.70 mW of it in
-the clock network (runs record of release 1.3). Release 2.0 draws 0.97 mW
-more at the same clock, and 0.74 mW of that is in the clock network. How the
-rest splits between the restructured add-compare-select and argmin and the
-new placement was not measured.
+with the clock. Release 2.0 drew 1.70 mW more at 137.5 MHz, all of it in
+the clock network (runs record of release 2.0).
 
 The power at 137.5 MHz is split by unit below, by ``scripts/power_split.tcl``
 on the sign-off run at 137.5 MHz. Clock cells count to the unit of the
@@ -671,27 +669,26 @@ that they feed.
 ===================================== ========= ==================
 Unit                                  Total     Of it, clock cells
 ===================================== ========= ==================
-edge unit                             8.69 mW   3.21 mW
-code unit                             2.39 mW   0.87 mW
-memory and banks, macros included     4.45 mW   1.34 mW
-column array                          2.50 mW   1.55 mW
-broadcast, argmin and traceback       0.28 mW   0.10 mW
-back-end control and label output     1.72 mW   0.81 mW
+edge unit                             7.98 mW   2.49 mW
+code unit                             2.32 mW   0.78 mW
+memory and banks, macros included     4.34 mW   1.20 mW
+column array                          2.39 mW   1.43 mW
+broadcast, argmin and traceback       0.30 mW   0.11 mW
+back-end control and label output     1.70 mW   0.80 mW
 ring and settings                     0.77 mW   0.37 mW
-test port                             1.33 mW   0.58 mW
+test port                             1.25 mW   0.49 mW
 reset synchronizers                   0.04 mW   0.01 mW
-clock root and trunk                  3.66 mW   3.66 mW
-total                                 25.83 mW  12.49 mW
+clock root and trunk                  3.04 mW   3.04 mW
+total                                 24.13 mW  10.74 mW
 ===================================== ========= ==================
 
-The split's clock cells sum to 12.49 mW, against 12.44 mW for the
-sign-off's clock network group.
+The split's clock cells add up to the sign-off's clock network group.
 
 Since release 1.1 the back end's registers are clocked only in the cycles in
 which they can change (specification, section 10.4). The workload's rows
 hold few stripes, so the column gates pass 7.3% of the ``clk`` edges (power
-split at 137.5 MHz). Rows of 128 stripes back to back draw 30.3 mW on
-average at 137.5 MHz, and 65.3 mW during a forward pass (section 7.1).
+split at 137.5 MHz). Rows of 128 stripes back to back draw 28.6 mW on
+average at 137.5 MHz, and 63.7 mW during a forward pass (section 7.1).
 
 The current per rail that follows from the total is given in section 2.
 
@@ -721,12 +718,12 @@ before the edge that loads the row's end-of-row label into the label
 register, and the last step n + 5 edges before it. The window runs from
 half a period before the first step to half a period after the last, so it
 holds exactly n edges. The rule was confirmed on the RTL of release 1.2
-against the edges at which the column registers load. On 2.0's RTL the
-bench checks the label burst against it, and the column registers were not
-compared again.
+against the edges at which the column registers load. On the RTL of 2.0 and
+2.1 the bench checks the label burst against it, and the column registers
+were not compared again.
 
 The power and drop of each window were taken at the typical and the fast
-corner at both clocks on the candidate database of release 2.0 (the peak
+corner at both clocks on the candidate database of release 2.1 (the peak
 run, configuration ``signoff/sld_peak.toml``, with the design file
 ``design_peak_150.json`` and ``clk_period`` 6.666 at 150 MHz). The bench of
 each clock runs at that clock. The fast corner gives the highest power that
@@ -744,23 +741,23 @@ corner's supply. All figures are estimates (see below).
 Window                                    Clock     Power,   Current, Power,   Current, Length
                                                     typ      typ      fast     fast
 ========================================= ========= ======== ======== ======== ======== ====================
-sign-off workload, whole run              137.5 MHz 25.83 mW 21.5 mA  not run  not run  252.8 us
-sign-off workload, whole run              150 MHz   28.05 mW 23.4 mA  not run  not run  233.2 us
-steady 128-stripe rows                    137.5 MHz 30.29 mW 25.2 mA  37.13 mW 28.1 mA  8 rows, 59.6 us
-steady 128-stripe rows                    150 MHz   32.95 mW 27.5 mA  40.39 mW 30.6 mA  8 rows, 54.6 us
-forward pass of a 128-stripe row          137.5 MHz 65.26 mW 54.4 mA  80.36 mW 60.9 mA  128 steps, 0.93 us
-forward pass of a 128-stripe row          150 MHz   71.06 mW 59.2 mA  87.50 mW 66.3 mA  128 steps, 0.85 us
+sign-off workload, whole run              137.5 MHz 24.13 mW 20.1 mA  not run  not run  252.8 us
+sign-off workload, whole run              150 MHz   26.19 mW 21.8 mA  not run  not run  233.2 us
+steady 128-stripe rows                    137.5 MHz 28.61 mW 23.8 mA  35.06 mW 26.6 mA  8 rows, 59.6 us
+steady 128-stripe rows                    150 MHz   31.11 mW 25.9 mA  38.13 mW 28.9 mA  8 rows, 54.6 us
+forward pass of a 128-stripe row          137.5 MHz 63.67 mW 53.1 mA  78.42 mW 59.4 mA  128 steps, 0.93 us
+forward pass of a 128-stripe row          150 MHz   69.32 mW 57.8 mA  85.38 mW 64.7 mA  128 steps, 0.85 us
 ========================================= ========= ======== ======== ======== ======== ====================
 
 The chip's grid and pads are sized on the forward pass at the fast corner,
 with both instances in a forward pass at once, because nothing keeps the
-rows of the two cameras apart. For the two instances that is 175.0 mW and
-132.6 mA per rail at 150 MHz, and 160.7 mW and 121.8 mA per rail at
+rows of the two cameras apart. For the two instances that is 170.8 mW and
+129.4 mA per rail at 150 MHz, and 156.8 mW and 118.8 mA per rail at
 137.5 MHz. The sign-off workload clocks the matcher in 7.3% of its cycles,
 and even steady rows of 128 stripes average to less than half of the
 forward pass, so neither is a measure of this current. Outside the forward
-pass a steady row draws about 25 mW at typical at 137.5 MHz, from the energy
-of the row (226 nJ) less that of its forward pass (61 nJ), and about 28 mW
+pass a steady row draws about 24 mW at typical at 137.5 MHz, from the energy
+of the row (213 nJ) less that of its forward pass (59 nJ), and about 26 mW
 at 150 MHz.
 
 The macros drew 16.8 mW of the forward pass at typical at 137.5 MHz and
@@ -777,18 +774,18 @@ TopMetal1 pin (section 2), against the block's share of 12 mV per rail
 =========================================== ================== ================== ================== ==================
 Quantity                                    137.5 MHz, typ     137.5 MHz, fast    150 MHz, typ       150 MHz, fast
 =========================================== ================== ================== ================== ==================
-block drop, VDD                             0.0676% (0.811 mV) 0.0682% (0.900 mV) 0.0738% (0.885 mV) 0.0743% (0.981 mV)
-block drop, VSS                             0.0713% (0.856 mV) 0.0713% (0.941 mV) 0.0778% (0.933 mV) 0.0778% (1.027 mV)
-mean current per VDD strap (estimate)       2.86 mA            3.20 mA            3.12 mA            3.49 mA
-drop along a strap fed at both ends (est.)  1.72 mV            1.92 mV            1.87 mV            2.10 mV
+block drop, VDD                             0.1347% (1.616 mV) 0.1381% (1.823 mV) 0.1468% (1.762 mV) 0.1506% (1.988 mV)
+block drop, VSS                             0.0940% (1.128 mV) 0.0915% (1.208 mV) 0.1026% (1.231 mV) 0.0998% (1.318 mV)
+mean current per VDD strap (estimate)       2.79 mA            3.13 mA            3.04 mA            3.40 mA
+drop along a strap fed at both ends (est.)  1.68 mV            1.88 mV            1.83 mV            2.04 mV
 =========================================== ================== ================== ================== ==================
 
 The strap figures follow section 2, the current per rail over 19 straps and
-I R L / 8. In the forward pass the worst point of VDD is a delay buffer of
-the ``clk`` tree (``delaybuf_14_clk`` at 1161, 598 um). The worst point of
-VSS is the clock root of broadcast group 2 at fast (881, 601 um) and a wire
-repair buffer at typical (441, 268 um). The worst drop stays below 1.1 mV in
-every window, well within the 12 mV share, so a chip grid that crosses each
+I R L / 8. In the forward pass the worst point of VDD is an edge bank read
+data register by the west edge (``u_memory.edge_data_q[32]_reg`` at 18,
+258 um), and that of VSS a buffer of the ``clk`` tree
+(``clkbuf_cross_19236`` at 1048, 419 um). The worst drop stays below 2.0 mV
+in every window, well within the 12 mV share, so a chip grid that crosses each
 strap near both of its ends keeps the block within its share at the peak as
 well.
 
@@ -818,9 +815,9 @@ libraries and parasitics loaded. The views are listed below.
      - Abstract of the outline, the signal pins and the TopMetal1 supply
        straps. Every layer that the block uses, Metal1 to TopMetal1, is
        blocked over the block except empty strips of 10.71 um along the south
-       edge and 4.655 um along the east edge. The east strip is 0.48 um
-       narrower than in release 1.3 (5.135 um), so chip wiring placed in
-       1.3's strip must be checked against the new abstract.
+       edge and 3.695 um along the east edge. The east strip is 0.96 um
+       narrower than in release 2.0 (4.655 um), so chip wiring placed in
+       2.0's strip must be checked against the new abstract.
      - TopMetal2, which is free for the chip. The cells.
    * - ``sld_slow.lib``, ``sld_fast.lib``
      - ``make handoff``
@@ -906,22 +903,15 @@ without a delay or an endpoint left unconstrained. The two files of 150 MHz
 are not read back (section 9).
 
 In the hand-off build of the candidate database, ``flow/handoff.tcl`` moved
-428 setup and hold values in each Liberty view, by at most +0.270 ns at slow
-and +0.104 ns at fast. The check also holds the pin table to release 1.0's,
-line by line, so that 2.0 drops into the chip's floorplan in place of 1.0 to
-1.3. On the candidate's build it passed 123 items and failed 2, both the
-same miss at slow and at fast: the functional constraints leave 50 scan data
-pins unconstrained, those that follow the spare flip-flops on the chains.
-The spare clock gates take their enable from ``scan_en``, which the
-functional constraints hold at 0, so the spare flip-flops get no clock in
-that mode. The data on those pins is constant in ``func``, and the sign-off
-command's constrained check passes, but an integrator's timer will report
-them. The miss is open (README, open items).
+428 setup and hold values in each Liberty view, by at most +0.276 ns at slow
+and +0.107 ns at fast. The check also holds the pin table to release 1.0's,
+line by line, so that 2.1 drops into the chip's floorplan in place of 1.0 to
+2.0. On the candidate's build it passed all 125 items.
 
 The GDS is written without timestamps and each SPEF with a fixed
 ``*DATE`` line, so two builds of one commit give views with the same
-SHA-256. The size and SHA-256 of each view of release 2.0 are given in the
-release record (runs record of release 2.0).
+SHA-256. The size and SHA-256 of each view of release 2.1 are given in the
+runs record of release 2.1.
 
 8.1 Spare cells
 ---------------
@@ -933,14 +923,14 @@ multiplexer, two scan flip-flops with reset and one clock gate with test
 enable, 23 cells in all, beside five tie-low cells and one tie-high cell.
 The inputs of the spare logic are tied low, and the spare logic and its tie
 cells carry dont_touch. The spare flip-flops are on the ``clk`` scan chains
-and shift with them. They are clocked through their group's gate, whose
-GATE and SCE are both on ``scan_en``, so the gate opens only in scan shift
-and the spare flip-flops take no edge in ``func``, from power-up on.
-Releases 1.2 and 1.3 drove GATE from the Q of the group's first flip-flop,
-which let the gate pass one edge after power-up. No spare is used in 2.0.
-The groups lie among the registers of their region, and the spare list gives
-their places. They are listed by region below, as the spare list of the
-hand-off build counts them.
+and shift with them. They are clocked through their group's gate. The
+gate's SCE is on ``scan_en`` and its GATE is the Q of the group's first spare
+flip-flop, whose D is tied low, so the gate passes at most one edge after
+power-up and then stays closed in ``func``. A timer therefore sees the spare
+flip-flops clocked in both modes and times the chain pins that follow them.
+No spare is used in 2.1. The groups lie among the registers of their region,
+and the spare list gives their places. They are listed by region below, as
+the spare list of the hand-off build counts them.
 
 ============== ====== =========== =========
 Region         Groups Spare cells Tie cells
@@ -1009,8 +999,8 @@ The items below were not checked at block level, or were checked only in part.
        capture mode (``test_mode`` 1, ``scan_en`` 0) is timed, and
        equivalence was proved with ``scan_en`` and ``test_mode`` at 0 only.
    * - Tie near saturation
-     - Release 2.0 adds the mismatch cost to each candidate before the
-       compare, as unsaturated sums, which keeps the ties of the
+     - Since release 2.0 the mismatch cost is added to each candidate before
+       the compare, as unsaturated sums, which keeps the ties of the
        specification (specification, section 9.3). A pointer near
        saturation cannot be seen at the ports, because such a cell leads
        only to saturated rows, which follow no pointers (design review, R8).
@@ -1036,10 +1026,10 @@ The items below were not checked at block level, or were checked only in part.
 Release 1.3 (d0055cf) changed 1.2's layout in Metal1 to Metal3 alone, so
 that an overflow label, sent for a truncated row from the overflow count
 with row number 2,047, carries confidence 15 (specification, sections 10.1,
-10.3 and 14). Release 2.0 holds that change in its RTL and in its own
-layout, with no spare cell used for it, so its labels are those of 1.3. A
-listed truncated row numbered 2,047 keeps confidence 0, and a decoded label
-carries at most 12. Releases 1.0 to 1.2 send the overflow label with
+10.3 and 14). Releases 2.0 and 2.1 hold that change in their RTL and in
+their own layouts, with no spare cell used for it, so their overflow labels
+are those of 1.3. A listed truncated row numbered 2,047 keeps confidence 0,
+and a decoded label carries at most 12. Releases 1.0 to 1.2 send the overflow label with
 confidence 0, so a triangulation block that serves them as well can treat
 confidence 15 as a mark on top of their meaning. The masks, spare use and
 figures of release 1.3 are in the runs record of release 1.3.

@@ -14,18 +14,18 @@ changes only after a rising edge of its own clock. The budgets outside the
 block, counted from the mean clock arrival at the block's registers, are given
 below.
 
-================================= ========= ======== ======== ==========
-Ports                             Clock     Input    Output   Mode
-================================= ========= ======== ======== ==========
-``pix_*``                         ``clk``   3.3 ns            ``func``
-``label_data``, ``label_valid``   ``clk``            2.9 ns   ``func``
-``label_ready``                   ``clk``   2.9 ns            ``func``
-``ring_si``, ``ring_shift``,      ``ring_clk`` 25 ns          ``func``
+================================= ============ ====== ====== =========
+Ports                             Clock        Input  Output Mode
+================================= ============ ====== ====== =========
+``pix_*``                         ``clk``      3.3 ns        ``func``
+``label_data``, ``label_valid``   ``clk``             2.9 ns ``func``
+``label_ready``                   ``clk``      2.9 ns        ``func``
+``ring_si``, ``ring_shift``,      ``ring_clk`` 25 ns         ``func``
 ``ring_capture``, ``ring_update``
-``ring_so``                       ``ring_clk``       25 ns    ``func``
-``bist_*``                        ``clk``   3.3 ns   2.9 ns   ``func``
-``scan_in``, ``scan_out``         both      16 ns    16 ns    ``shift``
-================================= ========= ======== ======== ==========
+``ring_so``                       ``ring_clk``        25 ns  ``func``
+``bist_*``                        ``clk``      3.3 ns 2.9 ns ``func``
+``scan_in``, ``scan_out``         both         16 ns  16 ns  ``shift``
+================================= ============ ====== ====== =========
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. ``test_mode`` and ``scan_en``
 are static in each mode. Every input is driven by the equivalent of a
@@ -171,8 +171,8 @@ register or macro is given below.
        ``ring_clk`` edge after it rises
      - Ignored, the update stages keep their values, and the lost-update flag
        is set. This holds whatever acknowledge the ring still sees from before
-       the reset. The exception is the first ``ring_clk`` edge after
-       ``rst_n`` falls, at which the update is decided as if the core were
+       the reset. The exception is the ``ring_clk`` edge that registers the
+       fall of ``rst_n``, at which the update is decided as if the core were
        running (section 8.5 of the specification). Either way the update is
        loaded whole or not at all.
    * - Functional access while ``bist_en`` is 1 or has just fallen

@@ -987,16 +987,16 @@ Quantity                        Value        Source
 =============================== ============ =====================================
 block share of the static drop  1% (12 mV)   per rail, VDD and VSS
 chip share of the static drop   2% (24 mV)   per rail, pads to the TopMetal1 pins
-power on the workload           25.8 mW      2.0 candidate, 137.5 MHz, typ, 1.20 V
-power on the workload, 150 MHz  28.0 mW      2.0 candidate, 150 MHz, typ, 1.20 V
-current per rail                23.4 mA      150 MHz, power over 1.20 V
-measured block drop             0.076%       2.0 candidate, 150 MHz, worst rail
-power, steady 128-stripe rows   33.0 mW      peak run, 150 MHz, eight rows, typ
-power, forward pass             71.1 mW      peak run, 150 MHz, 128 steps, typ
-power, forward pass at fast     87.5 mW      peak run, 150 MHz, 128 steps, fast, 1.32 V
-peak current per rail           66.3 mA      forward pass at fast, over 1.32 V
-peak current, two instances     132.6 mA     per rail, both in a forward pass
-block drop at the peak          0.078%       peak run, 150 MHz, fast, worst rail
+power on the workload           24.1 mW      2.1 candidate, 137.5 MHz, typ, 1.20 V
+power on the workload, 150 MHz  26.2 mW      2.1 candidate, 150 MHz, typ, 1.20 V
+current per rail                21.8 mA      150 MHz, power over 1.20 V
+measured block drop             0.142%       2.1 candidate, 150 MHz, worst rail
+power, steady 128-stripe rows   31.1 mW      peak run, 150 MHz, eight rows, typ
+power, forward pass             69.3 mW      peak run, 150 MHz, 128 steps, typ
+power, forward pass at fast     85.4 mW      peak run, 150 MHz, 128 steps, fast, 1.32 V
+peak current per rail           64.7 mA      forward pass at fast, over 1.32 V
+peak current, two instances     129.4 mA     per rail, both in a forward pass
+block drop at the peak          0.151%       peak run, 150 MHz, fast, worst rail
 =============================== ============ =====================================
 
 12.4 Clock trees
@@ -1233,8 +1233,8 @@ Kind               Cell                  Count Inputs
 ``mux2``           ``sg13g2_mux2_1``     1     tied low
 ``flop``           ``sg13g2_sdfrbpq_1``  2     D low, RESET_B high, CLK from the group's
                                                gate, SCD and SCE on the scan chain
-``gate``           ``sg13g2_slgcp_1``    1     CLK on ``clk``, GATE and SCE on
-                                               ``scan_en``
+``gate``           ``sg13g2_slgcp_1``    1     CLK on ``clk``, GATE on the first
+                                               flip-flop's Q, SCE on ``scan_en``
 ``tie_low``        ``sg13g2_tielo``      5     drives 8 inputs each
 ``tie_high``       ``sg13g2_tiehi``      1     drives the two RESET_B pins
 ================== ===================== ===== ==========================================
@@ -1314,7 +1314,7 @@ a group are clocked through the group's clock gate, whose CLK is on the
 ``clk`` tree like every gate of the block and whose SCE is ``scan_en``.
 ``flow/scan_stitch.tcl`` traces their clock through the gate to ``clk`` and
 stitches them into the chain of their place, so they shift in ``shift`` and
-the eight ``clk`` chains hold 370 or 371 registers.
+the eight ``clk`` chains hold 383 or 384 registers.
 
 The gate's functional enable (GATE) is the Q of the group's first spare
 flip-flop, whose D is tied low. The gate therefore passes at most one edge
@@ -1453,8 +1453,12 @@ confidence of release 1.3 since release 2.0. Release 1.3 was a change of
 1.2's layout in the lower metal layers alone, made from 1.2's sources with a
 patch applied to a copy, and is rebuilt from its own commit. Release 2.0 is
 a full-layer revision with the change in its RTL, signed off at 137.5 MHz
-and at the 150 MHz grade (section 15). The releases differ at the ports as
-listed below.
+and at the 150 MHz grade (section 15). Release 2.1 is a new layout of the
+same scripts that keeps rows in order after a truncated waiting row (section
+11.2), decides each ring update from one register of the core reset, with a
+longer minimum ``rst_n`` (sections 3.3 and 8.5), and enables each spare clock
+gate from a spare flip-flop (section 12.6). The releases differ at the ports
+as listed below.
 
 ======= ========= ================================================ ==========================================
 Release Commit    Labels                                           Layout
@@ -1464,7 +1468,9 @@ Release Commit    Labels                                           Layout
 1.2     9bc6a04   as 1.0                                           new layout, reset tree, spare cells
 1.3     d0055cf   overflow label with confidence 15                cells and upper masks of 1.2 (9bc6a04),
                                                                    Metal1 to Metal3, Via1 and Via2 cut again
-2.0               as 1.3                                           new layout, 150 MHz grade
+2.0     3cd14b6   as 1.3                                           new layout, 150 MHz grade
+2.1     99b8ae3   as 1.3, rows in order after a truncated waiting  new layout, one register for the ring's
+                  row; ``rst_n`` at least 60 ns                    update decision, spare gate enables
 ======= ========= ================================================ ==========================================
 
 14.1 Change of release 1.3
