@@ -414,12 +414,13 @@ run that covers it.
        enable on ``scan_en`` the same happens in ``func``, where ``scan_en``
        is held at 0: the hand-off check of release 2.0 finds the 50 scan data
        pins behind the spare flip-flops unconstrained, while the sign-off
-       command's constrained check passes. The miss is open, and 1.2's
-       connection returns in the next layout.
+       command's constrained check passes. Release 2.1 returns to 1.2's
+       connection.
      - scan shift check over all flip-flops in the release run, the early
        sign-off runs with the enable on a tie cell (constrained check fails)
        and on ``scan_en`` (passes) in the run record of the spare clock gate
-       enables, and the hand-off check of the 2.0 release run (fails, open)
+       enables, and the hand-off check of the 2.0 release run (fails) and of
+       2.1's candidate (passes)
    * - H3
      - A failing drain test kept as a listed miss would fail the bench check
        and stop the mutant count, while the release asks for SIGNOFF PASS

@@ -203,3 +203,16 @@ no launching clock. The early sign-off run of section 3 could not show it,
 because the check belongs to the hand-off views. Release 1.2's connection,
 GATE on the group's first spare flip-flop, passed the same check and returns
 in the next layout.
+
+8. On 2.1's build
+=================
+
+Release 2.1 takes GATE from the Q of the group's first spare flip-flop again
+(4683405), and its candidate passed the hand-off check in both functional
+corners::
+
+   handoff check: 125 passed, 0 failed, 29 of 29 named items judged
+
+The spare check and its two seen-to-fail cases passed on 2.1's final
+database, and the scan shift simulation shifted all 3,737 flip-flops (runs
+record of release 2.1, section 6).
