@@ -52,3 +52,5 @@ run_b_150,signoff,2a0c94f,-0.098,-0.166,-0.025,0,0,585126,37723,tree balanced at
 run_c_150,signoff,0a3d8ee,0.088,,0.040,0,0,586556,37723,tree of 1ed6489 (tree stage 0.192 ns on placement parasitics) and ECO round with no clock buffer; margins 0.20 0.25 0.08 ns; closing round; sld SIGNOFF PASS +0.692 ns 25.83 mW; sld_150 fails its +0.10 ns goal on one long wire (NAND2 driving 317 fF over 548 um) at +0.088 ns; skew 0.212 ns slow
 run_d_150,signoff,3cd14b6,0.282,,0.051,0,0,586632,37723,closing round buffers single-load data wires over 200 um; record runs SIGNOFF PASS sld (+0.886 ns 25.83 mW) and sld_150 (+0.282 ns 28.05 mW); own checks pass but the hand-off check (50 unconstrained scan data pins behind spare flip-flops in func); flow timing equal to sign-off on the worst paths
 release_2_0,signoff,3cd14b6,0.282,,0.051,0,0,586632,37723,make signoff on a fresh clone with an empty build; 64 min; SIGNOFF PASS sld (+0.886 ns 25.83 mW) and sld_150 (+0.282 ns 28.05 mW) incl. record and goals; own checks 8 passed 1 failed (hand-off check: 50 scan data pins behind spare flip-flops unconstrained in func); views bit for bit the candidate's
+run_e_2_1,signoff,99b8ae3,0.189,,0.052,0,0,588287,37640,candidate of 2.1: row order mend, core reset into the ring through one register, spare gates from their first flip-flop; record runs SIGNOFF PASS sld (+0.793 ns 24.13 mW) and sld_150 (+0.189 ns 26.19 mW); own checks pass, hand-off check 125 of 125; locked ring reset sweep open (1768 of 5384 cases, earlier rule)
+release_2_1,signoff,99b8ae3,0.189,,0.052,0,0,588287,37640,make signoff on a fresh clone with an empty build; 117 min beside other runs; SIGNOFF PASS sld (+0.793 ns 24.13 mW) and sld_150 (+0.189 ns 26.19 mW) incl. record and goals; own checks 10 passed 0 failed 1 open (locked ring reset sweep, listed); views bit for bit the candidate's
