@@ -213,7 +213,9 @@ seen-to-fail cases failed as they must::
 CI (``.ci/run`` with an empty HOME) on a clean clone of 99b8ae3 gave
 ``11 passed, 0 failed`` and one open item, the locked ring reset sweep, in
 10 min 37 s beside other runs. The ring decision check was missing from CI
-in that commit and was added in 76e06c8.
+in that commit and was added in 76e06c8. CI on a clean clone of 536c854,
+with the documents of 2.1, gave ``12 passed, 0 failed`` and the same open
+item in 10 min 38 s.
 
 7. Release run
 ==============
