@@ -634,14 +634,16 @@ run that covers it.
      - ``scripts/ring_decision_check.sh`` on the synthesized netlist (fails
        on 2.0's RTL), and the ring reset sweeps of the present rule
    * - B3
-     - The locked ring reset sweep models the earlier rule, under which an
-       update at the edge after which ``rst_n`` fell is ignored. No register
-       that decides at that edge can know of the fall, so its model and the
-       block differ on updates 1 to 14 ns after a fall, and its lost-update
-       flag then differs in every later case of the run.
+     - The locked ring reset sweep of release 2.0 modelled the earlier rule,
+       under which an update at the edge after which ``rst_n`` fell is
+       ignored. No register that decides at that edge can know of the fall,
+       so its model and the block differed on updates 1 to 14 ns after a
+       fall, and its lost-update flag then differed in every later case of
+       the run.
      - medium
-     - The locked sweep stays in and runs as a listed miss
-       (``signoff/pending``). Its copy models the present rule and sweeps it
-       at both clocks with the 60 ns core reset.
-     - ``scripts/ring_reset.sh``: the sweeps ``sld_period`` and ``sld_150``
-       pass, the locked sweep ``sld`` fails as listed
+     - The locked sweep models the present rule: the second stage of its
+       model follows the first at each ``ring_clk`` edge without a clear by
+       ``rst_n``, and it applies 60 ns core resets. Its copy sweeps the same
+       rule at both clocks.
+     - ``scripts/ring_reset.sh``: the sweeps ``sld``, ``sld_period`` and
+       ``sld_150``

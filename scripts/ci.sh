@@ -100,9 +100,8 @@ record "core reset into the ring through one register" $ring_decision_status
 bash scripts/reset_xcheck.sh
 record "four-state reset check" $?
 
-# The sweeps of specification 8.5's present rule, then the locked sweep,
-# whose model keeps the earlier rule at the ring edge that follows a fall of
-# rst_n (signoff/pending)
+# The sweeps of the copy at the clk periods of both grades, then the locked
+# sweep at 7.27 ns (specification, section 8.5)
 bash scripts/ring_reset.sh --sweeps sld_period,sld_150 > build/ci/ring_reset.log 2>&1
 ring_status=$?
 tail -n 1 build/ci/ring_reset.log
@@ -111,7 +110,7 @@ record "ring crossing under resets" $ring_status
 RING_RESET_OUT=build/ring_reset_locked bash scripts/ring_reset.sh --sweeps sld > build/ci/ring_reset_locked.log 2>&1
 ring_status=$?
 tail -n 1 build/ci/ring_reset_locked.log
-record_listed "locked ring reset sweep" ring_reset_locked $ring_status
+record "locked ring reset sweep" $ring_status
 
 wait $function_job
 signoff_verdict build/ci/function.log

@@ -17,7 +17,7 @@ against clk. Each run starts from a random state (--x-initial unique,
 and offsets add more start states. Three sweeps are built with Verilator:
 
   sld         tb/sld_ring_reset_tb.sv, whose clk is 7.27 ns, the clk period
-              of design.json, with a core reset of 29.1 ns
+              of design.json, with a core reset of 60 ns
   sld_period  tests/sld_ring_reset_period_tb.sv at the clk period of
               design.json (+period_ns), with a core reset of 60 ns
   sld_150     tests/sld_ring_reset_period_tb.sv at the clk period of

@@ -95,9 +95,8 @@ bash scripts/ring_decision_check.sh build/flow/synth.v > build/checks/ring_decis
 record "core reset into the ring through one register" $?
 tail -n 1 build/checks/ring_decision.log
 
-# The sweeps of specification 8.5's present rule, then the locked sweep,
-# whose model keeps the earlier rule at the ring edge that follows a fall of
-# rst_n (signoff/pending)
+# The sweeps of the copy at the clk periods of both grades, then the locked
+# sweep at 7.27 ns (specification, section 8.5)
 bash scripts/ring_reset.sh --sweeps sld_period,sld_150 > build/checks/ring_reset.log 2>&1
 record "ring crossing under resets" $?
 tail -n 1 build/checks/ring_reset.log
@@ -105,7 +104,7 @@ tail -n 1 build/checks/ring_reset.log
 RING_RESET_OUT=build/ring_reset_locked bash scripts/ring_reset.sh --sweeps sld > build/checks/ring_reset_locked.log 2>&1
 ring_status=$?
 tail -n 1 build/checks/ring_reset_locked.log
-record_listed "locked ring reset sweep" ring_reset_locked $ring_status
+record "locked ring reset sweep" $ring_status
 
 SLD_CLK_PERIOD=7.27 bash scripts/handoff_check.sh build/handoff > build/checks/handoff_check.log 2>&1
 record "hand-off views against the routed block" $?

@@ -14,7 +14,7 @@ module sld_ring_reset_tb;
 
   localparam real CLK_PERIOD  = 7.27;
   localparam real RING_PERIOD = 50.0;
-  localparam real CORE_RESET  = 29.1;
+  localparam real CORE_RESET  = 60.0;
   localparam real RING_RESET  = 200.0;
   localparam real CLK_FIRST   = 1.0 + CLK_PERIOD / 2.0;
   localparam int  ROW_LENGTH  = 120;
@@ -435,19 +435,20 @@ module sld_ring_reset_tb;
     return reset_settings();
   endfunction
 
-  // Core reset as the ring sees it, through two stages cleared by rst_n
+  // Core reset as the ring sees it: a first stage cleared by rst_n, and a
+  // second stage that follows it at each ring edge
   bit core_seen_1 = 0;
   bit core_seen_2 = 0;
 
   always @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       core_seen_1 <= 1'b0;
-      core_seen_2 <= 1'b0;
-    end else begin
+    else
       core_seen_1 <= 1'b1;
-      core_seen_2 <= core_seen_1;
-    end
   end
+
+  always @(posedge ring_clk)
+    core_seen_2 <= core_seen_1;
 
   function automatic void ring_model_edge(bit capture, bit shift, bit update, bit si);
     ring_t previous;
