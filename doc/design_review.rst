@@ -646,4 +646,4 @@ run that covers it.
        ``rst_n``, and it applies 60 ns core resets. Its copy sweeps the same
        rule at both clocks.
      - ``scripts/ring_reset.sh``: the sweeps ``sld``, ``sld_period`` and
-       ``sld_150``
+       ``sld_150``, in the ``make signoff`` run of 03daafb

@@ -54,3 +54,4 @@ run_d_150,signoff,3cd14b6,0.282,,0.051,0,0,586632,37723,closing round buffers si
 release_2_0,signoff,3cd14b6,0.282,,0.051,0,0,586632,37723,make signoff on a fresh clone with an empty build; 64 min; SIGNOFF PASS sld (+0.886 ns 25.83 mW) and sld_150 (+0.282 ns 28.05 mW) incl. record and goals; own checks 8 passed 1 failed (hand-off check: 50 scan data pins behind spare flip-flops unconstrained in func); views bit for bit the candidate's
 run_e_2_1,signoff,99b8ae3,0.189,,0.052,0,0,588287,37640,candidate of 2.1: row order mend, core reset into the ring through one register, spare gates from their first flip-flop; record runs SIGNOFF PASS sld (+0.793 ns 24.13 mW) and sld_150 (+0.189 ns 26.19 mW); own checks pass, hand-off check 125 of 125; locked ring reset sweep open (1768 of 5384 cases, earlier rule)
 release_2_1,signoff,99b8ae3,0.189,,0.052,0,0,588287,37640,make signoff on a fresh clone with an empty build; 117 min beside other runs; SIGNOFF PASS sld (+0.793 ns 24.13 mW) and sld_150 (+0.189 ns 26.19 mW) incl. record and goals; own checks 10 passed 0 failed 1 open (locked ring reset sweep, listed); views bit for bit the candidate's
+locked_sweep_2_1,signoff,03daafb,0.189,,0.052,0,0,588287,37640,locked ring reset sweep on the rule of 2.1 taken; make signoff on a fresh clone with an empty build; 114 min; SIGNOFF PASS sld (+0.793 ns 24.13 mW) and sld_150 (+0.189 ns 26.19 mW) incl. record; own checks 11 passed 0 failed; views bit for bit release 2.1's

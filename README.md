@@ -24,7 +24,12 @@ Release 2.1 is commit 99b8ae3. Its release run, `make signoff` on a fresh
 clone with an empty build folder, took 117 min and ended in SIGNOFF PASS for
 `signoff/sld.toml` and `signoff/sld_150.toml`. Its views are bit for bit
 those of the candidate's build, whose sign-off runs with `--record` gave the
-figures below (runs record of release 2.1, sections 6 and 7).
+figures below (runs record of release 2.1, sections 6 and 7). `make signoff`
+on a fresh clone of 03daafb, the same RTL, constraints and flow with the
+locked ring reset sweep on the rule of release 2.1, ended in SIGNOFF PASS
+for both with views bit for bit the release's, and all 11 of the project's
+own checks passed (runs record of the locked ring reset sweep on the rule
+of release 2.1).
 
 | Target | Specification | 137.5 MHz (7.27 ns) | 150 MHz (6.666 ns) | Source |
 |---|---|---|---|---|
