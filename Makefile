@@ -353,7 +353,7 @@ signoff:
 # ============================================================================
 # Own checks
 # ============================================================================
-.PHONY: xcheck scan_shift clock_report ring_reset ring_decision handoff_check
+.PHONY: xcheck scan_shift clock_report ring_reset ring_decision handoff_check macro_antennas
 xcheck:
 	bash scripts/reset_xcheck.sh
 
@@ -371,6 +371,9 @@ ring_decision: $(FLOW)/synth.v
 
 handoff_check: handoff
 	SLD_CLK_PERIOD=7.27 bash scripts/handoff_check.sh $(HANDOFF)
+
+macro_antennas: $(FLOW)/final.gds
+	bash scripts/macro_antennas.sh $(FLOW)/final.gds $(FLOW)/final.odb
 
 # ============================================================================
 # Peak power

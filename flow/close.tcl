@@ -62,6 +62,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -slack_
 
 repair_timing -setup -skip_buffering -setup_margin $close_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $close_hold_margin -max_buffer_percent 2
+foreach name [cells_under [place_macro_diodes]] { dict unset before $name }
 
 set changed {}
 set dirty_nets {}
@@ -80,6 +81,7 @@ foreach inst [$block getInsts] {
 }
 
 detailed_placement
+foreach diode [place_late_diodes] { lappend dirty_nets [[[$diode findITerm A] getNet] getName] }
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
@@ -114,5 +116,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 if {![design_is_routed]} { error "the closing route left unrouted nets" }
+check_macro_diodes
 check_spares
 save_stage close

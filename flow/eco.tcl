@@ -460,6 +460,10 @@ foreach {inst net} $macro_moves {
 }
 if {[llength $macro_moves]} { estimate_parasitics -placement }
 
+# New diodes take their sites from the cells there, which then move and are
+# routed again with the repaired cells.
+foreach name [cells_under [place_macro_diodes]] { dict unset before $name }
+
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -483,6 +487,7 @@ dict for {name record} $before {
 }
 
 detailed_placement
+foreach diode [place_late_diodes] { lappend dirty_nets [[[$diode findITerm A] getNet] getName] }
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
@@ -514,5 +519,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 if {![design_is_routed]} { error "the ECO route left unrouted nets" }
+check_macro_diodes
 check_spares
 save_stage $to_stage

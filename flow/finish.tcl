@@ -49,5 +49,6 @@ write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
 write_verilog -include_pwr_gnd $flow_dir/final_pg.v
 save_image -resolution 1.5 $report_dir/final.png
+check_macro_diodes
 check_spares
 save_stage final

@@ -9,6 +9,15 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
+# Diodes at the macro edges
+# ----------------------------------------------------------------------------
+place_macro_diodes
+detailed_placement
+place_late_diodes
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # First route
 # ----------------------------------------------------------------------------
 # Detailed routing starts only from a route without overflow, so a congested
@@ -34,7 +43,9 @@ set repair_slew_limit 1.0
 set_max_transition $repair_slew_limit [current_design]
 repair_design
 global_route -start_incremental
+place_macro_diodes
 detailed_placement
+place_late_diodes
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_design.rpt
 estimate_parasitics -global_routing
 report_slack "after repair_design:"
@@ -42,7 +53,9 @@ report_slack "after repair_design:"
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -repair_tns 100 -max_buffer_percent 20
 global_route -start_incremental
+place_macro_diodes
 detailed_placement
+place_late_diodes
 global_route -end_incremental -congestion_report_file $report_dir/global_route_repair_timing.rpt
 estimate_parasitics -global_routing
 report_slack "after repair_timing:"
@@ -51,7 +64,9 @@ report_slack "after repair_timing:"
 # Antennas
 # ----------------------------------------------------------------------------
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+global_connect
 check_placement -verbose
+check_macro_diodes
 check_antennas -report_file $report_dir/global_route_antennas.rpt
 
 estimate_parasitics -global_routing

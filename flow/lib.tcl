@@ -247,6 +247,211 @@ proc cell_area_um2 {} {
 }
 
 # ----------------------------------------------------------------------------
+# Diodes at the macro edges
+# ----------------------------------------------------------------------------
+# The router's antenna check reads an SRAM input from the macro's abstract,
+# not from the wire and gates inside the macro, so a net into a macro can
+# break the rule in the GDS while check_antennas passes. Every signal
+# input of a macro, and every cell input that a macro output drives, gets a
+# diode of its own beside it, before global route and again after each
+# repair, on the sites nearest the pin and within diode_reach of it.
+set diode_reach 25.0
+
+# Pins that need a diode: {ITERM X Y SIDE}, SIDE below, above or cell
+proc macro_diode_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                set side [expr {$y - [$box yMin] < [$box yMax] - $y ? "below" : "above"}]
+                lappend pins [list $iterm $x $y $side]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {![$load isInputSignal] || [$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
+                    lassign [$load getAvgXY] found x y
+                    lappend pins [list $load $x $y cell]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# A diode on the pin's net whose centre lies within diode_reach of the pin
+proc has_diode {iterm x y} {
+    global diode_reach
+    foreach other [[$iterm getNet] getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        set box [$inst getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($dx - $x) + abs($dy - $y) <= 1000 * $diode_reach} { return 1 }
+    }
+    return 0
+}
+
+# Stretches of each row that no fixed cell takes, in DBU:
+# {Y {ORIENT SITE {{X0 X1} ...}}}
+proc free_row_spans {} {
+    set block [ord::get_db_block]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} continue
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set spans [list [list [$box xMin] [$box xMax]]]
+        if {[dict exists $rows $y]} { set spans [concat [lindex [dict get $rows $y] 2] $spans] }
+        dict set rows $y [list [$row getOrient] [[$row getSite] getWidth] $spans]
+    }
+    dict for {y record} $rows {
+        lassign $record orient site spans
+        set cells [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
+        set free {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x0 x1
+            foreach cell $cells {
+                lassign $cell c0 c1
+                if {$c1 <= $x0 || $c0 >= $x1} continue
+                if {$c0 > $x0} { lappend free [list $x0 $c0] }
+                set x0 [expr {max($x0, $c1)}]
+            }
+            if {$x1 > $x0} { lappend free [list $x0 $x1] }
+        }
+        dict set rows $y [list $orient $site $free]
+    }
+    return $rows
+}
+
+# Diodes for the pins without one, each on the sites nearest its pin: in a
+# row outside the macro's halo for a macro input, in any row for a load.
+# They are fixed there and take their sites from movable cells, which
+# detailed_placement then moves aside. Returns the new diodes.
+proc place_macro_diodes {} {
+    global antenna_diode macro_halo diode_reach
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_diode]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set halo [expr {round($macro_halo * 1000)}]
+    set reach [expr {round($diode_reach * 1000)}]
+    set rows [free_row_spans]
+    set placed {}
+    set index 0
+    foreach pin [macro_diode_pins] {
+        lassign $pin iterm px py side
+        if {[has_diode $iterm $px $py]} continue
+        set box [[$iterm getInst] getBBox]
+        set best ""
+        dict for {y record} $rows {
+            lassign $record orient site free
+            if {($side eq "below" && $y + $height > [$box yMin] - $halo)
+                    || ($side eq "above" && $y < [$box yMax] + $halo)} continue
+            set dy [expr {abs($y + $height / 2 - $py)}]
+            if {$dy > $reach || ($best ne "" && $dy >= [lindex $best 0])} continue
+            set span_index 0
+            foreach span $free {
+                lassign $span x0 x1
+                if {$x1 - $x0 >= $width} {
+                    set x [expr {min(max($px - $width / 2, $x0), $x1 - $width)}]
+                    set x [expr {$x0 + (($x - $x0) / $site) * $site}]
+                    set cost [expr {$dy + abs($x + $width / 2 - $px)}]
+                    if {$cost <= $reach && ($best eq "" || $cost < [lindex $best 0])} {
+                        set best [list $cost $y $x $span_index $orient]
+                    }
+                }
+                incr span_index
+            }
+        }
+        if {$best eq ""} { error "place_macro_diodes: no site within $diode_reach um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        lassign $best cost y x span_index orient
+
+        while {[$block findInst macro_diode_$index] ne "NULL"} { incr index }
+        set inst [odb::dbInst_create $block $master macro_diode_$index]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        [$inst findITerm A] connect [$iterm getNet]
+        lappend placed $inst
+
+        lassign [dict get $rows $y] orient site free
+        lassign [lindex $free $span_index] x0 x1
+        set pieces {}
+        if {$x > $x0} { lappend pieces [list $x0 $x] }
+        if {$x1 > $x + $width} { lappend pieces [list [expr {$x + $width}] $x1] }
+        dict set rows $y [list $orient $site [lreplace $free $span_index $span_index {*}$pieces]]
+    }
+    puts "diodes: [llength $placed] placed at macro inputs and at loads of macro outputs"
+    return $placed
+}
+
+# Diodes for the loads of macro outputs that detailed_placement moved out of
+# reach of theirs, each followed by detailed_placement. Cells locked by a
+# repair round keep their sites. Returns the new diodes.
+proc place_late_diodes {} {
+    set placed {}
+    for {set round 0} {$round < 3} {incr round} {
+        set late [place_macro_diodes]
+        if {![llength $late]} break
+        lappend placed {*}$late
+        detailed_placement
+    }
+    return $placed
+}
+
+# Movable cells under the given diodes
+proc cells_under {diodes} {
+    set boxes {}
+    foreach diode $diodes {
+        set box [$diode getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set names {}
+    if {![llength $boxes]} { return $names }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        foreach diode_box $boxes {
+            lassign $diode_box x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                lappend names [$inst getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+# Stops the flow where a macro pin or a load of a macro output has no diode
+proc check_macro_diodes {} {
+    set missing {}
+    set pins [macro_diode_pins]
+    foreach pin $pins {
+        lassign $pin iterm x y side
+        if {![has_diode $iterm $x $y]} {
+            lappend missing [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    if {[llength $missing]} {
+        set more [expr {[llength $missing] > 5 ? ", and [expr {[llength $missing] - 5}] more" : ""}]
+        error "check_macro_diodes: no diode beside [join [lrange $missing 0 4] {, }]$more"
+    }
+    puts "diodes: each of [llength $pins] macro inputs and loads of macro outputs has a diode beside it"
+}
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 # Groups by region and the cells of one group (specification, section 12.6)

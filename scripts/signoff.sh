@@ -53,6 +53,12 @@ fi
 record_flag=""
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record_flag="--record"
 jobs=${SIGNOFF_JOBS:-6}
+
+# The stricter antenna deck takes about as long as the sign-off runs and
+# goes beside them.
+rm -f build/checks/macro_antennas.status
+( bash scripts/macro_antennas.sh build/flow/final.gds build/flow/final.odb > build/checks/macro_antennas.log 2>&1
+  echo $? > build/checks/macro_antennas.status ) &
 for config in sld sld_150; do
     signoff run signoff/$config.toml -j $jobs $record_flag > build/checks/signoff_$config.log 2>&1 &
 done
@@ -71,6 +77,11 @@ done
 # ----------------------------------------------------------------------------
 # Own checks of what the command does not measure
 # ----------------------------------------------------------------------------
+antenna_status=$(cat build/checks/macro_antennas.status 2>/dev/null || echo 1)
+grep -E '^(stands|FAILS) ' build/checks/macro_antennas.log
+record "antennas with the macros' contents" $antenna_status
+tail -n 1 build/checks/macro_antennas.log
+
 bash scripts/scan_shift.sh build/flow/final.v > build/checks/scan_shift.log 2>&1
 record "scan shift through every chain" $?
 tail -n 1 build/checks/scan_shift.log
