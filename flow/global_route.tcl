@@ -12,7 +12,7 @@ file mkdir $report_dir
 # Diodes at the macro edges
 # ----------------------------------------------------------------------------
 place_macro_diodes
-detailed_placement
+place_around_clock_cells
 place_late_diodes
 global_connect
 check_placement -verbose

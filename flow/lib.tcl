@@ -297,14 +297,24 @@ proc has_diode {iterm x y} {
     return 0
 }
 
-# Stretches of each row that no fixed cell takes, in DBU:
-# {Y {ORIENT SITE {{X0 X1} ...}}}
+# A cell that drives a clock net
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+# Stretches of each row that no fixed cell and no clock buffer or gate
+# takes, in DBU: {Y {ORIENT SITE {{X0 X1} ...}}}. The clock trees keep their
+# cells' sites, so that their balance stays as built.
 proc free_row_spans {} {
     set block [ord::get_db_block]
     set taken [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} continue
+        if {[$inst getPlacementStatus] eq "PLACED" && ![drives_clock $inst]} continue
         set box [$inst getBBox]
         dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
@@ -397,16 +407,30 @@ proc place_macro_diodes {} {
     return $placed
 }
 
+# detailed_placement with the clock buffers and gates held where they are,
+# so that cells moved aside by new diodes do not take their sites
+proc place_around_clock_cells {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [drives_clock $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
 # Diodes for the loads of macro outputs that detailed_placement moved out of
-# reach of theirs, each followed by detailed_placement. Cells locked by a
-# repair round keep their sites. Returns the new diodes.
+# reach of theirs, each round followed by detailed_placement. Cells locked
+# by a repair round keep their sites. Returns the new diodes.
 proc place_late_diodes {} {
     set placed {}
     for {set round 0} {$round < 3} {incr round} {
         set late [place_macro_diodes]
         if {![llength $late]} break
         lappend placed {*}$late
-        detailed_placement
+        place_around_clock_cells
     }
     return $placed
 }
