@@ -297,24 +297,25 @@ proc has_diode {iterm x y} {
     return 0
 }
 
-# A cell that drives a clock net
-proc drives_clock {inst} {
+# A cell that drives a clock net, or with inputs set, any cell on one
+proc on_clock_tree {inst {inputs 0}} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[$iterm isOutputSignal] || ($inputs && [$iterm isInputSignal])} { return 1 }
     }
     return 0
 }
 
 # Stretches of each row that no fixed cell and no clock buffer or gate
-# takes, in DBU: {Y {ORIENT SITE {{X0 X1} ...}}}. The clock trees keep their
-# cells' sites, so that their balance stays as built.
-proc free_row_spans {} {
+# takes, in DBU: {Y {ORIENT SITE {{X0 X1} ...}}}. With registers set, the
+# registers' sites are taken too.
+proc free_row_spans {registers} {
     set block [ord::get_db_block]
     set taken [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-        if {[$inst getPlacementStatus] eq "PLACED" && ![drives_clock $inst]} continue
+        if {[$inst getPlacementStatus] eq "PLACED" && ![on_clock_tree $inst $registers]} continue
         set box [$inst getBBox]
         dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
@@ -345,10 +346,54 @@ proc free_row_spans {} {
     return $rows
 }
 
+# Nearest place for a diode to the pin at px py in rows from free_row_spans:
+# {COST Y X ORIENT}, or "" when none lies within reach. A macro input's
+# diode stays outside the macro's halo on the pin's side.
+proc nearest_diode_site {rows px py side box width height halo reach} {
+    set best ""
+    dict for {y record} $rows {
+        lassign $record orient site free
+        if {($side eq "below" && $y + $height > [$box yMin] - $halo)
+                || ($side eq "above" && $y < [$box yMax] + $halo)} continue
+        set dy [expr {abs($y + $height / 2 - $py)}]
+        if {$dy > $reach || ($best ne "" && $dy >= [lindex $best 0])} continue
+        foreach span $free {
+            lassign $span x0 x1
+            if {$x1 - $x0 < $width} continue
+            set x [expr {min(max($px - $width / 2, $x0), $x1 - $width)}]
+            set x [expr {$x0 + (($x - $x0) / $site) * $site}]
+            set cost [expr {$dy + abs($x + $width / 2 - $px)}]
+            if {$cost <= $reach && ($best eq "" || $cost < [lindex $best 0])} {
+                set best [list $cost $y $x $orient]
+            }
+        }
+    }
+    return $best
+}
+
+# Rows with the stretch from x to x + width of row y taken out
+proc take_diode_site {rows y x width} {
+    lassign [dict get $rows $y] orient site free
+    set left {}
+    foreach span $free {
+        lassign $span x0 x1
+        if {$x1 <= $x || $x0 >= $x + $width} {
+            lappend left $span
+            continue
+        }
+        if {$x0 < $x} { lappend left [list $x0 $x] }
+        if {$x1 > $x + $width} { lappend left [list [expr {$x + $width}] $x1] }
+    }
+    dict set rows $y [list $orient $site $left]
+    return $rows
+}
+
 # Diodes for the pins without one, each on the sites nearest its pin: in a
 # row outside the macro's halo for a macro input, in any row for a load.
-# They are fixed there and take their sites from movable cells, which
-# detailed_placement then moves aside. Returns the new diodes.
+# They are fixed there and take their sites from movable cells other than
+# the clock buffers and gates, from registers only where no other site lies
+# within reach, and detailed_placement then moves those cells aside.
+# Returns the new diodes.
 proc place_macro_diodes {} {
     global antenna_diode macro_halo diode_reach
     set block [ord::get_db_block]
@@ -357,36 +402,22 @@ proc place_macro_diodes {} {
     set height [$master getHeight]
     set halo [expr {round($macro_halo * 1000)}]
     set reach [expr {round($diode_reach * 1000)}]
-    set rows [free_row_spans]
+    set logic_rows [free_row_spans 1]
+    set all_rows [free_row_spans 0]
     set placed {}
     set index 0
     foreach pin [macro_diode_pins] {
         lassign $pin iterm px py side
         if {[has_diode $iterm $px $py]} continue
         set box [[$iterm getInst] getBBox]
-        set best ""
-        dict for {y record} $rows {
-            lassign $record orient site free
-            if {($side eq "below" && $y + $height > [$box yMin] - $halo)
-                    || ($side eq "above" && $y < [$box yMax] + $halo)} continue
-            set dy [expr {abs($y + $height / 2 - $py)}]
-            if {$dy > $reach || ($best ne "" && $dy >= [lindex $best 0])} continue
-            set span_index 0
-            foreach span $free {
-                lassign $span x0 x1
-                if {$x1 - $x0 >= $width} {
-                    set x [expr {min(max($px - $width / 2, $x0), $x1 - $width)}]
-                    set x [expr {$x0 + (($x - $x0) / $site) * $site}]
-                    set cost [expr {$dy + abs($x + $width / 2 - $px)}]
-                    if {$cost <= $reach && ($best eq "" || $cost < [lindex $best 0])} {
-                        set best [list $cost $y $x $span_index $orient]
-                    }
-                }
-                incr span_index
-            }
+        set best [nearest_diode_site $logic_rows $px $py $side $box $width $height $halo $reach]
+        if {$best eq ""} {
+            set best [nearest_diode_site $all_rows $px $py $side $box $width $height $halo $reach]
         }
-        if {$best eq ""} { error "place_macro_diodes: no site within $diode_reach um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-        lassign $best cost y x span_index orient
+        if {$best eq ""} {
+            error "place_macro_diodes: no site within $diode_reach um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lassign $best cost y x orient
 
         while {[$block findInst macro_diode_$index] ne "NULL"} { incr index }
         set inst [odb::dbInst_create $block $master macro_diode_$index]
@@ -395,13 +426,8 @@ proc place_macro_diodes {} {
         $inst setPlacementStatus FIRM
         [$inst findITerm A] connect [$iterm getNet]
         lappend placed $inst
-
-        lassign [dict get $rows $y] orient site free
-        lassign [lindex $free $span_index] x0 x1
-        set pieces {}
-        if {$x > $x0} { lappend pieces [list $x0 $x] }
-        if {$x1 > $x + $width} { lappend pieces [list [expr {$x + $width}] $x1] }
-        dict set rows $y [list $orient $site [lreplace $free $span_index $span_index {*}$pieces]]
+        set logic_rows [take_diode_site $logic_rows $y $x $width]
+        set all_rows [take_diode_site $all_rows $y $x $width]
     }
     puts "diodes: [llength $placed] placed at macro inputs and at loads of macro outputs"
     return $placed
@@ -412,7 +438,7 @@ proc place_macro_diodes {} {
 proc place_around_clock_cells {} {
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [drives_clock $inst]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [on_clock_tree $inst]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
