@@ -64,6 +64,9 @@ report_slack "after repair_timing:"
 # Antennas
 # ----------------------------------------------------------------------------
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+global_route -start_incremental
+place_late_diodes
+global_route -end_incremental -congestion_report_file $report_dir/global_route_diodes.rpt
 global_connect
 check_placement -verbose
 check_macro_diodes

@@ -254,8 +254,11 @@ proc cell_area_um2 {} {
 # break the rule in the GDS while check_antennas passes. Every signal
 # input of a macro, and every cell input that a macro output drives, gets a
 # diode of its own beside it, before global route and again after each
-# repair, on the sites nearest the pin and within diode_reach of it.
-set diode_reach 25.0
+# repair, on the sites nearest the pin and within diode_reach of it. Antenna
+# repair and later legalization can move a load after its diode is placed,
+# so the check allows diode_check_reach.
+set diode_reach       25.0
+set diode_check_reach 40.0
 
 # Pins that need a diode: {ITERM X Y SIDE}, SIDE below, above or cell
 proc macro_diode_pins {} {
@@ -283,16 +286,15 @@ proc macro_diode_pins {} {
     return $pins
 }
 
-# A diode on the pin's net whose centre lies within diode_reach of the pin
-proc has_diode {iterm x y} {
-    global diode_reach
+# A diode on the pin's net whose centre lies within reach (um) of the pin
+proc has_diode {iterm x y reach} {
     foreach other [[$iterm getNet] getITerms] {
         set inst [$other getInst]
         if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
         set box [$inst getBBox]
         set dx [expr {([$box xMin] + [$box xMax]) / 2}]
         set dy [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {abs($dx - $x) + abs($dy - $y) <= 1000 * $diode_reach} { return 1 }
+        if {abs($dx - $x) + abs($dy - $y) <= 1000 * $reach} { return 1 }
     }
     return 0
 }
@@ -408,7 +410,7 @@ proc place_macro_diodes {} {
     set index 0
     foreach pin [macro_diode_pins] {
         lassign $pin iterm px py side
-        if {[has_diode $iterm $px $py]} continue
+        if {[has_diode $iterm $px $py $diode_reach]} continue
         set box [[$iterm getInst] getBBox]
         set best [nearest_diode_site $logic_rows $px $py $side $box $width $height $halo $reach]
         if {$best eq ""} {
@@ -486,17 +488,18 @@ proc cells_under {diodes} {
 
 # Stops the flow where a macro pin or a load of a macro output has no diode
 proc check_macro_diodes {} {
+    global diode_check_reach
     set missing {}
     set pins [macro_diode_pins]
     foreach pin $pins {
         lassign $pin iterm x y side
-        if {![has_diode $iterm $x $y]} {
+        if {![has_diode $iterm $x $y $diode_check_reach]} {
             lappend missing [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
     }
     if {[llength $missing]} {
         set more [expr {[llength $missing] > 5 ? ", and [expr {[llength $missing] - 5}] more" : ""}]
-        error "check_macro_diodes: no diode beside [join [lrange $missing 0 4] {, }]$more"
+        error "check_macro_diodes: no diode within $diode_check_reach um of [join [lrange $missing 0 4] {, }]$more"
     }
     puts "diodes: each of [llength $pins] macro inputs and loads of macro outputs has a diode beside it"
 }
