@@ -18,7 +18,7 @@ register ring on ``ring_clk``, which is asynchronous to ``clk``. The block is
 a flat IHP SG13G2 layout with six single-port SRAM macros. The depth ASIC
 carries two instances, one per camera, whose rings are chained (section 6).
 
-Release 2.1 serves two grades of ``clk`` with one layout: the specification's
+Release 2.2 serves two grades of ``clk`` with one layout: the specification's
 137.5 MHz (7.27 ns) and 150 MHz (6.666 ns), which a camera mode of
 300 Mpixel/s needs. The layout is built with ``clk`` at 6.666 ns in every
 stage of the flow and is signed off twice with the same limits, at
@@ -29,9 +29,16 @@ both grades. The clock period, the power and the peak current differ, and
 the sections below give both.
 
 Behaviour at the ports is defined by the specification and by the interface
-document. The measured figures come from the candidate database of release
-2.1 (commit 99b8ae3) and from the runs on it that are listed below. Each
-table names the run that gave its figures.
+document. Release 2.2 (commit da17055) is release 2.1's RTL and constraints,
+placed and routed again from 2.1's clock tree with an antenna diode beside
+every SRAM input and every load of an SRAM output (specification, section
+12.2). The sign-off timing of section 3.4 and the clock arrivals of section
+3.2 are those of 2.2's release run, ``make signoff`` on a fresh clone of
+da17055. The other measured figures come from the candidate database of
+release 2.1 (commit 99b8ae3) and from the runs on it that are listed below,
+and each table names the run that gave its figures. 2.2's own figures for
+power, drop and the peak run are in the README and in the runs record of
+the antenna diodes at the macro pins.
 
 ====================== ===============================================================
 Run                    Command on the candidate database
@@ -44,6 +51,11 @@ floorplan check        ``make check_floorplan`` (``scripts/check_floorplan.tcl``
 hand-off build         ``make handoff``
 peak run               ``make peak_power``, at 7.27 ns and at 6.666 ns
 ====================== ===============================================================
+
+Release 2.2 replaces release 2.1 in the chip's floorplan with the same
+outline, pins, pin order, pin layers, supply pins, ring map, scan chains
+and spare groups, and every mask layer new. Its clock report misses the
+``clk`` register skew limit at slow by 0.4 ps (section 3.2).
 
 Release 2.1 replaces release 2.0 (3cd14b6) in the chip's floorplan. Its
 outline, pins, pin order, pin layers, supply pins and ring map are those of
@@ -280,33 +292,36 @@ and late derated arrivals at one pin. Both figures count from the clock port
 with the ``sg13g2_buf_4`` driver of the constraints. The last column is the
 sign-off's worst distance of a port register from the mean. Both grades
 have the same trees, and the sign-off at 150 MHz read the same arrivals and
-port register distances. The figures of the sign-off at 137.5 MHz and of
-the clock report are listed below in ns.
+port register distances. The figures of release 2.2's sign-off at
+137.5 MHz and of its clock report are listed below in ns.
 
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 Clock        Corner   Sign-off  Earliest Latest   Register Register SRAM clock from  Port
                       mean                        mean     skew     register mean    registers
                                                                                      from mean
 ============ ======== ========= ======== ======== ======== ======== ================ =========
-``clk``      slow     1.742     1.660    1.864    1.742    0.205    -0.008 to +0.103 0.088
-``clk``      typical  1.121                                                          0.058
-``clk``      fast     0.773     0.732    0.828    0.773    0.096    -0.007 to +0.027 0.044
-``ring_clk`` slow     0.850     0.707    0.874    0.850    0.167                     0.143
-``ring_clk`` typical  0.536                                                          0.091
-``ring_clk`` fast     0.359     0.298    0.370    0.359    0.072                     0.062
+``clk``      slow     1.754     1.665    1.915    1.754    0.250    -0.019 to +0.112 0.075
+``clk``      typical  1.130                                                          0.050
+``clk``      fast     0.782     0.730    0.846    0.782    0.116    -0.012 to +0.045 0.045
+``ring_clk`` slow     0.852     0.712    0.880    0.852    0.167                     0.140
+``ring_clk`` typical  0.539                                                          0.089
+``ring_clk`` fast     0.362     0.301    0.375    0.362    0.074                     0.061
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 
-The clock report passed against the specification's targets
-(specification, section 12.4). Its highest clock pin slew at typical was
-93.2 ps, at the clock pin of code bank 0, and the sign-off's slew check over
-the registers read 63.4 ps. The tree stage of the candidate's flow balanced
-the registers within 0.190 ns at slow on placement parasitics, and the ECO
-round added no clock buffer.
+The clock report met the specification's targets (specification, section
+12.4) except the ``clk`` register skew at slow, 0.2504 ns against 0.25 ns.
+The two spare flip-flops of spare group ``code_unit_1`` set it at 1.915 ns,
+and the other registers span 0.203 ns. Its highest clock pin slew at
+typical was 101.7 ps, at the clock pin of the east pointer macro, and the
+sign-off's slew check over the registers read 63.2 ps. The tree stage
+balanced the registers within 0.190 ns at slow on placement parasitics, as
+in 2.1, and the ECO round added no clock buffer.
 
 Release 2.0 had a sign-off mean of 1.723 ns at slow and 0.767 ns at fast
-for ``clk``. The 2.1 tree arrives 0.019 ns and 0.006 ns later, and the port
-budgets, which count from the mean, move by as much. The Liberty views of
-2.1 carry the new arrivals.
+for ``clk``. The 2.1 tree arrives 0.019 ns and 0.006 ns later, and that of
+2.2 another 0.012 ns and 0.009 ns later, and the port budgets, which count
+from the mean, move by as much. The Liberty views of each release carry its
+own arrivals.
 
 The ``shift`` mode gives the same arrivals. The clock report covers only slow
 and fast. The Liberty views carry the clock trees as minimum and maximum
@@ -361,28 +376,29 @@ The chip times both as asynchronous resets (section 4).
 3.4 Sign-off timing
 -------------------
 
-Both sign-off runs time the same database with the sign-off command's own
-extraction at the slow, typical and fast corners. Their figures in the
-``func`` mode are listed below. Both ended in SIGNOFF PASS with 29 checks
+Both sign-off runs of release 2.2 time the same database with the sign-off
+command's own extraction at the slow, typical and fast corners. Their
+figures in the ``func`` mode are listed below. Both ended in SIGNOFF PASS with 29 checks
 passed, the goals of each configuration among them.
 
 ==================================== ======================= =======================
 Figure                               137.5 MHz               150 MHz
 ==================================== ======================= =======================
-setup slack at slow                  +0.793 ns               +0.189 ns
-hold slack at fast                   +0.052 ns               +0.052 ns
-hold slack at slow                   +0.076 ns               +0.076 ns
-output setup slack at slow           +2.802 ns               +2.198 ns
-port skew of ``clk`` at slow         0.088 ns                0.088 ns
-clock pin slew at typical, registers 63.4 ps                 63.4 ps
+setup slack at slow                  +0.779 ns               +0.175 ns
+hold slack at fast                   +0.059 ns               +0.059 ns
+hold slack at slow                   +0.203 ns               +0.203 ns
+output setup slack at slow           +2.907 ns               +2.303 ns
+port skew of ``clk`` at slow         0.075 ns                0.075 ns
+clock pin slew at typical, registers 63.2 ps                 63.2 ps
 timing exceptions                    11, on 1,348 endpoints  11, on 1,348 endpoints
 ==================================== ======================= =======================
 
-The worst setup path is the same in both runs, from the edge bank read data
-register ``edge_bank_0_data[5]_reg`` to the code unit's queue. Hold does not
+The worst setup path is the same in both runs, an SRAM read from
+``u_memory.u_pointer_east.u_macro/A_DOUT[20]`` to ``pointer_east_data[20]_reg``,
+whose net carries an antenna diode at the register. Hold does not
 depend on the period, so both runs read the same hold slack. The worst hold
 path at fast ends at a BIST data input of the west pointer macro, whose check
-comes from the kit's fast SRAM view at -55 C, so +0.052 ns is an estimate
+comes from the kit's fast SRAM view at -55 C, so +0.059 ns is an estimate
 for the fast corner's -40 C (section 9).
 
 4. Resets
@@ -984,6 +1000,12 @@ The items below were not checked at block level, or were checked only in part.
    * - Inside of the SRAM macros
      - The three macro types are black boxes in DRC and LVS. Their layout is
        the kit's.
+   * - Antennas into the SRAM macros
+     - The sign-off antenna check reads the macros as abstracts. The nets
+       into and out of the macros are checked on the GDS, with the wire and
+       gates inside the macros, by a stricter copy of the kit's antenna deck
+       (``scripts/macro_antennas.sh``), which counts a driver or diode only
+       from the metal that joins it.
    * - Temperature of the fast SRAM view
      - The kit's fast SRAM views are characterized at -55 C, while the fast
        cells are at -40 C (``sg13g2_stdcell_fast_1p32V_m40C.lib`` against

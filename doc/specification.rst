@@ -951,6 +951,28 @@ the edge bank write data registers lay north of the upper row, up to 1.2 mm
 from their pins, and their wires through a gap broke the macro input slew
 limit at slow (runs record of the memory ports at their pins).
 
+Every signal input of a macro, 924 pins in all, and every cell input that a
+macro output drives has an antenna diode (``sg13g2_antennanp``) of its own,
+placed with its centre within 25 um of the pin. The router's antenna check reads
+an SRAM input from the macro's abstract, without the wire and gates inside
+the macro, so it can pass a net into a macro that breaks the kit's
+cumulative ratio of 200 in the GDS. The loads of macro outputs get diodes
+too, so that their nets do not depend on the metal at which the output's
+driver joins the macro's wire. The diodes are placed after the clock tree,
+before the first global route, on the sites nearest each pin (outside the
+macro's halo for a macro input) and fixed there, and detailed placement
+moves the cells that held those sites. They never take the site of a clock
+buffer or clock gate, which stay in place during that placement, and take
+a register's site only where no other site lies within reach, so that the
+balanced clock trees keep their shape. Each repair round, and antenna
+repair at global route, gives a diode to every new load of a macro output
+and to every load that legalization moved more than 25 um from its diode.
+Antenna repair after detailed routing can still move a load, so the flow
+stops only where a pin has no diode within 40 um. The GDS is checked for
+these nets by ``scripts/macro_antennas.sh``, which runs a
+stricter copy of the kit's antenna deck with the macros' contents (runs
+record of the antenna diodes at the macro pins).
+
 The region north of the band is free of macros. The edge unit lies in the
 north-west under the pixel pins, the column array runs west to east across the
 middle in column order with the broadcast root at its centre, and the label

@@ -55,3 +55,7 @@ release_2_0,signoff,3cd14b6,0.282,,0.051,0,0,586632,37723,make signoff on a fres
 run_e_2_1,signoff,99b8ae3,0.189,,0.052,0,0,588287,37640,candidate of 2.1: row order mend, core reset into the ring through one register, spare gates from their first flip-flop; record runs SIGNOFF PASS sld (+0.793 ns 24.13 mW) and sld_150 (+0.189 ns 26.19 mW); own checks pass, hand-off check 125 of 125; locked ring reset sweep open (1768 of 5384 cases, earlier rule)
 release_2_1,signoff,99b8ae3,0.189,,0.052,0,0,588287,37640,make signoff on a fresh clone with an empty build; 117 min beside other runs; SIGNOFF PASS sld (+0.793 ns 24.13 mW) and sld_150 (+0.189 ns 26.19 mW) incl. record and goals; own checks 10 passed 0 failed 1 open (locked ring reset sweep, listed); views bit for bit the candidate's
 locked_sweep_2_1,signoff,03daafb,0.189,,0.052,0,0,588287,37640,locked ring reset sweep on the rule of 2.1 taken; make signoff on a fresh clone with an empty build; 114 min; SIGNOFF PASS sld (+0.793 ns 24.13 mW) and sld_150 (+0.189 ns 26.19 mW) incl. record; own checks 11 passed 0 failed; views bit for bit release 2.1's
+macro_antennas_2_1,signoff,f00d717,0.189,,0.052,0,0,588287,37640,release 2.1 rebuilt bit for bit; stricter antenna deck with the SRAMs' contents: 5 gates over 200 and the gate behind code bank 1 A_BIST_ADDR[0] at 243.2 (check fails)
+diodes_c4e1832,signoff,c4e1832,0.140,,0.054,0,0,594162,37640,trial of diodes at macro pins and loads; SIGNOFF PASS sld (+0.744 ns 24.18 mW) and sld_150 (+0.140 ns 26.25 mW); stricter antenna deck clean; clock report failed (skew 0.308 ns; SRAM +0.223 ns) after the diodes moved 130 clock buffers
+diodes_6539943,global route,6539943,,,,,,,37640,release run stopped at the end of global route: antenna repair moved a read data register more than 25 um from its diode
+release_2_2,signoff,da17055,0.175,,0.059,0,0,594082,37640,make signoff with SIGNOFF_RECORD=1 on a fresh clone with an empty build; 73 min; SIGNOFF PASS sld (+0.779 ns 24.15 mW) and sld_150 (+0.175 ns 26.21 mW); own checks 11 passed 1 failed (clock report: clk skew 0.2504 ns at slow; listed); stricter antenna deck clean

@@ -87,7 +87,7 @@ record "scan shift through every chain" $?
 tail -n 1 build/checks/scan_shift.log
 
 bash scripts/clock_report.sh build/flow/final.odb > build/checks/clock_report.log 2>&1
-record "skew and insertion delay" $?
+record_listed "skew and insertion delay" clock_report $?
 tail -n 1 build/checks/clock_report.log
 
 CHECK_DB=build/flow/final.odb openroad -no_init -exit scripts/check_floorplan.tcl \

@@ -9,54 +9,57 @@ in IHP SG13G2 with six single-port SRAM macros and is controlled through a
 chained register ring on its own 20 MHz clock. The chip carries two
 instances, one per camera (integration notes, `doc/integration.rst`).
 
-![Routed layout of release 2.1](runs/release_2_1.png)
+![Routed layout of release 2.2](runs/release_2_2.png)
 
-Release 2.1 is one layout signed off at two clocks: 137.5 MHz, the
-specification's clock, and a 150 MHz grade for a faster camera mode. It is a
-new layout of release 2.0's scripts that keeps rows in order after a
+Release 2.2 is one layout that passes the sign-off command at two clocks:
+137.5 MHz, the specification's clock, and a 150 MHz grade for a faster
+camera mode. It is
+release 2.1's RTL and constraints, placed and routed again from the same
+clock tree with an antenna diode beside every SRAM input and every load of
+an SRAM output (specification, section 12.2; runs record of the antenna
+diodes at the macro pins). Release 2.1 keeps rows in order after a
 truncated waiting row, decides each ring update from one register of the
 core reset, and enables the spare clock gates from a spare flip-flop
 (specification, sections 11.2, 8.5 and 12.6; runs record of release 2.1).
 
 ## Targets and results
 
-Release 2.1 is commit 99b8ae3. Its release run, `make signoff` on a fresh
-clone with an empty build folder, took 117 min and ended in SIGNOFF PASS for
-`signoff/sld.toml` and `signoff/sld_150.toml`. Its views are bit for bit
-those of the candidate's build, whose sign-off runs with `--record` gave the
-figures below (runs record of release 2.1, sections 6 and 7). `make signoff`
-on a fresh clone of 03daafb, the same RTL, constraints and flow with the
-locked ring reset sweep on the rule of release 2.1, ended in SIGNOFF PASS
-for both with views bit for bit the release's, and all 11 of the project's
-own checks passed (runs record of the locked ring reset sweep on the rule
-of release 2.1).
+Release 2.2 is commit da17055. Its release run, `make signoff` with
+`SIGNOFF_RECORD=1` on a fresh clone with an empty build folder, took 73 min
+and ended in SIGNOFF PASS for `signoff/sld.toml` and `signoff/sld_150.toml`,
+whose figures below it wrote to `runs/signoff.csv`. Of the project's 12 own
+checks 11 passed. The clock report failed by 0.4 ps: the `clk` register
+skew at slow is 0.2504 ns against 0.25 ns, set by two spare flip-flops, and
+stands in `signoff/pending` (runs record of the antenna diodes at the macro
+pins). Release 2.2 is therefore not signed off as a whole.
 
 | Target | Specification | 137.5 MHz (7.27 ns) | 150 MHz (6.666 ns) | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks with the record | PASS, 30 checks with the record | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks, record written | PASS, 29 checks, record written | `signoff run` |
 | Throughput | one row per 1,024 cycles at 256 edges | 1,024 cycles, 256 edges | same | bench |
 | Labels against the model | bit for bit | locked bench 16 of 16 items | same, at 6.666 ns | bench |
 | Row order behind truncated rows | specification 10.1 and 10.3 | order bench, 17 cases and 300 random rows a seed | same | `tests/sld_order_tb.sv` |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 100% branches; 29 of 30 and 20 of 20 | same | coverage, mutants |
-| Setup at slow | slack >= 0 (150 MHz: +0.10 ns) | +0.793 ns | +0.189 ns | slack, goals |
-| Hold at fast | slack >= 0 | +0.052 ns | +0.052 ns | slack |
-| Recovery, clock-gate enables at slow | slack >= 0 | +4.33 ns, +1.92 ns | +3.73 ns, +1.31 ns | slack |
-| Port budgets | pixel 3.3 ns, label and ready 2.9 ns, ring 25 ns | met, port skew 0.088 ns | met, port skew 0.088 ns | sdc, clocks |
-| Register skew, slow and fast | 0.25 ns and 0.20 ns | 0.205 ns, 0.096 ns | same | `scripts/clock_report.sh` |
-| Insertion delay | at most 2.00 ns | 1.864 ns at slow | same | `scripts/clock_report.sh` |
-| SRAM clock against the register mean | -0.30 to +0.15 ns | -0.008 to +0.103 ns | same | `scripts/clock_report.sh` |
-| Clock pin slew at typical | at most 120 ps | 93.2 ps (sign-off: 63.4 ps) | same | `scripts/clock_report.sh`, clocks |
+| Setup at slow | slack >= 0 (150 MHz: +0.10 ns) | +0.779 ns | +0.175 ns | slack, goals |
+| Hold at fast | slack >= 0 | +0.059 ns | +0.059 ns | slack |
+| Recovery, clock-gate enables at slow | slack >= 0 | +4.37 ns, +2.17 ns | +3.77 ns, +1.57 ns | slack |
+| Port budgets | pixel 3.3 ns, label and ready 2.9 ns, ring 25 ns | met, port skew 0.075 ns | met, port skew 0.075 ns | sdc, clocks |
+| Register skew, slow and fast | 0.25 ns and 0.20 ns | **0.2504 ns (open)**, 0.116 ns | same | `scripts/clock_report.sh` |
+| Insertion delay | at most 2.00 ns | 1.915 ns at slow | same | `scripts/clock_report.sh` |
+| SRAM clock against the register mean | -0.30 to +0.15 ns | -0.019 to +0.112 ns | same | `scripts/clock_report.sh` |
+| Clock pin slew at typical | at most 120 ps | 101.7 ps (sign-off: 63.2 ps) | same | `scripts/clock_report.sh`, clocks |
 | ECO clock buffers | at most 20 | 0 | same | flow, ECO round |
-| Power on the workload, typical | 26.1 mW; 28.5 mW at 150 MHz | 24.13 mW | 26.19 mW | power, goals |
-| Static IR drop | block share 1% per rail | 0.13% | 0.14% | ir |
-| Peak current, forward pass at fast (estimate) | chip grid and pads sized on it | 78.4 mW, 59.4 mA per rail | 85.4 mW, 64.7 mA per rail, 0.151% drop | `make peak_power` |
+| Power on the workload, typical | 26.1 mW; 28.5 mW at 150 MHz | 24.15 mW | 26.21 mW | power, goals |
+| Static IR drop | block share 1% per rail | 0.093% | 0.102% | ir |
+| Peak current, forward pass at fast (estimate) | chip grid and pads sized on it | 78.5 mW, 59.4 mA per rail | 85.4 mW, 64.7 mA per rail, 0.099% drop | `make peak_power` |
 | Cells | ceiling 62,000; estimate 28,900 logic | 30,146 logic, 37,640 synthesized | same | size |
 | Outline, pins | 1,500.00 x 937.44 um; pin table of 1.2 | frozen outline; `sld_pins.csv` equal to 1.2's | same | `scripts/check_floorplan.tcl` |
-| Utilization | 51% to 55% at the floorplan, 70% placed | 53.9%, 65.4% routed | same | `scripts/check_floorplan.tcl` |
+| Utilization | 51% to 55% at the floorplan, 70% placed | 53.9%, 65.8% routed | same | `scripts/check_floorplan.tcl` |
 | Scan | 10 chains, one clock each | 8 on `clk` (383 and 384), 2 on `ring_clk`, 3,737 flip-flops shifted | same | `scripts/scan_shift.sh` |
 | Ring crossing under resets | specification, section 8.5 | 5,384 cases at 7.27 ns in the locked sweep and 5,384 in its copy | 5,432 cases at 6.666 ns | `scripts/ring_reset.sh` |
 | Core reset into the ring's update decision | one register | `u_core_reset_ring.sync_stage2_reg` alone | same | `scripts/ring_decision_check.sh` |
 | DRC, LVS, antennas | clean | clean | clean | drc, lvs, antenna |
+| Antennas with the SRAMs' contents | kit's ratio of 200 | no gate over 200 | same | `scripts/macro_antennas.sh` |
 | Hand-off views against flat timing | all items | 125 of 125 | - | `scripts/handoff_check.sh` |
 
 The 150 MHz column shares the database, the tree and the cells with the
@@ -72,6 +75,7 @@ The 150 MHz column shares the database, the tree and the cells with the
 | 1.3 | d0055cf | overflow labels with confidence 15, a change of 1.2 in Metal1 to Metal3 |
 | 2.0 | 3cd14b6 | full-layer revision: 1.3's change in the RTL, 150 MHz grade |
 | 2.1 | 99b8ae3 | new layout: row order after a truncated waiting row, one register for the ring's update decision, spare gates enabled by a spare flip-flop |
+| 2.2 | da17055 | new layout from 2.1's clock tree: an antenna diode beside every SRAM input and every load of an SRAM output |
 
 Releases 1.0 to 1.3 were signed off against the testbench before the 1.3
 change was folded into the sources, so `signoff lock` on their commits now
@@ -79,6 +83,13 @@ reports `tb/sld_tb.sv`, `tb/sld_model_tb.sv` and `tests/sld_drain_tb.sv`.
 Each is rebuilt from its own commit and described in its run record.
 
 ## Closed and open
+
+Closed in 2.2: the gate behind code bank 1's test address input
+`A_BIST_ADDR[0]` read an antenna ratio of 243 from Metal3 in release 2.1's
+GDS with the SRAMs' contents, against the kit's limit of 200, and four
+other gates read 200 to 206. The stricter antenna check
+(`scripts/macro_antennas.sh`, which fails on 2.1's GDS) finds no gate over
+200 in 2.2.
 
 Closed in 2.1: rows that waited behind a truncated row now leave in order
 (order bench, which fails on 2.0's RTL); the ring takes the core reset into
@@ -88,9 +99,15 @@ netlist); the hand-off check, with the spare gates enabled by their first
 spare flip-flop again; eight port behaviours that the documents left open
 or stated wrongly.
 
-Open, with the pending list (`signoff/pending`) empty:
+Open, with one row in the pending list (`signoff/pending`):
 
-- Hold at fast is +0.052 ns, the flow's margin, and the hold repair is
+- The `clk` register skew at slow is 0.2504 ns against the specification's
+  0.25 ns. The two spare flip-flops of spare group `code_unit_1` arrive at
+  1.915 ns, 0.155 ns later than in 2.1, because the clock net to their
+  spare gate was routed with 0.273 pF against 0.142 pF in 2.1. The other
+  3,064 registers span 0.203 ns. The ECO round buffers slow register clock
+  pins but not the clock inputs of clock gates.
+- Hold at fast is +0.059 ns, near the flow's margin, and the hold repair is
   sized to that margin rather than designed in.
 - The pointer difference of design review R8 is not observable at the ports.
 - The mutant that drops the reset of a broadcast group's penalty register
@@ -137,7 +154,7 @@ and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make handoff` | LEF, Liberty at slow and fast, netlists, constraints of both grades, SPEF, GDS, pin order, ring map and spare list under `build/handoff/` |
 | `make peak_power` | power and drop of the peak workload at both clocks, typical and fast |
 | `make eco_spare_check`, `make eco_spare_check_fails` | spare check of a final database, and the check seen to fail |
-| `make check_floorplan`, `make scan_shift`, `make clock_report`, `make ring_reset`, `make ring_decision`, `make xcheck`, `make handoff_check` | the project's own checks one at a time |
+| `make check_floorplan`, `make scan_shift`, `make clock_report`, `make ring_reset`, `make ring_decision`, `make xcheck`, `make handoff_check`, `make macro_antennas` | the project's own checks one at a time |
 | `python3 scripts/endpoint_classes.py OUT` | failing and worst endpoints of a sign-off run by path class |
 | `CORRELATION_SIGNOFF=OUT openroad -no_init -exit scripts/timing_correlation.tcl` | the flow's timing against a sign-off run on the worst paths |
 | `POWER_DIR=OUT POWER_SPLIT_OUT=DIR openroad -no_init -exit scripts/power_split.tcl` | the sign-off power split by unit, cell class and clock tree level |
@@ -149,5 +166,9 @@ The project's own checks cover only what `signoff` does not measure: the scan
 shift through every chain of the final netlist, clock insertion delay and
 skew at both corners, utilization, the frozen outline and pin order, a
 four-state reset simulation, the ring crossing under resets, the core reset's
-single path into the ring's update decision in the synthesized netlist, and
-the hand-off views read back against flat timing of the routed block.
+single path into the ring's update decision in the synthesized netlist, the
+hand-off views read back against flat timing of the routed block, and the
+antenna ratios of the GDS with the wire and gates inside the SRAM macros,
+which the sign-off antenna check reads as abstracts. That last check runs a
+stricter copy of the kit's antenna deck, made at run time from the kit's
+file.
