@@ -215,7 +215,14 @@ release 2.1's::
    steady_typ_150   sld_peak-6.666ns-steady-typ_1p20V_25C      31.14 mW   25.95 mA per rail at 1.20 V, drop 0.1043% (1.252 mV)
 
 
-5. Not run or not checked
+5. CI
+=====
+
+``.ci/run`` with an empty HOME on a clean clone of 40ad3a3, which holds the
+documents of 2.2 and the flow of da17055, alone on the machine, took 5 min
+39 s and ended with ``13 passed, 0 failed``.
+
+6. Not run or not checked
 =========================
 
 - The clock report's miss (section 4) was not mended. A mend changes the

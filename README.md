@@ -107,6 +107,8 @@ Open, with one row in the pending list (`signoff/pending`):
   spare gate was routed with 0.273 pF against 0.142 pF in 2.1. The other
   3,064 registers span 0.203 ns. The ECO round buffers slow register clock
   pins but not the clock inputs of clock gates.
+- `runs/signoff.csv` was written by the release run of 2.2 itself, and no
+  later build has been compared with it.
 - Hold at fast is +0.059 ns, near the flow's margin, and the hold repair is
   sized to that margin rather than designed in.
 - The pointer difference of design review R8 is not observable at the ports.
