@@ -47,18 +47,36 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # The targets are the tree's own register mean at slow and the window that
 # the tree stage balances to, so a tree that routing left inside the window
-# gets nothing from this round. A late branch (chosen below) moves its input
-# to the net of the same gate's tree (or of the free tree) within late_span
-# of its present driver, on the same side of the macros, whose 8x or 16x
-# driver has room. The move is planned here and made after repair, like the
-# macro moves below, and the gates and leaves are judged on the arrivals that
-# it is expected to give.
+# gets nothing from this round. A late branch (chosen below), a tree buffer
+# or a clock gate, functional or spare, moves its input to the net of the
+# same gate's tree (or of the free tree) whose 8x or 16x driver has room, on
+# the same side of the macros. A buffer's new driver lies within late_span of
+# its present driver; a gate's lies within late_span of the gate's clock pin
+# and is judged against the arrival at that pin, because a gate is late
+# where the route of its clock input is long. The clock net of the spare
+# gate of code_unit_1 in release 2.2 was routed through the next gap of the
+# macro row, 1,420 um of wire for 820 um in 2.1, and reached the gate with
+# 0.28 ns of slew at slow, which put its two flip-flops 0.18 ns behind the
+# mean. The move is planned here and made after repair, like the macro moves
+# below, and the gates and leaves are judged on the arrivals that it is
+# expected to give.
 set window    $clock_balance_window
 set half      [expr {$window / 2}]
 set late_span 250
 proc net_driver {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
     return ""
+}
+
+# Clock input and output of a tree buffer or a clock gate
+proc is_clock_gate {inst} {
+    return [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+}
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+}
+proc clock_output {inst} {
+    return [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]
 }
 
 # The clock gate above a clock net, or "free"
@@ -109,9 +127,10 @@ foreach net [$block getNets] {
     lappend candidates [list $net [clock_domain $net] [get_property [get_pins [$driver getName]] arrival_max_rise] $x $y]
 }
 
-# Each tree buffer is judged on every register below it. The highest buffer
-# whose registers all lie more than half the window behind the mean, and
-# whose latest lies more than the window behind it, moves whole, because
+# Each tree buffer, and each clock gate, is judged on every register below
+# it up to the next gate. The highest branch whose registers all lie more
+# than half the window behind the mean, and whose latest lies more than the
+# window behind it, moves whole, because
 # single leaves moved beside a late branch in the second 1.2 build loaded the
 # nets above the rest. A moved buffer takes the candidate that brings its
 # latest register nearest half the window behind the mean, not the earliest,
@@ -128,7 +147,8 @@ foreach pin [all_registers -clock clk -clock_pins] {
         set driver [net_driver $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set gate [is_clock_gate $inst]
+        if {!$gate && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
         set name [$inst getName]
         if {[dict exists $subtree $name]} {
             lassign [dict get $subtree $name] low high pins
@@ -136,6 +156,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
         } else {
             dict set subtree $name [list $arrival $arrival [list [get_full_name $pin]]]
         }
+        if {$gate} break
         set net [[$inst findITerm A] getNet]
     }
 }
@@ -157,11 +178,11 @@ set late_buffers {}
 dict for {name record} $subtree {
     if {![late_subtree $name]} continue
     set inst [$block findInst $name]
-    set driver [net_driver [[$inst findITerm A] getNet]]
+    set driver [net_driver [[clock_input $inst] getNet]]
     lappend late_buffers [list $name [get_property [get_pins [$driver getName]] arrival_max_rise]]
 }
 proc moved_above {inst} {
-    set net [[$inst findITerm A] getNet]
+    set net [[clock_input $inst] getNet]
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set driver [net_driver $net]
         if {$driver eq ""} { return 0 }
@@ -179,14 +200,22 @@ foreach late [lsort -real -index 1 $late_buffers] {
     set name [lindex $late 0]
     set record [dict get $subtree $name]
     set inst [$block findInst $name]
-    set input [$inst findITerm A]
+    set input [clock_input $inst]
     set driver [net_driver [$input getNet]]
     if {[moved_above $inst]} continue
     lassign $record low worst pins
-    set output [[$inst findITerm X] getNet]
+    set output [[clock_output $inst] getNet]
     set domain [clock_domain [$input getNet]]
-    lassign [$driver getAvgXY] found dx dy
-    set present [get_property [get_pins [$driver getName]] arrival_max_rise]
+    if {[is_clock_gate $inst]} {
+        # A gate is judged from its clock pin. Its registers keep no change
+        # of a buffer moved below it.
+        if {[llength [lmap pin $pins {if {![dict exists $late_change $pin]} continue; set pin}]]} continue
+        lassign [$input getAvgXY] found dx dy
+        set present [get_property [get_pins [$input getName]] arrival_max_rise]
+    } else {
+        lassign [$driver getAvgXY] found dx dy
+        set present [get_property [get_pins [$driver getName]] arrival_max_rise]
+    }
     set target [expr {$tree_mean + $half}]
     set best ""
     foreach candidate $candidates {
@@ -444,11 +473,24 @@ repair_design -slew_margin $macro_slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_buffering -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
+# A tree buffer that a move leaves with no load is removed, with any buffer
+# above it that is then left with none.
 set dirty_nets {}
 foreach {input net} $late_moves {
-    lappend dirty_nets [[$input getNet] getName] [$net getName]
+    set old [$input getNet]
+    lappend dirty_nets [$old getName] [$net getName]
     $input disconnect
     $input connect $net
+    while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+        set driver [net_driver $old]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set above [[[$driver getInst] findITerm A] getNet]
+        puts "eco $to_stage: [[$driver getInst] getName] drives no load after the moves and is removed"
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $old
+        lappend dirty_nets [$above getName]
+        set old $above
+    }
 }
 foreach {inst net} $macro_moves {
     lappend dirty_nets [[[$inst findITerm A_CLK] getNet] getName] [$net getName]
