@@ -18,7 +18,7 @@ register ring on ``ring_clk``, which is asynchronous to ``clk``. The block is
 a flat IHP SG13G2 layout with six single-port SRAM macros. The depth ASIC
 carries two instances, one per camera, whose rings are chained (section 6).
 
-Release 2.2 serves two grades of ``clk`` with one layout: the specification's
+Release 2.3 serves two grades of ``clk`` with one layout: the specification's
 137.5 MHz (7.27 ns) and 150 MHz (6.666 ns), which a camera mode of
 300 Mpixel/s needs. The layout is built with ``clk`` at 6.666 ns in every
 stage of the flow and is signed off twice with the same limits, at
@@ -29,16 +29,16 @@ both grades. The clock period, the power and the peak current differ, and
 the sections below give both.
 
 Behaviour at the ports is defined by the specification and by the interface
-document. Release 2.2 (commit da17055) is release 2.1's RTL and constraints,
-placed and routed again from 2.1's clock tree with an antenna diode beside
-every SRAM input and every load of an SRAM output (specification, section
-12.2). The sign-off timing of section 3.4 and the clock arrivals of section
-3.2 are those of 2.2's release run, ``make signoff`` on a fresh clone of
-da17055. The other measured figures come from the candidate database of
-release 2.1 (commit 99b8ae3) and from the runs on it that are listed below,
-and each table names the run that gave its figures. 2.2's own figures for
-power, drop and the peak run are in the README and in the runs record of
-the antenna diodes at the macro pins.
+document. Release 2.3 (commit 0ad631f) is release 2.2's RTL, constraints
+and layout up to detailed routing, with an antenna diode beside every SRAM
+input and every load of an SRAM output (specification, section 12.2). Its
+ECO round moved the clock input of one late spare clock gate to an earlier
+net of the tree, which brought the ``clk`` register skew at slow within
+the specification (section 3.2). The candidate database is the final
+database of 2.3's release run, ``make signoff`` on a fresh clone of
+0ad631f. Every measured figure below comes from that run or from the runs
+on its database that are listed below, and each table names the run that
+gave its figures.
 
 ====================== ===============================================================
 Run                    Command on the candidate database
@@ -52,10 +52,15 @@ hand-off build         ``make handoff``
 peak run               ``make peak_power``, at 7.27 ns and at 6.666 ns
 ====================== ===============================================================
 
-Release 2.2 replaces release 2.1 in the chip's floorplan with the same
-outline, pins, pin order, pin layers, supply pins, ring map, scan chains
-and spare groups, and every mask layer new. Its clock report misses the
-``clk`` register skew limit at slow by 0.4 ps (section 3.2).
+Release 2.3 replaces release 2.2 (da17055) in the chip's floorplan with
+the same outline, pins, pin order, pin layers, supply pins, ring map, scan
+chains and spare places. Its placement is 2.2's up to the ECO round, whose
+cells, like those of the closing round and of antenna repair, were placed
+again, and its routing is new on every metal and via layer. Its
+abstract's empty strip along the east edge is narrower (section 8). Release
+2.2 missed the ``clk`` register skew limit at slow by 0.4 ps and is
+replaced for that reason. Release 2.2 replaced release 2.1 (99b8ae3) with
+the same outline, pins and floorplan and every mask layer new.
 
 Release 2.1 replaces release 2.0 (3cd14b6) in the chip's floorplan. Its
 outline, pins, pin order, pin layers, supply pins and ring map are those of
@@ -205,9 +210,9 @@ a simulation without cell delays (section 7).
 =============================================== =================== =================== ==============================
 Quantity                                        137.5 MHz           150 MHz             Source
 =============================================== =================== =================== ==============================
-block drop, VDD                                 0.1302% (1.562 mV)  0.1420% (1.704 mV)  sign-off run at that clock
-block drop, VSS                                 0.0929% (1.115 mV)  0.1013% (1.216 mV)  sign-off run at that clock
-block share left, worst rail                    10.4 mV             10.3 mV             12 mV less the VDD drop
+block drop, VDD                                 0.0703% (0.844 mV)  0.0768% (0.921 mV)  sign-off run at that clock
+block drop, VSS                                 0.0778% (0.933 mV)  0.0848% (1.017 mV)  sign-off run at that clock
+block share left, worst rail                    11.1 mV             11.0 mV             12 mV less the VSS drop
 current per rail, workload at typ               20.1 mA (estimate)  21.8 mA (estimate)  power over 1.20 V, section 7
 current per rail, forward pass at fast          59.4 mA (estimate)  64.7 mA (estimate)  power over 1.32 V, section 7.1
 current per rail, two instances, forward pass   118.8 mA (estimate) 129.4 mA (estimate) twice the row above
@@ -292,7 +297,7 @@ and late derated arrivals at one pin. Both figures count from the clock port
 with the ``sg13g2_buf_4`` driver of the constraints. The last column is the
 sign-off's worst distance of a port register from the mean. Both grades
 have the same trees, and the sign-off at 150 MHz read the same arrivals and
-port register distances. The figures of release 2.2's sign-off at
+port register distances. The figures of release 2.3's sign-off at
 137.5 MHz and of its clock report are listed below in ns.
 
 ============ ======== ========= ======== ======== ======== ======== ================ =========
@@ -300,27 +305,28 @@ Clock        Corner   Sign-off  Earliest Latest   Register Register SRAM clock f
                       mean                        mean     skew     register mean    registers
                                                                                      from mean
 ============ ======== ========= ======== ======== ======== ======== ================ =========
-``clk``      slow     1.754     1.665    1.915    1.754    0.250    -0.019 to +0.112 0.075
-``clk``      typical  1.130                                                          0.050
-``clk``      fast     0.782     0.730    0.846    0.782    0.116    -0.012 to +0.045 0.045
-``ring_clk`` slow     0.852     0.712    0.880    0.852    0.167                     0.140
+``clk``      slow     1.755     1.664    1.881    1.755    0.216    -0.022 to +0.117 0.073
+``clk``      typical  1.131                                                          0.048
+``clk``      fast     0.783     0.737    0.843    0.783    0.106    -0.014 to +0.046 0.042
+``ring_clk`` slow     0.854     0.714    0.881    0.854    0.167                     0.140
 ``ring_clk`` typical  0.539                                                          0.089
-``ring_clk`` fast     0.362     0.301    0.375    0.362    0.074                     0.061
+``ring_clk`` fast     0.362     0.302    0.376    0.362    0.074                     0.061
 ============ ======== ========= ======== ======== ======== ======== ================ =========
 
 The clock report met the specification's targets (specification, section
-12.4) except the ``clk`` register skew at slow, 0.2504 ns against 0.25 ns.
-The two spare flip-flops of spare group ``code_unit_1`` set it at 1.915 ns,
-and the other registers span 0.203 ns. Its highest clock pin slew at
-typical was 101.7 ps, at the clock pin of the east pointer macro, and the
-sign-off's slew check over the registers read 63.2 ps. The tree stage
-balanced the registers within 0.190 ns at slow on placement parasitics, as
-in 2.1, and the ECO round added no clock buffer.
+12.4). Its highest clock pin slew at typical was 98.7 ps, at the clock pin
+of the east pointer macro, and the sign-off's slew check over the
+registers read 61.1 ps. The tree stage balanced the registers within
+0.190 ns at slow on placement parasitics, as in 2.1 and 2.2. The ECO round
+added no clock buffer. On the routed parasitics it moved three late tree
+buffers, the late clock gate of spare group ``code_unit_1`` and the east
+pointer macro's clock pin to earlier nets of the tree.
 
 Release 2.0 had a sign-off mean of 1.723 ns at slow and 0.767 ns at fast
-for ``clk``. The 2.1 tree arrives 0.019 ns and 0.006 ns later, and that of
-2.2 another 0.012 ns and 0.009 ns later, and the port budgets, which count
-from the mean, move by as much. The Liberty views of each release carry its
+for ``clk``. The 2.1 tree arrives 0.019 ns and 0.006 ns later, that of 2.2
+another 0.012 ns and 0.009 ns later, and that of 2.3 another 0.002 ns and
+0.001 ns later, and the port budgets, which count from the mean, move by as
+much. The Liberty views of each release carry its
 own arrivals.
 
 The ``shift`` mode gives the same arrivals. The clock report covers only slow
@@ -376,7 +382,7 @@ The chip times both as asynchronous resets (section 4).
 3.4 Sign-off timing
 -------------------
 
-Both sign-off runs of release 2.2 time the same database with the sign-off
+Both sign-off runs of release 2.3 time the same database with the sign-off
 command's own extraction at the slow, typical and fast corners. Their
 figures in the ``func`` mode are listed below. Both ended in SIGNOFF PASS with 29 checks
 passed, the goals of each configuration among them.
@@ -384,21 +390,21 @@ passed, the goals of each configuration among them.
 ==================================== ======================= =======================
 Figure                               137.5 MHz               150 MHz
 ==================================== ======================= =======================
-setup slack at slow                  +0.779 ns               +0.175 ns
-hold slack at fast                   +0.059 ns               +0.059 ns
-hold slack at slow                   +0.203 ns               +0.203 ns
-output setup slack at slow           +2.907 ns               +2.303 ns
-port skew of ``clk`` at slow         0.075 ns                0.075 ns
-clock pin slew at typical, registers 63.2 ps                 63.2 ps
+setup slack at slow                  +0.756 ns               +0.152 ns
+hold slack at fast                   +0.057 ns               +0.057 ns
+hold slack at slow                   +0.184 ns               +0.184 ns
+output setup slack at slow           +2.903 ns               +2.299 ns
+port skew of ``clk`` at slow         0.073 ns                0.073 ns
+clock pin slew at typical, registers 61.1 ps                 61.1 ps
 timing exceptions                    11, on 1,348 endpoints  11, on 1,348 endpoints
 ==================================== ======================= =======================
 
-The worst setup path is the same in both runs, an SRAM read from
-``u_memory.u_pointer_east.u_macro/A_DOUT[20]`` to ``pointer_east_data[20]_reg``,
-whose net carries an antenna diode at the register. Hold does not
+The worst setup path is the same in both runs, from edge bank 0's read
+data register ``edge_bank_0_data[0]_reg`` to the code unit's queue
+register ``u_code_unit.queue_q[33]_reg``. Hold does not
 depend on the period, so both runs read the same hold slack. The worst hold
 path at fast ends at a BIST data input of the west pointer macro, whose check
-comes from the kit's fast SRAM view at -55 C, so +0.059 ns is an estimate
+comes from the kit's fast SRAM view at -55 C, so +0.057 ns is an estimate
 for the fast corner's -40 C (section 9).
 
 4. Resets
@@ -457,8 +463,8 @@ the two sign-off runs are listed below.
 Reset       Recovery, slow,    Removal, fast,     Recovery, slow,    Removal, fast,
             137.5 MHz          137.5 MHz          150 MHz            150 MHz
 =========== ================== ================== ================== ==================
-core        +4.329 ns          +0.625 ns          +3.725 ns          +0.625 ns
-ring        +48.03 ns          +0.508 ns          +48.03 ns          +0.508 ns
+core        +4.362 ns          +0.617 ns          +3.758 ns          +0.617 ns
+ring        +48.02 ns          +0.502 ns          +48.02 ns          +0.502 ns
 =========== ================== ================== ================== ==================
 
 5. Modes and test
@@ -660,17 +666,17 @@ each configuration (specification, section 15.1).
 =========================== ================ ================ ==========
 Quantity                    137.5 MHz        150 MHz          Split
 =========================== ================ ================ ==========
-total                       24.13 mW         26.19 mW
+total                       24.13 mW         26.20 mW
 goal                        at most 26.1 mW  at most 28.5 mW
-internal                    18.54 mW         20.13 mW         by kind
-switching                   5.57 mW          6.05 mW          by kind
+internal                    18.54 mW         20.12 mW         by kind
+switching                   5.58 mW          6.07 mW          by kind
 leakage                     0.009 mW         0.009 mW         by kind
-clock network               10.74 mW         11.67 mW         by group
-sequential                  10.45 mW         11.34 mW         by group
-combinational               1.45 mW          1.57 mW          by group
+clock network               10.75 mW         11.69 mW         by group
+sequential                  10.46 mW         11.35 mW         by group
+combinational               1.43 mW          1.55 mW          by group
 SRAM macros                 1.49 mW          1.61 mW          by group
 workload length             252.8 us         233.2 us
-workload energy             6,099 nJ         6,109 nJ
+workload energy             6,101 nJ         6,110 nJ
 =========================== ================ ================ ==========
 
 The workload takes about the same energy at both clocks, so its power grows
@@ -685,17 +691,17 @@ that they feed.
 ===================================== ========= ==================
 Unit                                  Total     Of it, clock cells
 ===================================== ========= ==================
-edge unit                             7.98 mW   2.49 mW
-code unit                             2.32 mW   0.78 mW
-memory and banks, macros included     4.34 mW   1.20 mW
+edge unit                             8.02 mW   2.53 mW
+code unit                             2.31 mW   0.78 mW
+memory and banks, macros included     4.35 mW   1.21 mW
 column array                          2.39 mW   1.43 mW
 broadcast, argmin and traceback       0.30 mW   0.11 mW
 back-end control and label output     1.70 mW   0.80 mW
 ring and settings                     0.77 mW   0.37 mW
-test port                             1.25 mW   0.49 mW
+test port                             1.24 mW   0.49 mW
 reset synchronizers                   0.04 mW   0.01 mW
-clock root and trunk                  3.04 mW   3.04 mW
-total                                 24.13 mW  10.74 mW
+clock root and trunk                  3.02 mW   3.02 mW
+total                                 24.13 mW  10.75 mW
 ===================================== ========= ==================
 
 The split's clock cells add up to the sign-off's clock network group.
@@ -734,12 +740,12 @@ before the edge that loads the row's end-of-row label into the label
 register, and the last step n + 5 edges before it. The window runs from
 half a period before the first step to half a period after the last, so it
 holds exactly n edges. The rule was confirmed on the RTL of release 1.2
-against the edges at which the column registers load. On the RTL of 2.0 and
-2.1 the bench checks the label burst against it, and the column registers
+against the edges at which the column registers load. On the RTL of 2.0 to
+2.3 the bench checks the label burst against it, and the column registers
 were not compared again.
 
 The power and drop of each window were taken at the typical and the fast
-corner at both clocks on the candidate database of release 2.1 (the peak
+corner at both clocks on the candidate database of release 2.3 (the peak
 run, configuration ``signoff/sld_peak.toml``, with the design file
 ``design_peak_150.json`` and ``clk_period`` 6.666 at 150 MHz). The bench of
 each clock runs at that clock. The fast corner gives the highest power that
@@ -758,11 +764,11 @@ Window                                    Clock     Power,   Current, Power,   C
                                                     typ      typ      fast     fast
 ========================================= ========= ======== ======== ======== ======== ====================
 sign-off workload, whole run              137.5 MHz 24.13 mW 20.1 mA  not run  not run  252.8 us
-sign-off workload, whole run              150 MHz   26.19 mW 21.8 mA  not run  not run  233.2 us
+sign-off workload, whole run              150 MHz   26.20 mW 21.8 mA  not run  not run  233.2 us
 steady 128-stripe rows                    137.5 MHz 28.61 mW 23.8 mA  35.06 mW 26.6 mA  8 rows, 59.6 us
-steady 128-stripe rows                    150 MHz   31.11 mW 25.9 mA  38.13 mW 28.9 mA  8 rows, 54.6 us
-forward pass of a 128-stripe row          137.5 MHz 63.67 mW 53.1 mA  78.42 mW 59.4 mA  128 steps, 0.93 us
-forward pass of a 128-stripe row          150 MHz   69.32 mW 57.8 mA  85.38 mW 64.7 mA  128 steps, 0.85 us
+steady 128-stripe rows                    150 MHz   31.12 mW 25.9 mA  38.13 mW 28.9 mA  8 rows, 54.6 us
+forward pass of a 128-stripe row          137.5 MHz 63.68 mW 53.1 mA  78.42 mW 59.4 mA  128 steps, 0.93 us
+forward pass of a 128-stripe row          150 MHz   69.33 mW 57.8 mA  85.39 mW 64.7 mA  128 steps, 0.85 us
 ========================================= ========= ======== ======== ======== ======== ====================
 
 The chip's grid and pads are sized on the forward pass at the fast corner,
@@ -790,17 +796,18 @@ TopMetal1 pin (section 2), against the block's share of 12 mV per rail
 =========================================== ================== ================== ================== ==================
 Quantity                                    137.5 MHz, typ     137.5 MHz, fast    150 MHz, typ       150 MHz, fast
 =========================================== ================== ================== ================== ==================
-block drop, VDD                             0.1347% (1.616 mV) 0.1381% (1.823 mV) 0.1468% (1.762 mV) 0.1506% (1.988 mV)
-block drop, VSS                             0.0940% (1.128 mV) 0.0915% (1.208 mV) 0.1026% (1.231 mV) 0.0998% (1.318 mV)
+block drop, VDD                             0.0747% (0.896 mV) 0.0769% (1.015 mV) 0.0814% (0.977 mV) 0.0839% (1.107 mV)
+block drop, VSS                             0.0793% (0.952 mV) 0.0774% (1.022 mV) 0.0865% (1.038 mV) 0.0845% (1.115 mV)
 mean current per VDD strap (estimate)       2.79 mA            3.13 mA            3.04 mA            3.40 mA
 drop along a strap fed at both ends (est.)  1.68 mV            1.88 mV            1.83 mV            2.04 mV
 =========================================== ================== ================== ================== ==================
 
 The strap figures follow section 2, the current per rail over 19 straps and
-I R L / 8. In the forward pass the worst point of VDD is an edge bank read
-data register by the west edge (``u_memory.edge_data_q[32]_reg`` at 18,
-258 um), and that of VSS a buffer of the ``clk`` tree
-(``clkbuf_cross_19236`` at 1048, 419 um). The worst drop stays below 2.0 mV
+I R L / 8. In the forward pass the worst point of VDD is a buffer by the
+west edge (``place7821``, ``sg13g2_buf_2``, at 28, 257 um; at 150 MHz and
+fast the test port register ``u_test_port.memory_enable_q[1]_reg`` beside
+it, at 20, 257 um), and that of VSS a buffer of the ``clk`` tree
+(``clkbuf_cross_19236`` at 1051, 419 um). The worst drop stays below 1.2 mV
 in every window, well within the 12 mV share, so a chip grid that crosses each
 strap near both of its ends keeps the block within its share at the peak as
 well.
@@ -831,9 +838,11 @@ libraries and parasitics loaded. The views are listed below.
      - Abstract of the outline, the signal pins and the TopMetal1 supply
        straps. Every layer that the block uses, Metal1 to TopMetal1, is
        blocked over the block except empty strips of 10.71 um along the south
-       edge and 3.695 um along the east edge. The east strip is 0.96 um
-       narrower than in release 2.0 (4.655 um), so chip wiring placed in
-       2.0's strip must be checked against the new abstract.
+       edge and 0.815 um along the east edge. The east strip ends at the
+       signal wires that the router runs east of edge bank 1, outside the
+       core, and it changes with each layout: 4.655 um in release 2.0,
+       3.695 um in 2.1 and 1.775 um in 2.2. Chip wiring placed in an earlier
+       release's strip must be checked against the new abstract.
      - TopMetal2, which is free for the chip. The cells.
    * - ``sld_slow.lib``, ``sld_fast.lib``
      - ``make handoff``
@@ -919,15 +928,15 @@ without a delay or an endpoint left unconstrained. The two files of 150 MHz
 are not read back (section 9).
 
 In the hand-off build of the candidate database, ``flow/handoff.tcl`` moved
-428 setup and hold values in each Liberty view, by at most +0.276 ns at slow
-and +0.107 ns at fast. The check also holds the pin table to release 1.0's,
-line by line, so that 2.1 drops into the chip's floorplan in place of 1.0 to
-2.0. On the candidate's build it passed all 125 items.
+428 setup and hold values in each Liberty view, by at most +0.271 ns at slow
+and +0.106 ns at fast. The check also holds the pin table to release 1.0's,
+line by line, so that 2.3 drops into the chip's floorplan in place of 1.0 to
+2.2. On the candidate's build it passed all 125 items.
 
 The GDS is written without timestamps and each SPEF with a fixed
 ``*DATE`` line, so two builds of one commit give views with the same
-SHA-256. The size and SHA-256 of each view of release 2.1 are given in the
-runs record of release 2.1.
+SHA-256. The size and SHA-256 of each view of release 2.3 are given in the
+runs record of release 2.3.
 
 8.1 Spare cells
 ---------------
@@ -944,7 +953,7 @@ gate's SCE is on ``scan_en`` and its GATE is the Q of the group's first spare
 flip-flop, whose D is tied low, so the gate passes at most one edge after
 power-up and then stays closed in ``func``. A timer therefore sees the spare
 flip-flops clocked in both modes and times the chain pins that follow them.
-No spare is used in 2.1. The groups lie among the registers of their region,
+No spare is used in 2.3. The groups lie among the registers of their region,
 and the spare list gives their places. They are listed by region below, as
 the spare list of the hand-off build counts them.
 
@@ -1048,7 +1057,7 @@ The items below were not checked at block level, or were checked only in part.
 Release 1.3 (d0055cf) changed 1.2's layout in Metal1 to Metal3 alone, so
 that an overflow label, sent for a truncated row from the overflow count
 with row number 2,047, carries confidence 15 (specification, sections 10.1,
-10.3 and 14). Releases 2.0 and 2.1 hold that change in their RTL and in
+10.3 and 14). Releases 2.0 to 2.3 hold that change in their RTL and in
 their own layouts, with no spare cell used for it, so their overflow labels
 are those of 1.3. A listed truncated row numbered 2,047 keeps confidence 0,
 and a decoded label carries at most 12. Releases 1.0 to 1.2 send the overflow label with

@@ -1113,6 +1113,16 @@ these.
   register nearest half the window behind M without taking it ahead of M.
   Where the highest such buffer finds no net, the late buffers below it
   are judged in its place.
+- A clock gate, functional or spare, is judged by the same rule on the
+  registers below it up to the next gate, and a late gate moves its clock
+  input in the same way. Its new driver lies within 250 um of the gate's
+  clock pin, and the expected change counts from the arrival at that pin,
+  because a gate is late where the route of its clock input is long. A
+  gate below which a buffer has already moved stays. A tree buffer that a
+  move leaves with no load is removed. Gates are judged because the router
+  can take a gate's clock net through a farther gap of the macro row, which
+  put a spare gate's two flip-flops 0.18 ns behind M (runs record of
+  release 2.3).
 - A functional clock gate whose registers' mean lies more than half the
   window and half a stage ahead of M gets a chain of 4x buffers at its
   clock input, one for each 0.13 ns of the rest, so that its whole tree

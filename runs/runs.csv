@@ -59,3 +59,5 @@ macro_antennas_2_1,signoff,f00d717,0.189,,0.052,0,0,588287,37640,release 2.1 reb
 diodes_c4e1832,signoff,c4e1832,0.140,,0.054,0,0,594162,37640,trial of diodes at macro pins and loads; SIGNOFF PASS sld (+0.744 ns 24.18 mW) and sld_150 (+0.140 ns 26.25 mW); stricter antenna deck clean; clock report failed (skew 0.308 ns; SRAM +0.223 ns) after the diodes moved 130 clock buffers
 diodes_6539943,global route,6539943,,,,,,,37640,release run stopped at the end of global route: antenna repair moved a read data register more than 25 um from its diode
 release_2_2,signoff,da17055,0.175,,0.059,0,0,594082,37640,make signoff with SIGNOFF_RECORD=1 on a fresh clone with an empty build; 73 min; SIGNOFF PASS sld (+0.779 ns 24.15 mW) and sld_150 (+0.175 ns 26.21 mW); own checks 11 passed 1 failed (clock report: clk skew 0.2504 ns at slow; listed); stricter antenna deck clean
+eco_gates_trial,signoff,0ad631f,0.756,,0.057,0,0,594029,37640,ECO round with late clock gates from 2.2's detailed route database; spare_code_unit_1_gate_0 moved to clknet_leaf_24_clk; clock report PASS (clk skew 0.216 ns at slow); stricter antenna deck 2 gates at 200.7 (stand); SIGNOFF PASS sld at 137.5 MHz (+0.756 ns) 30 passed with record compared to 2.2's; final GDS and DEF equal to release_2_3's
+release_2_3,signoff,0ad631f,0.152,,0.057,0,0,594029,37640,make signoff with SIGNOFF_RECORD=1 on a fresh clone with an empty build; 72 min; SIGNOFF PASS sld (+0.756 ns 24.13 mW) and sld_150 (+0.152 ns 26.20 mW); own checks 12 passed 0 failed; clock skew 0.216 ns slow 0.106 ns fast; record compared by two more sign-off runs (17 of 17 each)

@@ -9,29 +9,30 @@ in IHP SG13G2 with six single-port SRAM macros and is controlled through a
 chained register ring on its own 20 MHz clock. The chip carries two
 instances, one per camera (integration notes, `doc/integration.rst`).
 
-![Routed layout of release 2.2](runs/release_2_2.png)
+![Routed layout of release 2.3](runs/release_2_3.png)
 
-Release 2.2 is one layout that passes the sign-off command at two clocks:
+Release 2.3 is one layout that passes the sign-off command at two clocks,
 137.5 MHz, the specification's clock, and a 150 MHz grade for a faster
-camera mode. It is
-release 2.1's RTL and constraints, placed and routed again from the same
-clock tree with an antenna diode beside every SRAM input and every load of
-an SRAM output (specification, section 12.2; runs record of the antenna
-diodes at the macro pins). Release 2.1 keeps rows in order after a
+camera mode, and every one of the project's own checks. It is release
+2.2's RTL, constraints and layout up to detailed routing, finished by an
+ECO round that also moves a late clock gate, functional or spare, to an
+earlier net of its tree (runs record of release 2.3). Release 2.2 put an
+antenna diode beside every SRAM input and every load of an SRAM output
+(specification, section 12.2; runs record of the antenna diodes at the
+macro pins). Release 2.1 keeps rows in order after a
 truncated waiting row, decides each ring update from one register of the
 core reset, and enables the spare clock gates from a spare flip-flop
 (specification, sections 11.2, 8.5 and 12.6; runs record of release 2.1).
 
 ## Targets and results
 
-Release 2.2 is commit da17055. Its release run, `make signoff` with
-`SIGNOFF_RECORD=1` on a fresh clone with an empty build folder, took 73 min
+Release 2.3 is commit 0ad631f. Its release run, `make signoff` with
+`SIGNOFF_RECORD=1` on a fresh clone with an empty build folder, took 72 min
 and ended in SIGNOFF PASS for `signoff/sld.toml` and `signoff/sld_150.toml`,
-whose figures below it wrote to `runs/signoff.csv`. Of the project's 12 own
-checks 11 passed. The clock report failed by 0.4 ps: the `clk` register
-skew at slow is 0.2504 ns against 0.25 ns, set by two spare flip-flops, and
-stands in `signoff/pending` (runs record of the antenna diodes at the macro
-pins). Release 2.2 is therefore not signed off as a whole.
+whose figures below it wrote to `runs/signoff.csv`, and in `12 passed,
+0 failed` for the project's own checks. Two more sign-off runs on the
+release run's build, without `--record`, compared both grades with that
+record, 17 of 17 items each, and passed. `signoff/pending` holds no row.
 
 | Target | Specification | 137.5 MHz (7.27 ns) | 150 MHz (6.666 ns) | Source |
 |---|---|---|---|---|
@@ -40,18 +41,18 @@ pins). Release 2.2 is therefore not signed off as a whole.
 | Labels against the model | bit for bit | locked bench 16 of 16 items | same, at 6.666 ns | bench |
 | Row order behind truncated rows | specification 10.1 and 10.3 | order bench, 17 cases and 300 random rows a seed | same | `tests/sld_order_tb.sv` |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 100% branches; 29 of 30 and 20 of 20 | same | coverage, mutants |
-| Setup at slow | slack >= 0 (150 MHz: +0.10 ns) | +0.779 ns | +0.175 ns | slack, goals |
-| Hold at fast | slack >= 0 | +0.059 ns | +0.059 ns | slack |
-| Recovery, clock-gate enables at slow | slack >= 0 | +4.37 ns, +2.17 ns | +3.77 ns, +1.57 ns | slack |
-| Port budgets | pixel 3.3 ns, label and ready 2.9 ns, ring 25 ns | met, port skew 0.075 ns | met, port skew 0.075 ns | sdc, clocks |
-| Register skew, slow and fast | 0.25 ns and 0.20 ns | **0.2504 ns (open)**, 0.116 ns | same | `scripts/clock_report.sh` |
-| Insertion delay | at most 2.00 ns | 1.915 ns at slow | same | `scripts/clock_report.sh` |
-| SRAM clock against the register mean | -0.30 to +0.15 ns | -0.019 to +0.112 ns | same | `scripts/clock_report.sh` |
-| Clock pin slew at typical | at most 120 ps | 101.7 ps (sign-off: 63.2 ps) | same | `scripts/clock_report.sh`, clocks |
+| Setup at slow | slack >= 0 (150 MHz: +0.10 ns) | +0.756 ns | +0.152 ns | slack, goals |
+| Hold at fast | slack >= 0 | +0.057 ns | +0.057 ns | slack |
+| Recovery, clock-gate enables at slow | slack >= 0 | +4.36 ns, +2.15 ns | +3.76 ns, +1.54 ns | slack |
+| Port budgets | pixel 3.3 ns, label and ready 2.9 ns, ring 25 ns | met, port skew 0.073 ns | met, port skew 0.073 ns | sdc, clocks |
+| Register skew, slow and fast | 0.25 ns and 0.20 ns | 0.216 ns, 0.106 ns | same | `scripts/clock_report.sh` |
+| Insertion delay | at most 2.00 ns | 1.881 ns at slow | same | `scripts/clock_report.sh` |
+| SRAM clock against the register mean | -0.30 to +0.15 ns | -0.022 to +0.117 ns | same | `scripts/clock_report.sh` |
+| Clock pin slew at typical | at most 120 ps | 98.7 ps (sign-off: 61.1 ps) | same | `scripts/clock_report.sh`, clocks |
 | ECO clock buffers | at most 20 | 0 | same | flow, ECO round |
-| Power on the workload, typical | 26.1 mW; 28.5 mW at 150 MHz | 24.15 mW | 26.21 mW | power, goals |
-| Static IR drop | block share 1% per rail | 0.093% | 0.102% | ir |
-| Peak current, forward pass at fast (estimate) | chip grid and pads sized on it | 78.5 mW, 59.4 mA per rail | 85.4 mW, 64.7 mA per rail, 0.099% drop | `make peak_power` |
+| Power on the workload, typical | 26.1 mW; 28.5 mW at 150 MHz | 24.13 mW | 26.20 mW | power, goals |
+| Static IR drop | block share 1% per rail | 0.078% | 0.085% | ir |
+| Peak current, forward pass at fast (estimate) | chip grid and pads sized on it | 78.4 mW, 59.4 mA per rail | 85.4 mW, 64.7 mA per rail, 0.084% drop | `make peak_power` |
 | Cells | ceiling 62,000; estimate 28,900 logic | 30,146 logic, 37,640 synthesized | same | size |
 | Outline, pins | 1,500.00 x 937.44 um; pin table of 1.2 | frozen outline; `sld_pins.csv` equal to 1.2's | same | `scripts/check_floorplan.tcl` |
 | Utilization | 51% to 55% at the floorplan, 70% placed | 53.9%, 65.8% routed | same | `scripts/check_floorplan.tcl` |
@@ -59,7 +60,7 @@ pins). Release 2.2 is therefore not signed off as a whole.
 | Ring crossing under resets | specification, section 8.5 | 5,384 cases at 7.27 ns in the locked sweep and 5,384 in its copy | 5,432 cases at 6.666 ns | `scripts/ring_reset.sh` |
 | Core reset into the ring's update decision | one register | `u_core_reset_ring.sync_stage2_reg` alone | same | `scripts/ring_decision_check.sh` |
 | DRC, LVS, antennas | clean | clean | clean | drc, lvs, antenna |
-| Antennas with the SRAMs' contents | kit's ratio of 200 | no gate over 200 | same | `scripts/macro_antennas.sh` |
+| Antennas with the SRAMs' contents | kit's ratio of 200 | no SRAM net over 200; two gates of a column register at 200.7, let stand up to 220 | same | `scripts/macro_antennas.sh` |
 | Hand-off views against flat timing | all items | 125 of 125 | - | `scripts/handoff_check.sh` |
 
 The 150 MHz column shares the database, the tree and the cells with the
@@ -76,6 +77,7 @@ The 150 MHz column shares the database, the tree and the cells with the
 | 2.0 | 3cd14b6 | full-layer revision: 1.3's change in the RTL, 150 MHz grade |
 | 2.1 | 99b8ae3 | new layout: row order after a truncated waiting row, one register for the ring's update decision, spare gates enabled by a spare flip-flop |
 | 2.2 | da17055 | new layout from 2.1's clock tree: an antenna diode beside every SRAM input and every load of an SRAM output |
+| 2.3 | 0ad631f | 2.2's layout to detailed routing, ECO round that moves late clock gates: `clk` register skew 0.216 ns at slow |
 
 Releases 1.0 to 1.3 were signed off against the testbench before the 1.3
 change was folded into the sources, so `signoff lock` on their commits now
@@ -83,6 +85,15 @@ reports `tb/sld_tb.sv`, `tb/sld_model_tb.sv` and `tests/sld_drain_tb.sv`.
 Each is rebuilt from its own commit and described in its run record.
 
 ## Closed and open
+
+Closed in 2.3: the `clk` register skew at slow was 0.2504 ns in 2.2
+against the specification's 0.25 ns, set by the two spare flip-flops of
+spare group `code_unit_1`, whose gate's clock net the router had taken
+through the next gap of the macro row (1,417 um of wire for 822 um in 2.1).
+The ECO round now moves the clock input of a late clock gate, functional
+or spare, to an earlier net of its tree, as it did for tree buffers. The
+own clock report, which fails on 2.2's database, reads 0.216 ns on 2.3's,
+and the stricter antenna check of the SRAM nets still finds none over 200.
 
 Closed in 2.2: the gate behind code bank 1's test address input
 `A_BIST_ADDR[0]` read an antenna ratio of 243 from Metal3 in release 2.1's
@@ -99,17 +110,21 @@ netlist); the hand-off check, with the spare gates enabled by their first
 spare flip-flop again; eight port behaviours that the documents left open
 or stated wrongly.
 
-Open, with one row in the pending list (`signoff/pending`):
+Open, with no row in the pending list (`signoff/pending`):
 
-- The `clk` register skew at slow is 0.2504 ns against the specification's
-  0.25 ns. The two spare flip-flops of spare group `code_unit_1` arrive at
-  1.915 ns, 0.155 ns later than in 2.1, because the clock net to their
-  spare gate was routed with 0.273 pF against 0.142 pF in 2.1. The other
-  3,064 registers span 0.203 ns. The ECO round buffers slow register clock
-  pins but not the clock inputs of clock gates.
-- `runs/signoff.csv` was written by the release run of 2.2 itself, and no
-  later build has been compared with it.
-- Hold at fast is +0.059 ns, near the flow's margin, and the hold repair is
+- Why the router took the spare gate's clock net of 2.2 through the next
+  gap was not traced. The flow does not compare a routed clock net's length
+  with the spread of its pins; the ECO round acts on the arrivals that a
+  detour gives, and only within 250 um of a late gate.
+- The stricter antenna deck reads 200.7 at two inputs of a column penalty
+  register in 2.3 (none in 2.2), outside the SRAM nets. The check lets a
+  ratio up to 220 stand, and the kit's own deck in the sign-off command
+  passes them.
+- At 150 MHz the setup slack is +0.152 ns against the grade's goal of
+  +0.10 ns, 0.023 ns less than in 2.2: the code unit's path from edge bank
+  0's read data register to its queue was routed again in the ECO round,
+  0.08 ns slower. The margin over the goal is 0.052 ns.
+- Hold at fast is +0.057 ns, near the flow's margin, and the hold repair is
   sized to that margin rather than designed in.
 - The pointer difference of design review R8 is not observable at the ports.
 - The mutant that drops the reset of a broadcast group's penalty register
@@ -134,7 +149,7 @@ Open, with one row in the pending list (`signoff/pending`):
 | `tests/` | benches beside the locked one: stall, drain, recursion, row order, peak workload, ring reset sweep at any clock |
 | `constraints/` | SDC of the `func` and `shift` modes; `SLD_CLK_PERIOD` sets the clk period |
 | `flow/` | Tcl flow by stage, pin order, ring map source, synthesis script, hand-off |
-| `eco/` | tools for a metal-only change on a released database |
+| `eco/` | tools for a metal-only change on a released database, outside the build and CI; release 1.3 (d0055cf) was made with them on 1.2's database |
 | `scripts/` | the project's own checks, analysis scripts and the CI script |
 | `signoff/` | sign-off configurations of both grades and the peak workload, the specification's limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
