@@ -267,6 +267,20 @@ from these runs on its build.
 documents of 2.3 and the flow of 0ad631f, alone on the machine, took 5 min
 42 s and ended with ``13 passed, 0 failed``.
 
+A last ``make signoff``, without ``SIGNOFF_RECORD``, on a fresh clone of
+2f5c7df (the flow of 0ad631f with the documents and the new record) with
+an empty build folder took 63 min 37 s alone on the machine. Its final GDS
+has the release run's SHA-256 (251aa949...), and it ended::
+
+   SIGNOFF PASS sld: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS sld_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   MACRO ANTENNAS PASS: 2 gates over the kit's limit of 200, 2 of them up to 220, 0 over
+   CLOCK REPORT PASS
+   handoff check: 125 passed, 0 failed, 29 of 29 named items judged
+   12 passed, 0 failed
+
+with the record check at 17 of 17 items in each sign-off run.
+
 8. Not run or not checked
 =========================
 

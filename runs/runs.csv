@@ -61,3 +61,4 @@ diodes_6539943,global route,6539943,,,,,,,37640,release run stopped at the end o
 release_2_2,signoff,da17055,0.175,,0.059,0,0,594082,37640,make signoff with SIGNOFF_RECORD=1 on a fresh clone with an empty build; 73 min; SIGNOFF PASS sld (+0.779 ns 24.15 mW) and sld_150 (+0.175 ns 26.21 mW); own checks 11 passed 1 failed (clock report: clk skew 0.2504 ns at slow; listed); stricter antenna deck clean
 eco_gates_trial,signoff,0ad631f,0.756,,0.057,0,0,594029,37640,ECO round with late clock gates from 2.2's detailed route database; spare_code_unit_1_gate_0 moved to clknet_leaf_24_clk; clock report PASS (clk skew 0.216 ns at slow); stricter antenna deck 2 gates at 200.7 (stand); SIGNOFF PASS sld at 137.5 MHz (+0.756 ns) 30 passed with record compared to 2.2's; final GDS and DEF equal to release_2_3's
 release_2_3,signoff,0ad631f,0.152,,0.057,0,0,594029,37640,make signoff with SIGNOFF_RECORD=1 on a fresh clone with an empty build; 72 min; SIGNOFF PASS sld (+0.756 ns 24.13 mW) and sld_150 (+0.152 ns 26.20 mW); own checks 12 passed 0 failed; clock skew 0.216 ns slow 0.106 ns fast; record compared by two more sign-off runs (17 of 17 each)
+confirm_2_3,signoff,2f5c7df,0.152,,0.057,0,0,594029,37640,make signoff without record on a fresh clone with an empty build; 64 min; SIGNOFF PASS sld and sld_150 30 passed each with record 17 of 17; own checks 12 passed 0 failed; final GDS equal to release_2_3's
